@@ -1,0 +1,590 @@
+Interface of Cambrian-FC
+========================
+
+This note states what is seen at the ports and registers of ``flow_cache`` and of the
+hardened slice ``flow_slice``. The testbench and the reference model are written from it.
+Cycles are counted in ``clk`` unless a ring cycle is named. "Cycle c" is the clock period
+that ends at rising edge c, so an input presented in cycle c is sampled at edge c.
+
+Top-level ports
+---------------
+
+All ports are synchronous to ``clk`` except the ring group (``ring_clk``), the two reset
+pins and the test pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 892.9 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous assertion, active low; also ARESETn of the AXI4 port
+   * - ``desc0_valid`` .. ``desc3_valid``
+     - in
+     - 1
+     - descriptor of port n in this cycle
+   * - ``desc0_data`` .. ``desc3_data``
+     - in
+     - 96
+     - descriptor of port n
+   * - ``time_base``
+     - in
+     - 32
+     - time stamp in ticks, sampled every cycle
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - AXI4 master, listed below
+   * - ``export_valid``, ``export_ready``
+     - out, in
+     - 1
+     - export stream handshake
+   * - ``export_data``
+     - out
+     - 256
+     - export record
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, asynchronous assertion, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring words from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring words to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses both reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - scan chains: bits 4s+3 to 4s belong to slice s, bits 22 to 16 to the
+       top's ``clk`` domain, bit 23 to the ``ring_clk`` domain
+
+Descriptor format
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - fingerprint. Bits 7:0 are the set index, bits 63:8 the tag.
+   * - 79:64
+     - length in bytes
+   * - 87:80
+     - TCP flags (bit 80 FIN, bit 82 RST)
+   * - 95:88
+     - reserved, never read
+
+A descriptor is taken whenever ``descN_valid`` is high at a clock edge and the core is out
+of reset. The line offers at most one per cycle and two in every three cycles sustained.
+There is no ready signal, and every descriptor taken is counted exactly once.
+
+On-chip record
+--------------
+
+A slice keeps one record per flow in a way word of 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 55:0
+     - tag (fingerprint 63:8)
+   * - 71:56
+     - last seen, time base 15:0
+   * - 87:72
+     - first seen, time base 15:0
+   * - 99:88
+     - packets, 12 bits
+   * - 119:100
+     - bytes, 20 bits
+   * - 127:120
+     - flag union
+
+A new record has packets 1, bytes equal to the length, both stamps equal to the current
+stamp and the descriptor's flags. A hit adds one packet and the length, sets last seen to
+the current stamp and ORs in the flags. The current stamp is ``time_base[15:0]`` as seen by
+the slice (see Time base). Stamp ages are taken modulo 2^16.
+
+Rules of the slice
+------------------
+
+- The set is fingerprint 7:0. A descriptor hits when a valid way of its set holds its tag.
+- A miss allocates in the first invalid way, searching from way fingerprint 1:0 upward
+  modulo 4. If the set is full, the way with the largest last-seen age is evicted with cause
+  capacity (on equal ages, the lowest way number) and the new record takes that way.
+- Saturation: after its update, a record whose packets equal 4095, or whose bytes exceed
+  983,040 (so that one more packet of 65,535 bytes would not fit), is evicted with cause
+  saturation and its way becomes invalid.
+- Aging: a scanner visits every way of every set in turn. It evicts a record with cause aging
+  when aging is enabled and its last-seen age exceeds ``AGING_TIMEOUT``, and, whether or not
+  aging is enabled, when its first-seen age is 2^15 or more. The second rule lets the top
+  widen both stamps without ambiguity.
+- Flush evicts every valid record of every slice with cause flush. ``STATUS`` shows each
+  slice busy until its last flush eviction has left the slice.
+- Same-flow and same-set hazards: a descriptor always sees the result of every earlier
+  descriptor of its slice, whatever the spacing. Two descriptors of one flow in consecutive
+  cycles count as two packets in one record.
+- A scanner or flush operation on a way never races a descriptor: it is ordered against
+  descriptors of that set like a descriptor, so a record is either updated and then evicted,
+  or evicted and then allocated afresh.
+- Write buffer overflow: a result that finds the slice's write buffer full is evicted with
+  cause saturation and counted in ``BUFFER_OVERFLOWS``.
+- Drops: only evictions that a descriptor forces (capacity, saturation, buffer overflow) can
+  find the slice's eviction FIFO full. Such a record is dropped and counted in ``DROPS``.
+  Aging and flush evictions are never dropped, so flush always closes the accounting.
+
+Every packet taken is therefore in exactly one of: a valid on-chip record, a queue entry, an
+off-chip line, an export record, or the ``DROPS`` counter (with its packets lost). The
+testbench closes this balance after a flush by counting packets of dropped records from its
+own shadow copy of the slice contents.
+
+Partial record (slice to top)
+-----------------------------
+
+An eviction leaves the slice as a 138-bit partial on a valid/ready port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - fingerprint
+   * - 75:64
+     - packets
+   * - 95:76
+     - bytes
+   * - 111:96
+     - first seen, 16 bits
+   * - 127:112
+     - last seen, 16 bits
+   * - 135:128
+     - flag union
+   * - 137:136
+     - cause: 0 capacity, 1 aging, 2 saturation (buffer overflow included), 3 flush
+
+Top level
+---------
+
+Arbiter and stamps
+~~~~~~~~~~~~~~~~~~
+
+The arbiter takes one partial per cycle from the four slices, round-robin: after slice s is
+served, the search for the next grant starts at slice s+1. It holds every slice's ready low
+while the queue cannot take a partial. Each 16-bit stamp is widened to 32 bits against the
+32-bit time base of the same register stage:
+``wide = now - ((now[15:0] - stamp) mod 2^16)``.
+
+Write-combining queue
+~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds ``QUEUE_DEPTH`` entries (32), allocated and drained in first-in, first-out
+order. A partial whose fingerprint equals that of an entry still waiting is added to it;
+otherwise it takes a new entry at the tail. An entry takes at most 255 partials; the next
+partial of that flow opens a new entry. A partial that is compared in the cycle in which its
+entry is read for draining opens a new entry. The queue never drops: a full queue holds the
+slices' ready low, and the slices' own FIFOs absorb the burst.
+
+Merged record (queue payload, 138 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - packets
+   * - 47:20
+     - bytes
+   * - 79:48
+     - first seen, 32 bits
+   * - 111:80
+     - last seen, 32 bits
+   * - 119:112
+     - flag union
+   * - 137:120
+     - zero
+
+Merging adds packets and bytes, ORs the flags, keeps the earlier first seen and the later
+last seen. Earlier and later are judged by the sign of the 32-bit difference.
+
+Off-chip table and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is an array of 32-byte lines at ``TABLE_BASE``. A flow's line index is
+fingerprint 31:8, masked to its low ``TABLE_INDEX_BITS`` bits (0 to 24), and its address is
+``TABLE_BASE + 32 * index``. Every transfer is one beat of 32 bytes with ID width 6. Burst
+length, size, burst type, strobes and WLAST are tied at the interconnect and are not ports.
+
+Off-chip line (256 bits, also the export record)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - fingerprint
+   * - 103:64
+     - packets, 40 bits, wrapping
+   * - 159:104
+     - bytes, 56 bits, wrapping
+   * - 191:160
+     - first seen, 32 bits
+   * - 223:192
+     - last seen, 32 bits
+   * - 231:224
+     - flag union
+   * - 232
+     - owned: 1 in every line written and every export record
+   * - 234:233
+     - export cause: 0 line owned by another flow, 1 AXI read error; 0 in lines
+   * - 255:235
+     - zero
+
+The engine drains the oldest entry at most once every two cycles. For each drain it reads
+the flow's line (AR), then:
+
+- if the line is not owned (bit 232 clear), it writes a new line holding the record;
+- if the line is owned by the same fingerprint, it writes the sum (packets and bytes added,
+  earlier first seen, later last seen, flags ORed);
+- if another flow owns it, it sends the record out the export stream with cause 0 and
+  writes nothing;
+- if RRESP is SLVERR or DECERR, it sends the record out with cause 1 and writes nothing.
+
+The write is one AW and one W beat carrying the whole line. ``axi_awaddr`` equals the
+``axi_araddr`` of that drain.
+
+Ordering on one line: a drain whose line index equals that of a drain still in flight waits,
+and every later drain waits behind it. A line is in flight from its AR until its B, or until
+its R when no write follows. So the read of a line always returns the previous drain's
+write, and a second drain of one flow adds to the first.
+
+AXI IDs: read IDs (``axi_arid``) and write IDs (``axi_awid``) are separate spaces of 64 each.
+A read ID is not reused until its R has arrived, and a write ID not until its B. Responses
+may return in any order, matched by ID. ``axi_rlast`` is not read. A response with an ID
+that has no transaction outstanding is an error of the far controller, and its outcome is
+undefined.
+
+A write error (BRESP SLVERR or DECERR) is counted in ``AXI_WRITE_ERRORS``; the line's record
+is lost with it and the testbench accounts for it by that count. The engine holds
+``axi_rready`` and ``axi_bready`` high except while it cannot take the response.
+
+Export stream
+~~~~~~~~~~~~~
+
+``export_data`` is a line-format record with bit 232 set and the cause in bits 234:233. It is
+held, with ``export_valid`` high, until ``export_ready`` is seen high at a clock edge. There
+is no other ordering between exports and AXI writes.
+
+Register ring
+-------------
+
+The ring carries 32-bit words on ``ring_clk``. A transfer is a pair of words in consecutive
+cycles: a header, then a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31:28
+     - node number (this node: parameter ``RING_NODE``, 1)
+   * - 27
+     - write (1) or read (0)
+   * - 26
+     - response (1) or request (0)
+   * - 25:24
+     - status of a response: 0 done, 1 core in reset, 3 no such register or read-only
+   * - 23:12
+     - zero
+   * - 11:0
+     - register byte address (bits 1:0 ignored)
+
+A request addressed to this node is taken off the ring. The node performs the access in the
+core domain and then sends a response pair: the same header with bit 26 set and the status,
+then the read data for a read or zero for a write. Every other pair passes from ``ring_in``
+to ``ring_out`` one ring cycle later, unchanged. The ring master keeps one request
+outstanding at a time, and the response leaves within 16 ring cycles of the request's data
+word. If a word arrives on ``ring_in`` while the node is sending its response, the response
+goes first and the passing word is lost; the master's rule never lets this happen.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits and sit in the core domain. Counters wrap and are read-only; a core
+reset clears them and puts every control register back to its reset value. A ring reset
+changes none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xCAFC0001
+     - block identity
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0: aging enable. bit 1: flush, reads 0; writing 1 starts a flush of every slice
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - bits 3:0: slice s flushing. bit 4: queue empty. bit 5: no AXI transaction and no
+       export outstanding
+   * - 0x00C
+     - ``AGING_TIMEOUT``
+     - RW
+     - 0xFFFF
+     - bits 15:0, in ticks
+   * - 0x010
+     - ``TABLE_BASE_LO``
+     - RW
+     - 0
+     - bits 31:5 of the table address; bits 4:0 read 0
+   * - 0x014
+     - ``TABLE_BASE_HI``
+     - RW
+     - 0
+     - bits 7:0: address bits 39:32
+   * - 0x018
+     - ``TABLE_INDEX_BITS``
+     - RW
+     - 20
+     - bits 4:0, at most 24 (larger values act as 24)
+   * - 0x100 + 0x40 s + 0x00
+     - ``DESCRIPTORS``
+     - RO
+     - 0
+     - descriptors taken by slice s
+   * - + 0x04
+     - ``HITS``
+     - RO
+     - 0
+     - descriptors that found their record
+   * - + 0x08
+     - ``MISSES``
+     - RO
+     - 0
+     - descriptors that allocated a record
+   * - + 0x0C
+     - ``EVICT_CAPACITY``
+     - RO
+     - 0
+     - evictions with cause capacity
+   * - + 0x10
+     - ``EVICT_AGING``
+     - RO
+     - 0
+     - evictions with cause aging
+   * - + 0x14
+     - ``EVICT_SATURATION``
+     - RO
+     - 0
+     - evictions with cause saturation, buffer overflows included
+   * - + 0x18
+     - ``EVICT_FLUSH``
+     - RO
+     - 0
+     - evictions with cause flush
+   * - + 0x1C
+     - ``BUFFER_OVERFLOWS``
+     - RO
+     - 0
+     - results evicted because the write buffer was full
+   * - + 0x20
+     - ``DROPS``
+     - RO
+     - 0
+     - evicted records dropped at a full eviction FIFO
+   * - + 0x24
+     - ``LATE_WRITES``
+     - RO
+     - 0
+     - way writes made more than 6 cycles after their descriptor
+   * - + 0x28
+     - ``MAX_WRITE_LATENCY``
+     - RO
+     - 0
+     - largest descriptor-to-write latency seen, in cycles
+   * - 0x200
+     - ``QUEUE_ALLOCATIONS``
+     - RO
+     - 0
+     - partials that opened a queue entry
+   * - 0x204
+     - ``QUEUE_MERGES``
+     - RO
+     - 0
+     - partials added to a waiting entry
+   * - 0x208
+     - ``DRAINS``
+     - RO
+     - 0
+     - merged records drained
+   * - 0x20C
+     - ``LINES_WRITTEN``
+     - RO
+     - 0
+     - AXI writes issued
+   * - 0x210
+     - ``EXPORTS``
+     - RO
+     - 0
+     - export records sent
+   * - 0x214
+     - ``AXI_READ_ERRORS``
+     - RO
+     - 0
+     - reads answered with an error
+   * - 0x218
+     - ``AXI_WRITE_ERRORS``
+     - RO
+     - 0
+     - writes answered with an error
+
+Any other address answers status 3, as does a write to a read-only register.
+
+The descriptor-to-write latency of a record is the number of cycles from the cycle in which
+its descriptor was presented at the port to the cycle in which its way macro is written.
+
+Time base
+---------
+
+``time_base`` is registered twice in the core domain before it reaches the slices and the
+top's stamp widening, so a stamp taken for a descriptor presented in cycle c is the
+``time_base`` presented in cycle c-2. The time base advances far slower than the clock;
+one tick is at least 4,096 cycles.
+
+Resets
+------
+
+Both reset pins assert asynchronously and release through two-flop synchronizers in their own
+domain. ``test_mode`` high bypasses the synchronizers, so the pins drive the logic directly in
+scan.
+
+Core reset (``rst_n``). While ``rst_n`` is low, and until the logic leaves reset, no
+descriptor is taken, every AXI valid and ready output and ``export_valid`` are low, and every
+core register and counter, the valid bits of every slice, the queue and the engine are cleared.
+Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The logic
+leaves reset at edge E+3, so the first descriptor taken is one presented in the cycle that
+ends at edge E+4. Because ``rst_n`` is also the AXI4 port's ARESETn, the far controller's port
+is reset with it and no response arrives for a transaction issued before the reset.
+``ring_clk`` and the ring node carry on. A ring request to a core register during the core
+reset answers status 1.
+
+Ring reset (``ring_rst_n``). Only the ring node is cleared. While it is in reset
+``ring_out_valid`` is low and words on ``ring_in`` are ignored. Let edge R be the first rising
+edge of ``ring_clk`` at which ``ring_rst_n`` is sampled high; the first word taken is one
+presented in the cycle that ends at edge R+2. The core keeps its configuration, counts and
+records, and a core access that was in progress when the ring reset came completes in the
+core and its response is lost.
+
+Slice ports
+-----------
+
+``flow_slice`` is placed four times with no parameter override. Its ports are all synchronous
+to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top, active low; the slice registers it once more and
+       leaves reset one edge after it is sampled high
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - 1, 96
+     - the port's descriptors, straight from the top's pins
+   * - ``now``
+     - in
+     - 16
+     - current stamp, sampled with each descriptor
+   * - ``aging_enable``, ``aging_timeout``
+     - in
+     - 1, 16
+     - from ``CONTROL`` and ``AGING_TIMEOUT``
+   * - ``flush_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a flush
+   * - ``flush_busy``
+     - out
+     - 1
+     - high from the cycle after ``flush_start`` until the last flush eviction has left
+   * - ``evict_valid``, ``evict_ready``, ``evict_data``
+     - out, in, out
+     - 1, 1, 138
+     - partial records; ``evict_data`` holds while ``evict_valid`` is high and
+       ``evict_ready`` low
+   * - ``event_descriptor``, ``event_hit``, ``event_miss``
+     - out
+     - 1 each
+     - one-cycle pulses, one per descriptor
+   * - ``event_capacity``, ``event_aging``, ``event_saturation``, ``event_flush``
+     - out
+     - 1 each
+     - one-cycle pulse per eviction of that cause
+   * - ``event_overflow``, ``event_drop``
+     - out
+     - 1 each
+     - one-cycle pulse per buffer overflow and per dropped record
+   * - ``event_write``, ``write_latency``
+     - out
+     - 1, 4
+     - a way write that carries a descriptor's update for the first time, with the
+       latency of the oldest such descriptor, saturating at 15
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four scan chains of the slice
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit per clock; each chain belongs to one clock
+domain. The slices' chains are stitched inside each slice. The reset synchronizers' own flops
+and the synchronizers' first stages are in no chain.

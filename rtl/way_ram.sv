@@ -1,0 +1,20 @@
+// One way of a slice: 256 records of 128 bits in a single-port macro.
+module way_ram (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data    // valid in the cycle after a read
+);
+
+  fakeram_256x128 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
