@@ -155,13 +155,14 @@ Rules of the slice
 - Write buffer overflow: a result that finds the slice's write buffer full is evicted with
   cause saturation and counted in ``BUFFER_OVERFLOWS``.
 - Drops: only evictions that a descriptor forces (capacity, saturation, buffer overflow) can
-  find the slice's eviction FIFO full. Such a record is dropped and counted in ``DROPS``.
+  find the slice's eviction FIFO full. Such a record is dropped and counted in ``DROPS``,
+  and its packets and bytes in ``DROPPED_PACKETS`` and ``DROPPED_BYTES``.
   Aging and flush evictions are never dropped, so flush always closes the accounting.
 
 Every packet taken is therefore in exactly one of: a valid on-chip record, a queue entry, an
-off-chip line, an export record, or the ``DROPS`` counter (with its packets lost). The
-testbench closes this balance after a flush by counting packets of dropped records from its
-own shadow copy of the slice contents.
+off-chip line, an export record, ``DROPPED_PACKETS``, or a line whose write was answered with
+an error. After a flush, with the queue and engine idle, the first two are empty and the
+balance closes exactly, in packets and in bytes.
 
 Partial record (slice to top)
 -----------------------------
@@ -440,6 +441,16 @@ changes none of them.
      - RO
      - 0
      - largest descriptor-to-write latency seen, in cycles
+   * - + 0x2C
+     - ``DROPPED_PACKETS``
+     - RO
+     - 0
+     - packets carried by dropped records
+   * - + 0x30
+     - ``DROPPED_BYTES``
+     - RO
+     - 0
+     - bytes carried by dropped records
    * - 0x200
      - ``QUEUE_ALLOCATIONS``
      - RO
@@ -572,6 +583,10 @@ to ``clk``.
      - out
      - 1 each
      - one-cycle pulse per buffer overflow and per dropped record
+   * - ``drop_packets``, ``drop_bytes``
+     - out
+     - 12, 20
+     - counts of the dropped record, valid with ``event_drop``
    * - ``event_write``, ``write_latency``
      - out
      - 1, 4
