@@ -136,7 +136,9 @@ Rules of the slice
 - The set is fingerprint 7:0. A descriptor hits when a valid way of its set holds its tag.
 - A miss allocates in the first invalid way, searching from way fingerprint 1:0 upward
   modulo 4. If the set is full, the way with the largest last-seen age is evicted with cause
-  capacity (on equal ages, the lowest way number) and the new record takes that way.
+  capacity and the new record takes that way. Among ways of equal age the first in the same
+  order, from way fingerprint 1:0 upward, is taken. Stamps change only once a tick, so most
+  full sets hold equal ages, and a fixed tie-break would send every new record to one macro.
 - Saturation: after its update, a record whose packets equal 4095, or whose bytes exceed
   983,040 (so that one more packet of 65,535 bytes would not fit), is evicted with cause
   saturation and its way becomes invalid.
