@@ -1,0 +1,348 @@
+// Flow-cache slice of one port, with four ways of 256 sets.
+module flow_slice (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         desc_valid,
+  input  logic [95:0]  desc_data,
+  input  logic [15:0]  now,
+  input  logic         aging_enable,
+  input  logic [15:0]  aging_timeout,
+  input  logic         flush_start,
+  output logic         flush_busy,
+  output logic         evict_valid,
+  input  logic         evict_ready,
+  output logic [137:0] evict_data,
+  output logic         event_descriptor,
+  output logic         event_hit,
+  output logic         event_miss,
+  output logic         event_capacity,
+  output logic         event_aging,
+  output logic         event_saturation,
+  output logic         event_flush,
+  output logic         event_overflow,
+  output logic         event_drop,
+  output logic [11:0]  drop_packets,
+  output logic [19:0]  drop_bytes,
+  output logic         event_write,
+  output logic [3:0]   write_latency,
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out
+);
+
+  // RESET AND CONTROLS
+  logic        rst_q;
+  logic        reset;
+  logic        aging_enable_q;
+  logic [15:0] aging_timeout_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+    aging_enable_q <= aging_enable;
+    aging_timeout_q <= aging_timeout;
+  end
+
+  assign reset = !rst_q;
+
+  // Chains are stitched after placement.
+  assign scan_out = 4'b0000;
+
+  // S0: DESCRIPTOR OR SCANNER OPERATION
+  logic        descriptor_taken;
+  logic        scan_issue;
+  logic        scan_flush;
+  logic [7:0]  scan_set;
+  logic [1:0]  scan_way;
+  logic        flush_active_next;
+  logic        scan_room;
+  logic [3:0]  pending_write;
+
+  logic        op_valid;
+  logic [63:0] op_fingerprint;
+
+  assign descriptor_taken = desc_valid & rst_q;
+  assign op_valid = descriptor_taken | scan_issue;
+  assign op_fingerprint = descriptor_taken ? desc_data[63:0] : {56'd0, scan_set};
+
+  slice_scanner u_scanner (
+    .clk             (clk),
+    .reset           (reset),
+    .descriptor_taken(descriptor_taken),
+    .flush_start     (flush_start),
+    .pending_write   (pending_write),
+    .room            (scan_room),
+    .issue           (scan_issue),
+    .issue_flush     (scan_flush),
+    .issue_set       (scan_set),
+    .issue_way       (scan_way),
+    .flush_active_next(flush_active_next)
+  );
+
+  // LOOKUP, S1 AND S2
+  logic           s2_valid;
+  logic           s2_desc;
+  logic           s2_flush;
+  logic [63:0]    s2_fingerprint;
+  logic [1:0]     s2_way;
+  logic [15:0]    s2_length;
+  logic [7:0]     s2_flags;
+  logic [15:0]    s2_stamp;
+  logic           s2_same_set_next;
+  logic           s2_same_flow_next;
+  logic [3:0]     s2_ways_valid;
+  logic [3:0]     s2_tag_equal;
+  logic [511:0]   s2_record;
+  logic [159:0]   s2_update;
+  logic [3:0]     s2_saturate;
+  logic [5:0]     s2_pair_older;
+  logic [5:0]     s2_pair_newer_low;
+  logic [5:0]     s2_pair_newer_high;
+  logic [15:0]    s2_scan_last_age;
+  logic           s2_scan_first_old;
+  logic [7:0]     s1_set;
+
+  logic           s3_valid;
+  logic           s3_desc;
+  logic [63:0]    s3_fingerprint;
+  logic [15:0]    s3_stamp;
+
+  logic           result_valid;
+  logic [7:0]     result_set;
+  logic [1:0]     result_way;
+  logic [3:0]     result_ways_valid;
+  logic           result_changed;
+  logic [127:0]   result_record;
+
+  logic [3:0]     stored_ways_valid;
+  logic [3:0]     read_enable;
+  logic [511:0]   read_data;
+  logic [3:0]     buffer_hit;
+  logic [511:0]   buffer_record;
+
+  logic           s1_occupied;
+  logic           s1_flush_op;
+
+  slice_lookup u_lookup (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .op_valid         (op_valid),
+    .op_desc          (descriptor_taken),
+    .op_flush         (scan_flush),
+    .op_fingerprint   (op_fingerprint),
+    .op_way           (scan_way),
+    .op_length        (desc_data[79:64]),
+    .op_flags         (desc_data[87:80]),
+    .op_stamp         (now),
+    .s3_valid         (s3_valid),
+    .s3_desc          (s3_desc),
+    .s3_fingerprint   (s3_fingerprint),
+    .s3_stamp         (s3_stamp),
+    .result_valid     (result_valid),
+    .result_set       (result_set),
+    .result_way       (result_way),
+    .result_ways_valid(result_ways_valid),
+    .result_changed   (result_changed),
+    .result_record    (result_record),
+    .s1_set           (s1_set),
+    .stored_ways_valid(stored_ways_valid),
+    .read_enable      (read_enable),
+    .read_data        (read_data),
+    .buffer_hit       (buffer_hit),
+    .buffer_record    (buffer_record),
+    .s1_occupied      (s1_occupied),
+    .s1_flush_op      (s1_flush_op),
+    .s2_valid         (s2_valid),
+    .s2_desc          (s2_desc),
+    .s2_flush         (s2_flush),
+    .s2_fingerprint   (s2_fingerprint),
+    .s2_way           (s2_way),
+    .s2_length        (s2_length),
+    .s2_flags         (s2_flags),
+    .s2_stamp         (s2_stamp),
+    .s2_same_set_next (s2_same_set_next),
+    .s2_same_flow_next(s2_same_flow_next),
+    .s2_ways_valid    (s2_ways_valid),
+    .s2_tag_equal     (s2_tag_equal),
+    .s2_record        (s2_record),
+    .s2_update        (s2_update),
+    .s2_saturate      (s2_saturate),
+    .s2_pair_older    (s2_pair_older),
+    .s2_pair_newer_low(s2_pair_newer_low),
+    .s2_pair_newer_high(s2_pair_newer_high),
+    .s2_scan_last_age (s2_scan_last_age),
+    .s2_scan_first_old(s2_scan_first_old)
+  );
+
+  slice_valid_bits u_valid (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .read_set   (s1_set),
+    .read_ways  (stored_ways_valid),
+    .update     (result_valid),
+    .update_set (result_set),
+    .update_ways(result_ways_valid)
+  );
+
+  // UPDATE, S3
+  logic [3:0]   direct_ok;
+  logic [3:0]   entry_match;
+  logic         slot_open;
+  logic [3:0]   chosen;
+  logic         changed;
+  logic         write_result;
+  logic         allocated;
+  logic         invalidated;
+  logic [127:0] new_record;
+  logic         fifo_full_next;
+  logic         evict_pending;
+  logic         evict_drop;
+  logic [137:0] evict_record;
+  logic         flush_evicting;
+
+  slice_update u_update (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .s2_valid         (s2_valid),
+    .s2_desc          (s2_desc),
+    .s2_flush         (s2_flush),
+    .s2_fingerprint   (s2_fingerprint),
+    .s2_way           (s2_way),
+    .s2_length        (s2_length),
+    .s2_flags         (s2_flags),
+    .s2_stamp         (s2_stamp),
+    .s2_same_set_next (s2_same_set_next),
+    .s2_same_flow_next(s2_same_flow_next),
+    .s2_ways_valid    (s2_ways_valid),
+    .s2_tag_equal     (s2_tag_equal),
+    .s2_record        (s2_record),
+    .s2_update        (s2_update),
+    .s2_saturate      (s2_saturate),
+    .s2_pair_older    (s2_pair_older),
+    .s2_pair_newer_low(s2_pair_newer_low),
+    .s2_pair_newer_high(s2_pair_newer_high),
+    .s2_scan_last_age (s2_scan_last_age),
+    .s2_scan_first_old(s2_scan_first_old),
+    .aging_enable     (aging_enable_q),
+    .aging_timeout    (aging_timeout_q),
+    .s3_valid         (s3_valid),
+    .s3_desc          (s3_desc),
+    .s3_fingerprint   (s3_fingerprint),
+    .s3_stamp         (s3_stamp),
+    .direct_ok        (direct_ok),
+    .entry_match      (entry_match),
+    .slot_open        (slot_open),
+    .chosen           (chosen),
+    .changed          (changed),
+    .write_result     (write_result),
+    .allocated        (allocated),
+    .invalidated      (invalidated),
+    .new_record       (new_record),
+    .fifo_full_next   (fifo_full_next),
+    .result_valid     (result_valid),
+    .result_set       (result_set),
+    .result_way       (result_way),
+    .result_ways_valid(result_ways_valid),
+    .result_changed   (result_changed),
+    .result_record    (result_record),
+    .evict_pending    (evict_pending),
+    .evict_drop       (evict_drop),
+    .evict_record     (evict_record),
+    .flush_evicting   (flush_evicting),
+    .event_descriptor (event_descriptor),
+    .event_hit        (event_hit),
+    .event_miss       (event_miss),
+    .event_capacity   (event_capacity),
+    .event_aging      (event_aging),
+    .event_saturation (event_saturation),
+    .event_flush      (event_flush),
+    .event_overflow   (event_overflow)
+  );
+
+  // WRITE BUFFER AND WAY MACROS
+  logic [3:0]   ram_enable;
+  logic [3:0]   ram_write;
+  logic [31:0]  ram_address;
+  logic [511:0] ram_write_data;
+
+  slice_write_buffer u_buffer (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .read_enable   (read_enable),
+    .read_set      (s1_set),
+    .forward_take  (s1_occupied),
+    .forward_set   (s1_set),
+    .forward_hit   (buffer_hit),
+    .forward_record(buffer_record),
+    .s3_set        (s3_fingerprint[7:0]),
+    .direct_ok     (direct_ok),
+    .entry_match   (entry_match),
+    .slot_open     (slot_open),
+    .chosen        (chosen),
+    .changed       (changed),
+    .write_result  (write_result),
+    .allocated     (allocated),
+    .invalidated   (invalidated),
+    .new_record    (new_record),
+    .pending_write (pending_write),
+    .ram_enable    (ram_enable),
+    .ram_write     (ram_write),
+    .ram_address   (ram_address),
+    .ram_write_data(ram_write_data),
+    .event_write   (event_write),
+    .write_latency (write_latency)
+  );
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    way_ram u_ram (
+      .clk       (clk),
+      .enable    (ram_enable[w]),
+      .write     (ram_write[w]),
+      .address   (ram_address[8*w +: 8]),
+      .write_data(ram_write_data[128*w +: 128]),
+      .read_data (read_data[128*w +: 128])
+    );
+  end
+
+  // EVICTION FIFO
+  logic [2:0] fifo_count;
+  logic       fifo_flush_next;
+
+  slice_evict_fifo u_fifo (
+    .clk        (clk),
+    .reset      (reset),
+    .scan_en    (scan_en),
+    .push       (evict_pending),
+    .push_data  (evict_record),
+    .evict_valid(evict_valid),
+    .evict_ready(evict_ready),
+    .evict_data (evict_data),
+    .count      (fifo_count),
+    .full_next  (fifo_full_next),
+    .flush_next (fifo_flush_next)
+  );
+
+  // Scanner and flush operations issue only while the FIFO can take an eviction from every
+  // operation already in flight and one more, so they are never dropped.
+  assign scan_room = ({1'b0, fifo_count} + {3'd0, evict_pending} + {3'd0, s1_occupied}
+                      + {3'd0, s2_valid} + {3'd0, s3_valid}) <= 4'd3;
+
+  // EVENTS
+  assign event_drop = evict_drop;
+  assign drop_packets = evict_record[75:64];
+  assign drop_bytes = evict_record[95:76];
+
+  // FLUSH STATUS
+  // Registered from the next state of every place a flush operation or record can be.
+  always_ff @(posedge clk) begin
+    if (reset)
+      flush_busy <= 1'b0;
+    else
+      flush_busy <= flush_active_next | (scan_issue & scan_flush) | s1_flush_op
+                  | (s2_valid & !s2_desc & s2_flush) | flush_evicting | fifo_flush_next;
+  end
+
+endmodule

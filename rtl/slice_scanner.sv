@@ -1,0 +1,51 @@
+// Aging scanner and flush sequencer, one way of one set per operation.
+module slice_scanner (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       descriptor_taken,
+  input  logic       flush_start,
+  input  logic [3:0] pending_write,   // the write buffer holds an entry for this way
+  input  logic       room,            // the eviction FIFO can take one more record
+  output logic       issue,
+  output logic       issue_flush,
+  output logic [7:0] issue_set,
+  output logic [1:0] issue_way,
+  output logic       flush_active_next
+);
+
+  logic [9:0] aging_index;            // set in bits 9:2, way in bits 1:0
+  logic [9:0] flush_index;
+  logic [9:0] index;
+  logic       flush_active;
+
+  // NEXT OPERATION
+  assign index = flush_active ? flush_index : aging_index;
+  assign issue_set = index[9:2];
+  assign issue_way = index[1:0];
+  assign issue_flush = flush_active;
+  assign issue = !reset & !descriptor_taken & room & !pending_write[index[1:0]];
+
+  // POINTERS
+  assign flush_active_next = !reset & (flush_start
+                                     | (flush_active & !(issue & (flush_index == 10'd1023))));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aging_index <= 10'd0;
+      flush_index <= 10'd0;
+    end else begin
+      if (issue & !flush_active)
+        aging_index <= aging_index + 10'd1;
+
+      if (flush_start)
+        flush_index <= 10'd0;
+      else if (issue & flush_active)
+        flush_index <= flush_index + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_active <= flush_active_next;
+  end
+
+endmodule
