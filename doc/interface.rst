@@ -147,7 +147,8 @@ Rules of the slice
   aging is enabled, when its first-seen age is 2^15 or more. The second rule lets the top
   widen both stamps without ambiguity.
 - Flush evicts every valid record of every slice with cause flush. ``STATUS`` shows each
-  slice busy until its last flush eviction has left the slice.
+  slice busy until its last flush eviction has left the slice. A flush started while one
+  is running restarts the sweep from the first set.
 - Same-flow and same-set hazards: a descriptor always sees the result of every earlier
   descriptor of its slice, whatever the spacing. Two descriptors of one flow in consecutive
   cycles count as two packets in one record.
@@ -155,7 +156,9 @@ Rules of the slice
   descriptors of that set like a descriptor, so a record is either updated and then evicted,
   or evicted and then allocated afresh.
 - Write buffer overflow: a result that finds the slice's write buffer full is evicted with
-  cause saturation and counted in ``BUFFER_OVERFLOWS``.
+  cause saturation and counted in ``BUFFER_OVERFLOWS``. On a miss, only the new one-packet
+  record is evicted and the set is left as it was, so one operation never makes two
+  evictions.
 - Drops: only evictions that a descriptor forces (capacity, saturation, buffer overflow) can
   find the slice's eviction FIFO full. Such a record is dropped and counted in ``DROPS``,
   and its packets and bytes in ``DROPPED_PACKETS`` and ``DROPPED_BYTES``.
@@ -270,6 +273,10 @@ Off-chip line (256 bits, also the export record)
    * - 255:235
      - zero
 
+A partial that matches a waiting entry merges even while the queue is full. One that needs
+a new entry waits at the queue's input, and the slices' ready falls once the buffers in
+front of it are full.
+
 The engine drains the oldest entry at most once every two cycles. For each drain it reads
 the flow's line (AR), then:
 
@@ -289,6 +296,7 @@ its R when no write follows. So the read of a line always returns the previous d
 write, and a second drain of one flow adds to the first.
 
 AXI IDs: read IDs (``axi_arid``) and write IDs (``axi_awid``) are separate spaces of 64 each.
+Which free ID a transaction takes is left to the design.
 A read ID is not reused until its R has arrived, and a write ID not until its B. Responses
 may return in any order, matched by ID. ``axi_rlast`` is not read. A response with an ID
 that has no transaction outstanding is an error of the far controller, and its outcome is
@@ -302,7 +310,9 @@ Export stream
 ~~~~~~~~~~~~~
 
 ``export_data`` is a line-format record with bit 232 set and the cause in bits 234:233. It is
-held, with ``export_valid`` high, until ``export_ready`` is seen high at a clock edge. There
+held, with ``export_valid`` high, until ``export_ready`` is seen high at a clock edge.
+``export_data``, ``axi_wdata`` and ``evict_data`` carry no meaning while their valid is low.
+The first two hold their last value and are unknown before the first transfer. There
 is no other ordering between exports and AXI writes.
 
 Register ring
@@ -332,7 +342,8 @@ cycles: a header, then a data word.
 A request addressed to this node is taken off the ring. The node performs the access in the
 core domain and then sends a response pair: the same header with bit 26 set and the status,
 then the read data for a read or zero for a write. Every other pair passes from ``ring_in``
-to ``ring_out`` one ring cycle later, unchanged. The ring master keeps one request
+to ``ring_out`` one ring cycle later, unchanged. ``ring_out_data`` is zero while
+``ring_out_valid`` is low. The ring master keeps one request
 outstanding at a time, and the response leaves within 16 ring cycles of the request's data
 word. If a word arrives on ``ring_in`` while the node is sending its response, the response
 goes first and the passing word is lost; the master's rule never lets this happen.
@@ -407,7 +418,7 @@ changes none of them.
      - ``EVICT_CAPACITY``
      - RO
      - 0
-     - evictions with cause capacity
+     - evictions with cause capacity, dropped ones included
    * - + 0x10
      - ``EVICT_AGING``
      - RO
@@ -417,7 +428,7 @@ changes none of them.
      - ``EVICT_SATURATION``
      - RO
      - 0
-     - evictions with cause saturation, buffer overflows included
+     - evictions with cause saturation, buffer overflows and dropped ones included
    * - + 0x18
      - ``EVICT_FLUSH``
      - RO
@@ -437,7 +448,7 @@ changes none of them.
      - ``LATE_WRITES``
      - RO
      - 0
-     - way writes made more than 6 cycles after their descriptor
+     - cycles in which a way write was made more than 6 cycles after its descriptor
    * - + 0x28
      - ``MAX_WRITE_LATENCY``
      - RO
@@ -490,6 +501,9 @@ changes none of them.
      - writes answered with an error
 
 Any other address answers status 3, as does a write to a read-only register.
+``TABLE_BASE_LO``, ``TABLE_BASE_HI`` and ``TABLE_INDEX_BITS`` may be changed only while
+``STATUS`` shows the queue empty and the engine idle; a change at another time may send a
+drain to either address.
 
 The descriptor-to-write latency of a record is the number of cycles from the cycle in which
 its descriptor was presented at the port to the cycle in which its way macro is written.
@@ -509,15 +523,16 @@ Both reset pins assert asynchronously and release through two-flop synchronizers
 domain. ``test_mode`` high bypasses the synchronizers, so the pins drive the logic directly in
 scan.
 
-Core reset (``rst_n``). While ``rst_n`` is low, and until the logic leaves reset, no
-descriptor is taken, every AXI valid and ready output and ``export_valid`` are low, and every
+Core reset (``rst_n``). From the first rising edge of ``clk`` after ``rst_n`` falls, and
+until the logic leaves reset, no descriptor is taken, every AXI valid and ready output and
+``export_valid`` are low, and every
 core register and counter, the valid bits of every slice, the queue and the engine are cleared.
 Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The logic
 leaves reset at edge E+3, so the first descriptor taken is one presented in the cycle that
 ends at edge E+4. Because ``rst_n`` is also the AXI4 port's ARESETn, the far controller's port
 is reset with it and no response arrives for a transaction issued before the reset.
 ``ring_clk`` and the ring node carry on. A ring request to a core register during the core
-reset answers status 1.
+reset, or in the first few ring cycles after it, answers status 1.
 
 Ring reset (``ring_rst_n``). Only the ring node is cleared. While it is in reset
 ``ring_out_valid`` is low and words on ``ring_in`` are ignored. Let edge R be the first rising
@@ -592,8 +607,9 @@ to ``clk``.
    * - ``event_write``, ``write_latency``
      - out
      - 1, 4
-     - a way write that carries a descriptor's update for the first time, with the
-       latency of the oldest such descriptor, saturating at 15
+     - one pulse in each cycle in which a way is written with a descriptor's update for the
+       first time, with the largest latency of that cycle's writes (the latency of a write
+       is that of the oldest descriptor it carries), saturating at 15
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
