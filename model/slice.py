@@ -1,0 +1,393 @@
+from collections import deque
+
+from fields import (AGING, BYTES_LIMIT, CAPACITY, FIRST_SEEN_LIMIT, FLUSH, MASK16,
+                    PACKETS_LIMIT, SATURATION, ModelError)
+
+SETS = 256
+WAYS = 4
+RECORDS = SETS * WAYS
+BUFFER_ENTRIES = 8
+FIFO_DEPTH = 4
+FIFO_ROOM_LIMIT = 3
+LATENCY_DIRECT = 3
+LATENCY_MAX = 15
+
+DESCRIPTOR = 0
+AGING_SCAN = 1
+FLUSH_SCAN = 2
+
+# Record fields
+TAG, LAST, FIRST, PACKETS, BYTES, FLAGS = range(6)
+
+EVENTS = ("descriptor", "hit", "miss", "capacity", "aging", "saturation", "flush",
+          "overflow", "drop")
+
+
+class Operation:
+    __slots__ = ("kind", "set", "way", "tag", "length", "flags", "now", "cycle")
+
+    def __init__(self, kind, set_index, way, tag, length, flags, now, cycle):
+        self.kind = kind
+        self.set = set_index
+        self.way = way              # scanner and flush operations only
+        self.tag = tag
+        self.length = length
+        self.flags = flags
+        self.now = now
+        self.cycle = cycle          # cycle in which the operation entered S0
+
+
+class Partial:
+    __slots__ = ("fingerprint", "packets", "bytes", "first", "last", "flags", "cause")
+
+    @classmethod
+    def unpacked(cls, data):
+        partial = cls.__new__(cls)
+        partial.fingerprint = data & ((1 << 64) - 1)
+        partial.packets = (data >> 64) & 0xFFF
+        partial.bytes = (data >> 76) & 0xFFFFF
+        partial.first = (data >> 96) & 0xFFFF
+        partial.last = (data >> 112) & 0xFFFF
+        partial.flags = (data >> 128) & 0xFF
+        partial.cause = (data >> 136) & 3
+        return partial
+
+    def __init__(self, set_index, record, cause):
+        self.fingerprint = record[TAG] << 8 | set_index
+        self.packets = record[PACKETS]
+        self.bytes = record[BYTES]
+        self.first = record[FIRST]
+        self.last = record[LAST]
+        self.flags = record[FLAGS]
+        self.cause = cause
+
+    def packed(self):
+        return (self.fingerprint | self.packets << 64 | self.bytes << 76 | self.first << 96
+                | self.last << 112 | self.flags << 128 | self.cause << 136)
+
+
+class BufferEntry:
+    __slots__ = ("set", "way", "age", "oldest")
+
+    def __init__(self, set_index, way, age, oldest):
+        self.set = set_index
+        self.way = way
+        self.age = age              # cycle in which it entered or was renewed
+        self.oldest = oldest        # cycle of its oldest descriptor
+
+
+class FlowSlice:
+    """One slice, stepped once per clk cycle."""
+
+    def __init__(self, index):
+        self.index = index
+        self.reset_registered = 0
+        self.clear()
+
+    def clear(self):
+        self.records = [None] * RECORDS
+        self.s1 = self.s2 = self.s3 = None
+        self.pending_push = []                       # evictions pushed at the coming edge
+        self.next_push = []
+        self.buffer = []
+        self.fifo = deque()
+        self.aging_pointer = 0
+        self.flush_pointer = 0
+        self.flush_active = False
+        self.aging_enable = 0
+        self.aging_timeout = 0
+        self.events = None                           # outputs of this cycle, or None
+        self.write_event = None                      # latency of this cycle's write event
+        self.way_writes = [None] * WAYS              # latency of each way written at the last edge
+
+    # OUTPUTS OF THE CYCLE
+    @property
+    def in_reset(self):
+        return not self.reset_registered
+
+    @property
+    def evict_valid(self):
+        return bool(self.fifo)
+
+    @property
+    def flush_busy(self):
+        if self.flush_active:
+            return True
+        for op in (self.s1, self.s2, self.s3):
+            if op is not None and op.kind == FLUSH_SCAN:
+                return True
+        for partial in self.pending_push:
+            if partial.cause == FLUSH:
+                return True
+        for partial in self.fifo:
+            if partial.cause == FLUSH:
+                return True
+        return False
+
+    def port_outputs(self):
+        """The slice's own ports in this cycle, as the trace names them."""
+        events = self.events
+        outputs = {
+            "evict_valid": int(bool(self.fifo)),
+            "evict_data": self.fifo[0].packed() if self.fifo else None,
+            "flush_busy": int(self.flush_busy),
+            "event_write": int(self.write_event is not None),
+            "write_latency": self.write_event,
+        }
+        for name in EVENTS:
+            outputs["event_" + name] = events[name] if events else 0
+        if events and events["drop"]:
+            outputs["drop_packets"] = events["drop_packets"]
+            outputs["drop_bytes"] = events["drop_bytes"]
+        else:
+            outputs["drop_packets"] = outputs["drop_bytes"] = None
+        return outputs
+
+    # CLOCK EDGE
+    def step(self, cycle, desc_valid, desc_data, now, aging_enable, aging_timeout,
+             flush_start, evict_ready, rst_n):
+        """Advance over edge `cycle`, given this cycle's inputs."""
+        if self.in_reset:
+            self.clear()
+            self.reset_registered = rst_n
+            return
+        self.reset_registered = rst_n
+
+        popped = evict_ready and bool(self.fifo)
+        room_used = len(self.fifo) + len(self.pending_push) + \
+            (self.s1 is not None) + (self.s2 is not None) + (self.s3 is not None)
+        way_waiting = [False] * WAYS
+        for entry in self.buffer:
+            way_waiting[entry.way] = True
+
+        # S1 reads decide which ways are free for writing in this cycle
+        reads = self.ways_read(self.s1)
+        wrote, write_latency = self.execute(self.s3, reads, cycle, popped)
+        self.write_event = write_latency if wrote else None
+
+        # FIFO at this edge
+        if popped:
+            self.fifo.popleft()
+        self.fifo.extend(self.pending_push)
+        self.pending_push = self.next_push
+
+        # Scanner or flush issue into S0
+        entering = None
+        if desc_valid:
+            entering = Operation(DESCRIPTOR, desc_data & 0xFF, 0, (desc_data >> 8) & ((1 << 56) - 1),
+                                 (desc_data >> 64) & 0xFFFF, (desc_data >> 80) & 0xFF, now, cycle)
+        elif room_used <= FIFO_ROOM_LIMIT:
+            pointer = self.flush_pointer if self.flush_active else self.aging_pointer
+            if not way_waiting[pointer & 3]:
+                if self.flush_active:
+                    entering = Operation(FLUSH_SCAN, pointer >> 2, pointer & 3, 0, 0, 0, now, cycle)
+                    self.flush_pointer = (pointer + 1) % RECORDS
+                    if pointer == RECORDS - 1:
+                        self.flush_active = False
+                else:
+                    entering = Operation(AGING_SCAN, pointer >> 2, pointer & 3, 0, 0, 0, now, cycle)
+                    self.aging_pointer = (pointer + 1) % RECORDS
+        if flush_start:
+            self.flush_active = True
+            self.flush_pointer = 0
+
+        self.s3, self.s2, self.s1 = self.s2, self.s1, entering
+        self.aging_enable = aging_enable
+        self.aging_timeout = aging_timeout
+
+    # S1
+    def ways_read(self, op):
+        """Ways that the S1 operation reads: a list of four booleans."""
+        if op is None:
+            return (False, False, False, False)
+        base = op.set * WAYS
+        records = self.records
+        if op.kind != DESCRIPTOR:
+            read = [False] * WAYS
+            read[op.way] = records[base + op.way] is not None
+            return read
+        valid = [records[base + way] is not None for way in range(WAYS)]
+
+        # The newest operation of the set one or two ahead holds the record already. An
+        # invalid way must be left for each descriptor of the set ahead, in case one misses
+        # and overflows, because a descriptor that reads nothing can't choose a victim.
+        newest = None
+        ahead_descriptors = 0
+        for ahead in (self.s2, self.s3):
+            if ahead is not None and ahead.set == op.set:
+                if newest is None:
+                    newest = ahead
+                if ahead.kind == DESCRIPTOR:
+                    ahead_descriptors += 1
+        if (newest is not None and newest.kind == DESCRIPTOR and newest.tag == op.tag
+                and valid.count(False) >= ahead_descriptors):
+            return (False, False, False, False)
+        return valid
+
+    # S3
+    def execute(self, op, reads, cycle, popped):
+        """Decide the S3 operation and the way writes of the cycle.
+
+        Returns whether any way was written and the largest latency of those writes. The
+        events of the operation go to self.events and its evictions to self.next_push.
+        """
+        # Step 2: every free way with waiting entries writes its oldest
+        oldest = [None] * WAYS
+        for entry in self.buffer:
+            way = entry.way
+            if not reads[way] and (oldest[way] is None or entry.age < oldest[way].age):
+                oldest[way] = entry
+        written = [entry for entry in oldest if entry is not None]
+        latencies = [None] * WAYS
+        for entry in written:
+            latencies[entry.way] = min(cycle - entry.oldest, LATENCY_MAX)
+
+        events = None
+        evictions = []
+        if op is not None:
+            events = dict.fromkeys(EVENTS, 0)
+            if op.kind == DESCRIPTOR:
+                self.execute_descriptor(op, reads, cycle, oldest, written, latencies, events, evictions)
+            else:
+                self.execute_scan(op, written, events, evictions)
+        for entry in written:
+            self.buffer.remove(entry)
+        self.way_writes = latencies
+        latency = max((value for value in latencies if value is not None), default=None)
+
+        # Evictions that would find the FIFO full after this edge are dropped
+        held = len(self.fifo) + len(self.pending_push) - popped
+        self.next_push = []
+        for partial in evictions:
+            if held < FIFO_DEPTH:
+                self.next_push.append(partial)
+                held += 1
+            elif partial.cause in (AGING, FLUSH):
+                raise ModelError(f"slice {self.index}: scanner eviction found the FIFO full in cycle {cycle}")
+            else:
+                events["drop"] = 1
+                events["drop_packets"] = partial.packets
+                events["drop_bytes"] = partial.bytes
+        self.events = events
+        return latency is not None, latency
+
+    def execute_descriptor(self, op, reads, cycle, oldest, written, latencies, events, evictions):
+        """Apply a descriptor in S3, and note the latency of a write that carries it."""
+        records = self.records
+        base = op.set * WAYS
+        events["descriptor"] = 1
+
+        way = None
+        for w in range(WAYS):
+            record = records[base + w]
+            if record is not None and record[TAG] == op.tag:
+                way = w
+                break
+
+        victim = None
+        if way is not None:
+            events["hit"] = 1
+            old = records[base + way]
+            record = [old[TAG], op.now, old[FIRST], old[PACKETS] + 1, old[BYTES] + op.length,
+                      old[FLAGS] | op.flags]
+            fresh = False
+        else:
+            events["miss"] = 1
+            way = self.allocation_way(op)
+            victim = records[base + way]
+            record = [op.tag, op.now, op.now, 1, op.length, op.flags]
+            fresh = True
+
+        # A saturated record leaves at once, and its way is not written
+        if record[PACKETS] >= PACKETS_LIMIT or record[BYTES] > BYTES_LIMIT:
+            records[base + way] = None
+            evictions.append(Partial(op.set, record, SATURATION))
+            events["saturation"] = 1
+            self.remove_entry(op.set, way, written)
+            return
+
+        # Step 2: written in place of the way's oldest entry. A fresh record carries only its
+        # own descriptor, because the entry's record left as the capacity victim.
+        entry = oldest[way]
+        if entry is not None and entry.set == op.set:
+            if fresh:
+                latencies[way] = LATENCY_DIRECT
+            self.commit(op, way, record, victim, events, evictions)
+            return
+
+        # Step 3: written directly into a free way with nothing waiting
+        if entry is None and not reads[way]:
+            latencies[way] = LATENCY_DIRECT
+            self.commit(op, way, record, victim, events, evictions)
+            return
+
+        # Step 4: replaces the waiting entry of its set and way, or takes a free entry
+        for waiting in self.buffer:
+            if waiting.set == op.set and waiting.way == way:
+                if fresh:
+                    waiting.age = cycle
+                    waiting.oldest = op.cycle
+                self.commit(op, way, record, victim, events, evictions)
+                return
+        if len(self.buffer) - len(written) < BUFFER_ENTRIES:
+            self.buffer.append(BufferEntry(op.set, way, cycle, op.cycle))
+            self.commit(op, way, record, victim, events, evictions)
+            return
+
+        # Overflow: the result leaves as a saturation eviction, and a miss leaves the set alone
+        events["overflow"] = 1
+        events["saturation"] = 1
+        evictions.append(Partial(op.set, record, SATURATION))
+        if not fresh:
+            records[base + way] = None
+
+    def allocation_way(self, op):
+        """First invalid way from fingerprint 1:0 upward, else the way seen longest ago,
+        the first of equal ages in the same order."""
+        records = self.records
+        base = op.set * WAYS
+        order = [(op.set + step) & 3 for step in range(WAYS)]
+        for way in order:
+            if records[base + way] is None:
+                return way
+        choice = None
+        oldest_age = -1
+        for way in order:
+            age = (op.now - records[base + way][LAST]) & MASK16
+            if age > oldest_age:
+                oldest_age = age
+                choice = way
+        return choice
+
+    def commit(self, op, way, record, victim, events, evictions):
+        if victim is not None:
+            evictions.append(Partial(op.set, victim, CAPACITY))
+            events["capacity"] = 1
+        self.records[op.set * WAYS + way] = record
+
+    def remove_entry(self, set_index, way, written):
+        """Step 5: an invalidated way drops its waiting entry, unless step 2 writes it."""
+        for entry in self.buffer:
+            if entry.set == set_index and entry.way == way:
+                if entry not in written:
+                    self.buffer.remove(entry)
+                return
+
+    def execute_scan(self, op, written, events, evictions):
+        index = op.set * WAYS + op.way
+        record = self.records[index]
+        if record is None:
+            return
+        if op.kind == FLUSH_SCAN:
+            cause = FLUSH
+        else:
+            last_age = (op.now - record[LAST]) & MASK16
+            first_age = (op.now - record[FIRST]) & MASK16
+            if not ((self.aging_enable and last_age > self.aging_timeout)
+                    or first_age >= FIRST_SEEN_LIMIT):
+                return
+            cause = AGING
+        self.records[index] = None
+        evictions.append(Partial(op.set, record, cause))
+        events["aging" if cause == AGING else "flush"] = 1
+        self.remove_entry(op.set, op.way, written)
