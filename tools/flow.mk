@@ -1,0 +1,37 @@
+ifndef TOOLS_FLOW_MK
+TOOLS_FLOW_MK := 1
+
+# MACHINE
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 5
+PYTHON ?= python3
+
+# SYNTHESIS
+# $(call SYNTHESIZE,LEVEL,OUT_DIR,SDC,RTL_FILES)
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+# The log's result notes (cells, slack, self-check) are echoed, or its tail on a failure.
+SYNTHESIZE = FLOW_HOME=$(FLOW_HOME) $(SYNTH_EXE) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3) $(4) \
+  > $(2)/synth.log 2>&1 && grep -E "FLOW-040|PROOF-001" $(2)/synth.log || { tail -20 $(2)/synth.log; exit 1; }
+
+# PLACE AND ROUTE
+# The stock flow runs every step with the router below. OpenROAD itself draws the pictures,
+# from DEF, since it can't read the router's database.
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+PICTURE_EXE ?= openroad
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1
+PNR = $(OPENROAD_EXE) -threads $(THREADS) -no_splash -exit
+PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_splash -exit
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE ?= poppy
+SIMULATE = $(SIM_EXE) sim
+EQUIV_EXE ?= eqcheck
+EQUIVALENCE = $(EQUIV_EXE) --config
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+
+endif
