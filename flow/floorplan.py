@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+
+import gzip
+import json
+import math
+import os
+import re
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+# KIT GRID
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+M4_PITCH = 0.048                       # horizontal pins, east edge
+M4_OFFSET = 0.012
+M5_PITCH = 0.048                       # vertical pins, north edge
+M5_OFFSET = 0.012
+HEIGHT_GRID = 2.16                     # rows in pairs (supply rails) on whole M4 tracks
+WIDTH_GRID = 0.432                     # whole sites on whole M5 tracks
+
+# BUDGETS
+UTILIZATION = 0.53                     # cells, taps and macros over the core, at RTL freeze
+TOP_UTILIZATION = 0.60                 # the top's flops and muxes place denser than the slice
+ROWS_ABOVE_MACROS = 30.0               # lookup, forwarding and control, and horizontal routing
+WAY_MACRO = "fakeram_256x128"
+WAYS = 4
+TAP_DISTANCE = 25.0
+CHANNEL_SHARES = (1, 3, 1)             # west, middle, east
+PIN_GAP = 2.0                          # between pin groups
+PIN_EDGE_CLEARANCE = 1.0
+NORTH_PIN_PITCH = 8 * M5_PITCH
+
+# STRIP
+SLICE_CHANNEL = 12.0                   # repeaters of the end slices' buses, at most
+DIE_EDGE_MARGIN = 3.78                 # about 14 rows north and south of the slices
+SIDE_MARGIN = 10.0                     # time base and ring registers (west), ring output (east)
+MIRROR_OFFSET = 0.024                  # a mirrored slice's tracks land on the top's at this x
+TOP_MACROS = {"fakeram7_64x256": 1, "fakeregfile_32x46": 3}
+TOP_CELL_AREA = 3500.0                 # the plan's estimate until the top is synthesized
+HARDENED = ("flow_slice",)
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def on_track(value, pitch, offset):
+    return round((value - offset) / pitch) * pitch + offset
+
+
+def macro_size(name, lef=None):
+    text = open(os.path.join(PLATFORM, "lef", (lef or name) + ".lef")).read()
+    body = re.search(r"MACRO\s+" + name + r"\b(.*?)END\s+" + name, text, re.S).group(1)
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups()
+    return float(width), float(height)
+
+
+def liberty_areas():
+    areas = {}
+    folder = os.path.join(PLATFORM, "lib", "NLDM")
+    for name in os.listdir(folder):
+        if "_SS_nldm" not in name or "FAKE" in name or "SRAM" in name:
+            continue
+        opener = gzip.open if name.endswith(".gz") else open
+        with opener(os.path.join(folder, name), "rt") as lib:
+            cell = None
+            for line in lib:
+                found = re.match(r"\s*cell\s*\(\s*(\w+)\s*\)", line)
+                if found:
+                    cell = found.group(1)
+                    continue
+                found = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+                if found and cell:
+                    areas[cell] = float(found.group(1))
+                    cell = None
+    return areas
+
+
+def read_netlist(path):
+    """Ports in declaration order, and instance counts by cell."""
+    text = open(path).read()
+    module = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    name, port_list, body = module.groups()
+    order = [port.strip() for port in port_list.split(",")]
+    widths, directions = {}, {}
+    for direction, msb, lsb, names in re.findall(
+            r"\b(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body):
+        for port in names.split(","):
+            port = port.strip()
+            directions[port] = direction
+            widths[port] = (int(msb), int(lsb)) if msb else None
+    bits = []
+    for port in order:
+        if widths[port] is None:
+            bits.append((port, directions[port]))
+        else:
+            msb, lsb = widths[port]
+            for index in range(min(msb, lsb), max(msb, lsb) + 1):
+                bits.append((f"{port}[{index}]", directions[port]))
+    counts = {}
+    for cell in re.findall(r"^\s*(\w+)\s+(?:\\\S+|[\w$]+)\s*\(", body, re.M):
+        if cell not in ("input", "output", "wire", "assign"):
+            counts[cell] = counts.get(cell, 0) + 1
+    return name, bits, counts
+
+
+def scan_cell_area(counts, areas, skip):
+    """Cell area with every DFFHQN at the area of its SDFH twin, and the number of such flops."""
+    cell_area = 0.0
+    flops = 0
+    for cell, count in counts.items():
+        if cell in skip:
+            continue
+        if cell not in areas:
+            raise SystemExit(f"floorplan: no area for cell {cell}")
+        twin = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", cell)
+        if twin != cell:
+            flops += count
+        cell_area += count * areas[twin]
+    return cell_area, flops
+
+
+def group_of(bit):
+    base = bit.split("[")[0]
+    if base in ("desc_valid", "desc_data"):
+        return "descriptor"
+    if base in ("clk", "rst_n"):
+        return "clock"
+    if base in ("now", "aging_enable", "aging_timeout", "flush_start", "flush_busy"):
+        return "control"
+    if base.startswith("evict_"):
+        return "eviction"
+    if base.startswith("event_") or base in ("drop_packets", "drop_bytes", "write_latency"):
+        return "events"
+    if base.startswith("scan_"):
+        return "scan"
+    raise SystemExit(f"floorplan: port {bit} belongs to no pin group")
+
+
+def bit_key(bit):
+    """Parser's order: valid first, then data from bit 0 upward."""
+    base, _, index = bit.partition("[")
+    return (not base.endswith("_valid"), base, int(index.rstrip("]")) if index else -1)
+
+
+def slice_floorplan(netlist, stem):
+    top, bits, counts = read_netlist(netlist)
+    areas = liberty_areas()
+    macro_width, macro_height = macro_size(WAY_MACRO)
+
+    cell_area, flops = scan_cell_area(counts, areas, (WAY_MACRO,))
+    if counts.get(WAY_MACRO, 0) != WAYS:
+        raise SystemExit(f"floorplan: {counts.get(WAY_MACRO, 0)} way macros, not {WAYS}")
+    macro_area = WAYS * macro_width * macro_height
+
+    # Outline: the macros' height plus the rows above them, and the width that gives the utilization
+    height = snap_up(macro_height + ROWS_ABOVE_MACROS, HEIGHT_GRID)
+    width = (cell_area + macro_area) / (UTILIZATION * height)
+    taps_per_row = 2 + math.ceil(width / TAP_DISTANCE)
+    tap_width, _ = macro_size("TAPCELL_ASAP7_75t_R", "asap7sc7p5t_28_R_1x_220121a")
+    tap_area = (height / ROW_HEIGHT) * taps_per_row * tap_width * ROW_HEIGHT
+    width = snap_up((cell_area + tap_area + macro_area) / (UTILIZATION * height), WIDTH_GRID)
+
+    # Channels: the middle one faces the pins of two ways and takes the shared S0..S3 logic
+    # as well, the outer ones only the pins of one way each.
+    free = width - WAYS * macro_width
+    west = snap_down(free * CHANNEL_SHARES[0] / sum(CHANNEL_SHARES), SITE_WIDTH)
+    east = west
+    middle = free - west - east
+    x = west
+    macros = []
+    for way, orient in enumerate(["R0", "MY", "R0", "MY"]):
+        macros.append({"way": way, "x": round(x, 4), "y": 0.0, "orient": orient,
+                       "pins_face": "west" if orient == "R0" else "east"})
+        x += macro_width + (middle if way == 1 else 0.0)
+
+    # Pins
+    pins = []
+    descriptor = sorted([b for b, _ in bits if group_of(b) == "descriptor"], key=bit_key)
+    span = (len(descriptor) - 1) * NORTH_PIN_PITCH
+    start = on_track(width / 2 - span / 2, M5_PITCH, M5_OFFSET)
+    for index, bit in enumerate(descriptor):
+        pins.append({"name": bit, "edge": "north", "layer": "M5",
+                     "x": round(start + index * NORTH_PIN_PITCH, 4), "y": round(height, 4)})
+
+    order = ["clock", "control", "eviction", "events", "scan"]
+    groups = [[b for b, _ in bits if group_of(b) == name] for name in order]
+    groups = [sorted(group, key=bit_key) for group in groups if group]
+    count = sum(len(group) for group in groups)
+    room = height - 2 * PIN_EDGE_CLEARANCE - (len(groups) - 1) * PIN_GAP
+    pitch = snap_down(room / (count - len(groups)), M4_PITCH)
+    if pitch < 2 * M4_PITCH:
+        raise SystemExit(f"floorplan: {count} east pins do not fit on {height} um")
+    y = height - PIN_EDGE_CLEARANCE
+    for group in groups:
+        for bit in group:
+            pins.append({"name": bit, "edge": "east", "layer": "M4",
+                         "x": round(width, 4), "y": round(on_track(y, M4_PITCH, M4_OFFSET), 4)})
+            y -= pitch
+        y += pitch - PIN_GAP
+
+    plan = {
+        "design": top,
+        "die": [0.0, 0.0, round(width, 4), round(height, 4)],
+        "core": [0.0, 0.0, round(width, 4), round(height, 4)],
+        "cell_area_um2": round(cell_area, 2),
+        "scan_flops": flops,
+        "tap_area_um2": round(tap_area, 2),
+        "macro_area_um2": round(macro_area, 2),
+        "utilization": round((cell_area + tap_area + macro_area) / (width * height), 4),
+        "rows_above_macros_um": round(height - macro_height, 4),
+        "channels_um": {"west": round(west, 4), "middle": round(middle, 4), "east": round(east, 4)},
+        "macro": WAY_MACRO,
+        "macro_size_um": [macro_width, macro_height],
+        "macros": macros,
+        "east_pin_pitch_um": round(pitch, 4),
+        "north_pin_pitch_um": NORTH_PIN_PITCH,
+        "pins": pins,
+    }
+    write(plan, stem, "slice")
+
+
+def strip_floorplan(slice_json, stem, top_netlist=None):
+    part = json.load(open(slice_json))
+    slice_width, slice_height = part["die"][2], part["die"][3]
+
+    # Top region: its own cells (scan twins counted) and macros at the top's utilization
+    top_cell_area = TOP_CELL_AREA
+    if top_netlist:
+        _, _, counts = read_netlist(top_netlist)
+        top_cell_area, _ = scan_cell_area(counts, liberty_areas(), HARDENED + tuple(TOP_MACROS))
+    macro_area = sum(count * macro_size(name)[0] * macro_size(name)[1]
+                     for name, count in TOP_MACROS.items())
+    top_width = snap_up((top_cell_area + macro_area) / (TOP_UTILIZATION * slice_height), WIDTH_GRID)
+    widest_macro = max(macro_size(name)[0] for name in TOP_MACROS)
+    top_width = max(top_width, snap_up(widest_macro + 2 * 10.0, WIDTH_GRID))
+
+    # West to east: margin, slice 0, channel, slice 1, top region, slice 2, channel, slice 3, margin.
+    # Slices 2 and 3 are mirrored so that every east edge (eviction port) faces the top region.
+    # Origins sit on whole sites and tracks. A mirrored slice's is offset so that its tracks,
+    # counted from its far edge, still fall on the top's.
+    channel = snap_down(SLICE_CHANNEL, WIDTH_GRID)
+    y = snap_up(DIE_EDGE_MARGIN, HEIGHT_GRID)
+    x = snap_up(SIDE_MARGIN, WIDTH_GRID)
+    slices = []
+    regions = {}
+    for index in range(4):
+        mirrored = index >= 2
+        slices.append({"instance": f"u_slice{index}", "x": round(x + (MIRROR_OFFSET if mirrored else 0.0), 4),
+                       "y": round(y, 4), "orient": "MY" if mirrored else "R0"})
+        x += slice_width
+        if index in (0, 2):
+            x += channel
+        if index == 1:
+            regions["top"] = [round(x, 4), round(y, 4), round(x + top_width, 4), round(y + slice_height, 4)]
+            x += top_width
+    width = snap_up(x + MIRROR_OFFSET + SIDE_MARGIN, WIDTH_GRID)
+    height = slice_height + 2 * y
+
+    plan = {
+        "design": "flow_cache",
+        "die": [0.0, 0.0, round(width, 4), round(height, 4)],
+        "aspect": round(width / height, 2),
+        "slice_size_um": [slice_width, slice_height],
+        "slices": slices,
+        "top_region": regions["top"],
+        "top_cell_area_um2": round(top_cell_area, 2),
+        "channel_um": round(channel, 4),
+        "side_margin_um": round(slices[0]["x"], 4),
+        "edge_margin_um": round(y, 4),
+    }
+    write(plan, stem, "strip")
+
+
+def tcl_value(value):
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{key} {tcl_value(item)}" for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    text = str(value)
+    return "{" + text + "}" if re.search(r"[\s\[\]{}$]", text) else text
+
+
+def write(plan, stem, name):
+    os.makedirs(os.path.dirname(os.path.abspath(stem)), exist_ok=True)
+    with open(stem + ".json", "w") as out:
+        json.dump(plan, out, indent=1)
+    with open(stem + ".tcl", "w") as out:
+        for key, value in plan.items():
+            out.write(f"set {name}_{key} {tcl_value(value)}\n")
+
+
+USAGE = """usage:
+    floorplan.py slice NETLIST OUT_STEM                   slice outline, way macros and pins
+    floorplan.py strip SLICE_JSON OUT_STEM [TOP_NETLIST]  die, slice places and top region
+Each writes OUT_STEM.json and OUT_STEM.tcl, the same figures as Tcl variables for the hooks."""
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 4 and sys.argv[1] == "slice":
+        slice_floorplan(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) in (4, 5) and sys.argv[1] == "strip":
+        strip_floorplan(*sys.argv[2:])
+    else:
+        raise SystemExit(USAGE)

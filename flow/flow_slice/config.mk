@@ -1,0 +1,56 @@
+# DESIGN
+export DESIGN_NAME = flow_slice
+export DESIGN_NICKNAME = flow_slice
+export PLATFORM = asap7
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_SYNTH ?= $(PROJECT)/build/synth/flow_slice
+export FLOORPLAN_DATA ?= $(PROJECT)/build/flow_slice/floorplan/slice.tcl
+FLOORPLAN_JSON = $(FLOORPLAN_DATA:.tcl=.json)
+
+# LIBRARIES AND CORNERS
+# All three thresholds. RVT comes first and gives the flops and the clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+WAY_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(WAY_MACRO_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WAY_MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WAY_MACRO_LIB)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# The platform sets its own list after this file, so it is overridden here. Beside the
+# platform's congestion list: no DFFHQx4 (no scan twin), no falling-edge or reset flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(SLICE_SYNTH)/flow_slice.v
+export SDC_FILE = $(PROJECT)/constraints/flow_slice/func.sdc
+export SCAN_EN_FREE = 1
+
+# FLOORPLAN
+export DIE_AREA = $(shell $(PYTHON_EXE) -c "import json; print(*json.load(open('$(FLOORPLAN_JSON)'))['die'])" 2>/dev/null)
+export CORE_AREA = $(shell $(PYTHON_EXE) -c "import json; print(*json.load(open('$(FLOORPLAN_JSON)'))['core'])" 2>/dev/null)
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PROJECT)/flow/scripts/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/scripts/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_repair.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_budgets.tcl

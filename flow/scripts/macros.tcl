@@ -1,0 +1,26 @@
+source $::env(FLOORPLAN_DATA)
+set block [ord::get_db_block]
+
+# WAY MACROS BY QUERY
+set ways {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_macro} {
+    lappend ways [list [$inst getName] $inst]
+  }
+}
+set ways [lsort -dictionary -index 0 $ways]
+if {[llength $ways] != [llength $slice_macros]} {
+  error "macros: [llength $ways] instances of $slice_macro, [llength $slice_macros] places"
+}
+
+# PLACE
+# Way w takes place w, west to east. Upright, flush with the south edge, pins toward their
+# channel. FIRM is the database's name for DEF's FIXED.
+foreach way $ways site $slice_macros {
+  lassign $way name inst
+  dict with site {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  }
+  $inst setPlacementStatus FIRM
+  puts "macros: $name at [dict get $site x] [dict get $site y] [dict get $site orient]"
+}

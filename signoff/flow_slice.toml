@@ -1,0 +1,64 @@
+include = "signoff/flow_slice.limits.toml"
+design = "designs/flow_slice.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/flow_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flow_slice/shift.sdc"]
+
+# PORT BUDGETS
+# Shares of the top's paths, derived in the slice implementation note
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]             # the parser's 0.45 ns and the top's port buffer and wire
+
+[[timing.port]]
+name = ["rst_n", "now*", "aging_*", "flush_start", "evict_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.448]            # from top registers, 40% of the period
+
+[[timing.port]]
+name = ["evict_valid", "evict_data*", "flush_busy", "event_*", "drop_*", "write_latency*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]            # to top registers, 50% of the period
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]             # as at the top
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# WAY MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched into four chains after global placement"
+
+# VIEWS
+[files]
+synth = "build/synth/flow_slice/flow_slice.v"
+def = "build/flow_slice/final.def"
+gds = "build/flow_slice/final.gds"
