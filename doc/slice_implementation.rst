@@ -1,0 +1,351 @@
+Slice implementation
+====================
+
+The hardened slice ``flow_slice`` holds four way macros (``fakeram_256x128``, 16.72 by
+84 um, every pin on its west edge on M4) and about 17,000 standard cells around them.
+It is placed four times in the strip, slices 2 and 3 mirrored, so everything below is
+drawn in the slice's own R0 frame. This note derives the outline, the macro and pin
+places, the supply grid and the port budgets, and records the results so far. The
+schedule of the slice is in "Flow-cache slice". ``flow/floorplan.py`` computes every
+figure below from the synthesized netlist, and the hooks in ``flow/scripts`` apply them.
+
+.. figure:: figures/slice_placed.png
+   :width: 60%
+
+   The placed slice (run slice-13): ways 0 to 3 from west to east, the logic in the
+   middle channel and the rows above the macros.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline follows from the utilization target of 53% at RTL freeze. Utilization counts
+standard cells, taps and macros over the core. We count the cells of the synthesized
+netlist with every flip-flop already at the area of its scan twin, since the swap comes
+right after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - standard cells, scan flops counted
+     - 3,326 um2
+     - synthesized netlist, slow-corner Liberty areas
+   * - taps
+     - 99 um2
+     - rows times taps per row at 25 um
+   * - way macros
+     - 5,618 um2
+     - 4 x 16.72 x 84 um
+   * - core at 53%
+     - 17,061 um2
+     - sum / 0.53
+   * - height
+     - 114.48 um
+     - macro 84 um + 30 um of rows, up to a multiple of 2.16 um
+   * - width
+     - 149.04 um
+     - core / height, up to a multiple of 0.432 um
+   * - utilization
+     - 53.0%
+     - after rounding
+
+The height is set by the macros and the rows above them. No signal can cross a way macro
+below M5 (its obstruction covers M1 to M4, and M6 belongs to the top), so all horizontal
+wiring between channels, and the lookup, forwarding and S3 logic, lives in the 30 um
+above the macros. The height grid of 2.16 um keeps whole pairs of rows (the supply rails
+alternate) and whole M4 tracks, and the width grid of 0.432 um keeps whole sites and
+whole M5 tracks. The core equals the die, so that the macros can stand flush with the south
+edge. The outline moves with the netlist until RTL freeze, and is then frozen.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+::
+
+     0      west    way 0   way 1     middle      way 2   way 3   east   W
+     +---------------------------------------------------------------+ 114.48
+     |     rows above the macros: S0 to S3, write buffer, FIFO       |
+     |                desc pins (north, centred)                     | east
+     +-------+-------+-------+---------------+-------+-------+-------+ pins
+     |       |  R0   |   MY  |               |  R0   |   MY  |       | 84
+     |      <|pins   |   pins|>             <|pins   |   pins|>      |
+     |       |       |       |               |       |       |       |
+     +-------+-------+-------+---------------+-------+-------+-------+ 0
+               16.72   16.72                   16.72   16.72
+
+The macros are upright, flush with the south edge, and stand back to back in pairs, so
+that every pin edge faces a channel of logic: way 0 faces west, ways 1 and 2 face the
+middle channel from both sides, and way 3 faces east. The free width is shared 1, 3 and
+1 between the west, middle and east channels. The middle channel faces two pin edges and
+also takes the shared S0 to S3 logic and the write buffer, whose wires to the rows above
+all cross its mouth at y = 84 um. The outer channels hold only what the outer ways need
+beside their pins, and stay wider than the 14 um under which rows beside a macro get no
+taps. An even split by pin edges (1, 2, 1) left the outer channels nearly empty and put
+91% of the trial route's overflow at the mouth of the middle channel (run record
+``runs/slice-4-channel-mouth.rst``).
+
+The macro script finds the macros by their master, sorts them by instance name and
+places way w at place w, fixed. A halo of 2 um keeps cells and rows off the macros.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge and layer
+     - Order
+   * - ``desc_valid``, ``desc_data[0:95]``
+     - north, M5, pitch 0.384 um, centred
+     - parser's order: valid, then data bit 0 upward, west to east
+   * - ``clk``, ``rst_n``
+     - east, M4
+     - north end of the edge
+   * - ``now``, ``aging_enable``, ``aging_timeout``, ``flush_start``, ``flush_busy``
+     - east, M4
+     - below the clock
+   * - ``evict_valid``, ``evict_ready``, ``evict_data[0:137]``
+     - east, M4
+     - middle of the edge
+   * - ``event_*``, ``drop_packets``, ``drop_bytes``, ``write_latency``
+     - east, M4
+     - below the eviction port
+   * - ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``
+     - east, M4
+     - south end of the edge
+
+The east edge carries 232 pins at a pitch of 0.432 um (9 tracks) with 2 um between
+groups, which spreads them over the whole edge. The west and south edges carry no pins.
+The descriptor pins sit under the die pins of their port. In the mirrored slices 2 and 3
+the east edge faces the middle of the strip, and the descriptor order reads east to west,
+so the top turns those wires over on M6 and M7.
+
+Place in the strip
+~~~~~~~~~~~~~~~~~~
+
+``floorplan.py strip`` places the slices from west to east: a side margin of 10.4 um, slice
+0, a channel of 11.7 um, slice 1, the top region, slice 2, a channel, slice 3 and a side
+margin, with 4.3 um above and below the slices. The top region's width follows from the
+top's own cells and macros at 60% utilization. Slice origins sit on whole sites and M5
+tracks (0.432 um in x, 2.16 um in y). A mirrored slice's origin is offset by 0.024 um, so
+that its tracks, counted from its far edge, land on the top's.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on M1 and M2 along every row, and straps of 0.12 um on M5 every 5.4 um carry
+VDD and VSS. Stacked vias join the rails to the straps, and the straps cross the M4
+supply bars of each macro, where a macro grid adds M4 to M5 vias. The straps are the
+slice's supply pins. The top lands on them from M6, and M6 and above stay free inside
+the slice. No point of a rail is more than 2.7 um of M1 and M2 from a via stack. The
+slice's share of the static drop limit is 1.0%, judged by sign-off's ``ir`` check once the
+slice is routed.
+
+Taps
+~~~~
+
+Taps stand every 25 um in a checkerboard, with endcaps, and rows stop 2 um short of the
+macros. Every cell is then within 12.5 um of a tap in its row, against the kit's 30 um.
+
+Scan
+----
+
+After the floorplan every DFFHQN becomes the SDFH of the same drive and threshold. Both
+store D and drive QN, so the polarity of the netlist stays. Until the chains are stitched
+SI takes the D net. After global placement the flops are ordered in a serpentine of
+10 um columns and cut into four chains of equal length, ``scan_in[k]`` to
+``scan_out[k]``, all on ``clk``. SDFH has QN only, so the chains invert at every stage.
+``scan_en`` reaches every SE pin and every clock gate's test enable.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the slice's registers. The top's own
+budgets are the specification's, and the slice's are derived from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside (max)
+     - Derivation
+   * - ``desc_valid``, ``desc_data``
+     - 480 ps in
+     - the parser's 450 ps at the die pin, the top's port buffer (about 20 ps at the slow
+       corner) and 4.3 um of wire from the die edge, rounded up
+   * - ``rst_n``, ``now``, ``aging_*``, ``flush_start``, ``evict_ready``
+     - 448 ps in (40%)
+     - a top register's clock to output (about 60 ps) and up to 160 um of wire with
+       repeaters in the channel (about 150 ps) for slice 0, with room to spare
+   * - ``evict_*``, ``flush_busy``, ``event_*``, ``drop_*``, ``write_latency``
+     - 560 ps out (50%)
+     - the same wire, the arbiter's select ahead of the top's register (about 250 ps),
+       setup and uncertainty
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 560 ps (func), 4 ns (shift)
+     - as at the top, and functional mode holds ``scan_en`` low
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. The minimum
+delays are 0, the least the top can promise. The eviction and event outputs leave the
+slice from registers, so the 50% outside leaves the slice's own output paths several
+hundred ps to spare. The same budgets stand in ``signoff/flow_slice.toml``.
+
+Constraints
+-----------
+
+``constraints/flow_slice/func.sdc`` and ``shift.sdc`` are in ps and fF. Both set the
+setup and hold uncertainty (30 and 8 ps), derates of 5% early and late on cells and nets,
+and 10% on the way macros, whose Liberty is typical only. Functional mode holds
+``scan_en`` low by case analysis, and shift mode holds it high and runs ``clk`` at 10 ns. The
+flow reads ``func.sdc`` with ``scan_en`` left free (environment variable
+``SCAN_EN_FREE``), so that the shift paths also take part in timing repair. There are no
+other exceptions.
+
+Synthesis
+---------
+
+Synthesis reads the slow-corner libraries of RVT, LVT and SLVT and keeps every register
+under its source name and polarity. Only DFFHQN flip-flops are allowed, so that each has
+an SDFH twin. Instantiated clock gates stay, and none are inferred. The settings are
+described with the tools in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Clock gates
+     - Cell area (um2)
+     - Estimate at 1,119.9 ps
+   * - first synthesis (RTL draft)
+     - 19,200
+     - 4,153
+     - 273
+     - 2,734
+     - met by 6 ps
+   * - RTL of 23:13
+     - 18,487
+     - 4,662
+     - 274
+     - 2,854
+     - met by 2 ps
+   * - RTL of 23:29
+     - 18,723
+     - 4,668
+     - 274
+     - 2,871
+     - met by 3 ps
+
+Cell counts include the four macros. The estimate is the synthesis tool's own, with
+wires and clock tree. The plan expected 23,000 cells per slice. The first synthesis came out
+at 19,200, 17% fewer, with no function cut and no cells added.
+
+Layout flow
+-----------
+
+``make slice-synth``, ``slice-floorplan`` and ``slice-place`` each start from the saved
+database of the step before, and run only when the content of their inputs changed
+(``flow/flow_slice/slice.mk``). ``make slice-views`` writes the timing views for the top.
+The settings of each stage are in ``flow/flow_slice/config.mk``:
+
+- Floorplan: the outline of ``floorplan.py``, scan swap and pins after the floorplan,
+  macros, taps and grid, routing on M2 to M5 (clock on M4 and M5).
+- Placement: timing and routability driven at a density of 0.60, scan stitching after
+  global placement, slew and capacitance repair, detailed placement, then one setup
+  repair on placement parasitics and a second legalization.
+- Clock tree: the constraints are read again on the built tree, so that the port budgets
+  count from the registers' mean arrival, and setup and hold are repaired then (hold
+  with 10 ps in hand).
+
+After placement ``slice-place`` writes ``build/flow_slice/placed.def``, the netlist, the
+abstract LEF, the reports and a trial global route, and fails if SLVT exceeds 32% of
+the cells. The whole flow from RTL to the placed views takes about 2.5 minutes at 5
+threads.
+
+Results
+-------
+
+Setup is reported at the slow corner with ideal clocks, scan flip-flops, derates and
+uncertainty. Overflow is the trial global route's excess over capacity after placement,
+in tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Cells placed
+     - Cell area (um2)
+     - SLVT
+     - Overflow
+   * - slice-1
+     - first draft
+     - -86.0
+     - -1,323
+     - 21,654
+     - 3,342
+     - 9.1%
+     - 301
+   * - slice-2
+     - draft, setup repair added
+     - +61.7
+     - 0
+     - 19,976
+     - 3,234
+     - 6.2%
+     - 130
+   * - slice-7
+     - 22:55, channels 1:3:1
+     - +64.1
+     - 0
+     - 20,235
+     - 3,275
+     - 7.4%
+     - 26
+   * - slice-9
+     - 23:13
+     - +55.9
+     - 0
+     - 21,034
+     - 3,480
+     - 4.6%
+     - 20
+   * - slice-13
+     - 23:29
+     - +51.9
+     - 0
+     - 21,026
+     - 3,478
+     - 4.1%
+     - 10
+
+A trial clock tree on the placement of run 9 (runs ``slice-10`` and ``slice-11``) had
+302 to 317 ps of insertion delay and 14 ps of skew, and closed at +9.8 ps of setup (slow
+corner) and +10.0 ps of hold (fast corner) on placement parasitics, with 918 hold
+buffers. Run records are in ``runs/``.
+
+``signoff run signoff/flow_slice.toml --early build/flow_slice/placed.def`` on run 13
+ended SIGNOFF PARTIAL, with lock, placement (taps), sdc, constrained and exceptions
+passed, in 2.6 minutes.
+
+Open points
+-----------
+
+- The outer channels hold little logic, because the write data and addresses of ways 0
+  and 3 come from the shared S3 logic in the middle. Those wires run about 55 um, and
+  were the worst paths before setup repair.
+- The margin on the S3 loop shrinks from about 55 ps after placement to about 10 ps on
+  the clock tree, and the late change adds a term to that loop.
+- The supply rails and straps reach 9 nm past the outline at the north and south edges,
+  since the core equals the die.
+- Routing, extracted parasitics, static drop and the routed sign-off have not been run
+  on the slice.

@@ -1,0 +1,19 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+slice-1,2026-12-19,slice,place,-0.086,-1.323,0.020,301,,3342.2,21654,first placement of the RTL draft; slew repair only after placement
+slice-2,2026-12-19,slice,place,0.062,0.000,0.021,130,,3234.2,19976,setup repair after detailed placement
+top-1,2026-12-19,top,place,-0.447,-6.129,0.022,,,7587.8,42859,first top placement on a draft slice abstract; scan ports on the west edge; no setup repair after placement
+top-2,2026-12-19,top,place,0.107,0.000,0.022,,,7046.9,41920,slice scan ports beside their slices; setup repair after placement; top RTL of 22:45
+slice-3,2026-12-19,slice,place,0.052,0.000,0.021,133,,3292.0,20873,RTL update of 22:51
+slice-4,2026-12-19,slice,place,0.074,0.000,0.021,665,,3308.5,20250,RTL of 22:55; channel shares 1:2:1
+slice-5,2026-12-19,slice,place,0.054,0.000,0.021,1410,,3281.1,20412,trial: place density 0.50 on the slice-4 floorplan
+slice-6,2026-12-19,slice,place,0.050,0.000,0.022,763,,3254.0,19984,trial: place density 0.70 on the slice-4 floorplan
+slice-7,2026-12-19,slice,place,0.064,0.000,0.022,26,,3274.9,20235,channel shares 1:3:1 on the slice-4 netlist
+slice-8,2026-12-19,slice,place,0.051,0.000,0.022,71,,3277.1,20120,RTL of 23:08 (S3 loop without subtractor); channel shares 1:3:1
+slice-9,2026-12-19,slice,place,0.056,0.000,0.021,20,,3479.8,21034,RTL of 23:13 (S2 buffer copies registered in S1)
+slice-10,2026-12-19,slice,cts,-0.009,-0.025,0.010,,,,,trial clock tree on the slice-9 placement; stock repair without the port budgets on the tree
+slice-11,2026-12-19,slice,cts,0.010,0.000,0.010,,,,,trial clock tree with the constraints read again on the tree (POST_CTS_TCL)
+top-3,2026-12-19,top,place,0.052,0.000,0.021,,,6316.1,37994,slice abstract of 23:16 (149.0 x 114.5 um); top RTL with queue depth 16
+slice-12,2026-12-19,slice,place,0.065,0.000,0.021,31,,3476.5,21036,RTL of 23:20 (FIFO select); clock tree settings added to the flow
+slice-13,2026-12-19,slice,place,0.052,0.000,0.022,10,,3477.7,21026,RTL of 23:29 (capacity tie-break)
+top-4,2026-12-19,top,place,-0.154,-308.502,0.017,,,7327.3,38464,trial: scan_en left free in the flow's functional constraints
+top-5,2026-12-19,top,place,0.048,0.000,0.018,,,6296.7,37679,scan_en held again; slice of 23:40 (4,668 scan flops)
