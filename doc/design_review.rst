@@ -1,0 +1,292 @@
+Design review of Cambrian-FC
+============================
+
+The plan of the block was reviewed before design work, against the requirements alone, by
+working concrete cases through it. Each finding below has a failing case that was worked
+through the plan, and the plan was then fixed. Later rows come from the protocol models and
+from reviews of later changes to the architecture. Runs named in the last column are those
+of the top-level testbench (``tb/flow_cache_tb.sv``, selected with ``+test=NAME``) and of
+``make model``.
+
+Severity is serious when the failing case loses or double-counts packets, corrupts the
+table, or misses a requirement, and minor when it stalls or wastes capacity without a
+wrong count.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - One flow at line rate in one set and way. The way is free one cycle in three, so a
+       buffer entry per hit fills 8 entries in about 24 cycles. Evicting the oldest entry
+       then counts its packets a second time, since the newer entries already hold them,
+       and moving it to another way puts one tag in two ways.
+     - serious
+     - A newer result for the same set and way replaces the waiting entry. S3 writes
+       straight into a free way. A result that finds the buffer full is evicted with
+       cause saturation and counted.
+     - line_rate (one flow at line rate, two flows alternating in one way, exact counts);
+       pipeline model
+   * - R2
+     - Four descriptors in a row write one way in different sets at line rate. The fourth
+       is written 8 cycles after its descriptor, against the required 6. Sustained
+       traffic with more than one write per three cycles on a way cannot be written at
+       all, because every lookup reads every valid way of a single-port macro.
+     - serious, open
+     - Straight writes from S3 and oldest-first buffer writes meet 6 cycles for three in a
+       row from the first slot. The rest stays open until a scheme meets it (partial tags
+       in flops, about 5,000 flops per slice). See L2 for the size of the miss.
+     - workload: ``max_write_latency`` 10 and ``late_writes`` 224 (cycles with a write
+       later than 6) over 16,800 descriptors, so the requirement is missed; line_rate
+       checks the exact latencies 3, 5, 6, 8, 9 and 11 of a run of hits to one way
+   * - R3
+     - At line rate every free cycle carries the writes of the two descriptors before it,
+       so a scan of a whole set never runs, or pushes those writes to 9 cycles. Quiet
+       records then outlive their 16-bit stamps.
+     - serious
+     - The scanner reads one way per operation, in a cycle without a descriptor, and only
+       when no write of that way waits. A sweep takes about 3,100 cycles at line rate,
+       under one tick.
+     - aging (quiet flows age out at line rate across the stamp wrap)
+   * - R4
+     - A: flow F saturates in S3 and is evicted, while its next descriptor, which read the
+       valid bit as set, takes the S3 copy and adds to a record that has left. B: the
+       scanner evicts a way while a descriptor of that flow is in S1 to S3.
+     - serious
+     - Forwarded copies carry the valid bit. Scanner and flush operations enter at S0 and
+       are forwarded like descriptors, with their evictions made in S3.
+     - saturation (back to back); aging (revived flows during the sweep); pipeline model
+   * - R5
+     - A flush of 4 x 1,024 records through a small FIFO into a queue that drops loses
+       2,000 or more records, so the testbench cannot close its accounting.
+     - serious
+     - The queue holds ready low when full and never drops. Scanner and flush issue only
+       when the FIFO has room. Only forced evictions can be dropped, and each is counted
+       with its packets and bytes.
+     - flush (full cache, no drop); overflow (every drop counted)
+   * - R6
+     - Each drain held its line-buffer entry from AR to B, about 2L + 4 cycles. With a
+       100-cycle memory, 64 entries sustain about 314 drains per 1,000 cycles against
+       500.
+     - serious
+     - Read and write IDs are separate spaces. The line-buffer entry is freed when the
+       merged line is loaded for W, and lines waiting for B are held in flops. 64 entries
+       then cover a read latency of 124 cycles.
+     - workload: ``drains_per_kcycle`` 500.0 with the 100-cycle memory (goal 500)
+   * - R7
+     - Merges (read, add, write) and drains need 1.17 to 1.5 reads per cycle from one read
+       port. Two partials of one flow in consecutive cycles read the old value, and a
+       partial that merges as its entry is drained is lost.
+     - serious
+     - Drains and merges use the read port in alternate cycles, a read of an entry just
+       written takes the written word, and a drain clears the entry's fingerprint in its
+       read cycle.
+     - lines (one flow from two slices in one cycle, a merge at the drain instant, the
+       255-partial limit); message model
+   * - R8
+     - An AW is accepted with its W pending when ``rst_n`` asserts. After the reset the
+       next drain's W lands on the old line, or an old R on a reused ID is taken for a new
+       line.
+     - serious
+     - ``rst_n`` is the AXI4 port's ARESETn, so the far controller's port is reset with
+       it, as the protocol requires. Stated in "Interface of Cambrian-FC" and
+       "Integration of Cambrian-FC".
+     - core_reset (mid-traffic, with the memory's port reset too, and descriptors at E+3
+       and E+4)
+   * - R9
+     - A drain exports (line owned by another flow) or gets a read error, so no write
+       follows, and the next drain of that line waits forever for a B.
+     - minor
+     - A line is released when its record leaves for the export register if no write
+       follows.
+     - lines (foreign-owned line, then a second drain of the flow); axi_errors (read
+       error); message model
+   * - R10
+     - 4 x 160 + 85 + 2 x 12 = 749 um of contents against a 700 um die, with 15 um of
+       height unused over the slices.
+     - serious
+     - Slices of about 140 by 114 um with 30 um of rows above the macros, and a die of
+       about 690 by 122 um. The netlists have since set 149 by 114.5 um and 754 by 123 um
+       (L7).
+     - no testbench run; the floorplan derivation (``flow/floorplan.py``) and the CI check
+       of the placed design against the floorplan targets
+
+Findings of the protocol models
+-------------------------------
+
+Each counterexample of the models is kept as a seeded fault in ``make model`` and as a
+testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A descriptor that matches the operation three ahead reads no way, and that
+       operation's result is written straight in the cycle of the read, so it is then in
+       neither the buffer nor the result register. One new flow at cycle c and again at
+       c+3, nothing else: the second misses its record and allocates a second copy.
+     - serious
+     - A descriptor reads no way only when the newest operation of its set one or two
+       ahead is a descriptor of its flow ("Flow-cache slice", "Way reads in S1").
+     - pipeline model (seeded fault 1); line_rate (second descriptor 1 to 8 cycles later,
+       alone and with a flow of its set between)
+   * - M2
+     - S2 takes no copy of a result written straight in the previous cycle. A new flow at
+       cycle c and again at c+2: the first allocates an invalid way and is written in the
+       cycle in which the second, whose valid bits do not yet show it, reads nothing
+       there.
+     - serious
+     - The result register feeds S2 as well as S3.
+     - pipeline model (seeded fault 2); line_rate (spacing 2)
+   * - M3
+     - A scan is issued in the cycle in which a forced eviction takes the last FIFO place,
+       and its aging eviction then finds the FIFO full.
+     - serious
+     - The scanner counts the records in the FIFO, the eviction waiting for its push and
+       every operation in S1 to S3 against the FIFO's 4 places.
+     - pipeline model (seeded fault 3); overflow (aging operations meet forced evictions
+       at a full FIFO, by traffic rather than at one chosen cycle)
+
+Findings of later reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A descriptor that read nothing behind a same-flow miss that overflowed finds its
+       flow absent in a full set and needs a victim from ways it never read. Found in a
+       simulation of the slice alone with a macro model that scrambles unread words. The
+       pipeline model cannot reach it with two ways.
+     - serious
+     - A descriptor reads no way only if its set also has as many invalid ways as
+       descriptors of the set one and two ahead ("Flow-cache slice", "Way reads in S1").
+     - saturation overflows the buffer with misses into full sets, but has no same-flow
+       descriptor right behind the overflowing miss; no directed run yet
+   * - L2
+     - The plan put writes later than 6 cycles at one descriptor in 64. A descriptor in the
+       second slot of the two-in-three pattern is late whenever one older entry waits on
+       its way. Counting the write rules with evenly drawn ways and no merging gives 7.3%
+       of descriptors late (one in 14).
+     - serious, open
+     - Part of R2. No fix while every lookup reads every way. Real traffic merges: the
+       workload, with 86% hits, shows 224 cycles with a late write over 16,800
+       descriptors.
+     - workload (``late_writes``)
+   * - L3
+     - Full cache, miss-heavy traffic: with stamps that change once a tick, most ways have
+       equal ages, and "the lowest way on equal ages" sent almost every capacity
+       replacement to way 0 (11,529 way writes on way 0, 9,387 of 10,049 write events
+       late, 825 buffer overflows).
+     - serious
+     - Among ways of equal age the victim is the first from way fingerprint 1:0 upward,
+       the order of the invalid-way search ("Interface of Cambrian-FC", "Rules of the
+       slice"). The pipeline model follows it.
+     - aging (the victim among equal ages in sets C1 and C2 of every port); saturation
+       (buffer overflow on a run of writes to way 0)
+   * - L4
+     - With the late change, a descriptor with FIN that misses into a full set would evict
+       the capacity victim and then its own new record: two evictions in one operation,
+       which the scanner's room rule does not count, so an aging eviction can find the
+       FIFO full.
+     - serious (late change)
+     - A FIN or RST miss evicts its one-packet record and leaves the set unchanged, as an
+       overflowing miss does ("Cambrian-FC specification", "Late change").
+     - ECO testbench, not yet written
+   * - L5
+     - Trial synthesis of the top gave 32,442 to 36,241 cells of its own for a queue of 16
+       to 32 entries, against 17,000 planned and a ceiling of 34,000. A depth of 24 or 32
+       leaves no room.
+     - serious
+     - ``QUEUE_DEPTH`` 16, the depth nearest the plan. The current netlist has 31,635
+       cells, 7% under the ceiling. The tolerated burst is derived at 16 entries.
+     - synthesis of the top and the sign-off design check; no testbench run
+   * - L6
+     - A write of ``TABLE_BASE`` or ``TABLE_INDEX_BITS`` while lines are in flight lets a
+       drain under the new index pass the in-flight compare while a drain of the same
+       line under the old index is still open.
+     - minor
+     - The registers must only be changed while the queue is empty and nothing is
+       outstanding (``STATUS`` bits 4 and 5), as "Integration of Cambrian-FC" states.
+     - no run checks it
+   * - L7
+     - The synthesized slices are 149 um wide against 140, and the top region needs 114
+       um against 85, so the die is 754 by 123 um (6.1:1) against about 690 by 122.
+     - minor
+     - Accepted. The strip keeps its order, the channels stay at 11.7 um, and the outline
+       is frozen from the netlists at RTL freeze.
+     - CI check of the placed design against the floorplan targets
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - State
+   * - workload
+     - all ports at two in three, flush, exact accounting; rates and write latency
+     - passes
+   * - line_rate
+     - one flow at line rate, two flows in one way, six flows in one set, latencies of a
+       run on one way, a second descriptor 1 to 8 cycles after the first
+     - passes
+   * - saturation
+     - saturation by packets and bytes, back to back; buffer overflow
+     - passes
+   * - aging
+     - quiet flows age out at line rate across the stamp wrap; victim order
+     - passes
+   * - flush
+     - a full cache flushed under traffic, no drop
+     - passes
+   * - overflow
+     - new flows while the engine cannot read; every drop counted; aging against forced
+       evictions at a full FIFO
+     - passes
+   * - lines
+     - lines of two flows, second drains, one flow from two slices, merge at the drain, entry
+       limit
+     - passes
+   * - axi_errors
+     - read and write errors, responses out of order, back-pressure on every channel
+     - passes
+   * - core_reset
+     - core reset alone in mid-traffic with the memory port, first descriptors after it
+     - passes
+   * - ring_reset
+     - ring reset alone in mid-traffic, a lost response, the first request after it
+     - passes
+   * - ring_regs
+     - every register, status answers, passing frames
+     - passes
+   * - ``make model``
+     - message and pipeline models, and one seeded fault per check
+     - passes
+
+Each testbench run ends with ``BENCH PASS`` on the current RTL, in the testbench's own
+runs and under ``signoff run signoff/flow_cache.toml --only design,bench``. No run yet
+covers the late change (L4) or a same-flow descriptor right behind an overflowing miss
+(L1).

@@ -1,0 +1,662 @@
+Cambrian-FC specification
+=========================
+
+Cambrian-FC counts every packet of four 400GbE ports into per-flow records. Each port's
+parser hands the block one 96-bit descriptor per packet, at most one per cycle and two per
+three cycles sustained, with no way to hold it back. The block keeps a partial record of
+each active flow on chip and adds the partials into a 256-bit line per flow in an off-chip
+table, which it reads and writes over AXI4. A partial whose line belongs to another flow,
+or whose read fails, leaves on a 256-bit export stream to the collector. Every packet taken
+is counted exactly once across these places, and the few that cannot be (a record dropped
+at a full slice FIFO, a line whose write fails) are counted in registers.
+
+The block is built on ASAP7 for 892.9 MHz (period 1,119.9 ps) as two levels. The hardened
+slice ``flow_slice`` is placed four times (``u_slice0`` to ``u_slice3``, west to east), one
+per port. The top ``flow_cache`` holds the four slices, the write-combining queue, the
+write-back engine, the export stream, the registers and the ring node.
+
+What is seen at the ports and registers is specified in "Interface of Cambrian-FC", which
+this note does not repeat. The cycle schedules are in "Flow-cache slice" and "Top level of
+Cambrian-FC", and the layout of each level in "Slice implementation" and "Top-level
+implementation".
+
+
+Slice
+-----
+
+A slice has four ways of 256 sets. Each way is one ``fakeram_256x128`` single-port macro,
+and a word holds the tag (fingerprint bits 63:8), last and first seen, packets, bytes and
+the flag union. The set is fingerprint bits 7:0. The 1,024 valid bits sit in flip-flops, so
+that an eviction only clears a flop and a lookup skips ways that hold nothing.
+
+An operation passes four stages:
+
+- S0, the cycle in which the descriptor is at the port. It is registered with its stamp.
+- S1 compares set and fingerprint with the three operations ahead, reads the valid bits and
+  issues the way reads.
+- S2 takes the macro data and replaces each word by a newer copy from the result register
+  or the write buffer, and computes everything that does not depend on the operation one
+  ahead.
+- S3 decides hit, way, update and eviction against the result of the operation one ahead,
+  and writes the result straight into its way when that way is free.
+
+The one-cycle loop from the S3 result through the record select, the adder and the way
+choice back into S3 is the slice's critical path. The set and fingerprint compares, the
+tag matches and the age order are computed a stage earlier, so only selects sit on it.
+
+Each way is single-port and a lookup reads every valid way of its set, so at line rate a
+way is free for a write in one cycle of three. A result that cannot be written at once
+waits in an 8-entry write buffer, where a newer result for the same set and way replaces
+the waiting one. The buffer writes the oldest entry of each free way first. A result that
+finds no entry free is evicted with cause saturation and counted. An aging scanner and a
+flush walk the 1,024 records one way at a time in cycles without a descriptor, through the
+same pipeline, so they are ordered against descriptors like descriptors. Evictions leave
+through a 4-entry FIFO. The scanner issues only when the FIFO has room for every eviction
+that the operations in flight could make, so aging and flush never drop.
+
+The exact rules (allocation order, victim, saturation, aging, the read rule in S1, the
+write rules and the events) are in "Flow-cache slice".
+
+
+Top
+---
+
+Each slice's eviction port ends in a two-entry buffer at the top, which is the same for
+every slice. A round-robin arbiter moves one partial per cycle into a two-entry partial
+FIFO in front of the queue.
+
+The write-combining queue has 16 entries (derived below). Fingerprints sit in flops, the
+merged records (138 bits) in three ``fakeregfile_32x46`` macros. A partial whose flow waits
+in the queue is added to it, otherwise it takes the tail entry. The macros have one read
+port, which drains and merges use in alternate cycles, so new flows are taken one per
+cycle and merges one per two cycles. A merge that follows a write to the same entry
+takes the written word. A drain clears the entry's fingerprint in the cycle it reads it,
+so a later partial of that flow opens a new entry.
+
+The write-back engine drains the head entry at most once every two cycles. It reads the
+flow's line, adds the record when the line is empty or owned by the same fingerprint, and
+writes the line back. A line owned by another flow, or a read answered with an error,
+sends the record out the export stream instead. A drain whose line is in flight waits,
+and every later drain waits behind it. Reads and writes use separate spaces of 64 IDs.
+The ``fakeram7_64x256`` line buffer holds the record of each outstanding read, one entry
+per read ID, and is freed when the merged line is loaded for W. Lines waiting for B are
+held with their write IDs in flops.
+
+Registers sit in the core domain behind the ring node, which runs on ``ring_clk``. The
+slices have no registers of their own, and report events to counters in the top.
+
+Rules of ordering
+~~~~~~~~~~~~~~~~~
+
+These rules carry the invariant that every packet is counted once. The protocol models
+below check them.
+
+- One transaction per off-chip line. A line is in flight from its drain until its B, or
+  until the record leaves for the export register when no write follows. The in-flight
+  set is exactly the busy read IDs and the busy write IDs with their line indices.
+- The drain compares the head's line with the in-flight set before it reads the entry.
+  While the head waits, partials of its flow still merge into it.
+- A full queue still takes a partial that merges into a waiting entry. A partial that
+  needs a new entry waits at the queue input, and the buffers behind it fill.
+- ``axi_rready`` falls while the response register cannot pass a response on, because the
+  outcome (write or export) is known only from the data.
+- A write answered with an error is counted in ``AXI_WRITE_ERRORS``, and its drained
+  record is lost with it. The accounting takes the line to be left as it was by the
+  controller, so only that record is lost.
+- ``TABLE_BASE`` and ``TABLE_INDEX_BITS`` change the line of later drains only. They must be
+  changed only while the queue is empty and ``STATUS`` bit 5 is set, or two drains of one
+  line can be in flight under different indices.
+
+
+Floorplan
+---------
+
+The block is a strip between the parser row (north) and the memory subsystem (south). From
+west to east it holds a west margin, slice 0, a channel, slice 1, the top region, slice 2,
+a channel, slice 3 and an east margin. Slices 2 and 3 are mirrored (MY), so every slice's
+pin edge, and with it its eviction port, faces the top region.
+
+.. list-table:: Edges
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - each port's descriptors above its slice, in the parser's pin order; ``clk`` and
+       ``rst_n`` over the top region
+   * - south
+     - AXI4 and export (889 pins), centred under the top region
+   * - west
+     - ``time_base`` and the ring input, registered in the west margin
+   * - east
+     - ring output, registered in the east margin
+
+In a slice the four way macros (16.72 by 84 um, pins on one long side on M4) stand
+upright and flush with the south edge, in back-to-back pairs so that every pin side faces
+a channel of logic. About 30 um of rows above them carry the pipeline, the write buffer,
+the FIFO and all horizontal wiring, because no signal of the slice can cross a macro. The
+top region holds the line buffer against the south edge, over the AXI pins, and the queue
+macros in one column above it.
+
+Slices route signals on M1 to M5 and end their supply straps on M5, so the top routes over
+them on M6 and M7. M8 and M9 carry power. The end slices' eviction buses cross a channel
+and the next slice on M6 and M7, about 160 um, with a register at each end.
+
+The sizes below are the plan's, derived from the estimates. "Top-level implementation",
+section "Derivation", gives the outline that the synthesized netlists set, which is what
+the layout uses.
+
+.. list-table:: Floorplan derivation
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Plan
+     - From the netlists
+   * - slice core
+     - 4 macros of 1,404.5 um2 = 5,618 um2, plus about 3,000 um2 of cells, at 53%:
+       8,618 / 0.53
+     - 16,260 um2
+     - 17,062 um2
+   * - slice height
+     - 84 um of macro plus 30 um of rows
+     - 114 um
+     - 114.48 um
+   * - slice width
+     - 16,260 / 114
+     - about 140 um
+     - 149.04 um
+   * - top region
+     - 1,862 um2 of macros plus about 3,500 um2 of cells, over 114 um of height
+     - 85 um
+     - 114.05 um
+   * - die width
+     - 2 x 10 (margins) + 4 x 140 + 2 x 12 (channels) + 85
+     - about 690 um
+     - 754.27 um
+   * - die height
+     - 114 + 2 x 4 um
+     - about 122 um
+     - 123.12 um
+   * - aspect
+     - width / height
+     - 5.7:1
+     - 6.1:1
+
+The channels between slices stay at 12 um or less (11.66 um), so they hold repeaters and
+the top's wires and no logic. The south pins fit under the top region: 889 pins at
+0.096 um, alternating M5 and M7, take 85.3 um of its 114 um.
+
+
+Clocking
+--------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1,119.9 ps (892.9 MHz), 10 ns in shift
+     - slices, queue, engine, ports, registers and counters
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - ring node only
+
+There are two modes. In ``func`` both clocks run at their own rate and ``scan_en`` is low.
+In ``shift`` both run at 10 ns and ``scan_en`` is high. The clocks meet only in the ring
+handshake. The request, the acknowledge and the core's out-of-reset flag each cross
+through a ``sync_bit`` (two flops), and the address, data and response words are held
+stable while the handshake that carries them is raised.
+
+Clock gating uses only ``rtl/clock_gate.sv`` (``ICGx1_ASAP7_75t_R``), whose test enable is
+``scan_en``, so every gated register shifts. Gates cover the pipeline payload, each buffer
+and FIFO entry, each set's group of valid bits, and the top's counters and queue entries.
+
+Full scan uses 24 chains, each in one clock domain, so no lockup latch is needed: four per
+slice (``scan_in`` bits 4s+3 to 4s), seven for the top's ``clk`` domain (16 to 22) and one
+for ``ring_clk`` (23). The reset synchronizers' flops and the first flop of each
+synchronizer are in no chain. ``test_mode`` bypasses both reset synchronizers, so the reset
+pins drive the logic directly in scan.
+
+
+Resets
+------
+
+Each domain has its own reset, asynchronous at the pin and released through a
+``reset_sync`` in that domain. Every other flop has a synchronous reset or none, because
+the ASAP7 scan flops have no asynchronous one.
+
+- A core reset (``rst_n``) alone clears the valid bits, the pipelines, the queue, the engine
+  and every register and counter. No descriptor is taken while it lasts, and the AXI and
+  export valid and ready outputs are low. The ring node keeps running and answers an access
+  to a core register with status 1. ``rst_n`` is the ARESETn of the AXI4 port, so the far
+  controller's port is reset with it, and no response arrives for a transaction issued
+  before it.
+- A ring reset (``ring_rst_n``) alone clears only the ring node. The core keeps its
+  configuration, counts and records, and an access already seen by the core completes
+  there with its response lost.
+
+The cycles at which each domain leaves reset, and the first transfer taken after it, are
+in "Interface of Cambrian-FC", section "Resets".
+
+
+Late change: end-of-flow export
+-------------------------------
+
+The base revision goes without end-of-flow export. With it, a descriptor carrying FIN (bit
+80) or RST (bit 82) updates its record and evicts it in the same pass, freeing the way.
+It goes in after netlist freeze, as an ECO script on the routed slice that all four
+instances use, with the clock tree, the SRAM placement and the pins frozen and under 1% of
+the slice's instances (about 185 of 18,500) added or moved.
+
+In the slice the eviction after an update is already one condition (``close_record``),
+which is saturation in the base revision. The change adds FIN or RST of the descriptor in
+S3 to it. The flags already travel with the descriptor to S3 for the flag union, so the
+term is one more input of the gate that forms ``close_record``. No new flop is needed, and
+the loop keeps 170 ps of the period for it (see the loop budget below).
+
+The ECO follows these rules, which keep every other rule of the slice as it is:
+
+- The eviction has cause saturation and counts in ``EVICT_SATURATION``. The 2-bit cause
+  and the top are unchanged.
+- A hit with FIN or RST evicts the updated record and leaves its way invalid, as a
+  saturation does.
+- A miss with FIN or RST evicts its one-packet record and leaves the set unchanged, with
+  no allocation and no capacity eviction, as an overflowing miss does. Otherwise a miss into
+  a full set would make two evictions in one operation, which the FIFO room rule of the
+  scanner does not count.
+
+Both paths already exist in the base revision, so the pipeline model covers them.
+
+
+Derivations
+-----------
+
+Write schedule and buffer size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At line rate the port pattern is two descriptors and one idle cycle. S1 holds the idle
+slot one cycle in three, and in that cycle no lookup reads any way, so each way has one
+free cycle in three. A descriptor in the first slot reaches S3 in a free cycle and is
+written straight, 3 cycles after it was presented. One in the second slot reaches S3 a
+cycle later and waits for the next free cycle, 5 cycles after it was presented.
+
+Descriptors spread over the four ways load each way with 2/3 x 1/4 = 1/6 write per cycle
+against a capacity of 1/3, so the buffer is needed only for clusters. Merging bounds the
+case of one flow at line rate: its results replace one another in a single entry, which
+needs one free cycle in three.
+
+We size the buffer for clusters over all four ways. In a frame of three cycles a way
+receives two, one or no writes with probabilities 1/16, 6/16 and 9/16 and loses one, so
+its backlog rises one step with probability 1/16 and falls with 9/16. The backlog of one
+way then exceeds k entries with probability about 9^-k, so the four ways together rarely
+hold more than a few. The count of write latencies below, which follows the buffer cycle by
+cycle, needed more than 8 entries about once in 170,000 frames (4 times in 2 million
+cycles), and more than 4 in one cycle of about 1,800. Eight entries keep overflows rare at
+sustained line rate with no merging. An overflow costs no accuracy, only an early eviction
+that the queue merges.
+
+Descriptor to SRAM write
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement is a write within 6 cycles of the descriptor. A run of descriptors that
+write one way in different sets takes one free cycle each, oldest first.
+
+.. list-table:: Run on one way, starting in the first slot (idle cycle at g)
+   :header-rows: 1
+
+   * - Descriptor presented
+     - g+1
+     - g+2
+     - g+4
+     - g+5
+   * - Written in cycle
+     - g+4
+     - g+7
+     - g+10
+     - g+13
+   * - Latency
+     - 3
+     - 5
+     - 6
+     - 8
+
+Three consecutive writes to one way meet 6 cycles and the fourth takes 8, when the run
+starts in the first slot. A run that starts in the second slot takes 5, 6 and 8. The plan
+estimated the late fraction from runs of four alone, (1/4)^3 = 1/64. The second slot makes
+it larger. A second-slot descriptor is late whenever one older entry still waits on its way
+at its first free cycle, and that happens when the first-slot descriptor before it went to
+the same way and was itself held back, so about 1/4 x 1/4 = 1/16 of second-slot
+descriptors are late from that case alone. Counting the write rules of "Flow-cache slice"
+over 1.3 million descriptors with the ways drawn evenly and no merging gives 7.3% of
+descriptors later than 6 cycles (about one in 14), with the latency distributed as 3
+(33%), 5 (45%), 6 (15%), 8 (5%), 9 and more (2%).
+
+No schedule of a single-port way meets 6 cycles for every descriptor while every lookup
+reads every valid way, and a scheme that reads fewer ways (partial tags in flops) costs
+about 5,000 flops per slice. We keep full reads. ``LATE_WRITES`` and ``MAX_WRITE_LATENCY``
+measure the figure in the sustained workload run, whose traffic is 86% hits and merges
+much of it: it shows a worst latency of 10 cycles and 224 cycles with a late write over
+16,800 descriptors. The item stays open (see "Design review of Cambrian-FC").
+
+Aging sweep
+~~~~~~~~~~~
+
+The scanner visits 1,024 records, one per cycle without a descriptor. At line rate that is
+one cycle in three, so a sweep takes 3 x 1,024 = 3,072 cycles, and with the port idle
+1,024 cycles. A tick of the time base is at least 4,096 cycles, so every record is examined
+at least once per tick at line rate. A record is therefore evicted within one tick after
+its last-seen age passes ``AGING_TIMEOUT``, and the first-seen rule (age 2^15 or more) acts
+long before a 16-bit stamp wraps at 2^16 ticks. Heavy eviction slows the sweep, because
+the scanner waits for FIFO room. The 2^15 ticks of margin (at least 1.3 x 10^8 cycles)
+absorb any such delay.
+
+Queue rates and depth
+~~~~~~~~~~~~~~~~~~~~~
+
+The queue takes one new flow per cycle and one merge per two cycles, and the engine drains
+one record per two cycles. Sustained eviction faster than one record per two cycles cannot
+be drained, so the queue exists for bursts, and the burst it absorbs scales with its depth.
+
+The requirement accepts 16 to 32 entries, chosen to bring the top nearest its planned size.
+Trial synthesis at the slow corner (RVT, slices as black boxes) gave these counts for the
+top, against the planned 17,000 cells of its own:
+
+.. list-table:: Trial synthesis of the top
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - Cells
+   * - 32
+     - 36,241
+   * - 24
+     - 34,378
+   * - 16
+     - 32,442
+
+Depth 16 comes nearest, so ``QUEUE_DEPTH`` is 16. Every depth lies far above the plan,
+because the in-flight line table (2 x 64 indices of 24 bits), the counters and the port
+registers dominate rather than the queue. The current top netlist has 31,635 cells against
+a ceiling of 34,000 in the sign-off limits.
+
+The tolerated burst at 16 entries:
+
+- All four slices evicting new flows at the arbiter's rate of one per cycle: the queue gains
+  1/2 entry per cycle and is full after 32 cycles and 32 partials. The top's eviction
+  buffers (4 x 2), the partial FIFO (2) and the slices' FIFOs (4 x 4) hold 26 more, which
+  fill at 1/2 per cycle in 52 cycles. About 84 partials in a row are taken before a slice
+  has to drop.
+- One slice alone at its peak of two evictions per three cycles: the queue gains 1/6 entry
+  per cycle, so it fills after 96 cycles and 64 partials, and that slice's own 8 places of
+  buffering (FIFO, eviction buffer and partial FIFO) last 48 cycles more. About 96 partials
+  in a row are taken.
+
+At 32 entries both bursts grow by 32 and 64 partials. Merges need no entry and do not count
+against these figures.
+
+Outstanding transactions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At one drain per two cycles, a resource held for H cycles per drain needs H/2 entries.
+With a memory that answers R and B 100 cycles after AR and AW:
+
+.. list-table:: Lifetime of a drain (schedule of "Top level of Cambrian-FC")
+   :header-rows: 1
+
+   * - Resource
+     - Held for
+     - Busy at L = 100
+     - Entries
+   * - read ID and line-buffer entry
+     - L + 4 cycles
+     - 52
+     - 64
+   * - write ID and in-flight entry
+     - L + 2 cycles
+     - 51
+     - 64
+
+The 64 read IDs and line-buffer entries sustain full rate up to a read latency of
+2 x 64 - 4 = 124 cycles, 24 cycles above the testbench's memory. Had an entry been held
+from AR to B, as first planned, it would be busy about 2L + 4 = 204 cycles and 64 entries
+would sustain only 64 / 204 = 0.31 drains per cycle. The in-flight set holds about 103
+lines at L = 100.
+
+Loop path at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same-flow loop is one cycle from the S3 result register back to it. At SS, 0.63 V and
+100 C, with ``DFFHQNx1_ASAP7_75t_R`` timing from the kit's slow-corner Liberty:
+
+.. list-table:: Loop budget
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 1,119.9
+   * - setup uncertainty
+     - -30
+   * - clock to output (about 20 ps clock slew, light load)
+     - -95
+   * - setup of the capture flop
+     - -20
+   * - skew between launch and capture in one leaf group
+     - -20
+   * - left for the data path, derated
+     - 955
+   * - logic at the corner, after the 5% derate (955 / 1.05)
+     - about 910
+
+The first path out of a way macro has 240 ps of the macro (218 ps, plus 10% derate for its
+typical-only timing view) ahead of about 800 ps for the tag compare, which ends in an S2
+register. Synthesis of the slice at a period cut to 950 ps still met timing, so the loop
+keeps at least 170 ps (15%) for the later term of the ECO ("Flow-cache slice", section
+"Size and timing"). These figures rest on a typical-only SRAM model and are estimates.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop limit is 2.5% per rail for the whole block. A slice's drop adds to the
+drop of the top's grid that feeds it, so the limit is divided between the levels: 1.0%
+inside a slice and 1.5% in the top, each judged by sign-off at its own level. The top takes
+the larger share because its M8 and M9 grid carries the current of all four slices along
+the strip, while a slice's M5 straps (every 5.4 um, at most 2.7 um of rail from a via
+stack) are short.
+
+The macros are counted at the specification's figures:
+
+.. list-table:: Macro power
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - mW
+   * - slice
+     - 4 x ``fakeram_256x128`` at 3 mW
+     - 12
+   * - top
+     - ``fakeram7_64x256`` at 3 mW, 3 x ``fakeregfile_32x46`` at 1 mW
+     - 6
+   * - block
+     - 4 slices and the top
+     - 54
+
+Cell power comes from the activity of the sustained workload run.
+
+
+Protocol models
+---------------
+
+The ordering of the eviction path and the forwarding of the slice pipeline are checked
+with two Murphi models (``model/murphi``, run by ``make model`` outside CI). Each model is
+at the smallest size at which requests collide, and each run must finish in five minutes.
+``make model`` also runs one seeded fault per check and requires each to be caught by that
+check, so every check has been seen to fail.
+
+Message model
+~~~~~~~~~~~~~
+
+``messages.m`` holds two slices, three flows of which two share one off-chip line, a
+queue of two entries taking at most two partials each, two read IDs and two write IDs, and
+five descriptors in all. Slices evict whole records, and a forced eviction that meets a
+full slice FIFO is dropped. The far controller answers reads and writes in any order, and
+any response can be an error. The collector takes exports at any time. A message that a
+state does not expect is an error.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``pipeline.m`` steps the slice cycle by cycle, one rule firing per clock, with S0 to S3,
+the result register, the valid flops, the way macros, the write buffer in age order, the
+eviction register and FIFO, and the aging scanner. It follows the schedule of "Flow-cache
+slice": the read rule in S1, the buffer copy and result register in S2, write steps 1 to
+5 with renewal, the overflow rule and the scanner's room rule. Descriptors come at most
+two in three cycles. A reference state of the set is updated beside the pipeline in S3
+order.
+
+Two sizes are run. One set, two ways, three flows and a one-entry buffer reach capacity
+evictions and overflows. Two sets with a two-entry buffer reach two entries waiting on one
+way. Both have the four-entry FIFO of the design, packet counts that saturate at 2 and a
+one-bit time base that may tick in any cycle.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Check
+     - Seeded fault that it catches
+   * - messages
+     - one transaction per line, over AR, R, AW/W and B
+     - a line released when W is sent instead of at B
+   * - messages
+     - every packet in exactly one place, per flow and in every state
+     - a line owned by another flow written anyway
+   * - messages
+     - the eviction path drains: from every state, a state with every queue, channel and
+       register empty is reachable (deadlock and livelock)
+     - a line not released when its record is exported
+   * - messages
+     - one open queue entry per flow
+     - no merging in the queue
+   * - messages
+     - a line holds only flows of its own index
+     - a write sent to the wrong line
+   * - messages
+     - an R or a B with no transaction outstanding is an error
+     - a controller that sends a stray R, or a stray B
+   * - pipeline
+     - S3 decides as the reference does (hit, way, victim, new record, eviction)
+     - a descriptor that reads nothing when it matches the operation three ahead; S1
+       without the buffer copy
+   * - pipeline
+     - S3 never scans a way that nobody read or forwarded
+     - S2 without the result register
+   * - pipeline
+     - S3 never chooses a victim among ways that nobody read or forwarded
+     - S3 that takes no word of a full set
+   * - pipeline
+     - S3 sees the reference's valid bits
+     - S2 valid bits without the S3 result
+   * - pipeline
+     - valid flops, buffer and macros hold the reference after every cycle
+     - a new record written into the next way
+   * - pipeline
+     - no tag in two ways of the slice's own state
+     - a match in the last way ignored
+   * - pipeline
+     - one buffer entry per set and way
+     - a result that joins the buffer instead of replacing its entry
+   * - pipeline
+     - a scan eviction never finds the FIFO full
+     - the room rule without the operations in S1 to S3 (run with a two-entry FIFO, where
+       the search reaches it sooner)
+
+Order is covered by the first two checks of the message model, since a drain that read a
+line before the previous write to it landed would lose that write's packets.
+
+Results
+~~~~~~~
+
+.. list-table:: ``make model``, two threads
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - messages
+     - 929,363
+     - 54 s
+     - no error
+   * - pipeline, one set
+     - 1,510,812
+     - 132 s
+     - no error
+   * - pipeline, two sets
+     - 1,680,844
+     - 183 s
+     - no error
+
+The whole of ``make model``, with the compiles and the seeded faults, took 13 min 49 s.
+Seeded faults run on one thread, so that the search order, and with it the check that
+fails first, is the same in every run. Each is caught within seconds, except the room rule
+(about 50 s), the S1 read without the buffer copy (about 100 s) and the lost line release
+(about 100 s, because the liveness check follows the full search). Times vary with the load
+of the machine.
+
+Findings
+~~~~~~~~
+
+The pipeline model found three faults in the slice as first planned. Each is fixed in the
+schedule of "Flow-cache slice", kept as a seeded fault, and has a testbench case (see
+"Design review of Cambrian-FC"):
+
+- A descriptor that matched the operation three ahead read no way. That operation's
+  result is written straight in the cycle of the read and is then in neither the buffer
+  nor the result register. Failing case: one new flow presented at cycle c and again at
+  c+3, nothing else. The second descriptor misses its own record and allocates a second
+  copy. The read rule now uses only the operations one and two ahead.
+- S2 took no copy of the result written straight in the previous cycle. Failing case: a
+  new flow at cycle c and again at c+2. The first allocates an invalid way and is written
+  straight in the cycle in which the second, whose valid bits do not yet show it, reads
+  nothing from that way. The result register now feeds S2 as well as S3.
+- A scan could be issued in the cycle in which a forced eviction took the last FIFO place,
+  and its aging eviction then found the FIFO full. The scanner now counts every operation in
+  S1 to S3 and the eviction waiting for its push against the FIFO's room.
+
+A fourth case was found in a simulation of the slice alone rather than by the model: a
+descriptor that read nothing behind a same-flow miss that overflowed needed a victim. The read rule
+therefore also asks for as many invalid ways as descriptors of the set one and two ahead.
+
+In writing the models we decided the points under "Rules of ordering" and these:
+
+- An overflowing miss evicts its new record and leaves the set unchanged, so one operation
+  makes at most one eviction. The late change keeps this (see above).
+- An eviction removes the waiting buffer entry of its set and way, unless that entry is
+  written in the same cycle.
+- The valid bits that S2 uses are those of the flops as they stand plus the S3 result, so
+  evictions need no buffer entry.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Cycle timing of the top. The message model sends AW and W as one message and moves a
+  response on in one step. The queue's alternation of drains and merges on the read port,
+  the merge that meets a drain in its read cycle, and the two-cycle drain spacing are left
+  to the testbench.
+- Resets of either domain, left to the testbench.
+- Flush operations. The pipeline model issues aging operations only. A flush operation
+  differs only in its eviction condition, which the aging condition covers when the time
+  base ticks.
+- First-seen aging, bytes, and counts above 2 packets.
+- The read rule's condition of enough invalid ways. It protects a case that needs an
+  overflowing miss while a third operation reads the victim's way, which two ways cannot
+  reach, so removing the condition is not caught. The testbench's overflow run covers it.
+- The design's 8 buffer entries and four ways. The rules do not depend on these sizes, but
+  a fault that needs more entries or ways than the model has is not found.

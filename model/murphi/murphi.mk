@@ -1,0 +1,35 @@
+# PROTOCOL MODELS
+
+MURPHI_DIR := model/murphi
+MURPHI_BUILD := $(or $(BUILD),build)/murphi
+MURPHI_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=300 sh $(MURPHI_DIR)/run.sh
+
+.PHONY: model murphi murphi-install
+
+model: murphi
+
+murphi-install:
+	@command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	@command -v rumur > /dev/null
+
+# Each seeded fault must be caught by the check named after it.
+murphi: murphi-install
+	$(MURPHI_RUN) messages 0 $(MURPHI_BUILD)
+	$(MURPHI_RUN) pipeline 0 $(MURPHI_BUILD)
+	$(MURPHI_RUN) pipeline 0 $(MURPHI_BUILD) '' pipeline_two_sets SETS=2 BUFFER=2
+	$(MURPHI_RUN) messages 1 $(MURPHI_BUILD) 'one transaction per line'
+	$(MURPHI_RUN) messages 2 $(MURPHI_BUILD) 'every packet in exactly one place'
+	$(MURPHI_RUN) messages 3 $(MURPHI_BUILD) 'the eviction path drains'
+	$(MURPHI_RUN) messages 4 $(MURPHI_BUILD) 'one open queue entry per flow'
+	$(MURPHI_RUN) messages 5 $(MURPHI_BUILD) 'a line holds only its own flows'
+	$(MURPHI_RUN) messages 6 $(MURPHI_BUILD) 'R with no read outstanding'
+	$(MURPHI_RUN) messages 7 $(MURPHI_BUILD) 'B with no write outstanding'
+	$(MURPHI_RUN) pipeline 1 $(MURPHI_BUILD) 'S3 decides on a stale view'
+	$(MURPHI_RUN) pipeline 2 $(MURPHI_BUILD) 'S3 scans a way that nobody read'
+	$(MURPHI_RUN) pipeline 3 $(MURPHI_BUILD) 'scan eviction finds the FIFO full' pipeline_fault3 FIFO_DEPTH=2
+	$(MURPHI_RUN) pipeline 4 $(MURPHI_BUILD) 'S3 decides on a stale view'
+	$(MURPHI_RUN) pipeline 5 $(MURPHI_BUILD) 'S3 sees a stale valid bit'
+	$(MURPHI_RUN) pipeline 6 $(MURPHI_BUILD) 'hold the reference'
+	$(MURPHI_RUN) pipeline 7 $(MURPHI_BUILD) 'no tag in two ways'
+	$(MURPHI_RUN) pipeline 8 $(MURPHI_BUILD) 'one buffer entry per set and way' pipeline_fault8 BUFFER=2
+	$(MURPHI_RUN) pipeline 9 $(MURPHI_BUILD) 'S3 chooses a victim among ways that nobody read'
