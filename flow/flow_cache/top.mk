@@ -75,3 +75,5 @@ top-floorplan-check:
 top-picture:
 	LEF_FILES="$(TOP_LEFS)" PLACED_DEF=$(TOP_PLACED_DEF) PICTURE=$(TOP_BUILD)/top_placed.png \
 	  $(PICTURE) flow/scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	LEF_FILES="$(TOP_LEFS)" PLACED_DEF=$(TOP_PLACED_DEF) PICTURE=$(TOP_BUILD)/strip_small.png PICTURE_RESOLUTION=0.8 \
+	  $(PICTURE) flow/scripts/picture.tcl >> $(TOP_BUILD)/picture.log 2>&1
