@@ -1,0 +1,1889 @@
+module flow_cache_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID               = 12'h000;
+  localparam logic [11:0] CONTROL          = 12'h004;
+  localparam logic [11:0] STATUS           = 12'h008;
+  localparam logic [11:0] AGING_TIMEOUT    = 12'h00C;
+  localparam logic [11:0] TABLE_BASE_LO    = 12'h010;
+  localparam logic [11:0] TABLE_BASE_HI    = 12'h014;
+  localparam logic [11:0] TABLE_INDEX_BITS = 12'h018;
+
+  localparam int DESCRIPTORS       = 0;   // slice counters, in address order
+  localparam int HITS              = 1;
+  localparam int MISSES            = 2;
+  localparam int EVICT_CAPACITY    = 3;
+  localparam int EVICT_AGING       = 4;
+  localparam int EVICT_SATURATION  = 5;
+  localparam int EVICT_FLUSH       = 6;
+  localparam int BUFFER_OVERFLOWS  = 7;
+  localparam int DROPS             = 8;
+  localparam int LATE_WRITES       = 9;
+  localparam int MAX_WRITE_LATENCY = 10;
+  localparam int DROPPED_PACKETS   = 11;
+  localparam int DROPPED_BYTES     = 12;
+  localparam int SLICE_COUNTERS    = 13;
+
+  localparam int QUEUE_ALLOCATIONS = 0;   // top counters, in address order
+  localparam int QUEUE_MERGES      = 1;
+  localparam int DRAINS            = 2;
+  localparam int LINES_WRITTEN     = 3;
+  localparam int EXPORTS           = 4;
+  localparam int AXI_READ_ERRORS   = 5;
+  localparam int AXI_WRITE_ERRORS  = 6;
+  localparam int TOP_COUNTERS      = 7;
+
+  localparam logic [31:0] BLOCK_ID = 32'hCAFC_0001;
+
+  function automatic logic [11:0] slice_register(int slice, int counter);
+    return 12'(12'h100 + 12'h40 * slice + 4 * counter);
+  endfunction
+
+  function automatic logic [11:0] top_register(int counter);
+    return 12'(12'h200 + 4 * counter);
+  endfunction
+
+  // CLOCKS
+  real    period_ns;
+  logic   clk;
+  logic   ring_clk;
+  longint cycle;                          // number of the last rising edge of clk
+
+  initial begin
+    period_ns = 1.1199;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    cycle = 0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts on an odd phase, so its edges drift against clk.
+  initial begin
+    ring_clk = 1'b0;
+    #3.7;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // DESIGN
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic [31:0]  time_base;
+  logic         desc_valid [4];
+  logic [95:0]  desc_data [4];
+  logic [5:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic         export_valid;
+  logic         export_ready;
+  logic [255:0] export_data;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  flow_cache dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc0_valid    (desc_valid[0]),
+    .desc0_data     (desc_data[0]),
+    .desc1_valid    (desc_valid[1]),
+    .desc1_data     (desc_data[1]),
+    .desc2_valid    (desc_valid[2]),
+    .desc2_data     (desc_data[2]),
+    .desc3_valid    (desc_valid[3]),
+    .desc3_data     (desc_data[3]),
+    .time_base      (time_base),
+    .axi_awid       (axi_awid),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bid        (axi_bid),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_arid       (axi_arid),
+    .axi_araddr     (axi_araddr),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rid        (axi_rid),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .export_valid   (export_valid),
+    .export_ready   (export_ready),
+    .export_data    (export_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH MODULES
+  descriptor_driver source0 (.clk(clk), .cycle(cycle), .valid(desc_valid[0]), .data(desc_data[0]));
+  descriptor_driver source1 (.clk(clk), .cycle(cycle), .valid(desc_valid[1]), .data(desc_data[1]));
+  descriptor_driver source2 (.clk(clk), .cycle(cycle), .valid(desc_valid[2]), .data(desc_data[2]));
+  descriptor_driver source3 (.clk(clk), .cycle(cycle), .valid(desc_valid[3]), .data(desc_data[3]));
+
+  axi_memory memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .cycle   (cycle),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  export_sink sink (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .cycle (cycle),
+    .valid (export_valid),
+    .data  (export_data),
+    .ready (export_ready)
+  );
+
+  ring_master ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_data   (ring_out_data)
+  );
+
+  // ERRORS
+  int errors;
+  bit ending;
+
+  function automatic void complain(string text);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at edge %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int all_errors();
+    return errors + memory.errors + sink.errors + ring.errors
+           + source0.errors + source1.errors + source2.errors + source3.errors;
+  endfunction
+
+  task automatic finish_run();
+    ending = 1'b1;
+    if (all_errors() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", all_errors());
+    $finish;
+  endtask
+
+  // DESCRIPTOR PORTS
+  function automatic void push(int port, logic [63:0] fingerprint, logic [15:0] length, logic [7:0] flags,
+                               int gap = 0, longint at = -1);
+    case (port)
+      0: source0.push(fingerprint, length, flags, gap, at);
+      1: source1.push(fingerprint, length, flags, gap, at);
+      2: source2.push(fingerprint, length, flags, gap, at);
+      default: source3.push(fingerprint, length, flags, gap, at);
+    endcase
+  endfunction
+
+  function automatic bit sources_busy();
+    return source0.busy() || source1.busy() || source2.busy() || source3.busy();
+  endfunction
+
+  function automatic void clear_sources();
+    source0.queued_data.delete();
+    source0.queued_gap.delete();
+    source0.queued_at.delete();
+    source1.queued_data.delete();
+    source1.queued_gap.delete();
+    source1.queued_at.delete();
+    source2.queued_data.delete();
+    source2.queued_gap.delete();
+    source2.queued_at.delete();
+    source3.queued_data.delete();
+    source3.queued_gap.delete();
+    source3.queued_at.delete();
+  endfunction
+
+  task automatic wait_sources();
+    while (sources_busy())
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // TIME BASE
+  int     tick_cycles;
+  longint next_tick;
+
+  initial begin
+    time_base = 32'h0003_FFF0;
+    tick_cycles = 4096;
+    next_tick = 4096;
+  end
+
+  // A run sets its start value before the first edge, after the value above.
+  task automatic start_time_base(logic [31:0] value, longint first_tick);
+    #0.05;
+    time_base = value;
+    next_tick = first_tick;
+  endtask
+
+  always @(negedge clk) begin
+    if (cycle + 1 >= next_tick) begin
+      time_base = time_base + 1;
+      next_tick = next_tick + tick_cycles;
+    end
+  end
+
+  // RESETS AND QUIET OUTPUTS
+  bit     in_core_reset;
+  int     core_low_edges;
+  longint release_edge;                   // edge E of the last core reset
+  logic [31:0] time_seen [4];
+
+  initial begin
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    in_core_reset = 1'b0;
+    core_low_edges = 0;
+    release_edge = -1;
+    errors = 0;
+    ending = 1'b0;
+    next_line = 0;
+  end
+
+  function automatic void check_quiet_outputs();
+    if ({axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready, export_valid} !== 6'b0)
+      complain($sformatf("core in reset, yet AXI valid or ready or export_valid is high: ar %b aw %b w %b r %b b %b export %b",
+                         axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready, export_valid));
+  endfunction
+
+  function automatic bit core_live();
+    return rst_n && !in_core_reset && release_edge >= 0 && cycle >= release_edge + 4;
+  endfunction
+
+  // SHADOW OF WHAT WAS TAKEN
+  longint      sent_packets[logic [63:0]];
+  longint      sent_bytes[logic [63:0]];
+  logic [31:0] sent_first[logic [63:0]];
+  logic [31:0] sent_last[logic [63:0]];
+  logic [7:0]  sent_flags[logic [63:0]];
+  longint      taken[4];
+  longint      first_taken[4];
+  longint      last_taken[4];
+  bit          valid_last[4];
+  bit          valid_before[4];
+
+  function automatic bit earlier(logic [31:0] a, logic [31:0] b);
+    return $signed(a - b) < 0;
+  endfunction
+
+  function automatic void take(int port, logic [95:0] descriptor, logic [31:0] stamp);
+    logic [63:0] fingerprint;
+    fingerprint = descriptor[63:0];
+    if (!sent_packets.exists(fingerprint)) begin
+      sent_packets[fingerprint] = 0;
+      sent_bytes[fingerprint] = 0;
+      sent_first[fingerprint] = stamp;
+      sent_last[fingerprint] = stamp;
+      sent_flags[fingerprint] = 0;
+    end
+    sent_packets[fingerprint] += 1;
+    sent_bytes[fingerprint] += longint'(descriptor[79:64]);
+    if (earlier(stamp, sent_first[fingerprint]))
+      sent_first[fingerprint] = stamp;
+    if (earlier(sent_last[fingerprint], stamp))
+      sent_last[fingerprint] = stamp;
+    sent_flags[fingerprint] |= descriptor[87:80];
+    if (taken[port] == 0)
+      first_taken[port] = cycle;
+    last_taken[port] = cycle;
+    taken[port]++;
+  endfunction
+
+  always @(posedge clk) begin
+    time_seen[cycle % 4] = time_base;
+    if (!rst_n) begin
+      if (!in_core_reset) begin
+        in_core_reset = 1'b1;
+        core_low_edges = 0;
+      end
+      core_low_edges++;
+      if (core_low_edges >= 3)
+        check_quiet_outputs();
+    end else begin
+      if (in_core_reset) begin
+        in_core_reset = 1'b0;
+        release_edge = cycle;
+      end
+      if (release_edge >= 0 && cycle <= release_edge + 3)
+        check_quiet_outputs();
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (desc_valid[port] && valid_last[port] && valid_before[port])
+        complain($sformatf("port %0d offered three descriptors in a row", port));
+      if (desc_valid[port] && core_live())
+        take(port, desc_data[port], time_seen[(cycle - 2) % 4]);
+      valid_before[port] = valid_last[port];
+      valid_last[port] = desc_valid[port];
+    end
+  end
+
+  // EXPORT RECORDS
+  longint      export_packets[logic [63:0]];
+  longint      export_bytes[logic [63:0]];
+  logic [31:0] export_first[logic [63:0]];
+  logic [31:0] export_last[logic [63:0]];
+  logic [7:0]  export_flags[logic [63:0]];
+  longint      exports;
+  longint      exports_on_error;
+
+  function automatic void take_export(logic [255:0] record);
+    logic [63:0]  fingerprint;
+    longint       line;
+    logic [255:0] owner;
+    fingerprint = record[63:0];
+    line = memory.line_of(fingerprint);
+    owner = memory.line_at(line);
+    exports++;
+    if (record[232] !== 1'b1 || record[255:235] !== '0 || record[234:233] > 2'd1)
+      complain($sformatf("export record of flow %h has owned %b, cause %0d, top bits %h",
+                         fingerprint, record[232], record[234:233], record[255:235]));
+    if (record[234:233] == 2'd0 && !(owner[232] && owner[63:0] != fingerprint))
+      complain($sformatf("flow %h exported as foreign-owned, but its line %h is owned by %h (owned %b)",
+                         fingerprint, line, owner[63:0], owner[232]));
+    if (record[234:233] == 2'd1) begin
+      exports_on_error++;
+      if (memory.read_error_lines.exists(line) && memory.read_error_lines[line] > 0)
+        memory.read_error_lines[line]--;
+      else
+        complain($sformatf("flow %h exported on a read error that its line %h never had", fingerprint, line));
+    end
+    if (record[103:64] == 0)
+      complain($sformatf("export record of flow %h holds no packet", fingerprint));
+    if (!export_packets.exists(fingerprint)) begin
+      export_packets[fingerprint] = 0;
+      export_bytes[fingerprint] = 0;
+      export_first[fingerprint] = record[191:160];
+      export_last[fingerprint] = record[223:192];
+      export_flags[fingerprint] = 0;
+    end
+    export_packets[fingerprint] += longint'(record[103:64]);
+    export_bytes[fingerprint] += longint'(record[159:104]);
+    if (earlier(record[191:160], export_first[fingerprint]))
+      export_first[fingerprint] = record[191:160];
+    if (earlier(export_last[fingerprint], record[223:192]))
+      export_last[fingerprint] = record[223:192];
+    export_flags[fingerprint] |= record[231:224];
+  endfunction
+
+  always @(negedge clk)
+    while (sink.received.size() != 0)
+      take_export(sink.received.pop_front());
+
+  // EPOCHS
+  // An epoch starts empty on chip: after a core reset, or after closed accounts.
+  logic [255:0] snapshot[longint];
+  logic [31:0]  base_slice[4][SLICE_COUNTERS];
+  logic [31:0]  base_top[TOP_COUNTERS];
+  logic [31:0]  slice_count[4][SLICE_COUNTERS];
+  logic [31:0]  top_count[TOP_COUNTERS];
+  bit           aging_enabled;
+  bit           aging_used;               // aging enabled at some time in the epoch
+
+  function automatic void new_epoch(bit counters_cleared);
+    snapshot = memory.lines;
+    aging_used = aging_enabled;
+    memory.clear_figures();
+    sent_packets.delete();
+    sent_bytes.delete();
+    sent_first.delete();
+    sent_last.delete();
+    sent_flags.delete();
+    export_packets.delete();
+    export_bytes.delete();
+    export_first.delete();
+    export_last.delete();
+    export_flags.delete();
+    exports = 0;
+    exports_on_error = 0;
+    for (int port = 0; port < 4; port++) begin
+      taken[port] = 0;
+      first_taken[port] = 0;
+      last_taken[port] = 0;
+    end
+    // otherwise the counts read by the last closed accounts
+    for (int slice = 0; slice < 4; slice++)
+      for (int counter = 0; counter < SLICE_COUNTERS; counter++)
+        base_slice[slice][counter] = counters_cleared ? 32'h0 : slice_count[slice][counter];
+    for (int counter = 0; counter < TOP_COUNTERS; counter++)
+      base_top[counter] = counters_cleared ? 32'h0 : top_count[counter];
+  endfunction
+
+  // REGISTER ACCESS
+  // One process makes every ring access, so the access code is built once rather than at each call.
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_value;
+  bit          request_lead;
+  logic [31:0] request_lead_word;
+  bit          request_pending;
+  bit          request_done;
+  logic [31:0] answer_value;
+  logic [1:0]  answer_status;
+  bit          answer_lost;                // a ring reset took the response
+
+  initial begin
+    request_pending = 1'b0;
+    request_done = 1'b0;
+    forever begin
+      while (!request_pending)
+        @(posedge ring_clk);
+      ring.access(request_write, request_address, request_value, answer_value, answer_status, request_lead,
+                  request_lead_word);
+      answer_lost = ring.response_lost;
+      request_pending = 1'b0;
+      request_done = 1'b1;
+    end
+  end
+
+  task automatic ring_request(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] result,
+                              output logic [1:0] status, input bit lead = 1'b0, input logic [31:0] lead_word = 32'h0);
+    request_write = write;
+    request_address = address;
+    request_value = value;
+    request_lead = lead;
+    request_lead_word = lead_word;
+    request_done = 1'b0;
+    request_pending = 1'b1;
+    while (!request_done)
+      @(posedge ring_clk);
+    result = answer_value;
+    status = answer_status;
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] result,
+                            input logic [1:0] expected_status);
+    logic [1:0] status;
+    ring_request(write, address, value, result, status);
+    if (answer_lost)
+      complain($sformatf("the response to register %h was lost", address));
+    else if (status !== expected_status)
+      complain($sformatf("%s of register %h answered status %b, expected %0d", write ? "write" : "read", address,
+                         status, expected_status));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'h0, value, 2'd0);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, value, ignored, 2'd0);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      complain($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic read_counters();
+    for (int slice = 0; slice < 4; slice++)
+      for (int counter = 0; counter < SLICE_COUNTERS; counter++)
+        reg_read(slice_register(slice, counter), slice_count[slice][counter]);
+    for (int counter = 0; counter < TOP_COUNTERS; counter++)
+      reg_read(top_register(counter), top_count[counter]);
+  endtask
+
+  task automatic set_table(logic [39:0] base, int bits);
+    reg_write(TABLE_BASE_LO, base[31:0]);
+    reg_write(TABLE_BASE_HI, {24'h0, base[39:32]});
+    reg_write(TABLE_INDEX_BITS, bits);
+    memory.table_base = {base[39:5], 5'b0};
+    memory.index_bits = bits & 31;
+  endtask
+
+  task automatic set_aging(bit enable, logic [15:0] timeout);
+    reg_write(AGING_TIMEOUT, {16'h0, timeout});
+    reg_write(CONTROL, {31'h0, enable});
+    aging_enabled = enable;
+    aging_used |= enable;
+  endtask
+
+  // START OF EVERY RUN
+  task automatic start_core(real low_ns);
+    #(low_ns);
+    @(negedge clk);
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+    while (!core_live())
+      @(posedge clk);
+  endtask
+
+  task automatic start_ring();
+    #(27.3);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic start_up();
+    aging_enabled = 1'b0;
+    fork
+      start_core(20.0);
+      start_ring();
+    join
+    new_epoch(1'b1);
+  endtask
+
+  // TRAFFIC
+  function automatic logic [63:0] flow(int set, longint index);
+    return {$urandom, 24'(index), 8'(set)};
+  endfunction
+
+  function automatic logic [63:0] any_flow();
+    return {$urandom, $urandom};
+  endfunction
+
+  // A line of its own for every flow, so that no drain of the mix waits for a line in flight.
+  int unsigned next_line;
+
+  function automatic logic [63:0] own_line_flow();
+    next_line++;
+    return {$urandom, 24'(next_line), 8'($urandom)};
+  endfunction
+
+  function automatic logic [15:0] packet_length();
+    int draw;
+    draw = $urandom_range(999);
+    if (draw < 4)
+      return 16'hFFFF;
+    if (draw < 404)
+      return 16'd64;
+    if (draw < 704)
+      return 16'd1518;
+    return 16'($urandom_range(1518, 64));
+  endfunction
+
+  function automatic logic [7:0] tcp_flags();
+    int draw;
+    draw = $urandom_range(99);
+    if (draw < 80)
+      return 8'h10;
+    if (draw < 90)
+      return 8'h18;
+    if (draw < 94)
+      return 8'h02;
+    if (draw < 97)
+      return 8'h11;
+    return 8'h14;
+  endfunction
+
+  // Most packets go to a hot set of flows, skewed toward its head, and a share to new flows.
+  task automatic offer_mix(int port, int count, int hot, int new_pct, int gap);
+    logic [63:0] flows[$];
+    for (int index = 0; index < hot; index++)
+      flows.push_back(own_line_flow());
+    for (int packet = 0; packet < count; packet++) begin
+      logic [63:0] fingerprint;
+      if ($urandom_range(99) < new_pct)
+        fingerprint = own_line_flow();
+      else
+        fingerprint = flows[($urandom_range(hot - 1) * $urandom_range(hot - 1)) / hot];
+      push(port, fingerprint, packet_length(), tcp_flags(), gap);
+    end
+  endtask
+
+  // IDLE AND FLUSH
+  longint poll_request[$];
+  longint poll_answer[$];
+  logic [31:0] poll_status[$];
+
+  // Once STATUS shows every slice done and the queue and engine idle, no further drain or export may come.
+  longint idle_reads;
+  longint idle_exports;
+
+  task automatic wait_idle(longint limit);
+    logic [31:0] status;
+    longint start;
+    longint requested;
+    int quiet;
+    start = cycle;
+    quiet = 0;
+    while (quiet < 1) begin
+      requested = cycle;
+      reg_read(STATUS, status);
+      poll_request.push_back(requested);
+      poll_answer.push_back(cycle);
+      poll_status.push_back(status);
+      if (status[3:0] == 4'h0 && status[4] && status[5])
+        quiet++;
+      idle_reads = memory.reads;
+      idle_exports = exports;
+      if (cycle - start > limit) begin
+        complain($sformatf("not idle %0d cycles after the flush, STATUS %h", limit, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic flush_now(longint limit);
+    memory.ar_hold = 1'b0;
+    sink.hold = 1'b0;
+    poll_request.delete();
+    poll_answer.delete();
+    poll_status.delete();
+    reg_write(CONTROL, {30'h0, 1'b1, aging_enabled});
+    reg_expect(CONTROL, {31'h0, aging_enabled});
+    wait_idle(limit);
+  endtask
+
+  // ACCOUNTING
+  longint line_packets[logic [63:0]];
+  longint line_bytes[logic [63:0]];
+  bit     line_fresh[logic [63:0]];
+  longint dropped_packets;
+  longint dropped_bytes;
+  longint total_drops;
+
+  function automatic logic [31:0] slice_delta(int slice, int counter);
+    return slice_count[slice][counter] - base_slice[slice][counter];
+  endfunction
+
+  function automatic logic [31:0] top_delta(int counter);
+    return top_count[counter] - base_top[counter];
+  endfunction
+
+  function automatic void tally_lines();
+    line_packets.delete();
+    line_bytes.delete();
+    line_fresh.delete();
+    foreach (memory.lines[line]) begin
+      logic [255:0] now;
+      logic [255:0] previous;
+      logic [63:0]  fingerprint;
+      now = memory.lines[line];
+      previous = '0;
+      if (snapshot.exists(line))
+        previous = snapshot[line];
+      if (now == previous)
+        continue;
+      fingerprint = now[63:0];
+      if (now[232] !== 1'b1)
+        complain($sformatf("line %h changed but is not owned", line));
+      if (previous[232] && previous[63:0] != fingerprint)
+        complain($sformatf("line %h changed owner from %h to %h", line, previous[63:0], fingerprint));
+      if (memory.line_of(fingerprint) != line)
+        complain($sformatf("line %h holds flow %h, whose line is %h", line, fingerprint, memory.line_of(fingerprint)));
+      line_packets[fingerprint] = longint'(now[103:64] - previous[103:64]);
+      line_bytes[fingerprint] = longint'(now[159:104] - previous[159:104]);
+      line_fresh[fingerprint] = !previous[232];
+    end
+  endfunction
+
+  // Every packet taken is in the table, an export record, a dropped record or a failed write.
+  function automatic void check_balance(bit must_be_exact);
+    longint sent_total_packets;
+    longint sent_total_bytes;
+    longint found_total_packets;
+    longint found_total_bytes;
+    int     reported;
+    sent_total_packets = 0;
+    sent_total_bytes = 0;
+    found_total_packets = 0;
+    found_total_bytes = 0;
+    reported = 0;
+    tally_lines();
+
+    foreach (line_packets[fingerprint])
+      if (!sent_packets.exists(fingerprint))
+        complain($sformatf("the table holds flow %h, which was never sent", fingerprint));
+    foreach (export_packets[fingerprint])
+      if (!sent_packets.exists(fingerprint))
+        complain($sformatf("flow %h was exported, but never sent", fingerprint));
+    foreach (memory.lost_packets[fingerprint])
+      if (!sent_packets.exists(fingerprint))
+        complain($sformatf("a failed write carried flow %h, which was never sent", fingerprint));
+
+    foreach (sent_packets[fingerprint]) begin
+      longint      packets;
+      longint      bytes;
+      logic [31:0] first;
+      logic [31:0] last;
+      logic [7:0]  flags;
+      bit          stamps_known;
+      bit          any;
+      packets = 0;
+      bytes = 0;
+      flags = 0;
+      any = 0;
+      stamps_known = 1'b1;
+      first = 0;
+      last = 0;
+      if (line_packets.exists(fingerprint)) begin
+        logic [255:0] line;
+        line = memory.lines[memory.line_of(fingerprint)];
+        packets += line_packets[fingerprint];
+        bytes += line_bytes[fingerprint];
+        stamps_known = line_fresh[fingerprint];
+        first = line[191:160];
+        last = line[223:192];
+        flags = line[231:224];
+        any = 1'b1;
+      end
+      if (export_packets.exists(fingerprint)) begin
+        packets += export_packets[fingerprint];
+        bytes += export_bytes[fingerprint];
+        if (!any || earlier(export_first[fingerprint], first))
+          first = export_first[fingerprint];
+        if (!any || earlier(last, export_last[fingerprint]))
+          last = export_last[fingerprint];
+        flags |= export_flags[fingerprint];
+        any = 1'b1;
+      end
+      if (memory.lost_packets.exists(fingerprint)) begin
+        packets += memory.lost_packets[fingerprint];
+        bytes += memory.lost_bytes[fingerprint];
+        if (!any || earlier(memory.lost_first[fingerprint], first))
+          first = memory.lost_first[fingerprint];
+        if (!any || earlier(last, memory.lost_last[fingerprint]))
+          last = memory.lost_last[fingerprint];
+        flags |= memory.lost_flags[fingerprint];
+        any = 1'b1;
+      end
+      sent_total_packets += sent_packets[fingerprint];
+      sent_total_bytes += sent_bytes[fingerprint];
+      found_total_packets += packets;
+      found_total_bytes += bytes;
+
+      if (must_be_exact ? (packets != sent_packets[fingerprint] || bytes != sent_bytes[fingerprint])
+                        : (packets > sent_packets[fingerprint] || bytes > sent_bytes[fingerprint])) begin
+        reported++;
+        if (reported <= 10)
+          complain($sformatf("flow %h sent %0d packets, %0d bytes; found %0d packets, %0d bytes", fingerprint,
+                             sent_packets[fingerprint], sent_bytes[fingerprint], packets, bytes));
+      end else if (any && stamps_known) begin
+        bit wrong;
+        if (must_be_exact)
+          wrong = first != sent_first[fingerprint] || last != sent_last[fingerprint] || flags != sent_flags[fingerprint];
+        else
+          wrong = earlier(first, sent_first[fingerprint]) || earlier(sent_last[fingerprint], last)
+                  || (flags & ~sent_flags[fingerprint]) != 0;
+        if (wrong)
+          reported++;
+        if (wrong && reported <= 10)
+          complain($sformatf("flow %h sent first %h last %h flags %h; found first %h last %h flags %h", fingerprint,
+                             sent_first[fingerprint], sent_last[fingerprint], sent_flags[fingerprint], first, last, flags));
+      end
+    end
+
+    if (sent_total_packets != found_total_packets + dropped_packets || sent_total_bytes != found_total_bytes + dropped_bytes)
+      complain($sformatf("balance: sent %0d packets, %0d bytes; found %0d packets, %0d bytes and dropped %0d packets, %0d bytes",
+                         sent_total_packets, sent_total_bytes, found_total_packets, found_total_bytes, dropped_packets, dropped_bytes));
+    $display("balance: %0d flows, %0d packets, %0d bytes; %0d exported records, %0d dropped packets, %0d failed writes",
+             sent_packets.num(), sent_total_packets, sent_total_bytes, exports, dropped_packets, memory.write_errors);
+  endfunction
+
+  function automatic void check_counters();
+    longint evictions;
+    longint drops;
+    evictions = 0;
+    drops = 0;
+    dropped_packets = 0;
+    dropped_bytes = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      longint slice_evictions;
+      slice_evictions = longint'(slice_delta(slice, EVICT_CAPACITY)) + longint'(slice_delta(slice, EVICT_AGING))
+                        + longint'(slice_delta(slice, EVICT_SATURATION)) + longint'(slice_delta(slice, EVICT_FLUSH));
+      if (slice_delta(slice, DESCRIPTORS) != 32'(taken[slice]))
+        complain($sformatf("slice %0d DESCRIPTORS %0d, taken %0d", slice, slice_delta(slice, DESCRIPTORS), taken[slice]));
+      if (slice_delta(slice, HITS) + slice_delta(slice, MISSES) != slice_delta(slice, DESCRIPTORS))
+        complain($sformatf("slice %0d HITS %0d plus MISSES %0d differ from DESCRIPTORS %0d", slice,
+                           slice_delta(slice, HITS), slice_delta(slice, MISSES), slice_delta(slice, DESCRIPTORS)));
+      if (longint'(slice_delta(slice, MISSES)) != slice_evictions)
+        complain($sformatf("slice %0d allocated %0d records and evicted %0d, with nothing left after the flush", slice,
+                           slice_delta(slice, MISSES), slice_evictions));
+      if (slice_delta(slice, BUFFER_OVERFLOWS) > slice_delta(slice, EVICT_SATURATION))
+        complain($sformatf("slice %0d BUFFER_OVERFLOWS %0d exceed EVICT_SATURATION %0d", slice,
+                           slice_delta(slice, BUFFER_OVERFLOWS), slice_delta(slice, EVICT_SATURATION)));
+      if (slice_delta(slice, DROPS) > slice_delta(slice, EVICT_CAPACITY) + slice_delta(slice, EVICT_SATURATION))
+        complain($sformatf("slice %0d dropped %0d records, more than its descriptor-forced evictions", slice,
+                           slice_delta(slice, DROPS)));
+      if ((slice_delta(slice, DROPS) == 0) != (slice_delta(slice, DROPPED_PACKETS) == 0)
+          || slice_delta(slice, DROPPED_PACKETS) < slice_delta(slice, DROPS)
+          || slice_delta(slice, DROPPED_BYTES) < 64 * slice_delta(slice, DROPPED_PACKETS))
+        complain($sformatf("slice %0d DROPS %0d, DROPPED_PACKETS %0d, DROPPED_BYTES %0d disagree", slice,
+                           slice_delta(slice, DROPS), slice_delta(slice, DROPPED_PACKETS), slice_delta(slice, DROPPED_BYTES)));
+      // no first-seen age reaches 2^15 ticks in a run, so only enabled aging evicts
+      if (!aging_used && slice_delta(slice, EVICT_AGING) != 0)
+        complain($sformatf("slice %0d aged %0d records with aging disabled", slice, slice_delta(slice, EVICT_AGING)));
+      if ((slice_count[slice][LATE_WRITES] != 0) != (slice_count[slice][MAX_WRITE_LATENCY] > 6)
+          || (slice_count[slice][DESCRIPTORS] != 0 && slice_count[slice][MAX_WRITE_LATENCY] == 0)
+          || slice_count[slice][MAX_WRITE_LATENCY] > 15)
+        complain($sformatf("slice %0d LATE_WRITES %0d and MAX_WRITE_LATENCY %0d disagree", slice,
+                           slice_count[slice][LATE_WRITES], slice_count[slice][MAX_WRITE_LATENCY]));
+      evictions += slice_evictions;
+      drops += slice_delta(slice, DROPS);
+      dropped_packets += slice_delta(slice, DROPPED_PACKETS);
+      dropped_bytes += slice_delta(slice, DROPPED_BYTES);
+    end
+    total_drops = drops;
+    if (evictions - drops != longint'(top_delta(QUEUE_ALLOCATIONS)) + longint'(top_delta(QUEUE_MERGES)))
+      complain($sformatf("%0d evictions less %0d drops, but QUEUE_ALLOCATIONS %0d plus QUEUE_MERGES %0d", evictions, drops,
+                         top_delta(QUEUE_ALLOCATIONS), top_delta(QUEUE_MERGES)));
+    if (top_delta(QUEUE_ALLOCATIONS) != top_delta(DRAINS))
+      complain($sformatf("QUEUE_ALLOCATIONS %0d, DRAINS %0d with the queue empty", top_delta(QUEUE_ALLOCATIONS), top_delta(DRAINS)));
+    if (longint'(top_delta(DRAINS)) != memory.reads)
+      complain($sformatf("DRAINS %0d, reads seen %0d", top_delta(DRAINS), memory.reads));
+    if (longint'(top_delta(LINES_WRITTEN)) != memory.writes)
+      complain($sformatf("LINES_WRITTEN %0d, writes seen %0d", top_delta(LINES_WRITTEN), memory.writes));
+    if (longint'(top_delta(EXPORTS)) != exports)
+      complain($sformatf("EXPORTS %0d, export records seen %0d", top_delta(EXPORTS), exports));
+    if (top_delta(DRAINS) != top_delta(LINES_WRITTEN) + top_delta(EXPORTS))
+      complain($sformatf("DRAINS %0d, but LINES_WRITTEN %0d and EXPORTS %0d", top_delta(DRAINS), top_delta(LINES_WRITTEN),
+                         top_delta(EXPORTS)));
+    if (longint'(top_delta(AXI_READ_ERRORS)) != memory.read_errors || exports_on_error != memory.read_errors)
+      complain($sformatf("AXI_READ_ERRORS %0d, read errors given %0d, exports on error %0d", top_delta(AXI_READ_ERRORS),
+                         memory.read_errors, exports_on_error));
+    if (longint'(top_delta(AXI_WRITE_ERRORS)) != memory.write_errors)
+      complain($sformatf("AXI_WRITE_ERRORS %0d, write errors given %0d", top_delta(AXI_WRITE_ERRORS), memory.write_errors));
+  endfunction
+
+  // Flush, wait for the queue and engine, and close the balance.
+  task automatic close_now(longint limit);
+    wait_sources();
+    flush_now(limit);
+    repeat (20) @(posedge clk);
+    if (memory.outstanding())
+      complain("STATUS shows the engine idle while the memory holds a transaction");
+    read_counters();
+    if (memory.reads != idle_reads || exports != idle_exports)
+      complain($sformatf("%0d reads and %0d exports came after STATUS showed the flush done and the engine idle",
+                         memory.reads - idle_reads, exports - idle_exports));
+    check_counters();
+    check_balance(total_drops == 0);
+  endtask
+
+  // Flush and accounting run in one process of their own, so that their code is built once.
+  int     service;                        // 1 flush, 2 close the accounts
+  longint service_limit;
+
+  initial begin
+    service = 0;
+    forever begin
+      while (service == 0)
+        @(posedge clk);
+      if (service == 1)
+        flush_now(service_limit);
+      else
+        close_now(service_limit);
+      service = 0;
+    end
+  end
+
+  task automatic flush(longint limit);
+    service_limit = limit;
+    service = 1;
+    while (service != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic close_accounts(longint limit = 60000);
+    service_limit = limit;
+    service = 2;
+    while (service != 0)
+      @(posedge clk);
+  endtask
+
+  function automatic void print_slice_counts();
+    for (int slice = 0; slice < 4; slice++)
+      $display("slice %0d: descriptors %0d hits %0d misses %0d capacity %0d aging %0d saturation %0d flush %0d overflows %0d drops %0d late %0d max latency %0d",
+               slice, slice_delta(slice, DESCRIPTORS), slice_delta(slice, HITS), slice_delta(slice, MISSES),
+               slice_delta(slice, EVICT_CAPACITY), slice_delta(slice, EVICT_AGING), slice_delta(slice, EVICT_SATURATION),
+               slice_delta(slice, EVICT_FLUSH), slice_delta(slice, BUFFER_OVERFLOWS), slice_delta(slice, DROPS),
+               slice_count[slice][LATE_WRITES], slice_count[slice][MAX_WRITE_LATENCY]);
+    $display("top: allocations %0d merges %0d drains %0d lines written %0d exports %0d read errors %0d write errors %0d",
+             top_delta(QUEUE_ALLOCATIONS), top_delta(QUEUE_MERGES), top_delta(DRAINS), top_delta(LINES_WRITTEN),
+             top_delta(EXPORTS), top_delta(AXI_READ_ERRORS), top_delta(AXI_WRITE_ERRORS));
+  endfunction
+
+  task automatic expect_slice(int slice, int counter, longint expected, string name);
+    if (longint'(slice_delta(slice, counter)) != expected)
+      complain($sformatf("slice %0d %s is %0d, expected %0d", slice, name, slice_delta(slice, counter), expected));
+  endtask
+
+  // TESTS
+
+  task automatic print_figures_of_latency();
+    longint worst;
+    longint late;
+    worst = 0;
+    late = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice_count[slice][MAX_WRITE_LATENCY] > worst)
+        worst = slice_count[slice][MAX_WRITE_LATENCY];
+      late += slice_count[slice][LATE_WRITES];
+    end
+    $display("FIGURE max_write_latency %0d", worst);
+    $display("FIGURE late_writes %0d", late);
+  endtask
+
+  // Sustained workload: all ports at two in three, then the flush of the cache that it leaves.
+  task automatic test_workload();
+    real    lowest;
+    longint window_start;
+    longint window_end;
+    longint drains;
+    longint first_read;
+    longint last_read;
+    int     run_start;
+    int     run_length;
+    int     best_start;
+    int     best_length;
+    start_time_base(32'h0003_FFFE, 4096);
+    start_up();
+    set_table(40'h00_8000_0000, 20);
+    for (int port = 0; port < 4; port++)
+      offer_mix(port, 4200, 384, 5, 0);
+    wait_sources();
+    close_accounts();
+    print_slice_counts();
+
+    lowest = 1.0e9;
+    for (int port = 0; port < 4; port++) begin
+      longint offered;
+      real    rate;
+      offered = ((last_taken[port] - first_taken[port] + 1 + 2) / 3) * 3;
+      rate = 1000.0 * real'(slice_count[port][DESCRIPTORS]) / real'(offered);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE descriptors_per_kcycle %.1f", lowest);
+
+    // The window is the longest run of STATUS polls that all show a slice still flushing and the queue not empty.
+    best_start = 0;
+    best_length = 0;
+    run_start = 0;
+    run_length = 0;
+    for (int poll = 0; poll < poll_status.size(); poll++) begin
+      if (poll_status[poll][3:0] != 4'h0 && !poll_status[poll][4]) begin
+        if (run_length == 0)
+          run_start = poll;
+        run_length++;
+        if (run_length > best_length) begin
+          best_length = run_length;
+          best_start = run_start;
+        end
+      end else
+        run_length = 0;
+    end
+    if (best_length < 2)
+      complain("the flush never kept the queue busy over two STATUS polls");
+    else begin
+      window_start = poll_answer[best_start];
+      window_end = poll_request[best_start + best_length - 1];
+      // rate from the first to the last read in the window, one interval per read after the first
+      drains = 0;
+      first_read = 0;
+      last_read = 0;
+      foreach (memory.read_cycles[index])
+        if (memory.read_cycles[index] >= window_start && memory.read_cycles[index] <= window_end) begin
+          if (drains == 0)
+            first_read = memory.read_cycles[index];
+          last_read = memory.read_cycles[index];
+          drains++;
+        end
+      if (last_read - first_read < 1000)
+        complain($sformatf("drain window of %0d cycles is too short to measure", last_read - first_read));
+      else begin
+        $display("drain window: reads at edges %0d to %0d, %0d reads", first_read, last_read, drains);
+        $display("FIGURE drains_per_kcycle %.1f", 1000.0 * real'(drains - 1) / real'(last_read - first_read));
+      end
+    end
+    print_figures_of_latency();
+  endtask
+
+  // One flow at line rate, two flows alternating in one way, and same-set descriptors back to back.
+  task automatic test_line_rate();
+    logic [63:0] single;
+    logic [63:0] alternate[2];
+    logic [63:0] crowd[6];
+    logic [63:0] neighbours[4];
+    logic [63:0] resident[8][4];
+    logic [63:0] crowd_sets[12][4];
+    logic [31:0] late_before;
+    logic [31:0] value;
+    longint      at;
+    start_time_base(32'h1234_0000, 4096);
+    start_up();
+    set_table(40'h00_0000_0000, 20);
+    single = flow(8'h05, $urandom);
+    alternate[0] = flow(8'h10, $urandom);
+    alternate[1] = flow(8'h20, $urandom);
+    for (int index = 0; index < 6; index++)
+      crowd[index] = flow(8'h33, $urandom);
+    for (int index = 0; index < 4; index++)
+      neighbours[index] = flow(8'h77, $urandom);
+
+    for (int packet = 0; packet < 3000; packet++) begin
+      push(0, single, 16'($urandom_range(300, 64)), 8'h10);
+      push(1, alternate[packet % 2], 16'($urandom_range(600, 64)), 8'h10);
+      push(2, crowd[$urandom_range(5)], packet_length(), tcp_flags());
+      push(3, packet % 3 == 2 ? neighbours[1 + $urandom_range(2)] : neighbours[0], 16'($urandom_range(300, 64)), tcp_flags());
+    end
+    close_accounts();
+    print_slice_counts();
+    expect_slice(0, MISSES, 1, "MISSES");
+    expect_slice(0, HITS, 2999, "HITS");
+    expect_slice(0, EVICT_SATURATION, 0, "EVICT_SATURATION");
+    expect_slice(0, BUFFER_OVERFLOWS, 0, "BUFFER_OVERFLOWS");
+    expect_slice(0, EVICT_FLUSH, 1, "EVICT_FLUSH");
+    expect_slice(0, MAX_WRITE_LATENCY, 5, "MAX_WRITE_LATENCY");
+    expect_slice(0, LATE_WRITES, 0, "LATE_WRITES");
+    expect_slice(3, MISSES, 4, "MISSES");
+    expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
+    if (slice_delta(2, EVICT_CAPACITY) == 0)
+      complain("six flows in one set made no capacity eviction");
+    print_figures_of_latency();
+
+    // Hits to way 2 of seven full sets, two in three cycles, wait for the free cycles of the way, oldest first,
+    // while hits to way 1 of another set are written in the same cycles with smaller latencies.
+    // Reads are held so that a full eviction FIFO keeps the scanner out of the free cycles.
+    new_epoch(1'b0);
+    memory.ar_hold = 1'b1;
+    for (int index = 0; index < 8; index++)
+      for (int way = 0; way < 4; way++) begin
+        resident[index][way] = flow(8'h80 + 4 * index, $urandom);
+        push(0, resident[index][way], 16'd64, 8'h10, 3);
+      end
+    for (int index = 0; index < 40; index++)
+      push(0, flow(8'hE0, $urandom), 16'd64, 8'h10, 3);
+    wait_sources();
+    repeat (100) @(posedge clk);
+    reg_read(slice_register(0, LATE_WRITES), late_before);
+    at = cycle + 40;
+    for (int index = 0; index < 7; index++)
+      push(0, resident[index][2], 16'd64, 8'h10, 0, at + 1 + index + index / 2);
+    for (int index = 0; index < 20; index++)
+      push(0, resident[7][1], 16'd64, 8'h10, 0, at + 11 + index + (index + 1) / 2);
+    wait_sources();
+    repeat (20) @(posedge clk);
+    // written in cycles g+4, 7, 10, 13, 16, 19, 22 with latencies 3, 5, 6, 8, 9, 11, 12
+    reg_read(slice_register(0, MAX_WRITE_LATENCY), value);
+    if (value != 12)
+      complain($sformatf("seven hits to one way: MAX_WRITE_LATENCY %0d, expected 12", value));
+    reg_read(slice_register(0, LATE_WRITES), value);
+    if (value - late_before != 4)
+      complain($sformatf("seven hits to one way: %0d cycles with a late write, expected 4", value - late_before));
+    close_accounts();
+    print_slice_counts();
+
+    // A second descriptor of a flow 1 to 8 cycles after the first, alone, and from 3 cycles on also with a
+    // flow of its set between: one record each time.
+    new_epoch(1'b0);
+    at = cycle + 20;
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      logic [63:0] first;
+      logic [63:0] between;
+      first = flow(8'h10 + spacing, $urandom);
+      push(2, first, 16'($urandom_range(1518, 64)), 8'h02, 0, at);
+      push(2, first, 16'($urandom_range(1518, 64)), 8'h10, 0, at + spacing);
+      at += 12;
+      if (spacing >= 3) begin
+        first = flow(8'h30 + spacing, $urandom);
+        between = flow(8'h30 + spacing, $urandom);
+        push(2, first, 16'($urandom_range(1518, 64)), 8'h02, 0, at);
+        push(2, between, 16'($urandom_range(1518, 64)), 8'h02, 0, at + 1);
+        push(2, first, 16'($urandom_range(1518, 64)), 8'h11, 0, at + spacing);
+        at += 12;
+      end
+    end
+    close_accounts();
+    print_slice_counts();
+    expect_slice(2, MISSES, 20, "MISSES");
+    expect_slice(2, HITS, 14, "HITS");
+    expect_slice(2, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
+    expect_slice(2, EVICT_FLUSH, 20, "EVICT_FLUSH");
+
+    // Hits at line rate that return to three full sets at a time take their records from waiting buffer
+    // entries of every way. A record missed there would be allocated a second time, at a capacity eviction.
+    new_epoch(1'b0);
+    for (int set = 0; set < 12; set++)
+      for (int way = 0; way < 4; way++) begin
+        resident[set % 8][way] = flow(8'h40 + set, $urandom);
+        crowd_sets[set][way] = resident[set % 8][way];
+        push(3, crowd_sets[set][way], 16'd64, 8'h10, 3);
+      end
+    for (int packet = 0; packet < 1200; packet++)
+      push(3, crowd_sets[3 * (packet / 300) + $urandom_range(2)][$urandom_range(3)], 16'($urandom_range(1518, 64)),
+           tcp_flags());
+    close_accounts();
+    print_slice_counts();
+    expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
+    if (slice_delta(3, BUFFER_OVERFLOWS) == 0) begin
+      expect_slice(3, MISSES, 48, "MISSES");
+      expect_slice(3, HITS, 1200, "HITS");
+    end
+  endtask
+
+  // Saturation by bytes and by packets, back to back, and the flag union.
+  task automatic test_saturation();
+    logic [63:0] big_flow;
+    logic [63:0] small_flow;
+    logic [63:0] mid_flow;
+    logic [63:0] flagged[15];
+    logic [63:0] pair[2];
+    logic [63:0] resident[24][4];
+    start_time_base(32'h0000_A5A5, 4096);
+    start_up();
+    set_table(40'h00_2000_0000, 20);
+    big_flow = flow(8'h41, $urandom);
+    small_flow = flow(8'h42, $urandom);
+    mid_flow = flow(8'h43, $urandom);
+    for (int index = 0; index < 15; index++)
+      flagged[index] = flow(8'h50 + index, $urandom);
+    pair[0] = flow(8'h66, $urandom);
+    pair[1] = flow(8'h66, $urandom);
+
+    for (int packet = 0; packet < 645; packet++)
+      push(0, big_flow, 16'hFFFF, 8'h10);
+    for (int packet = 0; packet < 4105; packet++)
+      push(1, small_flow, 16'd64, 8'h10);
+    for (int packet = 0; packet < 4000; packet++) begin
+      if (packet % 3 == 0 && packet < 4200)
+        push(2, mid_flow, 16'd1518, 8'h10);
+      else
+        push(2, flagged[$urandom_range(14)], 16'($urandom_range(1518, 64)), 8'($urandom) & 8'h3F);
+    end
+    for (int packet = 0; packet < 1200; packet++)
+      push(3, pair[packet % 2], packet % 2 == 0 ? 16'hFFFF : 16'd64, packet % 2 == 0 ? 8'h10 : 8'h01);
+    close_accounts();
+    print_slice_counts();
+
+    expect_slice(0, EVICT_SATURATION, 40, "EVICT_SATURATION");
+    expect_slice(0, MISSES, 41, "MISSES");
+    expect_slice(0, HITS, 604, "HITS");
+    expect_slice(0, BUFFER_OVERFLOWS, 0, "BUFFER_OVERFLOWS");
+    expect_slice(0, EVICT_FLUSH, 1, "EVICT_FLUSH");
+    expect_slice(1, EVICT_SATURATION, 1, "EVICT_SATURATION");
+    expect_slice(1, MISSES, 2, "MISSES");
+    expect_slice(1, EVICT_FLUSH, 1, "EVICT_FLUSH");
+    if (slice_delta(2, EVICT_SATURATION) < 2)
+      complain($sformatf("slice 2 EVICT_SATURATION %0d, expected at least 2", slice_delta(2, EVICT_SATURATION)));
+    if (slice_delta(3, EVICT_SATURATION) < 37)
+      complain($sformatf("slice 3 EVICT_SATURATION %0d, expected at least 37", slice_delta(3, EVICT_SATURATION)));
+
+    // A long run of hits to way 0 of full sets fills the write buffer, and misses into those sets, whose
+    // victims are in way 0 too, then overflow it.
+    new_epoch(1'b0);
+    for (int set = 0; set < 24; set++)
+      for (int way = 0; way < 4; way++) begin
+        resident[set][way] = flow(8'h80 + 4 * set, $urandom);
+        push(1, resident[set][way], 16'd64, 8'h10, 3);
+      end
+    wait_sources();
+    repeat (50) @(posedge clk);
+    for (int set = 0; set < 24; set++)
+      push(1, resident[set][0], 16'($urandom_range(1518, 64)), 8'h10);
+    for (int set = 0; set < 8; set++)
+      push(1, flow(8'h80 + 4 * set, $urandom), 16'($urandom_range(1518, 64)), 8'h10);
+    close_accounts();
+    print_slice_counts();
+    if (slice_delta(1, BUFFER_OVERFLOWS) == 0)
+      complain("a run of 32 writes to one way never overflowed the write buffer");
+  endtask
+
+  // Quiet flows age out at line rate across the wrap of the 16-bit stamps, while active flows stay.
+  localparam longint SWEEP_BOUND = 4096;
+
+  function automatic void check_victim(logic [63:0] fingerprint, bit evicted);
+    logic [255:0] line;
+    longint       found;
+    line = memory.line_at(memory.line_of(fingerprint));
+    found = 0;
+    if (export_packets.exists(fingerprint))
+      found = export_packets[fingerprint];
+    if (line[232] && line[63:0] == fingerprint)
+      found += longint'(line[103:64]);
+    if (found != (evicted ? sent_packets[fingerprint] : 0))
+      complain($sformatf("capacity victim: flow %h has %0d of its %0d packets written, expected %s", fingerprint, found,
+                         sent_packets[fingerprint], evicted ? "all" : "none"));
+  endfunction
+
+  task automatic test_aging();
+    logic [63:0] active[4][$];
+    logic [63:0] quiet[4][$];
+    logic [63:0] revived[4][$];
+    logic [63:0] older[4][5];             // set C1: ways 1, 2, 3, 0 in order of allocation
+    logic [63:0] equal[4][5];             // set C2: ways 2, 3, 0, 1
+    longint      start;
+    longint      eligible;
+    longint      checked;
+    logic [31:0] value;
+    start_time_base(32'h0001_FFFE, 4096);
+    start_up();
+    set_table(40'h00_0000_0000, 20);
+    set_aging(1'b1, 16'd0);
+    start = cycle;
+    next_tick = start + 2000;
+    eligible = next_tick + tick_cycles;
+    checked = eligible + SWEEP_BOUND + 400;
+
+    for (int port = 0; port < 4; port++) begin
+      for (int set = 0; set < 64; set++) begin
+        active[port].push_back(flow(set, $urandom));
+        quiet[port].push_back(flow(64 + set, $urandom));
+      end
+      for (int set = 0; set < 32; set++)
+        revived[port].push_back(flow(128 + set, $urandom));
+      for (int way = 0; way < 5; way++) begin
+        older[port][way] = flow(8'hC1, $urandom);
+        equal[port][way] = flow(8'hC2, $urandom);
+      end
+      for (int way = 0; way < 4; way++) begin
+        push(port, older[port][way], packet_length(), tcp_flags());
+        push(port, equal[port][way], packet_length(), tcp_flags());
+      end
+      for (int round = 0; round < 3; round++)
+        for (int index = 0; index < 96; index++) begin
+          push(port, index < 64 ? quiet[port][index] : revived[port][index - 64], packet_length(), tcp_flags());
+          push(port, active[port][$urandom_range(63)], packet_length(), tcp_flags());
+        end
+      // active flows until the check, with the revived flows during the sweep
+      for (longint packet = 0; packet < (checked - start) * 2 / 3; packet++) begin
+        longint at_cycle;
+        at_cycle = start + 600 + packet * 3 / 2;
+        if (at_cycle == start + 2400) begin
+          // one tick later: the oldest way goes, and among equal ages the first from way fingerprint 1:0
+          for (int way = 1; way < 5; way++)
+            push(port, older[port][way], packet_length(), tcp_flags());
+          push(port, equal[port][4], packet_length(), tcp_flags());
+        end
+        if (at_cycle > eligible && at_cycle < eligible + 3000 && $urandom_range(99) < 2)
+          push(port, revived[port][$urandom_range(31)], packet_length(), tcp_flags());
+        else
+          push(port, active[port][$urandom_range(63)], packet_length(), tcp_flags());
+      end
+    end
+
+    // within the first tick every age is 0, which a timeout of 0 does not exceed
+    while (cycle < start + 1000)
+      @(posedge clk);
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice_register(slice, EVICT_AGING), value);
+      if (value != 0)
+        complain($sformatf("slice %0d aged %0d records of age 0 with AGING_TIMEOUT 0", slice, value));
+    end
+    reg_write(AGING_TIMEOUT, 32'd1);
+    if (cycle > start + 1900)
+      complain("AGING_TIMEOUT was set too late for the first tick");
+
+    while (cycle < start + 4000)
+      @(posedge clk);
+    for (int port = 0; port < 4; port++)
+      for (int way = 0; way < 4; way++) begin
+        check_victim(older[port][way], way == 0);
+        check_victim(equal[port][way], way == 0);
+      end
+
+    while (cycle < eligible - 600)
+      @(posedge clk);
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice_register(slice, EVICT_AGING), value);
+      if (value != 0)
+        complain($sformatf("slice %0d aged %0d records before any was older than AGING_TIMEOUT", slice, value));
+    end
+
+    while (cycle < checked)
+      @(posedge clk);
+    for (int port = 0; port < 4; port++)
+      foreach (quiet[port][index]) begin
+        logic [63:0]  fingerprint;
+        logic [255:0] line;
+        longint       found;
+        fingerprint = quiet[port][index];
+        line = memory.line_at(memory.line_of(fingerprint));
+        found = 0;
+    if (export_packets.exists(fingerprint))
+      found = export_packets[fingerprint];
+        if (line[232] && line[63:0] == fingerprint)
+          found += longint'(line[103:64]);
+        if (found != sent_packets[fingerprint])
+          complain($sformatf("quiet flow %h of port %0d: %0d of %0d packets written %0d cycles after it could age",
+                             fingerprint, port, found, sent_packets[fingerprint], checked - eligible));
+      end
+
+    close_accounts();
+    print_slice_counts();
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_slice(slice, EVICT_CAPACITY, 2, "EVICT_CAPACITY");
+      if (slice_delta(slice, EVICT_AGING) < 67 || slice_delta(slice, EVICT_AGING) > 104)
+        complain($sformatf("slice %0d EVICT_AGING %0d, expected 67 quiet flows, and up to 37 more", slice,
+                           slice_delta(slice, EVICT_AGING)));
+    end
+  endtask
+
+  // A full cache flushed while hits go on, with exact accounting and no drop.
+  task automatic test_flush();
+    logic [63:0] resident[4][$];
+    logic [31:0] value;
+    start_time_base(32'hFFFF_FFFE, 2000);
+    start_up();
+    set_table(40'h10_0000_0000, 22);
+    for (int port = 0; port < 4; port++) begin
+      for (int set = 0; set < 256; set++)
+        for (int way = 0; way < 4; way++) begin
+          resident[port].push_back(flow(set, $urandom));
+          push(port, resident[port][$], 16'($urandom_range(600, 64)), tcp_flags());
+        end
+      for (int packet = 0; packet < 300; packet++)
+        push(port, resident[port][$urandom_range(1023)], 16'($urandom_range(600, 64)), tcp_flags());
+    end
+    wait_sources();
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice_register(slice, MISSES), value);
+      if (value != 1024)
+        complain($sformatf("slice %0d allocated %0d records for 1024 flows in 256 sets", slice, value));
+      reg_read(slice_register(slice, EVICT_CAPACITY), value);
+      if (value != 0)
+        complain($sformatf("slice %0d made %0d capacity evictions while filling", slice, value));
+    end
+
+    reg_write(CONTROL, 32'h2);
+    reg_read(STATUS, value);
+    if (value[3:0] != 4'hF || value[4])
+      complain($sformatf("STATUS %h just after a flush of a full cache", value));
+    for (int port = 0; port < 2; port++)
+      for (int packet = 0; packet < 600; packet++)
+        push(port, resident[port][$urandom_range(1023)], 16'($urandom_range(600, 64)), tcp_flags());
+    wait_sources();
+    wait_idle(40000);
+    close_accounts();
+    print_slice_counts();
+    if (total_drops != 0)
+      complain($sformatf("%0d records dropped in a flush with no capacity eviction", total_drops));
+    for (int slice = 0; slice < 4; slice++)
+      if (slice_delta(slice, EVICT_FLUSH) < 1024)
+        complain($sformatf("slice %0d flushed %0d records of 1024", slice, slice_delta(slice, EVICT_FLUSH)));
+  endtask
+
+  // New flows at line rate while the engine cannot read: records are dropped, and every drop is counted.
+  task automatic test_overflow();
+    logic [31:0] value;
+    start_time_base(32'h8000_0000, 1500);
+    start_up();
+    set_table(40'h00_0000_0000, 20);
+
+    // New flows at line rate with the reads held, then sparse new flows once they are released, while every
+    // record older than a tick is due for aging: aging operations and forced evictions meet at a full FIFO.
+    set_aging(1'b1, 16'd0);
+    memory.ar_hold = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      for (int packet = 0; packet < 2000; packet++)
+        push(port, any_flow(), packet_length(), tcp_flags());
+      for (int packet = 0; packet < 300; packet++)
+        push(port, any_flow(), packet_length(), tcp_flags(), 9);
+    end
+    while (source0.pending() > 300)
+      @(posedge clk);
+    memory.ar_hold = 1'b0;
+    wait_sources();
+
+    // flush against a full queue, which must wait rather than drop
+    memory.ar_hold = 1'b1;
+    repeat (200) @(posedge clk);
+    reg_write(CONTROL, 32'h3);
+    repeat (800) @(posedge clk);
+    reg_read(STATUS, value);
+    if (value[3:0] == 4'h0 || value[4])
+      complain($sformatf("STATUS %h while the flush waits for a full queue", value));
+    memory.ar_hold = 1'b0;
+    close_accounts();
+    print_slice_counts();
+    if (total_drops == 0)
+      complain("the overflow stress dropped no record");
+    for (int slice = 0; slice < 4; slice++)
+      if (slice_delta(slice, EVICT_AGING) < 100)
+        complain($sformatf("slice %0d aged %0d records during the overflow stress", slice, slice_delta(slice, EVICT_AGING)));
+  endtask
+
+  // Lines shared by flows, second drains of one flow, and evictions of one flow from two slices at once.
+  task automatic test_lines();
+    logic [63:0] twins[8];
+    logic [63:0] shared;
+    logic [63:0] crowd[2][24];
+    logic [63:0] blocker;
+    logic [63:0] heavy;
+    logic [31:0] value;
+    longint      at;
+    start_time_base(32'h5A5A_5A40, 4096);
+    start_up();
+    set_table(40'h01_2345_6000, 4);
+    memory.read_latency = 40;
+    memory.write_latency = 40;
+    for (int index = 0; index < 8; index++)
+      twins[index] = flow(8'h10 + index, $urandom);
+    shared = flow(8'hF0, $urandom);
+    for (int port = 0; port < 2; port++)
+      for (int index = 0; index < 24; index++)
+        crowd[port][index] = flow(8'h40 + index, $urandom);
+
+    // ports 0 and 1 in lockstep, so their slices evict the same flow in the same cycle
+    at = cycle + 20;
+    for (int packet = 0; packet < 1200; packet++) begin
+      logic [63:0] fingerprint;
+      logic [15:0] length;
+      logic [7:0]  flags;
+      int          pick;
+      pick = $urandom_range(7);
+      fingerprint = twins[pick];
+      length = pick < 2 ? 16'hFFFF : 16'($urandom_range(1518, 64));
+      flags = tcp_flags();
+      push(0, fingerprint, length, flags, 0, at);
+      push(1, fingerprint, length, flags, 0, at);
+      at += packet % 2 == 0 ? 1 : 2;
+    end
+    for (int port = 2; port < 4; port++)
+      for (int packet = 0; packet < 1000; packet++) begin
+        if ($urandom_range(9) == 0)
+          push(port, shared, 16'hFFFF, 8'h10, $urandom_range(2));
+        else
+          push(port, crowd[port - 2][$urandom_range(23)], $urandom_range(99) < 30 ? 16'hFFFF : packet_length(),
+               tcp_flags(), $urandom_range(2));
+      end
+    close_accounts();
+    print_slice_counts();
+    if (exports == 0)
+      complain("no record met a line owned by another flow");
+    if (top_delta(LINES_WRITTEN) <= 16)
+      complain($sformatf("only %0d lines written over 16 lines, so no flow was drained twice", top_delta(LINES_WRITTEN)));
+
+    // one flow from two slices, k cycles apart, to meet its entry at the drain
+    new_epoch(1'b0);
+    set_table(40'h00_0000_0000, 20);
+    memory.read_latency = 100;
+    memory.write_latency = 100;
+    at = cycle + 400;
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [63:0] one;
+      logic [63:0] other;
+      longint      step;
+      one = any_flow();
+      other = any_flow();
+      step = 0;
+      for (int packet = 0; packet < 16; packet++) begin
+        push(0, one, 16'hFFFF, 8'h10, 0, at + step);
+        push(1, one, 16'hFFFF, 8'h10, 0, at + step + offset);
+        push(2, other, 16'hFFFF, 8'h10, 0, at + step);
+        push(3, other, 16'hFFFF, 8'h10, 0, at + step);
+        step += packet % 2 == 0 ? 1 : 2;
+      end
+      at += 64;
+    end
+    close_accounts();
+    print_slice_counts();
+    if (top_delta(QUEUE_MERGES) == 0)
+      complain("no partial merged into a waiting entry");
+
+    // A table of 512 lines with slow write responses: every write ID busy, and drains that wait for them.
+    new_epoch(1'b0);
+    set_table(40'h00_0000_2000, 9);
+    memory.write_latency = 200;
+    for (int port = 0; port < 4; port++)
+      for (int packet = 0; packet < 250; packet++)
+        push(port, any_flow(), 16'($urandom_range(1518, 64)), tcp_flags(), 1);
+    close_accounts();
+    print_slice_counts();
+    memory.write_latency = 100;
+
+    // an entry takes 255 partials at most: with the reads held, 272 partials of one flow take two entries
+    new_epoch(1'b0);
+    set_table(40'h00_0000_0000, 20);
+    memory.ar_hold = 1'b1;
+    blocker = any_flow();
+    heavy = any_flow();
+    for (int packet = 0; packet < 16; packet++)
+      push(0, blocker, 16'hFFFF, 8'h10);
+    wait_sources();
+    repeat (60) @(posedge clk);
+    for (int port = 0; port < 4; port++)
+      for (int packet = 0; packet < 1088; packet++)
+        push(port, heavy, 16'hFFFF, port == 3 && packet == 700 ? 8'h01 : 8'h10);
+    wait_sources();
+    repeat (100) @(posedge clk);
+    reg_read(top_register(QUEUE_ALLOCATIONS), value);
+    if (value - base_top[QUEUE_ALLOCATIONS] != 3)
+      complain($sformatf("273 partials of two flows with the reads held opened %0d entries, expected 3",
+                         value - base_top[QUEUE_ALLOCATIONS]));
+    reg_read(top_register(QUEUE_MERGES), value);
+    if (value - base_top[QUEUE_MERGES] != 270)
+      complain($sformatf("273 partials of two flows with the reads held made %0d merges, expected 270",
+                         value - base_top[QUEUE_MERGES]));
+    close_accounts();
+    print_slice_counts();
+  endtask
+
+  // Read and write errors, out-of-order responses, and back-pressure on every channel.
+  task automatic test_axi_errors();
+    logic [63:0] flows[4][32];
+    start_time_base(32'h0F0F_0F0F, 4096);
+    start_up();
+    set_table(40'h00_0400_0000, 6);
+    memory.read_error_pct = 8;
+    memory.write_error_pct = 8;
+    memory.jitter = 80;
+    memory.ar_stall_pct = 30;
+    memory.aw_stall_pct = 30;
+    memory.w_stall_pct = 30;
+    sink.ready_pct = 40;
+    for (int port = 0; port < 4; port++)
+      for (int index = 0; index < 32; index++)
+        flows[port][index] = flow(8 * index + port, $urandom);
+    for (int round = 0; round < 3; round++) begin
+      for (int port = 0; port < 4; port++)
+        for (int packet = 0; packet < 400; packet++)
+          push(port, flows[port][$urandom_range(31)], $urandom_range(99) < 30 ? 16'hFFFF : packet_length(), tcp_flags(), 1);
+      wait_sources();
+      if (round < 2)
+        flush(40000);
+    end
+    close_accounts();
+    print_slice_counts();
+    if (memory.read_errors == 0 || memory.write_errors == 0 || exports == exports_on_error)
+      complain($sformatf("read errors %0d, write errors %0d, foreign-owned exports %0d: a case went untested",
+                         memory.read_errors, memory.write_errors, exports - exports_on_error));
+  endtask
+
+  // Core reset alone in mid-traffic, with the memory port, then descriptors at E+3 and E+4.
+  task automatic test_core_reset();
+    logic [63:0] hot[4][$];
+    logic [63:0] early[4];
+    logic [63:0] first[4];
+    logic [31:0] value;
+    longint      asserted;
+    longint      edge_e;
+    start_time_base(32'h0000_0100, 4096);
+    start_up();
+    set_table(40'h00_0010_0000, 20);
+    set_aging(1'b1, 16'h1234);
+    memory.w_stall_pct = 60;
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 200; index++)
+        hot[port].push_back(any_flow());
+      for (int packet = 0; packet < 3000; packet++)
+        push(port, $urandom_range(9) == 0 ? any_flow() : hot[port][$urandom_range(199)], packet_length(), tcp_flags());
+    end
+
+    repeat (1500) @(posedge clk);
+    for (int wait_cycles = 0; wait_cycles < 2000 && !memory.aw_without_w(); wait_cycles++)
+      @(posedge clk);
+    if (!memory.aw_without_w())
+      $display("note: no write address was waiting for its data when the reset came");
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    asserted = cycle;
+    aging_enabled = 1'b0;
+    @(posedge clk);
+    @(negedge clk);
+    new_epoch(1'b1);
+
+    // registers answer status 1 while the core is in reset
+    reg_access(1'b0, ID, 32'h0, value, 2'd1);
+    reg_access(1'b1, AGING_TIMEOUT, 32'h0000_0042, value, 2'd1);
+    reg_access(1'b0, slice_register(2, DESCRIPTORS), 32'h0, value, 2'd1);
+    while (cycle < asserted + 300)
+      @(posedge clk);
+    clear_sources();
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+    edge_e = cycle + 1;
+    @(negedge clk);
+    if (release_edge != edge_e)
+      complain($sformatf("release edge taken as %0d, expected %0d", release_edge, edge_e));
+    for (int port = 0; port < 4; port++) begin
+      early[port] = any_flow();
+      first[port] = any_flow();
+      push(port, early[port], 16'd100, 8'h02, 0, edge_e + 3);
+      push(port, first[port], 16'd200, 8'h02, 0, edge_e + 4);
+    end
+    repeat (10) @(posedge clk);
+
+    reg_expect(CONTROL, 32'h0);
+    reg_expect(AGING_TIMEOUT, 32'h0000_FFFF);
+    reg_expect(TABLE_BASE_LO, 32'h0);
+    reg_expect(TABLE_BASE_HI, 32'h0);
+    reg_expect(TABLE_INDEX_BITS, 32'd20);
+    for (int slice = 0; slice < 4; slice++)
+      reg_expect(slice_register(slice, DESCRIPTORS), 32'd1);
+    set_table(40'h00_0010_0000, 20);
+
+    for (int port = 0; port < 4; port++)
+      for (int packet = 0; packet < 1500; packet++)
+        push(port, $urandom_range(4) == 0 ? any_flow() : hot[port][$urandom_range(199)], packet_length(), tcp_flags());
+    close_accounts();
+    print_slice_counts();
+    for (int port = 0; port < 4; port++)
+      if (sent_packets.exists(early[port]) || !sent_packets.exists(first[port]))
+        complain($sformatf("port %0d: the bench took the descriptor at E+3 or missed the one at E+4", port));
+  endtask
+
+  // Ring reset alone in mid-traffic, a lost response, then a request in the first cycle after.
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [1:0]  status;
+    start_time_base(32'h7654_3210, 4096);
+    start_up();
+    set_table(40'h00_0004_0000, 18);
+    set_aging(1'b0, 16'h0BCD);
+    for (int port = 0; port < 4; port++)
+      offer_mix(port, 4500, 256, 5, 0);
+    repeat (1500) @(posedge clk);
+
+    fork
+      ring_request(1'b0, slice_register(1, DESCRIPTORS), 32'h0, value, status);
+      begin
+        while (!ring.want_response)
+          @(negedge ring_clk);
+        @(posedge ring_clk);
+        #2.0;
+        ring_rst_n = 1'b0;
+      end
+    join
+    if (!answer_lost)
+      complain("the response came before the ring reset, so no response was lost");
+    for (int word = 0; word < 4; word++)
+      ring.drive_word(1'b1, {4'd1, 1'b0, 1'b0, 2'b00, 12'h0, STATUS});
+    ring.drive_word(1'b0, 32'h0);
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b1;
+    ring_request(1'b0, AGING_TIMEOUT, 32'h0, value, status, 1'b1, {4'd1, 1'b0, 1'b0, 2'b00, 12'h0, ID});
+    if (status !== 2'd0 || value !== 32'h0000_0BCD)
+      complain($sformatf("first request after the ring reset: status %b, AGING_TIMEOUT %h", status, value));
+    reg_expect(TABLE_BASE_LO, 32'h0004_0000);
+    reg_expect(TABLE_INDEX_BITS, 32'd18);
+    reg_expect(CONTROL, 32'h0);
+    ring.pass_pairs(4, 1'b0);
+    close_accounts();
+    print_slice_counts();
+  endtask
+
+  // Every register: reset values, masks, read-only and unknown addresses, status 1, and passing frames.
+  task automatic test_ring_regs();
+    logic [31:0] value;
+    logic [11:0] unknown[$];
+    start_time_base(32'hFFFF_0000, 4096);
+    start_up();
+    reg_expect(ID, BLOCK_ID);
+    reg_expect(CONTROL, 32'h0);
+    reg_read(STATUS, value);
+    if (value[5:0] != 6'h30)
+      complain($sformatf("STATUS %h after reset", value));
+    reg_expect(AGING_TIMEOUT, 32'h0000_FFFF);
+    reg_expect(TABLE_BASE_LO, 32'h0);
+    reg_expect(TABLE_BASE_HI, 32'h0);
+    reg_expect(TABLE_INDEX_BITS, 32'd20);
+    read_counters();
+    for (int slice = 0; slice < 4; slice++)
+      for (int counter = 0; counter < SLICE_COUNTERS; counter++)
+        if (slice_count[slice][counter] != 0)
+          complain($sformatf("slice %0d counter %0d reads %0d after reset", slice, counter, slice_count[slice][counter]));
+    for (int counter = 0; counter < TOP_COUNTERS; counter++)
+      if (top_count[counter] != 0)
+        complain($sformatf("top counter %0d reads %0d after reset", counter, top_count[counter]));
+
+    // address bits 1:0 are ignored
+    reg_expect(12'h001, BLOCK_ID);
+    reg_expect(12'h003, BLOCK_ID);
+    reg_write(12'h00E, 32'h0000_1234);
+    reg_expect(AGING_TIMEOUT, 32'h0000_1234);
+
+    // fields and masks
+    reg_write(AGING_TIMEOUT, 32'hFFFF_ABCD);
+    reg_expect(AGING_TIMEOUT, 32'h0000_ABCD);
+    reg_write(TABLE_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(TABLE_BASE_LO, 32'hFFFF_FFE0);
+    reg_write(TABLE_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(TABLE_BASE_HI, 32'h0000_00FF);
+    reg_write(TABLE_INDEX_BITS, 32'hFFFF_FFFF);
+    reg_expect(TABLE_INDEX_BITS, 32'h0000_001F);
+    reg_write(CONTROL, 32'hFFFF_FFFD);
+    reg_expect(CONTROL, 32'h0000_0001);
+    reg_write(CONTROL, 32'h0);
+    reg_expect(CONTROL, 32'h0);
+
+    // read-only and unknown registers answer status 3
+    reg_access(1'b1, ID, 32'h1234_5678, value, 2'd3);
+    reg_access(1'b1, STATUS, 32'hFFFF_FFFF, value, 2'd3);
+    reg_access(1'b1, slice_register(0, DESCRIPTORS), 32'h55, value, 2'd3);
+    reg_access(1'b1, slice_register(3, DROPPED_BYTES), 32'h55, value, 2'd3);
+    reg_access(1'b1, top_register(QUEUE_ALLOCATIONS), 32'h55, value, 2'd3);
+    reg_access(1'b1, top_register(AXI_WRITE_ERRORS), 32'h55, value, 2'd3);
+    reg_expect(ID, BLOCK_ID);
+    reg_expect(slice_register(0, DESCRIPTORS), 32'h0);
+    reg_expect(slice_register(3, DROPPED_BYTES), 32'h0);
+    reg_expect(top_register(QUEUE_ALLOCATIONS), 32'h0);
+    reg_expect(top_register(AXI_WRITE_ERRORS), 32'h0);
+    unknown = '{12'h01C, 12'h0FC, 12'h134, 12'h13C, 12'h1F4, 12'h21C, 12'h300, 12'hFFC};
+    foreach (unknown[index]) begin
+      reg_access(1'b0, unknown[index], 32'h0, value, 2'd3);
+      reg_access(1'b1, unknown[index], 32'hFFFF_FFFF, value, 2'd3);
+    end
+
+    // frames for other nodes pass, back to back and spaced
+    ring.pass_pairs(12, 1'b0);
+    ring.pass_pairs(8, 1'b1);
+
+    // core registers answer status 1 during a core reset, while the ring carries on
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    new_epoch(1'b1);
+    reg_access(1'b0, ID, 32'h0, value, 2'd1);
+    reg_access(1'b1, CONTROL, 32'h1, value, 2'd1);
+    reg_access(1'b0, top_register(DRAINS), 32'h0, value, 2'd1);
+    ring.pass_pairs(4, 1'b0);
+    @(negedge clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    while (!core_live())
+      @(posedge clk);
+    reg_expect(CONTROL, 32'h0);
+
+    // an index width over 24 acts as 24, and a base above 4 GB
+    set_table(40'hA5_8000_0000, 31);
+    for (int port = 0; port < 4; port++)
+      for (int packet = 0; packet < 40; packet++)
+        push(port, any_flow(), packet_length(), tcp_flags());
+    close_accounts();
+
+    // a table of one line
+    new_epoch(1'b0);
+    set_table(40'h00_0000_0400, 0);
+    for (int port = 0; port < 4; port++)
+      for (int packet = 0; packet < 30; packet++)
+        push(port, any_flow(), packet_length(), tcp_flags(), 2);
+    close_accounts();
+    print_slice_counts();
+    if (top_delta(LINES_WRITTEN) != 1)
+      complain($sformatf("a table of one line took %0d writes from distinct flows", top_delta(LINES_WRITTEN)));
+  endtask
+
+  // RUN SELECTION
+  string test;
+  longint watchdog_cycles;
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    watchdog_cycles = 200000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    $display("test %s, clk period %.4f ns", test, period_ns);
+    case (test)
+      "workload":   test_workload();
+      "line_rate":  test_line_rate();
+      "saturation": test_saturation();
+      "aging":      test_aging();
+      "flush":      test_flush();
+      "overflow":   test_overflow();
+      "lines":      test_lines();
+      "axi_errors": test_axi_errors();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring_regs":  test_ring_regs();
+      default:      complain($sformatf("no test named %s", test));
+    endcase
+    repeat (10) @(posedge clk);
+    finish_run();
+  end
+
+  // WATCHDOG AND EARLY END
+  always @(posedge clk) begin
+    if (!ending && cycle > watchdog_cycles) begin
+      complain($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (!ending && all_errors() != 0) begin
+      ending = 1'b1;
+      fork
+        begin
+          repeat (50) @(posedge clk);
+          finish_run();
+        end
+      join_none
+    end
+  end
+
+endmodule
