@@ -32,3 +32,20 @@ $(TRACE_BUILD)/seed%.trace: $(TRACE_BINARY)
 	  +verilator+seed+$* +verilator+rand+reset+2 > $(TRACE_BUILD)/seed$*.log 2>&1 \
 	  || { tail -20 $(TRACE_BUILD)/seed$*.log; exit 1; }
 	mv $@.part $@
+
+# SLICE VECTORS
+# The slice testbench's case files are regenerated from the model and must equal the
+# committed ones, so that a change of the model shows up here.
+SLICE_VECTORS_BUILD ?= $(BUILD)/model/slice_vectors
+
+.PHONY: slice-vectors
+
+slice-vectors:
+	rm -rf $(SLICE_VECTORS_BUILD)
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/slice_vectors.py --out $(SLICE_VECTORS_BUILD)
+	@status=0; \
+	for name in $$(ls $(SLICE_VECTORS_BUILD)/slice_*.hex tests/cases/slice_*.hex | xargs -n 1 basename | sort -u); do \
+	  cmp -s $(SLICE_VECTORS_BUILD)/$$name tests/cases/$$name \
+	    || { echo "slice-vectors: tests/cases/$$name differs from the model's vectors" >&2; status=1; }; \
+	done; \
+	exit $$status

@@ -45,6 +45,13 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# SLICE TESTBENCH
+# Every output in every cycle against the model's vectors in tests/cases
+[[extra_bench]]
+top = "flow_slice_tb"
+files = ["tb/flow_slice_tb.sv"]
+plusargs = ["+case=buffer", "+case=capacity", "+case=aging", "+case=flush", "+case=scan"]
+
 # WAY MACROS
 [[macro]]
 name = "fakeram_256x128"
