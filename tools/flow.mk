@@ -22,8 +22,19 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= openroad
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SKIP_REPORT_METRICS=1
+# The top's tree builder spends skew on timing unless a bound is given. The bound is in the
+# constraints' unit (ps).
+TOP_CTS_ARGS ?= -max_skew 30
 PNR = $(OPENROAD_EXE) -threads $(THREADS) -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_splash -exit
+
+# Clock tree arguments, followed in the stock flow's CTS_ARGS by the skew limit. The tree
+# builder trades skew for setup slack unless -max_skew bounds it.
+export TREE_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew
+
+# Abstract LEF of a routed block: busy layers keep their real shapes within 1 um of the
+# outline and are closed inside, so that a wire at the level above can leave every pin.
+ABSTRACT_LEF_ARGS = -edge_detail 1.0
 
 # SIMULATION AND EQUIVALENCE
 SIM_EXE ?= poppy
