@@ -139,9 +139,12 @@ that its tracks, counted from its far edge, land on the top's.
 Power grid
 ~~~~~~~~~~
 
-Rails run on M1 and M2 along every row, and straps of 0.12 um on M5 every 5.4 um carry
-VDD and VSS. Stacked vias join the rails to the straps, and the straps cross the M4
-supply bars of each macro, where a macro grid adds M4 to M5 vias. The straps are the
+Rails run on M1 and M2 along every row, and straps of 0.12 um on M5 carry VDD and VSS,
+alternating every 2.688 um. That step is seven pitches of the descriptor pins, which share
+M5 at the north edge, and every strap is centred between two of those pins. Straps in
+pairs every 5.4 um had landed on six of the pins (run record
+``runs/slice-15-strap-pins.rst``). Stacked vias join the rails to the straps, and the
+straps cross the M4 supply bars of each macro, where a macro grid adds M4 to M5 vias. The straps are the
 slice's supply pins. The top lands on them from M6, and M6 and above stay free inside
 the slice. No point of a rail is more than 2.7 um of M1 and M2 from a via stack. The
 slice's share of the static drop limit is 1.0%, judged by sign-off's ``ir`` check once the
@@ -250,24 +253,119 @@ at 19,200, 17% fewer, with no function cut and no cells added.
 Layout flow
 -----------
 
-``make slice-synth``, ``slice-floorplan`` and ``slice-place`` each start from the saved
-database of the step before, and run only when the content of their inputs changed
-(``flow/flow_slice/slice.mk``). ``make slice-views`` writes the timing views for the top.
-The settings of each stage are in ``flow/flow_slice/config.mk``:
+``make slice-synth``, ``slice-floorplan``, ``slice-place``, ``slice-cts``,
+``slice-route``, ``slice-final`` and ``slice-abstract`` each start from the saved database
+of the step before, and run only when the content of their inputs changed
+(``flow/flow_slice/slice.mk``). ``make slice-views`` writes timing views of the placed
+slice, which CI and the top's placement read. The stages after placement are not part of
+CI. The settings of each stage are in ``flow/flow_slice/config.mk``:
 
 - Floorplan: the outline of ``floorplan.py``, scan swap and pins after the floorplan,
   macros, taps and grid, routing on M2 to M5 (clock on M4 and M5).
 - Placement: timing and routability driven at a density of 0.60, scan stitching after
   global placement, slew and capacitance repair, detailed placement, then one setup
   repair on placement parasitics and a second legalization.
-- Clock tree: the constraints are read again on the built tree, so that the port budgets
-  count from the registers' mean arrival, and setup and hold are repaired then (hold
-  with 10 ps in hand).
+- Clock tree: way macro clocks off the tree, spare cells, the tree with a skew limit,
+  a buffer for each macro clock, the constraints read again on the built tree, and setup
+  and hold repair at the slow and fast corners.
+- Routing: global routing with slew, setup and hold repair on its parasitics, antenna
+  repair, detailed routing, filler cells.
+- Finish: the final database, DEF, netlist and SPEF, the merged GDS and a picture.
+- Abstract: the routed LEF and a Liberty view for each corner.
 
 After placement ``slice-place`` writes ``build/flow_slice/placed.def``, the netlist, the
 abstract LEF, the reports and a trial global route, and fails if SLVT exceeds 32% of
 the cells. The whole flow from RTL to the placed views takes about 2.5 minutes at 5
-threads.
+threads, and from there to the routed views about 8 minutes.
+
+Clock tree
+----------
+
+The tree is built on ``clk`` with a skew limit of 25 ps, below the 30 ps within which
+sign-off holds the registers on port paths to the mean arrival. Without a limit the tree
+builder spends skew on setup slack, which the port budgets cannot follow.
+
+The four way macros are taken off the clock before the tree is built
+(``flow/scripts/cts_prepare.tcl``). The tree builder otherwise gives macros a branch of
+their own, which clocks them well ahead of the flops that feed and read them, and costs
+hold buffers on every address and data input. After the tree each macro clock pin gets a
+buffer of its own (``flow/scripts/cts_budgets.tcl``), a twin of the leaf buffer nearest
+to the pin, fed from the same net, so the macro sits at the depth of the register leaves.
+Hung straight on a leaf, the large clock pin of a macro slowed that leaf's edges to
+116 ps at the typical corner for its 14 registers, against the 60 ps that sign-off
+allows on ASAP7.
+
+Once the tree stands, the constraints are read again with ``clock_tree_built`` set, so
+that the port budgets count from the registers' mean arrival. Setup is repaired with the
+slow and fast corners loaded together, then hold with 10 ps in hand. The flow times the
+constraints with ``scan_en`` free, so the shift paths from each flop's QN to the next
+SI take part in hold repair too.
+
+Most hold buffers sit behind the inputs. Every input has a minimum delay of 0 from the
+mean arrival, and with the 5% derates the registers' arrivals spread over about 70 ps,
+so each input path needs about that much delay of its own.
+
+Spare cells
+-----------
+
+The late change adds one term to the eviction condition in S3 (``close_record``, from
+``s3_desc`` and flag bits 0 and 2). 34 spare gates stand around the centre of the S3
+registers (``u_update.*``), each with its own tie cell on its inputs, so that an ECO can
+free one input without rerouting the others. They are placed before the clock tree and
+are dont_touch, with their tie cells and nets. There is no spare flop, since a
+dont_touch flop stops the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``NAND2x1``, ``NAND2x2``
+     - 4, 2
+   * - ``NOR2x1``, ``NOR2x2``
+     - 4, 2
+   * - ``AO21x1``, ``AO21x2``, ``OA21x2``
+     - 3, 2, 3
+   * - ``AO22x1``, ``OA22x2``
+     - 2, 2
+   * - ``INVx1``, ``INVx2``
+     - 4, 2
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 2
+
+All are RVT, whose footprint every threshold shares, so the ECO can swap one to LVT or
+SLVT in place. The new term needs an OR of two flag bits and an AND-OR into the
+saturation condition, two or three of these gates, and well under the 1% of the slice's
+instances that the change may add or move.
+
+Routing and finish
+------------------
+
+Signals route on M2 to M5 and the clock on M4 and M5, with the stock capacity adjustment
+of 0.25. After global routing, slew, setup and hold are repaired on its parasitics, and
+antennas are repaired (the kit has no antenna rules, so none were found). Filler cells
+close every row after detailed routing. The finish step writes the database, the DEF and
+the netlist from the router's own database, extracts parasitics for a report, and merges
+the GDS with the kit's cells. The way macros have no layout and stay empty in the GDS.
+
+.. figure:: figures/slice_routed.png
+   :width: 60%
+
+   The routed slice (run slice-16), signal wires on M2 to M5.
+
+Views for the top
+-----------------
+
+``make slice-abstract`` writes ``build/flow_slice/abstract/routed/flow_slice.lef`` and one
+Liberty view for each corner (``flow_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``)
+beside it. The LEF keeps the real shapes of M1 to M5 within 1 um of the outline and
+closes the rest of each layer. An obstruction over the whole slice on M4 and M5 covered
+the pins, so the top could only land vias from M6 on the descriptor pins, which left
+shorts between neighbours at 0.384 um. Each view is written in a session of its own, with only that corner's
+libraries loaded, the routed SPEF, and a copy of the constraints without
+``set_driving_cell``. With several corners loaded, every view takes the slow corner's
+clock to output, and a driving cell on the clock port adds its delay to every arc. The
+clock is propagated, so every arc holds the tree's insertion delay.
 
 Results
 -------
@@ -327,6 +425,14 @@ in tracks.
      - 3,478
      - 4.1%
      - 10
+   * - slice-16
+     - 23:29, straps moved
+     - +83.4
+     - 0
+     - 21,119
+     - 3,473
+     - 6.4%
+     - 18
 
 A trial clock tree on the placement of run 9 (runs ``slice-10`` and ``slice-11``) had
 302 to 317 ps of insertion delay and 14 ps of skew, and closed at +9.8 ps of setup (slow
@@ -337,15 +443,100 @@ buffers. Run records are in ``runs/``.
 ended SIGNOFF PARTIAL, with lock, placement (taps), sdc, constrained and exceptions
 passed, in 2.6 minutes.
 
+Routed slice
+~~~~~~~~~~~~
+
+Run 16 took the placement to GDS. The clock tree and global routing figures are the
+router's own, on placement and global-route parasitics. The sign-off figures are from
+``signoff run signoff/flow_slice.toml`` on the final DEF, with extracted parasitics and
+the slow corner for setup and the fast corner for hold. Cells exclude macros, taps and
+fillers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Cell area (um2)
+     - Other
+   * - placement
+     - +83.4
+     - +21.1
+     - 21,119
+     - 3,473
+     - trial route 18 tracks over
+   * - clock tree
+     - +31.6
+     - +10.0
+     - 23,198
+     - 3,680
+     - insertion 362 to 374 ps, skew 12.4 ps, 279 clock cells, 1,754 hold buffers
+   * - global route
+     - +32.0
+     - +11.3
+     - 24,007
+     - 3,786
+     - no edge short of tracks, 709 more hold buffers
+   * - sign-off, functional
+     - +44.3
+     - +9.3
+     - 24,007
+     - 3,786
+     - clock skew 22.4 ps, port skew 12.2 ps, clock slew 33 ps
+   * - sign-off, shift
+     - +5,436
+     - +9.3
+     -
+     -
+     -
+
+Detailed routing left no marker, and antenna checks found nothing. SLVT is 4.0% of the
+final cells. Utilization rose from 53.0% at the floorplan to 55.6% with the tree, the
+repair buffers and the spares.
+
+Sign-off
+--------
+
+``signoff run signoff/flow_slice.toml`` judges the final DEF, the merged GDS and the
+final netlist in both modes, at the slow, typical and fast corners, with parasitics
+that it extracts itself. On run 16 every check that applies passed, apart from
+``record``, which needed a first row of figures in ``runs/signoff.csv`` (run record
+``runs/slice-16-signoff.rst``). A second whole run with ``--record`` wrote that row and
+ended SIGNOFF PASS, with 27 checks passed.
+
+- Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, goals
+  and faults.
+- Estimates: paths through the way macros, whose Liberty is typical only, and the macros'
+  power, which is the 3 mW a macro that the limits give. The workload ran without cell
+  delays, so glitch power is not counted.
+- Partly checked: DRC ran the flow's deck on 36 of the die's 180 windows, and 13,804
+  markers in rules that stock blocks break too are not judged. LVS traces metal and vias
+  to the cells' pins and extracts no device. The way macros have no layout and are taken
+  as their LEF pins.
+- Configuration: ``desc_data[88]`` to ``desc_data[95]`` stand under ``[[allow]]`` as
+  unread inputs, since the specification reserves them.
+
+The static drop is 2.51 mV (0.36%) on VDD against the slice's share of 1.0%, at 27.9 mW
+of workload power, fed over the 27 M5 strap pins.
+
 Open points
 -----------
 
 - The outer channels hold little logic, because the write data and addresses of ways 0
   and 3 come from the shared S3 logic in the middle. Those wires run about 55 um, and
   were the worst paths before setup repair.
-- The margin on the S3 loop shrinks from about 55 ps after placement to about 10 ps on
-  the clock tree, and the late change adds a term to that loop.
+- The worst setup path of the routed slice (+44.3 ps) runs from a way macro's read data
+  into S3. The late change adds a term to the S3 loop, and its margin after the ECO must
+  be judged again.
 - The supply rails and straps reach 9 nm past the outline at the north and south edges,
   since the core equals the die.
-- Routing, extracted parasitics, static drop and the routed sign-off have not been run
-  on the slice.
+- After stitching, each ``scan_out`` port sits on its chain's last functional QN net,
+  behind a slew buffer that also drives 39 fF inside the slice. At the top, the
+  ``scan_out[1]`` pin of every slice reads 362 ps of slew at the slow corner against
+  the view's 320 ps limit. A buffer of its own at each scan output, added in the
+  stitching step, would cure it.
+- Hold repair inserts about 2,400 buffers, mostly behind inputs whose minimum delay is 0
+  from the mean clock arrival. A minimum budget from the top's real clock to output
+  would save most of them.

@@ -64,6 +64,13 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched into four chains after global placement"
 
+# RESERVED DESCRIPTOR BITS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+         "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]"]
+reason = "descriptor bits 95 to 88 are reserved and never read, as the interface specification states"
+
 # VIEWS
 [files]
 synth = "build/synth/flow_slice/flow_slice.v"

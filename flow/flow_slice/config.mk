@@ -51,6 +51,19 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/scripts/place_repair.tcl
 
 # CLOCK TREE
+# Way macro clocks come off the tree while it is built, and spare gates for the late
+# change stand beside S3. The skew limit is the port skew that sign-off allows on ASAP7.
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/cts_prepare.tcl
+export CLOCK_SKEW_LIMIT = 25
+ifneq ($(TREE_ARGS),)
+export CTS_ARGS = $(TREE_ARGS) $(CLOCK_SKEW_LIMIT)
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT)/flow/scripts/cts_budgets.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Signals on M2 to M5 as set for the floorplan, and the stock capacity adjustment.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -23,6 +23,13 @@ SLICE_LIB_SLOW := $(SLICE)/abstract/flow_slice_slow.lib
 SLICE_LIB_FAST := $(SLICE)/abstract/flow_slice_fast.lib
 SLICE_LIB_TYPICAL := $(SLICE)/abstract/flow_slice_typical.lib
 SLICE_PLAN := $(SLICE_FLOORPLAN)
+SLICE_FINAL_DEF := $(SLICE)/final.def
+SLICE_FINAL_V := $(SLICE)/final.v
+SLICE_GDS := $(SLICE)/final.gds
+SLICE_ROUTED_LEF := $(SLICE)/abstract/routed/flow_slice.lef
+SLICE_ROUTED_LIB_SLOW := $(SLICE)/abstract/routed/flow_slice_slow.lib
+SLICE_ROUTED_LIB_FAST := $(SLICE)/abstract/routed/flow_slice_fast.lib
+SLICE_ROUTED_LIB_TYPICAL := $(SLICE)/abstract/routed/flow_slice_typical.lib
 SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SLICE_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -35,6 +42,7 @@ SLICE_CHECK_LEFS = $(SLICE_LEFS)
 SLICE_CHECK_LIBS = $(SLICE_SLOW_LIBS)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-views FORCE
+.PHONY: slice-cts slice-route slice-final slice-abstract
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changed, so a stage reruns
@@ -67,6 +75,18 @@ $(SLICE_STAMPS)/view-inputs: FORCE
 
 $(SLICE_STAMPS)/picture-inputs: FORCE
 	$(call stamp,$@,flow/scripts/picture.tcl)
+
+$(SLICE_STAMPS)/cts-inputs: FORCE
+	$(call stamp,$@,$(SLICE_CONFIG) $(SLICE_SDC) tools/flow.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl)
+
+$(SLICE_STAMPS)/route-inputs: FORCE
+	$(call stamp,$@,$(SLICE_CONFIG) tools/flow.mk)
+
+$(SLICE_STAMPS)/final-inputs: FORCE
+	$(call stamp,$@,$(SLICE_CONFIG) tools/flow.mk flow/scripts/picture.tcl)
+
+$(SLICE_STAMPS)/abstract-inputs: FORCE
+	$(call stamp,$@,$(SLICE_SDC) tools/flow.mk flow/scripts/routed_view.tcl)
 
 # SYNTHESIS
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
@@ -120,3 +140,49 @@ $(SLICE)/abstract/flow_slice_%.lib: $(SLICE)/placed.def $(SLICE_STAMPS)/view-inp
 $(SLICE)/reports/placed.png: $(SLICE)/placed.def $(SLICE_STAMPS)/picture-inputs
 	LEF_FILES="$(SLICE_LEFS)" PLACED_DEF=$< PICTURE=$@ $(PICTURE) flow/scripts/picture.tcl > $(SLICE)/reports/picture.log 2>&1 \
 	  || { tail -20 $(SLICE)/reports/picture.log; exit 1; }
+
+# CLOCK TREE
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts-inputs
+	$(SLICE_ORFS) do-cts
+
+# ROUTING
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route-inputs
+	$(SLICE_ORFS) do-route
+
+# FINAL LAYOUT
+# Sign-off reads the DEF that the router writes from its own database, the final
+# netlist and the merged GDS.
+slice-final: $(SLICE_GDS)
+
+$(SLICE_GDS): $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/final-inputs
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL_DEF)
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL_V)
+	cp $(SLICE_RESULTS)/6_final.gds $@
+	mkdir -p $(SLICE)/reports
+	LEF_FILES="$(SLICE_LEFS)" PLACED_DEF=$(SLICE_FINAL_DEF) PICTURE=$(SLICE)/reports/routed.png PICTURE_ROUTING=1 \
+	  PICTURE_RESOLUTION=0.4 $(PICTURE) flow/scripts/picture.tcl > $(SLICE)/reports/routed_picture.log 2>&1 \
+	  || { tail -20 $(SLICE)/reports/routed_picture.log; exit 1; }
+
+# ABSTRACT FOR THE TOP
+# The routed LEF, and one timing view a corner, each written in a session of its own.
+slice-abstract: $(SLICE_ROUTED_LEF) $(SLICE_ROUTED_LIB_SLOW) $(SLICE_ROUTED_LIB_TYPICAL) $(SLICE_ROUTED_LIB_FAST)
+
+$(SLICE_ROUTED_LEF): $(SLICE_GDS) $(SLICE_STAMPS)/abstract-inputs
+	mkdir -p $(dir $@)
+	ROUTED_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_LEF=$@ ABSTRACT_LEF_ARGS="$(ABSTRACT_LEF_ARGS)" \
+	  $(PNR) flow/scripts/routed_view.tcl > $(dir $@)lef.log 2>&1 \
+	  || { tail -20 $(dir $@)lef.log; exit 1; }
+
+$(SLICE)/abstract/routed/flow_slice_%.lib: $(SLICE_GDS) $(SLICE_STAMPS)/abstract-inputs
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $(SLICE_SDC) > $(dir $@)view.sdc
+	VIEW_LIB_FILES="$(SLICE_$(shell echo $* | tr a-z A-Z)_LIBS)" VIEW_NAME=flow_slice_$* VIEW_LIB=$@ \
+	  VIEW_SDC=$(dir $@)view.sdc ROUTED_ODB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  $(PNR) flow/scripts/routed_view.tcl > $(dir $@)$*.log 2>&1 \
+	  || { tail -20 $(dir $@)$*.log; exit 1; }

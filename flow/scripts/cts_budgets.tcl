@@ -1,3 +1,91 @@
+# WAY MACRO CLOCKS ON THE REGISTER TREE
+# Each macro clock pin taken off before the tree (cts_prepare.tcl) gets a buffer of its
+# own, a twin of the nearest leaf buffer that reaches the clock port through buffers and
+# inverter pairs alone, fed from the same net. The macro is then clocked with the
+# registers that feed it and read it, and its large clock pin loads no register leaf.
+set block [ord::get_db_block]
+
+proc leaf_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && $inversions % 2 == 0} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set registers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"
+              && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set root [leaf_root $net]
+  if {$root eq ""} continue
+  lappend leaves [list $driver $root]
+}
+
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry name clock
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver root
+    if {$root ne $clock} continue
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $driver]
+    }
+  }
+  if {$best eq ""} {
+    error "cts_budgets: no leaf of $clock for $name"
+  }
+  set leaf [lindex $best 1]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "cts_budgets: $name on [$buffer getName], beside [$leaf getName]"
+  incr index
+}
+global_connect
+detailed_placement
+
 # PORT BUDGETS ON THE BUILT TREE
 # The port delays count from the registers' mean clock arrival, which exists only now, so
 # the constraints are read again before the first timing repair. The flow has dropped its

@@ -10,7 +10,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M5
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps share their layer with the descriptor pins on the north edge. VDD and VSS
+# alternate every seven pin pitches, each centred between two pins, since a strap at any
+# other place lands on or beside a pin.
+source $::env(FLOORPLAN_DATA)
+set pin_pitch $slice_north_pin_pitch_um
+set first_pin ""
+foreach pin $slice_pins {
+  if {[dict get $pin edge] eq "north"} {
+    set first_pin [dict get $pin x]
+    break
+  }
+}
+set strap_width 0.12
+set strap_step [expr {7 * $pin_pitch}]
+set strap_offset [expr {fmod($first_pin + $pin_pitch / 2, $strap_step)}]
+add_pdn_stripe -grid slice -layer M5 -width $strap_width -spacing [expr {$strap_step - $strap_width}] \
+  -pitch [expr {2 * $strap_step}] -offset [format %.3f $strap_offset]
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 

@@ -8,9 +8,14 @@ if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set resolution $::env(PICTURE_RESOLUTION)
 }
 
-# Cells and macros only: the supply grid and the routing layers would hide them.
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
-  -display_option {Layers/M4 false} -display_option {Layers/M5 false} \
-  $::env(PICTURE)
+# Cells and macros only: the supply grid and the routing layers would hide them. A routed
+# layout keeps its signal wires on M2 to M5.
+set hidden {M1 M2 M4 M5}
+if {[info exists ::env(PICTURE_ROUTING)]} {
+  set hidden {M1}
+}
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE)
