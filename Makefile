@@ -2,8 +2,9 @@ BUILD ?= build
 THREADS ?= 5
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 12
 
-.PHONY: all ci slice-check model trace-check early floorplan-check signoff
+.PHONY: all ci slice-check model trace-check early floorplan-check signoff signoff-slice top-signoff-build signoff-top
 all: ci
 
 -include tools/flow.mk
@@ -12,6 +13,7 @@ all: ci
 -include flow/flow_cache/top.mk
 -include model/model.mk
 -include model/murphi/murphi.mk
+-include tests/checks.mk
 
 # SLICE VIEWS
 SLICE_PLACED_DEF ?= $(SLICE)/placed.def
@@ -24,10 +26,11 @@ SLICE_LEF ?= $(SLICE)/abstract/flow_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE)/abstract/flow_slice_slow.lib
 
 # CONTINUOUS INTEGRATION
-# Each step runs only if the one before it passed.
+# Each step runs only if the one before it passed, so the closing count is printed only when
+# all nine did.
 ci:
-	$(SIGNOFF) run signoff/flow_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/slice-bench
-	$(SIGNOFF) run signoff/flow_cache.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/top-bench
+	$(SIGNOFF) run signoff/flow_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/slice-bench
+	$(SIGNOFF) run signoff/flow_cache.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/ci/top-bench
 	$(MAKE) slice-place
 	$(MAKE) equivalence-slice
 	$(MAKE) slice-views
@@ -35,6 +38,7 @@ ci:
 	$(MAKE) equivalence-top
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	@echo "ci: 9 passed, 0 failed"
 
 # PLACED SLICE
 # Unconstrained endpoints, constraints that match nothing, illegal macros and loose supplies
@@ -63,6 +67,28 @@ floorplan-check:
 	  --config flow/flow_slice/config.mk --lef $(SLICE_CHECK_LEFS)
 
 # FULL SIGN-OFF
+# Every level from its RTL to GDS, the slice first, each followed by its sign-off run, then the
+# project's own checks. The top is placed again on the routed slice's abstract and views. The
+# first step that fails ends the run and is named. SIGNOFF_RUN may be wrapped (in a lock, say)
+# where sign-off runs must not overlap.
+SIGNOFF_RUN ?= $(SIGNOFF) run
+SIGNOFF_STEPS = slice-final slice-abstract signoff-slice top-slice-views top-signoff-build signoff-top own-checks
+
 signoff:
-	@echo "make signoff: not implemented; the flow does not yet reach GDS at either level" >&2
-	@exit 1
+	@start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: FAILED at $$step after $$(( $$(date +%s) - start )) s" >&2; exit 1; }; \
+	done; \
+	echo "make signoff: every step passed in $$(( $$(date +%s) - start )) s"
+
+signoff-slice:
+	$(SIGNOFF_RUN) signoff/flow_slice.toml -j $(THREADS) --out $(BUILD)/signoff/flow_slice
+
+top-signoff-build:
+	$(MAKE) --no-print-directory top-place $(TOP_ROUTED_SLICE)
+	$(MAKE) --no-print-directory top-final $(TOP_ROUTED_SLICE)
+	$(MAKE) --no-print-directory top-routed-picture $(TOP_ROUTED_SLICE)
+
+signoff-top:
+	$(SIGNOFF_RUN) signoff/flow_cache.toml -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) --out $(BUILD)/signoff_top

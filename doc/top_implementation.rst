@@ -3,8 +3,9 @@ Top-level implementation
 
 The top level ``flow_cache`` is a strip of four hardened slices in a row, with the top's
 own logic and memories in a region between slices 1 and 2. Its flow runs from synthesis
-through placement, with the slices placed as hard macros from the abstract and the timing
-views of the placed slice.
+through placement, clock tree and routing to GDS, with the slices as hard macros. CI places
+the top on the abstract and timing views of the placed slice. The full build
+(``make signoff``) places it again on those of the routed slice and merges the slice's GDS.
 
 Strip floorplan
 ---------------
@@ -209,11 +210,229 @@ Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/flow_cache.toml`` names both modes, the line buffer and queue macros with their
-models in ``tb/macros/``, the slice's way macro, and the slice as a hardened block with the
-abstract LEF and the slow, typical and fast views of the placed slice. Scan is listed under
+models in ``tb/macros/``, the slice's way macro, and the slice as a hardened block with its
+GDS, its abstract LEF and its slow, typical and fast views. These are the placed slice's by
+default, as CI places the top on them, and the routed slice's in the full build
+(``-D slice_views=build/flow_cache/slice_views``). Scan is listed under
 ``[[inserted]]`` with ``scan_en`` held low. The crossings list the resets (functional mode
 only, with an entry of their own for shift), the synchronized request, acknowledge and
 core state of the ring handshake, and the data held behind them.
+
+Clock tree
+----------
+
+``make top-cts`` builds the tree on the placed strip. The slices come in as blocks whose
+Liberty views carry their own tree (``max_clock_tree_path`` of the routed slice), so the
+tree builder drives each slice's ``clk`` pin early by that insertion delay, and a slice's
+registers see the clock at about the time the top's do. The builder is bounded in skew
+(``TOP_CTS_ARGS`` in ``tools/flow.mk``), because left unbounded it spends skew on setup
+slack and the port registers drift from the mean arrival that the port budgets count from.
+
+- The line buffer and the three queue macros are taken off the clock net for the build and
+  then hung on the nearest leaf net of the register tree (``top_cts_detach.tcl`` and
+  ``top_cts.tcl``). Left on the clock net, the builder would give them a macro tree of
+  their own, which arrives well ahead of the registers that feed them. The leaf is found
+  through buffers and an even number of inverters, never through a clock gate.
+- After the tree the functional constraints are read again with ``clock_tree_built`` set, so
+  that the port delays count from the registers' mean arrival, and setup and hold are
+  repaired with both corners loaded: setup at the slow corner, hold at the fast one.
+- Shift-mode hold is repaired in a session of its own (``top_shift_hold.tcl``) so that the
+  functional constraints that the later stages read stay as they are. ``scan_en`` is
+  released rather than held at 1, since the timer passes no clock edge through a clock gate
+  whose test enable is held high. The first pass runs ``clk`` at its functional period
+  (``shift_period`` in ``shift.sdc``), so that no padding costs a functional path its
+  setup. The ports' 4 ns shift budgets don't fit that period, so a second pass at 10 ns pads
+  what is left, mainly the reset pins, which ``test_mode`` hands straight to the registers.
+
+Figures of runs top-12 and top-13, on the routed slice's views, from the stage reports
+(``STAGE_MODE.txt``; extracted wires from routing on, placement estimates before). Run
+top-13 reads the constraints afresh before the repairs after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, func, slow (ps)
+     - Hold, func, slow / fast (ps)
+     - Hold, shift, slow / fast (ps)
+     - Shift setup, slow (ps)
+   * - clock tree
+     - -17.1
+     - +17.3 / +10.0
+     - +17.3 / +10.0
+     - +4,753.7
+   * - routed, top-12
+     - +16.6
+     - -28.3 / -23.2
+     - -28.3 / -23.2
+     - +5,025.1
+   * - routed, top-13
+     - -73.9
+     - -22.8 / -14.3
+     - -22.8 / -14.3
+     - +5,025.1
+
+The tree of ``clk`` has 597 buffers over 9,873 sinks and 25.3 mm of wire, with a largest
+slew of 45 ps at a register. Its latency runs from 161 ps at the slices' clock pins, which
+the slices' own trees of 320 to 400 ps (slow corner, from their views) follow, to 603 ps.
+The top's own registers start at 301 ps (slow, extracted). The skew bound of 30 ps is not
+met: the port registers of the scan and time base inputs take the clock up to 70 ps after
+the mean arrival, which fails hold on those inputs at the slow corner and is listed in
+``signoff/pending``. In run top-13 setup fails instead on the slices' scan outputs
+(``runs/top-13-fresh-constraints.rst``). ``ring_clk`` has 9 buffers over 140 sinks and
+2.4 ps of skew. Hold repair added about 9,600 buffers in all, most of them on the scan
+chains, whose SI hold arcs hold in every mode.
+
+Power grid
+----------
+
+The grid is built at the floorplan by ``flow/scripts/top_pdn.tcl``. Power comes in from
+bumps on M9 and goes down through M8 to the top's own straps and to the slices' M5 straps,
+which are the slices' supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, spacing, pitch (um)
+     - Where
+   * - M1, M2
+     - rails along the rows
+     - 0.018, pitch 0.54
+     - the top's rows (margins, channels, top region)
+   * - M5
+     - straps
+     - 0.12, 0.072, 5.4
+     - the top's rows
+   * - M6
+     - straps
+     - 0.288, 0.096, 10.8
+     - whole strip, crossing the slices' M5 straps
+   * - M7
+     - straps
+     - 0.544, 0.096, 21.6
+     - whole strip
+   * - M8, M9
+     - straps, the block's supply pins
+     - 1.6, 1.0, 21.6
+     - whole strip
+
+- A slice joins the grid where the top's M6 straps cross its M5 straps (a macro grid with
+  only ``add_pdn_connect``). The memories' supply pins are M4 bars, crossed by the M5
+  straps of a macro grid with a 2 um halo.
+- The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing, so
+  those connections get ``-cut_pitch`` 0.078 and 0.114.
+- M8 and M9 straps of 1.6 um need 1.0 um between a VDD and a VSS strap (the LEF's spacing
+  for wide metal over a long run). With 0.4 um the first routed run had 41 spacing markers
+  on them.
+- The M5 straps reach the north and south edges, where 1,300 of the pins stand on M5. A pin
+  closer to a strap than 0.072 um moves to the nearest free track beyond it
+  (``top_pdn_pins.tcl``, after the grid is built): 30 pins, each by a few tracks.
+- The platform gives M8 and M9 no resistance, which stops the flow's own drop analysis, so
+  the final report sets them to the extraction rules' 8.4 and 8.9 mohm per square
+  (``top_final.tcl``).
+
+Sign-off feeds the grid at bumps rather than over every M9 strap, since a grid fed
+everywhere shows almost no drop. The bumps are 16 um pads in two rows (y 30.78 and 92.34 um),
+each rail every 43.2 um along a row and staggered between the rows, and each bump feeds the
+M9 strap of its rail under it at three points 6 um apart (``[power]`` in
+``signoff/flow_cache.toml``). The macros count 3 mW for the line buffer and 1 mW for each
+queue macro, from the locked limits, and each slice its own sign-off run's power. The
+top's share of the drop is 1.5% per rail, of 2.5% in all.
+
+The flow's own drop analysis (every M9 strap fed, vectorless power) read 12.7% at worst on
+the queue macros in run top-11 and 7.0% on VDD after their grid was added in run top-12,
+with 0.6% on average. These figures are no sign-off figures, since signoff feeds the grid at
+the bumps above with the workload's power.
+
+Routing and GDS
+---------------
+
+``make top-route`` routes signals on M2 to M7 and clocks on M4 to M7. The slices are
+obstructed on M1 to M5 by their abstract, so every wire over a slice runs on M6 (horizontal)
+or M7 (vertical), and the eviction buses of the end slices cross slices 1 and 2 on M6.
+
+- Global routing keeps 15% of every layer in reserve (``top_global_route.tcl``) against the
+  platform's 25%. With 25% the routes along the line buffer's east and west edges, where the
+  AXI pins under it leave the macro, stood 168 tracks over the adjusted capacity, with free
+  tracks on every edge (run top-8), and 41 with 15% (run top-9). Placement still plans with the platform's reserve.
+- The router's repair also buffers nets against switching neighbours, over and into the
+  slices too, which no limit of the project asks for. In the first routed run that put
+  7,031 buffers into the channels and left 13,886 tracks of overflow, so it is turned off
+  (``tools/noise_cures.tcl``).
+- After detailed routing the markers that the router leaves are mended, and setup and hold
+  are repaired once more on extracted wires at both corners (``tools/finish_route.tcl``).
+  The repairs before routing go by estimates, and hold missed by up to 63 ps at the slow
+  corner once the clock wires over the slices were extracted.
+- Antenna repair runs after global and after detailed routing. The ASAP7 technology LEF has
+  no antenna rules, so it finds nothing to do.
+- Fill cells take every free site of the rows after routing.
+
+The slice's abstract for the full build is written by ``make top-slice-views`` from the
+slice's final database, with the slice's own shapes kept within 1 um of its edges and the
+inside closed. An abstract that obstructs M1 to M5 over the whole slice covers the edge pins
+too, so the router had to land a via from M6 on every descriptor pin, and left shorts
+between neighbours (``runs/top-9-slice-pin-access.rst``). The slice's timing views are
+copied beside it unchanged.
+
+In run top-12 global routing ended 41 gcell edges over the adjusted capacity by one track
+each, all beside the line buffer with free tracks (74 in run top-13), and detailed routing
+with no marker in both runs. The repairs after global and detailed routing read the
+constraints afresh, as sign-off does (``top_global_route.tcl``, ``top_detail_route.tcl``):
+with the copy that the flow wrote after the clock tree, the port delays followed the mean
+arrival of the tree before routing, and the repair took 28 ps of hold misses as met.
+
+``make top-final`` writes the final database, DEF, netlist and SPEF, and streams the GDS with
+the slice's GDS (``SLICE_GDS``) merged in. The final report also runs the flow's own drop
+analysis with M8 and M9 given their resistance. A tie net that kept the name of a scan
+output after stitching is renamed there, because a netlist would read it as the port's own
+net with two drivers.
+
+.. figure:: figures/top_routed.png
+   :width: 100%
+
+   The routed strip (run top-13): slices 0 to 3 with the top's wires on M3, M6 and M7 over
+   and between them, M1, M2, M4, M5 and the supply hidden. The buses of the end slices
+   cross slices 1 and 2 on M6, and the AXI and export wires gather under the top region.
+   ``figures/top_routed_detail.png`` shows every signal layer above M1 at four times the
+   detail.
+
+Sign-off
+--------
+
+``signoff run signoff/flow_cache.toml`` judges the top on its final DEF and GDS, with the
+slices as hardened blocks: their RTL in the bench, their GDS merged, and their Liberty
+views in the timing. The levels check needs the slice's own whole run on the same GDS and
+RTL, which is found at ``slice_report`` (``build/signoff/flow_slice/report.json`` under
+``make signoff``). A whole run at the top takes a patience of 2, and only one whole run may
+stand on the machine at a time, so ``SIGNOFF_RUN`` can be given a lock.
+
+``make signoff`` runs, in this order, and stops at the first step that fails, naming it
+and the time taken:
+
+#. ``slice-final`` and ``slice-abstract``: the slice from its RTL to GDS and its routed
+   views;
+#. ``signoff-slice``: the slice's whole sign-off run;
+#. ``top-slice-views``: the slice's abstract for the top and copies of its views;
+#. ``top-signoff-build``: ``top-place``, ``top-final`` and ``top-routed-picture`` on those
+   views;
+#. ``signoff-top``: the top's whole sign-off run into ``build/signoff_top``;
+#. ``own-checks``: the project's own checks (``tests/checks.mk``).
+
+Each stage of the top after placement starts from the database that the stage before saved
+and runs again only when the content of its inputs changed (content stamps in
+``build/flow_cache/stamps``), and every stage writes a report of both modes at both corners
+(``top_stage_report.tcl``, ``STAGE_func.txt`` and ``STAGE_shift.txt`` in the flow's
+reports).
+
+What has run so far: a partial sign-off of the top on run top-10 (lock, placement, size,
+grid and structure). Its two structure findings are addressed since, not yet judged again
+(the unread AXI input bits are listed under ``[[allow]]`` with their reason, and the tie net
+that kept the name of ``scan_out[16]`` is renamed). A run of every check but drc on run
+top-13 waits for the slice's whole run, which the levels check needs, so its verdict is not
+in this note, and drc has not run at the top. The misses measured in the flow's own reports
+stand in ``signoff/pending``. ``make signoff`` has not yet run from a clean checkout.
 
 Continuous integration
 ----------------------
@@ -316,9 +535,62 @@ Results
      - 37,679
      - 6,297
      - ``scan_en`` held again, slice of 4,668 scan flops
+   * - top-6
+     - global route
+     - -24.9
+     - -66
+     - +10.0
+     - 
+     - 
+     - stopped: 7,031 buffers against crosstalk, 13,886 tracks over
+   * - top-7
+     - routing
+     - -21.6
+     - -45
+     - +10.0
+     - 
+     - 
+     - 70 markers, from strap spacing and pins on straps
+   * - top-9
+     - routing
+     - -55.1
+     - -377
+     - +8.0
+     - 
+     - 
+     - 2 shorts at slice descriptor pins, extraction refused
+   * - top-11
+     - GDS
+     - -36.7
+     - -175
+     - -40.2
+     - 50,001
+     - 7,396
+     - routed slice views, first full pass
+   * - top-12
+     - GDS
+     - +16.6
+     - 0
+     - -28.3
+     - 47,469
+     - 7,182
+     - queue macros on their own M5 straps
+   * - top-13
+     - GDS
+     - -73.9
+     - -455
+     - -22.8
+     - 47,596
+     - 7,174
+     - constraints read afresh after routing
 
-All figures are at the slow corner with ideal clocks and placement parasitics, so they
-are estimates, and the slices are timed by the Liberty views of the placed slice. Cells
+Placement figures are at the slow corner with ideal clocks and placement parasitics, so
+they are estimates, and the slices are timed by the Liberty views of the placed slice. From
+run top-6 on, WNS and TNS are at the slow corner on the built tree, and hold is the worst of
+both corners. Routed runs are extracted with the platform's rules (placement estimates where
+extraction refused the layout), and runs top-11 and top-12 take the routed slice's views.
+Cells and area of routed runs count the top's own cells without taps and fill, hold buffers
+included (9,529 in run top-12). Cells
 and area count the top's own standard cells without taps. Run top-5 came from
 ``make top-place``. Its worst paths are the 32-bit counters in ``u_registers``, where a dropped
 record's byte count is added into ``DROPPED_BYTES`` of slice 3 (+48.2 ps) and the carry

@@ -17,3 +17,14 @@ slice-12,2026-12-19,slice,place,0.065,0.000,0.021,31,,3476.5,21036,RTL of 23:20 
 slice-13,2026-12-19,slice,place,0.052,0.000,0.022,10,,3477.7,21026,RTL of 23:29 (capacity tie-break)
 top-4,2026-12-19,top,place,-0.154,-308.502,0.017,,,7327.3,38464,trial: scan_en left free in the flow's functional constraints
 top-5,2026-12-19,top,place,0.048,0.000,0.018,,,6296.7,37679,scan_en held again; slice of 23:40 (4,668 scan flops)
+slice-14,2026-12-20,slice,cts,0.026,0.000,0.010,,,3753.0,23789,first clock tree on the slice-13 placement: skew limit 25 ps; way macro clocks on register leaves; 34 spare gates; 2484 hold buffers; placement parasitics
+slice-15,2026-12-20,slice,final,0.032,0.000,0.010,0,6,3843.6,24685,routed and streamed from slice-14; 6 M5 spacing markers where descriptor pins lie on supply straps; timing from a partial sign-off run (func SS setup and FF hold); clock slew 116 ps on leaves that carry a macro
+top-6,2026-12-20,top,groute,-0.025,-0.066,0.010,13886,,,,first clock tree and global route on the placed slice abstract; crosstalk buffering added 7031 buffers; stopped
+top-7,2026-12-20,top,route,-0.022,-0.045,0.010,142,70,,,crosstalk buffering off; 66 markers from M8/M9 strap spacing and pins against M5 straps
+top-8,2026-12-20,top,route,0.006,0.000,0.010,168,5,,,strap spacing 1.0 um and 30 pins moved off the straps; 2 shorts at slice descriptor pins
+top-9,2026-12-20,top,route,-0.055,-0.377,0.008,41,4,,,global route reserve 15%; same 2 shorts; extraction refused
+top-10,2026-12-20,top,final,-0.041,-0.153,-0.063,49,0,7410.2,50366,trial to GDS on a copy of the placed slice abstract with its M4/M5 obstruction cut back; no repair on extracted wires
+top-11,2026-12-20,top,final,-0.037,-0.175,-0.040,16,0,7396.4,50001,routed slice views with the abstract written from the slice's final database (shapes within 1 um of its edges); queue macros 10% down in the flow's drop analysis
+top-12,2026-12-20,top,final,0.017,0.000,-0.028,41,0,7182.1,47469,queue macros on their own M5 straps at 1.35 um; routed slice views; hold misses on scan-in and time base ports and shift-register stages at the slow corner
+slice-16,2026-12-20,slice,final,0.044,0.000,0.009,0,0,3786.1,24007,straps between descriptor pins; a buffer for each way macro clock; full sign-off: 27 checks passed and only record failed (no row yet); a second run with --record wrote runs/signoff.csv and ended SIGNOFF PASS; IR drop 0.36%; power 27.9 mW; clock skew 22.4 ps; shift setup +5.436 ns
+top-13,2026-12-20,top,final,-0.074,-0.455,-0.023,74,0,7173.8,47596,repairs after global and detailed routing read the constraints afresh; hold misses fall to -22.8 ps slow and -14.3 ps fast; setup on slice scan outputs now -73.9 ps

@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name clk -period 10000 [get_ports clk]
+# The flow's shift-mode hold repair sets shift_period to the functional period first, so that
+# no padding for shift costs a functional path its setup.
+if {![info exists shift_period]} {
+  set shift_period 10000
+}
+create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

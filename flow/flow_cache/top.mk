@@ -77,3 +77,91 @@ top-picture:
 	  $(PICTURE) flow/scripts/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	LEF_FILES="$(TOP_LEFS)" PLACED_DEF=$(TOP_PLACED_DEF) PICTURE=$(TOP_BUILD)/strip_small.png PICTURE_RESOLUTION=0.8 \
 	  $(PICTURE) flow/scripts/picture.tcl >> $(TOP_BUILD)/picture.log 2>&1
+
+# STAGES AFTER PLACEMENT
+# Each stage starts from the database that the one before saved, and runs again only when
+# the content of its inputs changed. The flow's cts step reads 3_place.odb, so the placement
+# after its setup repair is copied there first.
+TOP_STAMPS = $(TOP_BUILD)/stamps
+SLICE_GDS ?= build/flow_slice/final.gds
+TOP_LATE_FLOW = $(TOP_FLOW) TOP_BOTH_CORNERS=1 SLICE_LIB_FAST=$(CURDIR)/$(SLICE_LIB_FAST) \
+  SLICE_GDS=$(abspath $(SLICE_GDS)) CTS_ARGS="$(TOP_CTS_ARGS)"
+TOP_FINAL_DEF = $(TOP_RESULTS)/6_final.def
+# The full build takes the routed slice's views in place of the placed slice's. Its abstract
+# is written here from the slice's final database, with the slice's shapes near its edges
+# (runs/top-9-slice-pin-access.rst), and its timing views are copied beside it.
+TOP_SLICE_VIEWS = $(TOP_BUILD)/slice_views
+TOP_ROUTED_SLICE = SLICE_LEF=$(TOP_SLICE_VIEWS)/flow_slice.lef SLICE_LIB_SLOW=$(TOP_SLICE_VIEWS)/flow_slice_slow.lib \
+  SLICE_LIB_FAST=$(TOP_SLICE_VIEWS)/flow_slice_fast.lib
+TOP_FINAL_GDS = $(TOP_RESULTS)/6_final.gds
+
+.PHONY: top-cts top-route top-final top-routed-picture top-slice-views
+
+define top_stamp
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Report of a stage in both modes, one session each
+define top_stage_report
+	$(TOP_LATE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_stage_report.tcl STAGE=$(1) STAGE_MODE=func
+	$(TOP_LATE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_stage_report.tcl STAGE=$(1) STAGE_MODE=shift
+	@cat $(TOP_WORK)/reports/asap7/flow_cache/base/$(1)_func.txt $(TOP_WORK)/reports/asap7/flow_cache/base/$(1)_shift.txt
+endef
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb:
+	$(MAKE) top-place
+
+# SLICE VIEWS FOR THE FULL BUILD
+top-slice-views:
+	mkdir -p $(TOP_SLICE_VIEWS)
+	SLICE_ODB=$(SLICE_RESULTS)/6_final.odb SLICE_ABSTRACT=$(TOP_SLICE_VIEWS)/flow_slice.lef \
+	  $(PNR) tools/slice_abstract.tcl > $(TOP_SLICE_VIEWS)/abstract.log 2>&1 || { tail -20 $(TOP_SLICE_VIEWS)/abstract.log; exit 1; }
+	cp $(SLICE_ROUTED_LIB_SLOW) $(SLICE_ROUTED_LIB_TYPICAL) $(SLICE_ROUTED_LIB_FAST) $(TOP_SLICE_VIEWS)/
+
+# CLOCK TREE
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_STAMPS)/cts-inputs: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
+	$(call top_stamp,$@,$< flow/flow_cache/config.mk tools/flow.mk $(TOP_SDC) constraints/flow_cache/shift.sdc \
+	  flow/scripts/top_cts_detach.tcl flow/scripts/top_cts.tcl flow/scripts/top_shift_hold.tcl \
+	  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts-inputs
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_LATE_FLOW) do-cts
+	$(TOP_LATE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(call top_stage_report,4_cts)
+
+# ROUTING
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_STAMPS)/route-inputs: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_stamp,$@,$< flow/flow_cache/config.mk tools/flow.mk tools/noise_cures.tcl tools/finish_route.tcl \
+	  flow/scripts/top_global_route.tcl flow/scripts/top_detail_route.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route-inputs
+	$(TOP_LATE_FLOW) do-route
+	$(call top_stage_report,5_route)
+
+# FINISH AND GDS
+# The slices' GDS is merged into the top's
+top-final: $(TOP_FINAL_GDS)
+
+$(TOP_STAMPS)/final-inputs: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call top_stamp,$@,$< flow/flow_cache/config.mk tools/flow.mk flow/scripts/top_final.tcl $(SLICE_GDS))
+
+$(TOP_FINAL_GDS): $(TOP_STAMPS)/final-inputs
+	$(TOP_LATE_FLOW) do-finish
+	$(TOP_LATE_FLOW) do-gds
+	$(call top_stage_report,6_final)
+
+# PICTURES OF THE ROUTED TOP
+# A small one with the top's M3, M6 and M7 wires, and one of every signal layer above M1 at
+# four times the detail
+top-routed-picture: $(TOP_FINAL_GDS)
+	LEF_FILES="$(TOP_LEFS)" PLACED_DEF=$(TOP_FINAL_DEF) PICTURE=doc/figures/top_routed.png PICTURE_RESOLUTION=0.8 \
+	  $(PICTURE) flow/scripts/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
+	LEF_FILES="$(TOP_LEFS)" PLACED_DEF=$(TOP_FINAL_DEF) PICTURE=doc/figures/top_routed_detail.png PICTURE_ROUTING=1 \
+	  PICTURE_RESOLUTION=0.2 $(PICTURE) flow/scripts/picture.tcl >> $(TOP_BUILD)/routed_picture.log 2>&1

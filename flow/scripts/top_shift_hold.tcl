@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# SHIFT CONSTRAINTS ON THE BUILT TREE
+# A session of its own, so that the functional constraints that the later stages read stay
+# as they are. scan_en is released rather than held at 1: the timer passes no clock edge
+# through a clock gate whose test enable is held high, which would leave the gated
+# registers' chains untimed.
+proc shift_constraints {period} {
+  set ::clock_tree_built 1
+  set ::shift_period $period
+  source $::env(TOP_SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# HOLD AT BOTH CORNERS
+# First with clk at its functional period, so that the repair keeps the functional setup of
+# the paths that it pads. The ports' shift budgets don't fit that period, so their paths are
+# padded in a second pass at the shift period.
+foreach period {1119.9 10000} {
+  shift_constraints $period
+  estimate_parasitics -placement
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/4_cts.odb
