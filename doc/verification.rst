@@ -1,0 +1,322 @@
+Verification checks of Cambrian-FC
+===================================
+
+Sign-off judges the testbench, coverage, mutants, equivalence, timing per level, the layout
+and the decks. We add four short checks of our own for what it does not look at: a scan
+shift through every chain of the netlists, a four-state run of the RTL after reset, timing
+of the whole strip flat across the slice boundary, and the targets of the specification
+that no sign-off check measures. ``make own-checks`` runs them in that order and stops at
+the first failure, naming it. The tools behind each step are listed in ``tools/``.
+
+The checks read the final views of both levels by default (the slice's ``final.v``,
+``final.def`` and ``6_final.spef``, the top's ``6_final`` netlist, DEF and SPEF, and each
+level's sign-off report). ``CHECK_STAGE=placed`` points them at the placed views instead.
+The results below come from three sets of views. The routed ones were copied to
+``build/checks/inputs`` before the runs, so that the flows could go on meanwhile:
+
+- placed: the slice's ``placed.v`` of 23:33 and the top's ``3_place`` netlist of 00:09;
+- first routed trial: the slice's final views of 01:29 and the top's of 01:58, the top
+  placed on the placed slice's abstract;
+- second routed trial: the slice's final views of 02:04 (run slice-16) with the top's of
+  02:22, the top placed on the routed slice's abstract;
+- third routed trial: the same slice with the top's views of 02:55 (run top-13), which
+  are the final views of both levels in this pass.
+
+None of them comes from a complete ``make signoff`` run.
+
+
+Scan shift
+----------
+
+``tests/scan/scan_chains.py`` follows each chain in the netlist from ``scan_in[k]`` through
+buffers, inverters and the SI pins of the scan flops to a ``scan_out`` port, entering the
+slice netlist where a top-level chain reaches a slice instance. It counts the flops and the
+inversions on the way, and compares the count with the stitch's own line for that chain in
+the placement log. A fork, a break or a different count fails.
+
+``tests/scan/scan_bench.py`` then writes a testbench that holds ``scan_en`` and
+``test_mode`` high, runs both clocks at 10 ns and shifts a non-periodic pattern into every
+chain at once, for the longest chain plus 96 cycles. It takes a chain's length as the
+shortest delay at which every later bit of ``scan_out`` equals the input, inverted when
+the traced path has an odd number of inversions. SDFH drives QN only, so a chain of 1,167
+flops and two inverting buffers inverts once. The length must equal the stitched count.
+
+The simulator runs the netlists from an unknown state with the kit's cell models and no
+specify blocks. The kit ships RVT models only, so ``scripts/cell_models.py`` writes each
+model again under the LVT and SLVT names at run time. The kit's own clock gate model served
+(every gated flop shifted), so the hand-written one was not needed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Lengths (flops)
+     - Result
+     - Time
+   * - placed slice (``placed.v`` of 23:33)
+     - 4
+     - 1,167 each
+     - every chain intact, first known bit after exactly 1,167 edges
+     - 3 s
+   * - placed top with the placed slice linked into all four instances
+     - 24
+     - 16 x 1,167 through the slices, 1,409 or 1,410 (chains 16 to 22), 136 (chain 23)
+     - every chain intact
+     - 8 s
+   * - routed slice of either trial, with its clock tree and hold buffers
+     - 4
+     - 1,167 each
+     - every chain intact
+     - 8 s
+   * - routed top of either trial with its routed slice linked
+     - 24
+     - as on the placed views
+     - every chain intact, each of the 10,002 scan flops of the top and 4,668 of each
+       slice on a chain
+     - 20 s
+
+The trace also counts the scan flops of each level that are on no chain, which must be
+none.
+
+We saw it fail on a copy of the slice netlist in which the SI pin of the second flop of
+chain 0 was moved to the chain's input net, so that the first flop is skipped. The trace
+stopped with two chain sinks behind ``scan_in[0]`` and 1,167 of 4,668 scan flops on no
+chain, and the simulation with the unchanged chain table found no delay at which chain 0
+matched (length -1, exit 1).
+
+
+Four-state reset
+----------------
+
+``tests/four_state/reset_x_tb.sv`` runs the RTL of the whole block with the macro models of
+``tb/macros`` from an unknown start. Both reset pins fall from unknown before the first
+edge of their clock, stay low for 20 ``clk`` cycles and rise. After reset every port takes
+six descriptors into one set, so that two capacity evictions leave each slice, a ring read
+of ``ID`` follows, and then a flush of every slice. A small far controller answers every
+read (every fourth one with SLVERR, which sends the record out the export stream) and every
+write.
+
+From the first ``clk`` edge of the core reset to the end of the run (600 cycles), every
+sample at the falling edge must show known values on ``axi_arvalid``, ``axi_awvalid``,
+``axi_wvalid``, ``axi_rready``, ``axi_bready`` and ``export_valid``, and on ``axi_arid``,
+``axi_araddr``, ``axi_awid`` and ``axi_awaddr`` while their valid is high. ``ring_out_valid``
+is sampled at every ``ring_clk`` edge from the first edge of the ring reset. The run also
+fails unless reads, writes, exports and a ring response were all seen.
+
+Result on the RTL of this tree: 599 ``clk`` and 66 ``ring_clk`` samples, 24 reads,
+18 writes, 6 exports, 4 ring response words, nothing unknown, in under a second.
+
+We saw it fail on a copy of ``top_engine.sv`` without the reset of ``axi_arvalid``
+(``make four-state-check CHECK_RTL=...`` with the copy in place of the file):
+``axi_arvalid`` stayed unknown at every sample, no read was issued, and the run ended with
+exit 1. A copy of ``top_ring_node.sv`` without the reset of ``ring_out_valid`` failed the
+same way on every ring sample during the ring reset.
+
+Note that with a reset pin held low from time zero, without a falling edge, the first
+sample showed ``axi_arvalid``, ``axi_rready`` and ``export_valid`` unknown. The reset
+synchronizers assert on the pin's falling edge, which a simulator does not see at time
+zero. This is a property of the simulation, not of the logic, so the testbench lets the
+pins fall.
+
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` reads the top's netlist and the slice netlist, links the
+strip flat, reads the top's SPEF and the slice's SPEF once for each instance
+(``read_spef -path u_sliceN``), and applies the top's constraints of one mode. Each mode
+and corner is a session of its own: setup at the slow corner and hold at the fast one, in
+``func`` and ``shift``. With a clock tree the clocks are propagated and the port budgets
+count from the registers' mean arrival. Each session writes the worst paths, the slack, the
+clock latency and skew reports, and the clock arrival at every register of both levels.
+It fails when a file is missing, when a slice instance links to no cells, when no SPEF is
+given (unless the run is marked as a trial on placed views), or when a net that has a load
+and is not driven by a tie cell has no parasitics. Tie nets are left out because they carry
+a constant. One such net of the routed trial top is named ``net_scan_out_16_`` in the
+netlist and ``scan_out[16]`` in the SPEF, and would otherwise stop the run.
+
+The router's timer ran the four sessions in 37 s. OpenSTA gave the same slack and clock
+latencies (within 0.3 ps) in 2.5 minutes a session.
+
+.. list-table:: Trial on the placed views, no parasitics, ideal clocks
+   :header-rows: 1
+
+   * - Mode
+     - Setup at slow (ps)
+     - Hold at fast (ps)
+   * - ``func``
+     - +116.5
+     - -11.3 (TNS -332.9)
+   * - ``shift``
+     - +5,218.5
+     - -11.3 (TNS -332.9)
+
+These figures carry no wire delay and no clock tree, and the hold misses are those that the
+tree step repairs. They show that the flat strip links and times. They are not a result.
+
+.. list-table:: Routed trial views, SPEF of both levels, propagated clocks (about 75 s)
+   :header-rows: 1
+
+   * - Check
+     - First trial (ps)
+     - Second trial (ps)
+     - Third trial (ps)
+   * - ``func`` setup at slow
+     - -197.2
+     - +3.6
+     - -12.8
+   * - ``func`` hold at fast
+     - +5.0
+     - +9.3
+     - +8.8
+   * - ``shift`` setup at slow
+     - +4,565.4
+     - +4,552.4
+     - +4,775.5
+   * - ``shift`` hold at fast
+     - +5.0
+     - +9.3
+     - +8.2
+
+Every setup miss of the first trial was a scan output in functional mode, on chains that
+pass through slices 0 to 2 (``scan_out[4]`` -197.2 ps, ``[0]`` -196.8, ``[2]`` -158.3,
+``[6]`` -157.1, ``[9]`` -150.8, ``[5]`` -28.9, ``[1]`` -3.8 ps). On ``scan_out[4]`` the last
+flop of a chain in slice 1 drove the slice's pin, a port buffer with 242 ps of wire to the
+die pin, and then seven hold buffers (about 280 ps) in front of the pin, against the 560 ps
+output budget counted from a register of slice 3. Timed alone, each level sees only its
+half of this path. In the second trial the same ports have 17.7 ps or more, and the worst
+path is inside the top (``u_queue.in_ready``, +3.6 ps). The worst hold path is the scan
+input of a write buffer register in every slice (+9.3 ps). In the third trial the scan
+outputs bind again: ``scan_out[5]`` misses by 12.8 ps, and ``[4]``, ``[0]`` and ``[8]``
+meet by 1.3 ps or less.
+
+We saw the script fail with the slice netlist left out (``u_slice0 has no cells``), with a
+SPEF that does not exist, and with the routed slice SPEF read onto the placed slice netlist
+(10,226 loaded nets without parasitics).
+
+
+Targets
+-------
+
+``scripts/check_targets.py`` holds the layouts to the targets that sign-off does not
+measure:
+
+- Utilization of the slice at RTL freeze: the synthesized slice, every flop counted at the
+  area of its scan twin, with the taps and way macros of the layout, over the core, within
+  0.5 points (the snapping of the outline) of 53%. The final utilization is printed beside
+  it.
+- Channels between slices 0 and 1 and between slices 2 and 3: 12 um or less.
+- SLVT: 32% of the standard cells or less in the slice, in the top's own netlist, and in
+  the strip with four slices.
+- Flat timing: setup at slow and hold at fast, in both modes, zero or better, from a run
+  with SPEF and propagated clocks only.
+- Clock across the hierarchy: insertion delay of ``clk`` at the registers of the top and of
+  each slice, and the skew over all of them, at both corners. The mean insertion of each
+  slice's registers must stay within 30 ps of the top's, because both levels count their
+  port budgets from their own mean arrival.
+- Static IR drop: each level's figure from its sign-off report, 1.0% in the slice and 1.5%
+  in the top, and their sum within 2.5%.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Target
+     - Placed views
+     - Third routed trial
+   * - slice utilization at RTL freeze
+     - 52.9% (8,944 um2 of cells and macros, 74 um2 of taps, core 17,062 um2), pass
+     - 52.9%, pass
+   * - channels
+     - 11.664 um and 11.664 um, pass
+     - 11.664 um and 11.664 um, pass
+   * - SLVT
+     - slice 4.1%, top 4.7%, strip 4.2% (5,166 of 121,783 cells), pass
+     - slice 4.0%, top 2.9%, strip 3.7% (5,283 of 143,624 cells), pass
+   * - flat timing
+     - not measured (no SPEF, no clock tree)
+     - ``func`` setup -12.8 ps fails, the rest pass (table above)
+   * - slice mean insertion against the top
+     - not measured (no clock tree)
+     - -48.1 ps at slow (slice 0), fails; -26.2 ps at fast (slice 1)
+   * - IR drop
+     - not measured (no sign-off report with the figure)
+     - slice 0.36% (``build/signoff_slice/report.json`` of 03:11, SIGNOFF PASS), pass; top
+       and sum not measured (no top report yet)
+
+Once placement and routing have added their buffers, the slice fills 53.7% of its core
+when placed and 55.6% when routed.
+
+.. list-table:: ``clk`` insertion delay in the third routed trial, mean (range) in ps
+   :header-rows: 1
+
+   * - Registers
+     - Slow corner
+     - Fast corner
+   * - top (9,869)
+     - 535.7 (517.7 to 587.2)
+     - 296.3 (282.4 to 318.4)
+   * - each slice (4,668)
+     - 487.6 to 493.6 (476.3 to 504.5)
+     - 270.1 to 276.4 (262.1 to 283.9)
+   * - spread over the strip
+     - 111.0
+     - 56.3
+
+The slices' registers are clocked about 48 ps (slow) and 26 ps (fast) before the top's
+(64.2 and 31.8 ps in the second trial, with a spread of 180.8 ps). A top register that
+launches into a slice therefore has that much less of the slice's input budget than the
+slice was closed against. Apart from the scan outputs flat timing still meets, but the
+budgets of the two levels no longer agree, and the top's tree should be brought within
+30 ps of the slices'.
+
+We saw each section fail on a bad input: a copy of the slice DEF 15 um wider (48.0%), a top
+DEF with slice 1 moved 2 um east (channel 13.664 um), a slice netlist with every RVT cell
+renamed to SLVT (88.7%, strip 62.7%), sign-off reports giving 1.2% and 1.4% (slice over its
+share, sum 2.6%), flat summaries with a hold slack of -3.5 ps, and arrivals with one slice
+35 ps later than the top.
+
+
+Coverage
+--------
+
+Coverage is sign-off's own check, which we run on each level to find what the testbench
+misses (``make coverage-report``). On the tree of 01:26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Time
+   * - ``flow_cache``
+     - 99.2% (761 of 767)
+     - 98.5% (330 of 335)
+     - 4.7 min
+   * - ``flow_slice``
+     - 100% (287 of 287)
+     - 100% (123 of 123)
+     - 3.4 min
+
+Both pass the 90% bar. What the top's runs leave out:
+
+- The ``test_mode`` arms of the reset selection in ``flow_cache`` and ``reset_sync``. An
+  input reaches them, so they need a test with ``test_mode`` high, not an exclusion.
+- The branch of the ring node that answers status 1 when the core enters reset while a
+  ring access is waiting for its acknowledge (``top_ring_node.sv``, state ``ACCESS``). A
+  test must drop ``rst_n`` while a ring access is in flight.
+- The empty default of the configuration-write case in ``top_registers``. A write is done
+  only to the writable indices 1 and 3 to 6, which the case lists, so no input reaches it.
+  We propose an exclusion with that reason.
+
+
+Not run yet
+-----------
+
+- Every check on the views that ``make signoff`` builds. The routed results above are
+  from trial views.
+- The top's share of the IR-drop split and the sum of both levels, for want of the top's
+  sign-off report. ``make signoff`` writes the slice's report to
+  ``build/signoff/flow_slice``, which ``CHECK_SLICE_REPORT`` names by default.
+- Verilator. The simulator ran every netlist and RTL run above, so no run fell back to it.

@@ -1,0 +1,289 @@
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+
+# TARGETS OF THE SPECIFICATION THAT SIGN-OFF DOES NOT MEASURE
+UTILIZATION_PCT = 53.0          # slice, at RTL freeze
+UTILIZATION_ROUNDING = 0.5      # points, from snapping the outline to sites and tracks
+CHANNEL_MAX_UM = 12.0           # plain channels between neighbouring slices
+SLVT_MAX_PCT = 32.0             # of the cells, at each level and overall
+IR_TOTAL_PCT = 2.5              # per rail, slice and top added
+IR_SHARE_PCT = {"slice": 1.0, "top": 1.5}
+LEVEL_OFFSET_MAX_PS = 30.0      # mean insertion delay of a slice's registers against the top's
+SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+CHANNELS = [("u_slice0", "u_slice1"), ("u_slice2", "u_slice3")]
+
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+FLOP_TWIN = re.compile(r"^DFFHQN(x\d)_ASAP7_75t_(R|L|SL)$")
+
+results = []
+
+
+def judge(name, figure, limit, passed, note=""):
+    results.append((name, passed))
+    verdict = "PASS" if passed else "FAIL"
+    print(f"{verdict} {name}: {figure} (target {limit}){' ' + note if note else ''}")
+
+
+def cannot(name, reason):
+    results.append((name, False))
+    print(f"FAIL {name}: not measured, {reason}")
+
+
+def need(path, name):
+    if not path or not Path(path).is_file():
+        cannot(name, f"missing {path or 'input'}")
+        return None
+    return Path(path)
+
+
+# READERS
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return sizes
+
+
+def def_components(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    components = {}
+    for statement in section.split(";")[1:]:
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                place = (float(words[index + 2]) / units, float(words[index + 3]) / units, words[index + 5])
+        components[words[1].replace("\\", "")] = (words[2], place)
+    return die, components
+
+
+# UTILIZATION
+def utilization(args, sizes):
+    synth = need(args.slice_synth, "slice utilization at RTL freeze")
+    layout = need(args.slice_def, "slice utilization")
+    if not synth or not layout:
+        return
+    die, components = def_components(layout)
+    core = (die[2] - die[0]) * (die[3] - die[1])
+    masters = Counter(master for master, _ in components.values())
+    missing = sorted(master for master in masters if master not in sizes)
+    if missing:
+        cannot("slice utilization", f"no LEF size for {missing[:3]}")
+        return
+    taps = sum(count * sizes[master][0] * sizes[master][1] for master, count in masters.items() if master.startswith("TAPCELL"))
+    placed = sum(count * sizes[master][0] * sizes[master][1] for master, count in masters.items()
+                 if not master.startswith(("FILLER", "DECAP")))
+
+    # Cells of the synthesized netlist, each flop at the area of its scan twin
+    module = netlist.read([synth])[args.slice_module]
+    area = 0.0
+    for cell, _, _ in module.instances:
+        twin = FLOP_TWIN.match(cell)
+        master = f"SDFH{twin.group(1)}_ASAP7_75t_{twin.group(2)}" if twin else cell
+        if master not in sizes:
+            cannot("slice utilization at RTL freeze", f"no LEF size for {master}")
+            return
+        area += sizes[master][0] * sizes[master][1]
+    frozen = 100.0 * (area + taps) / core
+    judge("slice utilization at RTL freeze", f"{frozen:.1f}% ({area:.0f} um2 of cells and macros, "
+          f"{taps:.0f} um2 of taps, core {core:.0f} um2)", f"{UTILIZATION_PCT:.0f}%",
+          abs(frozen - UTILIZATION_PCT) <= UTILIZATION_ROUNDING)
+    print(f"note: {layout.name} fills {100.0 * placed / core:.1f}% of the core with the buffers and tree of the layout")
+
+
+# CHANNELS
+def channels(args, sizes):
+    layout = need(args.top_def, "channels between slices")
+    if not layout:
+        return
+    _, components = def_components(layout)
+    boxes = {}
+    for name in SLICES:
+        if name not in components or components[name][1] is None or components[name][0] not in sizes:
+            cannot("channels between slices", f"{name} is not placed or has no LEF size")
+            return
+        master, (x, y, orient) = components[name]
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x, x + width)
+    for west, east in CHANNELS:
+        gap = boxes[east][0] - boxes[west][1]
+        judge(f"channel {west} to {east}", f"{gap:.3f} um", f"{CHANNEL_MAX_UM:.0f} um or less",
+              0.0 <= gap <= CHANNEL_MAX_UM)
+
+
+# SLVT SHARE
+def cell_counts(path, module_name):
+    module = netlist.read([path])[module_name]
+    counts = Counter()
+    for cell, _, _ in module.instances:
+        match = STANDARD_CELL.search(cell)
+        if match and not PHYSICAL_ONLY.match(cell):
+            counts[match.group(1)] += 1
+    return counts
+
+
+def slvt(args):
+    slice_netlist = need(args.slice_netlist, "SLVT share")
+    top_netlist = need(args.top_netlist, "SLVT share")
+    if not slice_netlist or not top_netlist:
+        return
+    levels = {"slice": cell_counts(slice_netlist, args.slice_module), "top": cell_counts(top_netlist, args.top_module)}
+    overall = Counter()
+    for threshold in ("R", "L", "SL"):
+        overall[threshold] = levels["top"][threshold] + len(SLICES) * levels["slice"][threshold]
+    levels["overall"] = overall
+    for level, counts in levels.items():
+        total = sum(counts.values())
+        if not total:
+            cannot(f"SLVT share, {level}", "no standard cells found")
+            continue
+        share = 100.0 * counts["SL"] / total
+        judge(f"SLVT share, {level}", f"{share:.1f}% ({counts['SL']} of {total} cells)", f"{SLVT_MAX_PCT:.0f}% or less",
+              share <= SLVT_MAX_PCT)
+
+
+# FLAT TIMING AND CLOCKS
+def read_summary(path):
+    summary = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 2:
+            summary[words[0]] = words[1]
+    return summary
+
+
+def flat(args):
+    folder = Path(args.flat) if args.flat else None
+    checks = [("func", "slow", "setup_wns"), ("shift", "slow", "setup_wns"),
+              ("func", "fast", "hold_wns"), ("shift", "fast", "hold_wns")]
+    for mode, corner, key in checks:
+        name = f"flat {key.split('_')[0]}, {mode} at {corner}"
+        path = need(folder / f"{mode}_{corner}.summary" if folder else None, name)
+        if not path:
+            continue
+        summary = read_summary(path)
+        if key not in summary:
+            cannot(name, f"no {key} in {path}")
+            continue
+        if summary.get("parasitics") != "spef" or summary.get("clocks") != "propagated":
+            cannot(name, f"the run had parasitics {summary.get('parasitics')} and {summary.get('clocks')} clocks "
+                         f"(slack {summary[key]} ps)")
+            continue
+        slack = float(summary[key])
+        judge(name, f"{slack:+.1f} ps", "0 ps or more", slack >= 0.0)
+
+
+def clocks(args):
+    folder = Path(args.flat) if args.flat else None
+    for corner in ("slow", "fast"):
+        name = f"clock across the hierarchy, func at {corner}"
+        summary_path = need(folder / f"func_{corner}.summary" if folder else None, name)
+        arrivals_path = need(folder / f"func_{corner}.arrivals" if folder else None, name)
+        if not summary_path or not arrivals_path:
+            continue
+        if read_summary(summary_path).get("clocks") != "propagated":
+            cannot(name, "the run had ideal clocks, so no tree to measure")
+            continue
+        groups = defaultdict(list)
+        for line in arrivals_path.read_text().splitlines():
+            clock, pin, cell, early, late = line.split()
+            if clock != "clk" or cell.startswith("fake"):
+                continue
+            level = pin.split("/")[0] if pin.split("/")[0] in SLICES else "top"
+            groups[level].append((float(early) + float(late)) / 2.0)
+        if "top" not in groups or any(name_ not in groups for name_ in SLICES):
+            cannot(name, f"registers of {sorted(groups)} only")
+            continue
+        every = [value for values in groups.values() for value in values]
+        means = {level: sum(values) / len(values) for level, values in groups.items()}
+        for level in ["top"] + SLICES:
+            values = groups[level]
+            print(f"insertion delay at {corner}, {level}: mean {means[level]:.1f} ps, {min(values):.1f} to "
+                  f"{max(values):.1f} ps over {len(values)} registers")
+        print(f"skew at {corner}, every clk register of both levels: {max(every) - min(every):.1f} ps")
+        worst = max(SLICES, key=lambda level: abs(means[level] - means["top"]))
+        offset = means[worst] - means["top"]
+        judge(f"mean insertion of a slice against the top, {corner}", f"{offset:+.1f} ps ({worst})",
+              f"{LEVEL_OFFSET_MAX_PS:.0f} ps or less", abs(offset) <= LEVEL_OFFSET_MAX_PS)
+
+
+# IR DROP
+def ir_figure(path, level):
+    report = need(path, f"IR drop, {level}")
+    if not report:
+        return None
+    data = json.loads(report.read_text())
+    figure = data.get("figures", {}).get("ir_drop_pct")
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if figure is None:
+        cannot(f"IR drop, {level}", f"{path} gives no ir_drop_pct (verdict {data.get('verdict')})")
+        return None
+    return float(figure)
+
+
+def ir(args):
+    figures = {"slice": ir_figure(args.slice_report, "slice"), "top": ir_figure(args.top_report, "top")}
+    for level, figure in figures.items():
+        if figure is not None:
+            judge(f"IR drop, {level}", f"{figure:.2f}%", f"{IR_SHARE_PCT[level]}% or less", figure <= IR_SHARE_PCT[level])
+    if None not in figures.values():
+        total = figures["slice"] + figures["top"]
+        judge("IR drop, slice and top added", f"{total:.2f}%", f"{IR_TOTAL_PCT}% or less", total <= IR_TOTAL_PCT,
+              "(worst rail of each level)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Targets of the specification that sign-off does not measure")
+    parser.add_argument("--only", default="utilization,channels,slvt,flat,clocks,ir")
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--slice-module", default="flow_slice")
+    parser.add_argument("--top-module", default="flow_cache")
+    parser.add_argument("--slice-synth")
+    parser.add_argument("--slice-def")
+    parser.add_argument("--top-def")
+    parser.add_argument("--slice-netlist")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--flat", help="folder of the flat timing run")
+    parser.add_argument("--slice-report", help="sign-off report.json of the slice")
+    parser.add_argument("--top-report", help="sign-off report.json of the top")
+    args = parser.parse_args()
+
+    sizes = lef_sizes(args.lef)
+    sections = {"utilization": lambda: utilization(args, sizes), "channels": lambda: channels(args, sizes),
+                "slvt": lambda: slvt(args), "flat": lambda: flat(args), "clocks": lambda: clocks(args),
+                "ir": lambda: ir(args)}
+    for section in args.only.split(","):
+        sections[section]()
+
+    failed = [name for name, passed in results if not passed]
+    print(f"targets: {len(results) - len(failed)} of {len(results)} passed")
+    if failed or not results:
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()
