@@ -19,10 +19,12 @@ M5_OFFSET = 0.012
 HEIGHT_GRID = 2.16                     # rows in pairs (supply rails) on whole M4 tracks
 WIDTH_GRID = 0.432                     # whole sites on whole M5 tracks
 
+# OUTLINES FIXED AT RTL FREEZE
+SLICE_OUTLINE = (149.040, 114.480)     # the slice's die, at 53% utilization then
+TOP_REGION_WIDTH = 119.664             # between slices 1 and 2
+CORE_INSET_Y = ROW_HEIGHT              # one row off the north and south edges
+
 # BUDGETS
-UTILIZATION = 0.53                     # cells, taps and macros over the core, at RTL freeze
-TOP_UTILIZATION = 0.60                 # the top's flops and muxes place denser than the slice
-ROWS_ABOVE_MACROS = 30.0               # lookup, forwarding and control, and horizontal routing
 WAY_MACRO = "fakeram_256x128"
 WAYS = 4
 TAP_DISTANCE = 25.0
@@ -158,13 +160,18 @@ def slice_floorplan(netlist, stem):
         raise SystemExit(f"floorplan: {counts.get(WAY_MACRO, 0)} way macros, not {WAYS}")
     macro_area = WAYS * macro_width * macro_height
 
-    # Outline: the macros' height plus the rows above them, and the width that gives the utilization
-    height = snap_up(macro_height + ROWS_ABOVE_MACROS, HEIGHT_GRID)
-    width = (cell_area + macro_area) / (UTILIZATION * height)
+    # Outline: fixed at RTL freeze, so later logic raises the utilization. The core stops one
+    # row short of the north and south edges, because the end rows' rails, wells and strap
+    # vias reach 46 nm past their row and would stand outside the outline. The macros stay
+    # flush with the south edge: a gap under them drew wires into a slot without rails.
+    width, height = SLICE_OUTLINE
+    if height < macro_height + 2 * CORE_INSET_Y:
+        raise SystemExit(f"floorplan: the way macros do not fit in {height} um")
     taps_per_row = 2 + math.ceil(width / TAP_DISTANCE)
     tap_width, _ = macro_size("TAPCELL_ASAP7_75t_R", "asap7sc7p5t_28_R_1x_220121a")
-    tap_area = (height / ROW_HEIGHT) * taps_per_row * tap_width * ROW_HEIGHT
-    width = snap_up((cell_area + tap_area + macro_area) / (UTILIZATION * height), WIDTH_GRID)
+    core = [0.0, CORE_INSET_Y, width, height - CORE_INSET_Y]
+    core_height = core[3] - core[1]
+    tap_area = (core_height / ROW_HEIGHT) * taps_per_row * tap_width * ROW_HEIGHT
 
     # Channels: the middle one faces the pins of two ways and takes the shared S0..S3 logic
     # as well, the outer ones only the pins of one way each.
@@ -188,7 +195,9 @@ def slice_floorplan(netlist, stem):
         pins.append({"name": bit, "edge": "north", "layer": "M5",
                      "x": round(start + index * NORTH_PIN_PITCH, 4), "y": round(height, 4)})
 
-    order = ["clock", "control", "eviction", "events", "scan"]
+    # The scan group stands next to the clock, so that the chains end beside the root of the
+    # tree and not in the far corner, where the end flops took the clock 30 ps late.
+    order = ["clock", "scan", "control", "eviction", "events"]
     groups = [[b for b, _ in bits if group_of(b) == name] for name in order]
     groups = [sorted(group, key=bit_key) for group in groups if group]
     count = sum(len(group) for group in groups)
@@ -207,13 +216,13 @@ def slice_floorplan(netlist, stem):
     plan = {
         "design": top,
         "die": [0.0, 0.0, round(width, 4), round(height, 4)],
-        "core": [0.0, 0.0, round(width, 4), round(height, 4)],
+        "core": [round(value, 4) for value in core],
         "cell_area_um2": round(cell_area, 2),
         "scan_flops": flops,
         "tap_area_um2": round(tap_area, 2),
         "macro_area_um2": round(macro_area, 2),
-        "utilization": round((cell_area + tap_area + macro_area) / (width * height), 4),
-        "rows_above_macros_um": round(height - macro_height, 4),
+        "utilization": round((cell_area + tap_area + macro_area) / (width * core_height), 4),
+        "rows_above_macros_um": round(core[3] - macro_height, 4),
         "channels_um": {"west": round(west, 4), "middle": round(middle, 4), "east": round(east, 4)},
         "macro": WAY_MACRO,
         "macro_size_um": [macro_width, macro_height],
@@ -236,9 +245,8 @@ def strip_floorplan(slice_json, stem, top_netlist=None):
         top_cell_area, _ = scan_cell_area(counts, liberty_areas(), HARDENED + tuple(TOP_MACROS))
     macro_area = sum(count * macro_size(name)[0] * macro_size(name)[1]
                      for name, count in TOP_MACROS.items())
-    top_width = snap_up((top_cell_area + macro_area) / (TOP_UTILIZATION * slice_height), WIDTH_GRID)
-    widest_macro = max(macro_size(name)[0] for name in TOP_MACROS)
-    top_width = max(top_width, snap_up(widest_macro + 2 * 10.0, WIDTH_GRID))
+    top_width = TOP_REGION_WIDTH
+    top_utilization = (top_cell_area + macro_area) / (top_width * slice_height)
 
     # West to east: margin, slice 0, channel, slice 1, top region, slice 2, channel, slice 3, margin.
     # Slices 2 and 3 are mirrored so that every east edge (eviction port) faces the top region.
@@ -270,6 +278,7 @@ def strip_floorplan(slice_json, stem, top_netlist=None):
         "slices": slices,
         "top_region": regions["top"],
         "top_cell_area_um2": round(top_cell_area, 2),
+        "top_utilization": round(top_utilization, 4),
         "channel_um": round(channel, 4),
         "side_margin_um": round(slices[0]["x"], 4),
         "edge_margin_um": round(y, 4),

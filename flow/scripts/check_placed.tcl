@@ -50,7 +50,9 @@ if {[catch {check_placement -verbose -report_file_name $report/placement.txt} me
 }
 
 # MACROS
-set core [$block getCoreArea]
+# The core stops a row short of the slice's north and south edges, and the way macros stand
+# flush with the south edge, so a macro is held to the die.
+set die [$block getDieArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
@@ -65,8 +67,8 @@ foreach inst $macros {
     lappend faults "macro $name is not placed"
     continue
   }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    lappend faults "macro $name lies outside the core"
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend faults "macro $name lies outside the die"
   }
   lassign [$inst getOrigin] x y
   if {$x % $grid || $y % $grid} {

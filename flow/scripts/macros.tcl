@@ -15,11 +15,14 @@ if {[llength $ways] != [llength $slice_macros]} {
 
 # PLACE
 # Way w takes place w, west to east. Upright, flush with the south edge, pins toward their
-# channel. FIRM is the database's name for DEF's FIXED.
+# channel. That edge lies a row below the core, where the macro placer refuses to put a
+# macro, so the database places them. FIRM is the database's name for DEF's FIXED.
+set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach way $ways site $slice_macros {
   lassign $way name inst
   dict with site {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
   }
   $inst setPlacementStatus FIRM
   puts "macros: $name at [dict get $site x] [dict get $site y] [dict get $site orient]"
