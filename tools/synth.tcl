@@ -55,6 +55,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# UNITS
+# A trial run for the cell count of each unit keeps every module, with logic still optimised
+# across their borders, and reports the cells by module.
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)}]
+if {$by_unit} {
+  set_keep_hierarchy -all -across
+}
+
 # READ
 read_rtl -top $top {*}[concat {*}[lmap box $boxes {list -blackbox $box}]] {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
@@ -66,6 +74,9 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_cell_usage -flat > $out_dir/cells.txt
+if {$by_unit} {
+  report_cell_usage > $out_dir/units.txt
+}
 report_checks -path_count 20 > $out_dir/checks.txt
 
 # NETLIST AND RECORDS
