@@ -7,7 +7,7 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_LEF)
 
-.PHONY: top-synth top-plan top-floorplan top-place top-report top-check top-floorplan-check top-picture
+.PHONY: top-synth top-units top-plan top-floorplan top-place top-report top-check top-floorplan-check top-picture
 
 # SYNTHESIS
 # The slices stay black boxes, and the top's own logic is mapped against the slow corner.
@@ -18,6 +18,15 @@ top-synth:
 	rm -rf $(TOP_SYNTH)
 	mkdir -p $(TOP_SYNTH)
 	TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" $(call SYNTHESIZE,top,$(TOP_SYNTH),$(TOP_SDC),$(TOP_RTL))
+
+# CELLS BY UNIT
+# A trial synthesis that keeps the top's modules, for the plan's table of cells by unit
+TOP_UNITS = $(TOP_BUILD)/units
+
+top-units:
+	rm -rf $(TOP_UNITS)
+	mkdir -p $(TOP_UNITS)
+	SYNTH_BY_UNIT=1 TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" $(call SYNTHESIZE,top,$(TOP_UNITS),$(TOP_SDC),$(TOP_RTL))
 
 # STRIP PLAN
 # The top region is sized from the synthesized netlist, with the flops' scan twins
