@@ -135,7 +135,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_STAMPS)/cts-inputs: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
 	$(call top_stamp,$@,$< flow/flow_cache/config.mk tools/flow.mk $(TOP_SDC) constraints/flow_cache/shift.sdc \
-	  flow/scripts/top_cts_detach.tcl flow/scripts/top_cts.tcl flow/scripts/top_shift_hold.tcl \
+	  flow/scripts/top_cts_detach.tcl flow/scripts/top_cts.tcl flow/scripts/scan_order.tcl flow/scripts/top_shift_hold.tcl \
 	  $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_SIGNOFF_REPORT))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts-inputs

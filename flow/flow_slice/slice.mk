@@ -78,7 +78,7 @@ $(SLICE_STAMPS)/picture-inputs: FORCE
 	$(call stamp,$@,flow/scripts/picture.tcl)
 
 $(SLICE_STAMPS)/cts-inputs: FORCE
-	$(call stamp,$@,$(SLICE_CONFIG) $(SLICE_SDC) tools/flow.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl)
+	$(call stamp,$@,$(SLICE_CONFIG) $(SLICE_SDC) tools/flow.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl flow/scripts/scan_order.tcl)
 
 $(SLICE_STAMPS)/route-inputs: FORCE
 	$(call stamp,$@,$(SLICE_CONFIG) tools/flow.mk)

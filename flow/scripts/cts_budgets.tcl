@@ -95,6 +95,12 @@ source $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by place before the tree existed, so three stages in four crossed
+# from one leaf to another. Hold repair padded a third of those and almost none within a leaf.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # SETUP AND HOLD REPAIR
 # Hold keeps 10 ps in hand, since the slice's registers time 4 to 6 ps worse in the
 # top's flat timing than alone.

@@ -171,6 +171,12 @@ foreach slice [get_cells u_slice*] {
   puts [format "cts: %s/clk at %.1f ps after %d buffers" $name $arrival $step]
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# As in the slice, the top's own chains are put in order of their clock leaves before any
+# repair, since their hold padding was almost all on stages between leaves.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # SETUP AND HOLD IN FUNCTIONAL MODE
 # Both corners are loaded, so setup is repaired at the slow one and hold at the fast one.
 repair_timing -setup -repair_tns 100
