@@ -336,6 +336,7 @@ cycles: a header, then a data word.
      - response (1) or request (0)
    * - 25:24
      - status of a response: 0 done, 1 core in reset, 3 no such register or read-only
+       (a request that meets a core reset is answered as Resets says)
    * - 23:12
      - zero
    * - 11:0
@@ -533,16 +534,73 @@ Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled hig
 leaves reset at edge E+3, so the first descriptor taken is one presented in the cycle that
 ends at edge E+4. Because ``rst_n`` is also the AXI4 port's ARESETn, the far controller's port
 is reset with it and no response arrives for a transaction issued before the reset.
-``ring_clk`` and the ring node carry on. A ring request to a core register during the core
-reset, or in the first few ring cycles after it, answers status 1.
+``ring_clk`` and the ring node carry on.
+
+A ring request reaches the core through a two-flop synchronizer, and the node sees the core's
+reset state and its acknowledge through two more, so the answer to a request depends on where
+its data word falls against the core reset. Let w be the edge of ``ring_clk`` at which the
+data word is sampled, G the first rising edge of ``ring_clk`` after ``clk`` edge A+2, and F the
+first after ``clk`` edge E+4.
+
+.. list-table:: Ring requests across a core reset
+   :header-rows: 1
+
+   * - Data word at
+     - Status
+     - Data
+     - Access in the core
+   * - G-5 or earlier
+     - as without the reset
+     - as without the reset
+     - performed, then cleared by the reset
+   * - G-4 or G-3
+     - 1
+     - 0
+     - performed, then cleared by the reset
+   * - G-2 to F
+     - 1
+     - 0
+     - none that outlasts the reset
+   * - F+1 or later
+     - as without the reset
+     - as without the reset
+     - performed after the reset
+
+In the second row the core has answered, but the reset clears its answer registers before
+the node stores them, two ring edges after its synchronizer has taken the acknowledge. The
+cleared registers hold status 1 and data 0, so the response reads "core in reset", whatever
+the register and whatever status the access would have had. From G-2 to G the node has
+passed the request to the core, and it answers status 1 at edge G+2, once it sees the core
+in reset. Later requests answer status 1
+at once, up to F. The first request performed after the reset is therefore one whose data
+word is sampled at edge F+1, one to two ring cycles after ``clk`` edge E+4. A write takes
+effect only in the last row, so a write in flight when the reset comes leaves every register
+at its reset value.
+
+These rules hold when ``rst_n`` stays low for at least three ``ring_clk`` cycles (30 ns). A
+shorter pulse may pass unseen by the node, and a request in flight can then be performed
+after the reset and answered with status 0. In silicon a synchronizer that resolves late can
+move G or F one ring edge later.
 
 Ring reset (``ring_rst_n``). Only the ring node is cleared. Let edge A be the first rising
 edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low; the node works on until it is
 cleared at edge A+2. While it is in reset ``ring_out_valid`` is low and words on ``ring_in``
 are ignored. Let edge R be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is
 sampled high; the first word taken is one presented in the cycle that ends at edge R+4. The
-core keeps its configuration, counts and records, and a core access that was in progress
-when the ring reset came completes in the core and its response is lost.
+core keeps its configuration, counts and records, and goes on counting. A request whose data
+word is sampled at edge A or earlier is performed in the core, so a write takes effect, and
+whatever part of its response the node has not sent by edge A+1 is lost. A request whose
+data word comes later is ignored.
+
+Test mode. With ``test_mode`` high and ``scan_en`` low the pins reach the logic directly,
+past the synchronizers and the distribution registers. With A the first rising edge of
+``clk`` at which ``rst_n`` is sampled low, every AXI valid and ready output and
+``export_valid`` are low from edge A, and the core stays cleared while ``rst_n`` is low.
+With E the first edge at which ``rst_n`` is sampled high, the first descriptor taken is one
+presented in the cycle that ends at edge E+1, because the slices register their reset once
+more. The ring node is cleared at every edge at which ``ring_rst_n`` is sampled low, and the
+first word taken is one presented in the cycle that ends at edge R. ``test_mode`` may change
+only while both reset pins have been high for at least four cycles of their clock.
 
 Slice ports
 -----------

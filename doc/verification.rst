@@ -306,8 +306,7 @@ Coverage
 --------
 
 Coverage is sign-off's own check. CI runs it on both levels with the bench and the mutants
-(``make ci``), and ``make coverage-report`` runs it alone. No exclusion is used. On the RTL
-of commit ``5458b3e``:
+(``make ci``), and ``make coverage-report`` runs it alone. No exclusion is used.
 
 .. list-table::
    :header-rows: 1
@@ -316,42 +315,53 @@ of commit ``5458b3e``:
      - Lines
      - Branches
      - Time
-   * - ``flow_cache``
+   * - ``flow_cache``, RTL of commit ``b3d1a47``
+     - 99.9% (807 of 808)
+     - 99.7% (348 of 349)
+     - 1.8 min
+   * - ``flow_cache``, same RTL, runs without the reset sweeps and test mode
      - 99.3% (802 of 808)
      - 98.3% (343 of 349)
-     - 2.9 min
+     - 1.8 min
    * - ``flow_slice``
      - 100% (287 of 287)
      - 100% (123 of 123)
      - 3.4 min (tree of 01:26, slice RTL unchanged since)
 
-Both pass the 90% bar. What the top's runs leave out:
-
-- The ``test_mode`` arms of the reset selections in ``flow_cache`` (core and ring) and
-  ``reset_sync``. An input reaches them, so they need a test with ``test_mode`` high, not
-  an exclusion.
-- The branch of the ring node that answers status 1 when the core enters reset while a
-  ring access is waiting for its acknowledge (``top_ring_node.sv``, state ``ACCESS``). A
-  test must drop ``rst_n`` while a ring access is in flight.
-- The empty default of the configuration-write case in ``top_registers``. A write is done
-  only to the writable indices 1 and 3 to 6, which the case lists, so no input reaches it.
-  It is left uncovered rather than excluded, since the bar is met.
+Both pass the 90% bar. The ``core_reset`` run reaches what was missing before: the
+``test_mode`` arms of the reset selections in ``flow_cache`` (core and ring) and
+``reset_sync``, in a short part run in test mode, and the branch of the ring node that
+answers status 1 when the core enters reset while an access waits for its acknowledge
+(``top_ring_node.sv``, state ``ACCESS``), in the sweep of core resets against ring accesses.
+Only the empty default of the configuration-write case in ``top_registers`` is left. A write
+is done only to the writable indices 1 and 3 to 6, which the case lists, so no input reaches
+it. It is left uncovered rather than excluded, since the bar is met.
 
 
 Mutants
 -------
 
-Sign-off's mutant check runs in CI on both levels. On the RTL of commit ``5458b3e`` the
-top's benches catch 29 of 30 and 19 of 20 in control logic, and the slice's 30 of 30 and
-20 of 20 (RTL unchanged since the figures of commit ``11168aa``). The survivors are listed
-here, not answered:
+Sign-off's mutant check runs in CI on both levels. On the RTL of commit ``b3d1a47`` the
+top's benches catch 29 of 30 and 19 of 20 in control logic (13 minutes with three jobs),
+and the slice's 30 of 30 and 20 of 20 (RTL unchanged since the figures of commit
+``11168aa``). Neither survivor of the top can change a port, so both stay listed:
 
-- Top, mutant 20: the line buffer's write enable stuck at 1. The macro model returns the
-  old word on a write, and an entry written while idle is never read before the next drain
-  into it writes it again, so no run can see it. It stays a survivor.
-- Top, control mutant 95: the reset value of a slice write-buffer entry's latency count
-  inverted. Every entry is loaded with 4 before it becomes valid, so the reset value is
-  never read. It stays a survivor.
+- Mutant 20, ``rtl/line_buffer_ram.sv`` line 11: ``we_in`` of the line buffer macro stuck
+  at 1. The macro is enabled only for the write of a drain, where ``we_in`` is already 1,
+  and for the read that starts the handling of an R, so the mutant adds one write, into the
+  entry of that R's read ID and in the cycle that reads it. The macro returns the old word
+  on a write, so the read is unchanged. The entry is not read again until the next drain
+  that takes this read ID has written it afresh, because an ID is reused only after its R
+  and the far controller sends one R for each AR. A scratch run aimed at it closed its
+  balance exactly with the mutant in place: twice, AW and W were held for 600 cycles after a
+  flush of 48 records (35 lines read and none written by then) and then released. Note that
+  a macro that returned the new word on a write would expose it.
+- Control mutant 95, ``rtl/slice_write_buffer.sv`` line 241: the reset value of an entry's
+  latency count inverted (15 for 0), in slice 0. An entry becomes valid only through a load
+  that also sets its latency to 4, since a load that does not is a merge into an entry that
+  is already valid, and the latency is read only from the oldest valid entry of a way. The
+  count also stops at 15, so both reset values read 15 after 15 cycles. The reset value
+  therefore never reaches a port.
 
 Not run yet
 -----------

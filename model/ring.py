@@ -29,7 +29,7 @@ class CoreAccess:
         self.sampled_status = 0
         self.sampled_data = 0
         self.acknowledge = 0
-        self.response_status = 0
+        self.response_status = 1                # an answer wiped by a core reset reads "core in reset"
         self.response_data = 0
         self.core_active = 0
 

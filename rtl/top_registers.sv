@@ -371,9 +371,10 @@ module top_registers (
   assign slice_chosen = slice_select[slice_index];
 
   always_ff @(posedge clk) begin
+    // An answer that a core reset wipes before the ring node stores it reads "core in reset"
     if (!rst_n) begin
       response_data <= 32'd0;
-      response_status <= 2'd0;
+      response_status <= 2'd1;
     end else if (state == SELECT) begin
       response_status <= status_error ? 2'd3 : 2'd0;
       if (write || status_error)

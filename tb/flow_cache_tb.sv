@@ -298,7 +298,11 @@ module flow_cache_tb;
   // RESETS AND QUIET OUTPUTS
   bit     in_core_reset;
   int     core_low_edges;
+  longint assert_edge;                    // edge A of the last core reset
   longint release_edge;                   // edge E of the last core reset
+  int     live_edges;                     // from E to the first edge that takes a descriptor
+  realtime clear_time;                    // time of edge A+2
+  realtime active_time;                   // time of edge E+4
   logic [31:0] time_seen [4];
 
   initial begin
@@ -309,7 +313,9 @@ module flow_cache_tb;
     scan_in = '0;
     in_core_reset = 1'b0;
     core_low_edges = 0;
+    assert_edge = -1;
     release_edge = -1;
+    live_edges = 4;
     errors = 0;
     ending = 1'b0;
     next_line = 0;
@@ -322,7 +328,7 @@ module flow_cache_tb;
   endfunction
 
   function automatic bit core_live();
-    return rst_n && !in_core_reset && release_edge >= 0 && cycle >= release_edge + 4;
+    return rst_n && !in_core_reset && release_edge >= 0 && cycle >= release_edge + live_edges;
   endfunction
 
   // SHADOW OF WHAT WAS TAKEN
@@ -366,22 +372,29 @@ module flow_cache_tb;
 
   always @(posedge clk) begin
     time_seen[cycle % 4] = time_base;
+    // test_mode moves every step of the core reset to the pin's own edges
     if (!rst_n) begin
       if (!in_core_reset) begin
         in_core_reset = 1'b1;
         core_low_edges = 0;
+        assert_edge = cycle;
       end
       core_low_edges++;
-      if (core_low_edges >= 3)
+      if (core_low_edges >= (test_mode ? 2 : 3))
         check_quiet_outputs();
     end else begin
       if (in_core_reset) begin
         in_core_reset = 1'b0;
         release_edge = cycle;
+        live_edges = test_mode ? 1 : 4;
       end
-      if (release_edge >= 0 && cycle <= release_edge + 3)
+      if (release_edge >= 0 && cycle < release_edge + live_edges)
         check_quiet_outputs();
     end
+    if (cycle == assert_edge + 2)
+      clear_time = $realtime;
+    if (cycle == release_edge + 4)
+      active_time = $realtime;
     for (int port = 0; port < 4; port++) begin
       if (desc_valid[port] && valid_last[port] && valid_before[port])
         complain($sformatf("port %0d offered three descriptors in a row", port));
@@ -1684,6 +1697,200 @@ module flow_cache_tb;
                          memory.read_errors, memory.write_errors, exports - exports_on_error));
   endtask
 
+  // RING ACCESSES ACROSS A CORE RESET
+  localparam real RING_PERIOD = 10.0;
+  localparam logic [11:0] UNKNOWN = 12'h01C;
+
+  int around_clear[8];                    // accesses by G-w, -2 to 5 (clipped)
+  int around_active[4];                   // accesses by F-w, -2 to 1 (clipped)
+
+  // Ring edges from the edge that sampled the last data word to the first ring edge after a time
+  function automatic longint ring_edges_to(realtime at);
+    return longint'($floor((at - ring.data_time) / RING_PERIOD)) + 1;
+  endfunction
+
+  // Four kinds of access: read ID, write AGING_TIMEOUT, write ID (read-only), read an unknown address
+  function automatic bit kind_write(int kind);
+    return kind == 1 || kind == 2;
+  endfunction
+
+  function automatic logic [11:0] kind_address(int kind);
+    case (kind)
+      0, 2:    return ID;
+      1:       return AGING_TIMEOUT;
+      default: return UNKNOWN;
+    endcase
+  endfunction
+
+  // G is the first ring edge after clk edge A+2, F the first after E+4, and w the data word's edge.
+  task automatic check_across_reset(int kind, logic [31:0] written, logic [31:0] result, logic [1:0] status);
+    longint      to_clear;
+    longint      to_active;
+    logic [1:0]  want_status;
+    logic [31:0] want_data;
+    string       case_name;
+    to_clear = ring_edges_to(clear_time);
+    to_active = ring_edges_to(active_time);
+    around_clear[to_clear < -2 ? 0 : to_clear > 5 ? 7 : to_clear + 2]++;
+    around_active[to_active < -2 ? 0 : to_active > 1 ? 3 : to_active + 2]++;
+
+    if (to_clear >= 5 || to_active <= -1) begin
+      case_name = "normal";
+      want_status = kind >= 2 ? 2'd3 : 2'd0;
+      want_data = kind == 0 ? BLOCK_ID : 32'h0;
+    end else if (to_clear >= 3) begin
+      case_name = "answer cleared";
+      want_status = 2'd1;
+      want_data = 32'h0;
+    end else begin
+      case_name = "core in reset";
+      want_status = 2'd1;
+      want_data = 32'h0;
+    end
+    if (answer_lost || status !== want_status || result !== want_data)
+      complain($sformatf("%s %h with G-w %0d, F-w %0d (%s): status %b data %h, expected status %0d data %h",
+                         kind_write(kind) ? "write" : "read", kind_address(kind), to_clear, to_active, case_name,
+                         status, result, want_status, want_data));
+
+    // a write survives only when the core takes it after the reset
+    if (kind == 1)
+      reg_expect(AGING_TIMEOUT, to_active <= -1 ? written : 32'h0000_FFFF);
+  endtask
+
+  task automatic ring_across_core_reset();
+    logic [31:0] result;
+    logic [1:0]  status;
+    logic [31:0] written;
+    foreach (around_clear[index])
+      around_clear[index] = 0;
+    foreach (around_active[index])
+      around_active[index] = 0;
+
+    // the reset falls at a later point of each request, from before its header to after its response
+    for (int step = 0; step < 28; step++) begin
+      int kind;
+      kind = step % 4;
+      written = 32'h0000_2000 + step;
+      @(posedge ring_clk);
+      fork
+        ring_request(kind_write(kind), kind_address(kind), written, result, status);
+        begin
+          #(3.0 + 2.9 * step);
+          @(negedge clk);
+          rst_n = 1'b0;
+          #(80.0);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      while (!core_live())
+        @(posedge clk);
+      repeat (3) @(posedge ring_clk);
+      check_across_reset(kind, written, result, status);
+    end
+
+    // the reset rises at a later point of each request
+    for (int step = 0; step < 16; step++) begin
+      int kind;
+      kind = step % 4;
+      written = 32'h0000_3000 + step;
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      fork
+        begin
+          @(posedge ring_clk);
+          ring_request(kind_write(kind), kind_address(kind), written, result, status);
+        end
+        begin
+          #(1.0 + 2.9 * step);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      while (!core_live())
+        @(posedge clk);
+      repeat (3) @(posedge ring_clk);
+      check_across_reset(kind, written, result, status);
+    end
+
+    $display("ring accesses by G-w from -2: %p; by F-w from -2: %p", around_clear, around_active);
+    foreach (around_clear[index])
+      if (around_clear[index] == 0)
+        complain($sformatf("no ring access had its data word at G-w %0d", index - 2));
+    foreach (around_active[index])
+      if (around_active[index] == 0)
+        complain($sformatf("no ring access had its data word at F-w %0d", index - 2));
+  endtask
+
+  // Both resets with test_mode high and scan_en low, where the pins reach the logic directly.
+  task automatic resets_in_test_mode();
+    logic [63:0] early[4];
+    logic [63:0] first[4];
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [31:0] lead_word;
+    longint      edge_e;
+
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (2) @(posedge clk);
+
+    // core reset, then descriptors at E and E+1
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    new_epoch(1'b1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    edge_e = cycle + 1;
+    for (int port = 0; port < 4; port++) begin
+      early[port] = any_flow();
+      first[port] = any_flow();
+      push(port, early[port], 16'd100, 8'h02, 0, edge_e);
+      push(port, first[port], 16'd200, 8'h02, 0, edge_e + 1);
+      for (int packet = 0; packet < 12; packet++)
+        push(port, any_flow(), packet_length(), tcp_flags(), 1);
+    end
+    wait_sources();
+    repeat (20) @(posedge clk);
+    if (release_edge != edge_e)
+      complain($sformatf("release edge in test mode taken as %0d, expected %0d", release_edge, edge_e));
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice_register(slice, DESCRIPTORS), value);
+      if (value != 32'(taken[slice]) || taken[slice] != 13)
+        complain($sformatf("test mode: slice %0d DESCRIPTORS %0d, taken %0d of 13", slice, value, taken[slice]));
+      if (sent_packets.exists(early[slice]) || !sent_packets.exists(first[slice]))
+        complain($sformatf("port %0d: in test mode the bench took the descriptor at E or missed the one at E+1", slice));
+    end
+
+    // ring reset, then a header at R behind a word at R-1 that must be ignored
+    reg_write(AGING_TIMEOUT, 32'h0000_0777);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    lead_word = {4'd1, 1'b0, 1'b0, 2'b00, 12'h0, ID};
+    fork
+      ring_request(1'b0, AGING_TIMEOUT, 32'h0, value, status, 1'b1, lead_word);
+      begin
+        wait (ring_in_valid && ring_in_data == lead_word);
+        @(posedge ring_clk);
+        #2.0;
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (ring.lead_edge != ring.release_edge - 1 || ring.header_edge != ring.release_edge)
+      complain($sformatf("test mode: request after the ring reset at edges R%0d and R%0d, meant for R-1 and R",
+                         ring.lead_edge - ring.release_edge, ring.header_edge - ring.release_edge));
+    if (status !== 2'd0 || value !== 32'h0000_0777)
+      complain($sformatf("test mode: first request after the ring reset: status %b, AGING_TIMEOUT %h", status, value));
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    reg_expect(ID, BLOCK_ID);
+  endtask
+
   // Core reset alone in mid-traffic, with the memory port, then descriptors at E+3 and E+4.
   task automatic test_core_reset();
     logic [63:0] hot[4][$];
@@ -1758,6 +1965,105 @@ module flow_cache_tb;
     for (int port = 0; port < 4; port++)
       if (sent_packets.exists(early[port]) || !sent_packets.exists(first[port]))
         complain($sformatf("port %0d: the bench took the descriptor at E+3 or missed the one at E+4", port));
+
+    ring_across_core_reset();
+    resets_in_test_mode();
+  endtask
+
+  // A count read in mid-traffic lies between the last one read and the descriptors taken so far.
+  function automatic void check_count_read(int slice, logic [31:0] value, inout longint counted);
+    longint count;
+    count = longint'(value - base_slice[slice][DESCRIPTORS]);
+    if (count < counted || count > taken[slice])
+      complain($sformatf("slice %0d DESCRIPTORS reads %0d, after %0d and with %0d taken", slice, count, counted,
+                         taken[slice]));
+    counted = count;
+  endfunction
+
+  // Ring resets at a later point of each access, under traffic. A request whose data word is
+  // sampled at edge A or before reaches the core, so a write in flight takes effect then.
+  task automatic ring_resets_across_accesses();
+    logic [31:0] value;
+    logic [1:0]  status;
+    logic [31:0] timeout;
+    longint      counted[4];                 // DESCRIPTORS of each slice at its last read
+    int          outcomes[3];                // writes with the data word at A, writes after A, complete responses
+    reg_read(AGING_TIMEOUT, timeout);
+    counted = '{0, 0, 0, 0};
+    outcomes = '{0, 0, 0};
+
+    for (int step = 0; step < 10; step++) begin
+      bit          write;
+      int          slice;
+      logic [31:0] written;
+      longint      data_edge;
+      write = step < 3 || step % 2 == 0;
+      slice = (step / 2) % 4;
+      written = 32'h0000_4000 + step;
+      @(posedge ring_clk);
+      fork
+        if (write)
+          ring_request(1'b1, AGING_TIMEOUT, written, value, status);
+        else
+          ring_request(1'b0, slice_register(slice, DESCRIPTORS), 32'h0, value, status);
+        begin
+          #(2.0 + 10.4 * step);
+          ring_rst_n = 1'b0;
+          @(posedge ring_clk);
+          @(negedge ring_clk);
+        end
+      join
+      data_edge = ring.header_edge + 1;
+      if (write && data_edge <= ring.assert_edge)
+        timeout = written;
+      if (write && data_edge >= ring.assert_edge)
+        outcomes[data_edge == ring.assert_edge ? 0 : 1]++;
+      if (!answer_lost) begin
+        outcomes[2]++;
+        if (status !== 2'd0 || (write && value !== 32'h0))
+          complain($sformatf("access before the ring reset answered status %b data %h", status, value));
+        if (!write)
+          check_count_read(slice, value, counted[slice]);
+      end
+      repeat (3) @(posedge ring_clk);
+      @(negedge ring_clk);
+      #2.0;
+      ring_rst_n = 1'b1;
+
+      // a counter read at R+4, behind a word at R+3 that must be ignored
+      repeat (2) @(negedge ring_clk);
+      ring_request(1'b0, slice_register(slice, DESCRIPTORS), 32'h0, value, status, 1'b1,
+                   {4'd1, 1'b0, 1'b0, 2'b00, 12'h0, ID});
+      if (ring.lead_edge != ring.release_edge + 3 || ring.header_edge != ring.release_edge + 4)
+        complain($sformatf("counter read after the ring reset at edges R+%0d and R+%0d, meant for R+3 and R+4",
+                           ring.lead_edge - ring.release_edge, ring.header_edge - ring.release_edge));
+      if (status !== 2'd0)
+        complain($sformatf("slice %0d DESCRIPTORS at R+4 answered status %b", slice, status));
+      check_count_read(slice, value, counted[slice]);
+      reg_expect(AGING_TIMEOUT, timeout);
+    end
+    $display("ring resets across accesses: %0d writes with the data word at A, %0d after A, %0d responses complete",
+             outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0 || outcomes[2] == 0)
+      complain("a case of the ring resets across accesses went untested");
+    if (!sources_busy())
+      complain("the traffic ended before the last ring reset");
+
+    // with the traffic over, every count is exact
+    wait_sources();
+    repeat (20) @(posedge clk);
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [31:0] hits;
+      logic [31:0] misses;
+      reg_read(slice_register(slice, DESCRIPTORS), value);
+      reg_read(slice_register(slice, HITS), hits);
+      reg_read(slice_register(slice, MISSES), misses);
+      if (value - base_slice[slice][DESCRIPTORS] != 32'(taken[slice])
+          || hits + misses - base_slice[slice][HITS] - base_slice[slice][MISSES] != 32'(taken[slice]))
+        complain($sformatf("slice %0d after the ring resets: DESCRIPTORS %0d, HITS %0d, MISSES %0d, taken %0d", slice,
+                           value - base_slice[slice][DESCRIPTORS], hits - base_slice[slice][HITS],
+                           misses - base_slice[slice][MISSES], taken[slice]));
+    end
   endtask
 
   // Ring reset alone in mid-traffic, a lost response, then a request in the first cycle after.
@@ -1818,6 +2124,7 @@ module flow_cache_tb;
     reg_expect(TABLE_INDEX_BITS, 32'd18);
     reg_expect(CONTROL, 32'h0);
     ring.pass_pairs(4, 1'b0);
+    ring_resets_across_accesses();
     close_accounts();
     print_slice_counts();
   endtask

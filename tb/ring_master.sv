@@ -23,6 +23,7 @@ module ring_master (
   longint      header_edge;
   bit          header_seen;
   longint      data_edge;
+  realtime     data_time;                 // when the last access's data word was sampled
   bit          response_done;
   bit          response_lost;
   logic [31:0] response_header;
@@ -41,6 +42,7 @@ module ring_master (
     reset_edges = 0;
     want_response = 1'b0;
     header_seen = 1'b0;
+    header_edge = -2;
     response_done = 1'b0;
     response_lost = 1'b0;
     busy = 1'b0;
@@ -68,6 +70,8 @@ module ring_master (
   // RING OUTPUT MONITOR
   always @(posedge ring_clk) begin
     redge++;
+    if (redge == header_edge + 1)
+      data_time = $realtime;
     if (!ring_rst_n) begin
       if (!in_reset) begin
         in_reset = 1'b1;
