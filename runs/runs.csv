@@ -46,3 +46,5 @@ top-21,2026-12-20,top,final,0.001,0.000,0.011,120,0,7814.4,52239,placement of to
 top-22,2026-12-20,top,final,0.045,0.000,0.010,92,0,7835.7,52636,present RTL with the engine's port reset from core_reset_stage1_n; routed slice-23 views; grid with queue M7 straps and rebuilt edge stacks; flat setup +43.8 ps and hold +9.5 ps; slice registers -17.3 ps slow and -3.8 ps fast; crossings pass with the slice reset entry
 top-23,2026-12-20,top,final,0.010,0.000,0.011,,0,,,a buffer at each top scan_out after the stitch and a 5% slew margin in every repair; electrical passes in sign-off; the axi_wdata gated branch came 61 ps after the mean once extracted and u_slice0 -32.8 ps in flat timing
 top-24,2026-12-20,top,final,0.049,0.000,0.010,91,0,7842.7,53398,the slew margin only in the repair on routed wires; flat setup +43.8 ps and hold +9.5 ps; slice registers -17.9 ps slow and -5.0 ps fast; no router marker and no pin over its limits; whole sign-off with --record: 28 checks passed (drc and lvs among them; setup +53.7 ps; hold +10.3 ps; IR drop 1.38%; 141.7 mW) and levels failed because the slice's report predates the RTL change in rtl/flow_cache.sv and rtl/top_engine.sv; after the slice's whole run again on that RTL (SIGNOFF PASS) levels alone passes
+clean-1-slice,2026-12-20,slice,signoff,0.060,0.000,0.007,,0,3779.4,24000,make signoff from a clean clone of 33fce9d (RTL b3d1a47) at 8 threads; SIGNOFF PASS (28 checks); equal to slice-23 in every figure read
+clean-1-top,2026-12-20,top,signoff,0.054,0.000,0.010,,0,7845.9,53398,same make signoff; SIGNOFF OPEN with only the goal bench_max_write_latency (13 against 6) open; own checks PASS (scan shift 4 + 24 chains; four-state; flat +43.8/+9.5 ps; targets 15 of 15); 4067 s end to end
