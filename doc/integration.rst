@@ -75,12 +75,18 @@ domains. Either can be used alone.
 - While ``rst_n`` is low no descriptor is counted, so the parsers may keep sending.
 - A core reset clears every record, counter and control register. Software must write the
   configuration again after it. The ring keeps working, and an access to a core register
-  answers status 1 until the core is out of reset.
+  answers status 1 until the core is out of reset. A request that the core answered just
+  before the reset, but whose answer the reset cleared, also reads status 1, and a write in
+  flight across a core reset never takes effect.
+- ``rst_n`` must stay low for at least three ``ring_clk`` cycles (30 ns). A shorter pulse can
+  pass unseen by the ring node, and a request in flight may then be answered with status 0
+  after the core has been cleared.
 - A ring reset changes nothing in the core. A response in flight is lost, so the ring
   master must not count on an answer to a request outstanding across a ring reset.
 
 ``test_mode`` high bypasses both synchronizers, so in scan the reset pins act directly and
-must be held high during shift and capture.
+must be held high during shift and capture. ``test_mode`` may change only while both reset
+pins have been high for at least four cycles of their own clock.
 
 
 Register ring
