@@ -59,8 +59,16 @@ below M5 (its obstruction covers M1 to M4, and M6 belongs to the top), so all ho
 wiring between channels, and the lookup, forwarding and S3 logic, lives in the 30 um
 above the macros. The height grid of 2.16 um keeps whole pairs of rows (the supply rails
 alternate) and whole M4 tracks, and the width grid of 0.432 um keeps whole sites and
-whole M5 tracks. The core equals the die, so that the macros can stand flush with the south
-edge. The outline moves with the netlist until RTL freeze, and is then frozen.
+whole M5 tracks. The outline moved with the netlist until RTL freeze and is now fixed at
+149.04 x 114.48 um, in ``flow/floorplan.py`` and in the sign-off limits, so later logic
+raises the utilization instead.
+
+The core stops one row (0.27 um) short of the north and south edges. With the core equal to
+the die, the rails, wells and strap vias of the end rows reached up to 46 nm past the
+outline. The macros still stand flush with the south edge, below the core, placed by the
+database because the macro placer keeps macros inside the core. A first try with the macros
+lifted onto the core (y = 0.288 um) left a slot under them that the router filled with
+wires and could not clean. The routed GDS now lies within (0, 0) and (149.04, 114.48).
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -107,18 +115,18 @@ Pins
    * - ``clk``, ``rst_n``
      - east, M4
      - north end of the edge
-   * - ``now``, ``aging_enable``, ``aging_timeout``, ``flush_start``, ``flush_busy``
+   * - ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``
      - east, M4
      - below the clock
+   * - ``now``, ``aging_enable``, ``aging_timeout``, ``flush_start``, ``flush_busy``
+     - east, M4
+     - below the scan group
    * - ``evict_valid``, ``evict_ready``, ``evict_data[0:137]``
      - east, M4
      - middle of the edge
    * - ``event_*``, ``drop_packets``, ``drop_bytes``, ``write_latency``
      - east, M4
-     - below the eviction port
-   * - ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``
-     - east, M4
-     - south end of the edge
+     - below the eviction port, to the south end of the edge
 
 The east edge carries 232 pins at a pitch of 0.432 um (9 tracks) with 2 um between
 groups, which spreads them over the whole edge. The west and south edges carry no pins.
@@ -176,7 +184,19 @@ Each chain ends on the free flop nearest its ``scan_out`` pin, and the rest of i
 keeps the serpentine order (``flow/scripts/scan_stitch.tcl``). The output buffer step then
 moves the four end flops beside their output buffers and puts their functional loads
 behind a buffer of their own, so that each end flop drives two buffer inputs and nothing
-else.
+else. The scan pins stand next to the clock pins, so the chains end beside the root of the
+tree. At the south end of the edge the end flops took the clock about 30 ps after the mean
+(run slice-17); beside the clock pin they take it at 293 ps against registers from 268 to
+312 ps, and ``clk`` to ``scan_out`` fell from 490 to 418 to 433 ps at the slow corner.
+
+Once the tree is built, ``flow/scripts/scan_order.tcl`` puts each chain in order of its
+clock leaves, before any timing repair. It keeps each chain's first and last flop and its
+length, walks from leaf to leaf toward the nearest remaining flop, with a later-clocked
+leaf counted as farther, and traces the chain again after rewiring. Stitched by place,
+three stages in four had crossed from one leaf to another, and the 5% derates on the
+unshared clock path, the 8 ps uncertainty and the 10 ps hold margin made repair pad a third
+of those. In order of leaves, the hold buffers fell from 2,001 to 986 (1,365 to 187 on SI
+pins) and the chain wire from 14.35 to 12.38 mm.
 
 Port budgets
 ------------
