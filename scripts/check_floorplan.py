@@ -4,6 +4,8 @@ import fnmatch
 import re
 import sys
 
+import pending
+
 UTILIZATION = 0.53          # slice, at RTL freeze
 UTILIZATION_TOLERANCE = 0.03
 CHANNEL_MAX = 12.0          # um between neighbouring slices
@@ -161,9 +163,18 @@ def check(design, masters, layers, settings, level, faults):
     utilization = used / core_area
     print("core %.2f x %.2f um, %d cells, %d macros, utilization %.1f%%" % (
         core[2] - core[0], core[3] - core[1], len(components) - len(macros), len(macros), 100 * utilization))
-    if level == "slice" and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append("utilization %.1f%% is outside %.0f%% +/- %.0f points" % (
-            100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+    if level == "slice":
+        met = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
+        outcome = pending.verdict("slice_utilization", met, pending.own_rows())
+        if outcome == "FAIL":
+            faults.append("utilization %.1f%% is outside %.0f%% +/- %.0f points" % (
+                100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
+        elif outcome == "STALE":
+            faults.append("utilization %.1f%% meets its target, so slice_utilization must leave "
+                          "signoff/pending" % (100 * utilization))
+        elif outcome == "OPEN":
+            print("OPEN utilization %.1f%% against %.0f%% +/- %.0f points, listed in signoff/pending" % (
+                100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_TOLERANCE))
 
     # MACROS
     halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "0 0").split()]

@@ -7,6 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist  # noqa: E402
+import pending  # noqa: E402
 
 # TARGETS OF THE SPECIFICATION THAT SIGN-OFF DOES NOT MEASURE
 UTILIZATION_PCT = 53.0          # slice, at RTL freeze
@@ -26,14 +27,22 @@ FLOP_TWIN = re.compile(r"^DFFHQN(x\d)_ASAP7_75t_(R|L|SL)$")
 results = []
 
 
+# Targets that a row of signoff/pending may hold open, by the row's key
+PENDING_KEYS = {"slice utilization at RTL freeze": "slice_utilization"}
+
+
 def judge(name, figure, limit, passed, note=""):
-    results.append((name, passed))
     verdict = "PASS" if passed else "FAIL"
+    if name in PENDING_KEYS:
+        verdict = pending.verdict(PENDING_KEYS[name], passed, pending.own_rows())
+        if verdict == "STALE":
+            note = f"{note} (met, so {PENDING_KEYS[name]} must leave signoff/pending)".strip()
+    results.append((name, verdict))
     print(f"{verdict} {name}: {figure} (target {limit}){' ' + note if note else ''}")
 
 
 def cannot(name, reason):
-    results.append((name, False))
+    results.append((name, "FAIL"))
     print(f"FAIL {name}: not measured, {reason}")
 
 
@@ -279,8 +288,10 @@ def main():
     for section in args.only.split(","):
         sections[section]()
 
-    failed = [name for name, passed in results if not passed]
-    print(f"targets: {len(results) - len(failed)} of {len(results)} passed")
+    failed = [name for name, verdict in results if verdict in ("FAIL", "STALE")]
+    listed = [name for name, verdict in results if verdict == "OPEN"]
+    print(f"targets: {len(results) - len(failed) - len(listed)} of {len(results)} passed, "
+          f"{len(listed)} open and listed in signoff/pending, {len(failed)} failed")
     if failed or not results:
         raise SystemExit(1)
 
