@@ -42,11 +42,15 @@ Findings of the plan review
        all, because every lookup reads every valid way of a single-port macro.
      - serious, open
      - Straight writes from S3 and oldest-first buffer writes meet 6 cycles for three in a
-       row from the first slot. The rest stays open until a scheme meets it (partial tags
-       in flops, about 5,000 flops per slice). See L2 for the size of the miss.
-     - workload: ``max_write_latency`` 10 and ``late_writes`` 224 (cycles with a write
-       later than 6) over 16,800 descriptors, so the requirement is missed; line_rate
-       checks the exact latencies 3, 5, 6, 8, 9 and 11 of a run of hits to one way
+       row from the first slot. Since the change to narrowed reads, reviewed in N1 to N9,
+       a lookup reads only the ways that can hold its record or its victim, and a result
+       whose way is busy moves to a free invalid way, for 3,584 flops per slice. The item
+       stays open for hits on one way of full sets and, rarely, for misses into a full
+       cache ("Cambrian-FC specification", "Descriptor to SRAM write"). See L2.
+     - workload: ``max_write_latency`` and ``late_writes`` (cycles with a write later than
+       6), with no late write and a worst of 6 in the reference model on its inputs (run
+       slice-24), against 229 and 13 with full reads; line_rate checks the exact latencies
+       of a run of hits to one way
    * - R3
      - At line rate every free cycle carries the writes of the two descriptors before it,
        so a scan of a whole set never runs, or pushes those writes to 9 cycles. Quiet
@@ -54,7 +58,8 @@ Findings of the plan review
      - serious
      - The scanner reads one way per operation, in a cycle without a descriptor, and only
        when no write of that way waits. A sweep takes about 3,100 cycles at line rate,
-       under one tick.
+       under one tick. Since N1 the waiting writes hold an operation back for at most 16
+       such cycles, so a sweep can take up to 17 times as long.
      - aging (quiet flows age out at line rate across the stamp wrap)
    * - R4
      - A: flow F saturates in S3 and is evicted, while its next descriptor, which read the
@@ -189,9 +194,10 @@ Findings of later reviews
        its way. Counting the write rules with evenly drawn ways and no merging gives 7.3%
        of descriptors late (one in 14).
      - serious, open
-     - Part of R2. No fix while every lookup reads every way. Real traffic merges: the
-       workload, with 86% hits, shows 224 cycles with a late write over 16,800
-       descriptors.
+     - Part of R2. Narrowed reads and relocation leave 0.40% to 0.52% of way
+       writes late when every descriptor is a new flow in a full cache, over four seeds,
+       against 7.06% with full reads. The workload has no late write on the sign-off seed
+       and 2 late cycles on each of two other seeds (run slice-24).
      - workload (``late_writes``)
    * - L3
      - Full cache, miss-heavy traffic: with stamps that change once a tick, most ways have
@@ -199,11 +205,14 @@ Findings of later reviews
        replacement to way 0 (11,529 way writes on way 0, 9,387 of 10,049 write events
        late, 825 buffer overflows).
      - serious
-     - Among ways of equal age the victim is the first from way fingerprint 1:0 upward,
-       the order of the invalid-way search ("Interface of Cambrian-FC", "Rules of the
-       slice"). The pipeline model follows it.
-     - aging (the victim among equal ages in sets C1 and C2 of every port); saturation
-       (buffer overflow on a run of writes to way 0)
+     - Among ways of equal age the victim was the first from way fingerprint 1:0 upward.
+       Since the narrowed reads the victim is the way updated longest ago, kept as an
+       update order in flops, which among equal ages is the one updated first, so
+       replacements spread over the ways of a set ("Interface of Cambrian-FC", "Rules of
+       the slice"). The pipeline model follows the order.
+     - aging (the victim among equal ages in sets C1 and C2 of every port, the same way
+       under both rules); saturation (buffer overflow on a run of writes to way 0); the
+       full-cache stream of run slice-24 (0.42% of way writes late, no overflow)
    * - L4
      - With the late change, a descriptor with FIN that misses into a full set would evict
        the capacity victim and then its own new record: two evictions in one operation,
@@ -315,6 +324,114 @@ directed run on the design as it stands. Slice runs are cases of the slice bench
        and for one from every operation in S1 to S3 and the one waiting for its push.
      - slice ``scan_room`` (a stalled port with three records held, aging and flush; no
        scanner or flush eviction dropped, every drop counted with its packets and bytes)
+
+Findings of the review of the narrowed reads
+--------------------------------------------
+
+The change that narrows the way reads to meet the descriptor-to-write bound (partial tags
+and the update order in flip-flops, relocation of a result to a free invalid way) was
+reviewed against the requirements and the changed plan alone, without the model, the RTL
+or any run. Cases were worked by hand through "Flow-cache slice" and the interface's rules
+of the slice. The same-set forwarding, the narrowed read, the no-read rule, relocation,
+the removal of an invalidated entry and the late change held in every case worked
+(spacings 1 to 4, false partial matches, victims changed or relocated by the operations
+ahead, scanner and flush between descriptors, a full buffer with and without a free way,
+FIN on a hit, on a miss and back to back).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - Hits on records of way 0 in 64 full sets at line rate keep seven or more entries of
+       way 0 waiting at every idle cycle. A scanner or flush operation on way 0 waits for
+       an empty way and never issues, so aging stops, a flush never ends, first-seen ages
+       pass 2^15 unseen and the victim by update order stops being the oldest record. The
+       rule predates the change, and relocation cannot relieve it in full sets.
+     - serious
+     - Fixed. The waiting writes of the way hold a scanner or flush operation back at most
+       16 times since its last issue ("Flow-cache slice", "Scanner and flush"). A sweep
+       then takes at most 17 times as long ("Cambrian-FC specification", "Aging sweep").
+     - slice ``scan_hold``
+   * - N2
+     - The interface said that the way of a record is not visible and that the slice "may"
+       relocate when the record's way is busy. The way shows in ``event_write``,
+       ``write_latency`` and the order of flush and aging evictions, and relocation also
+       happens to misses, and to a hit whose way is free but has an older entry of another
+       set.
+     - minor
+     - Fixed. The interface gives the exact rule by reference to "Flow-cache slice", "Way
+       writes", steps 2 to 4, and names the outputs that show the way.
+     - slice ``relocate``
+   * - N3
+     - The new state takes the slice from 53% to about 64% of the fixed outline, against
+       the requirement's 53% at RTL freeze.
+     - serious, open
+     - None within the outline, which the sign-off limits fix. The miss is listed as
+       ``slice_utilization`` with its figure, and the placed slice meets timing at 64%
+       ("Cambrian-FC specification", "Floorplan").
+     - ``make floorplan-check``, targets check
+   * - N4
+     - The plan kept the 170 ps of loop margin of the base revision for the late change,
+       and said that the S1 read enables are known at the start of the cycle. The loop now
+       also chooses the relocation way and drives the macros' write enables, and the read
+       enables come from a 256-way read of the new state in the same cycle.
+     - minor
+     - Timed again after synthesis. Every path meets a 900 ps period, so the loop keeps
+       about 220 ps, and the first miss at 850 ps is the read-enable path into the write
+       schedule. The plan quotes these figures, and "Flow-cache slice", "The same-flow
+       loop", describes the read-enable path.
+     - synthesis at cut periods ("Flow-cache slice", "Size and timing")
+   * - N5
+     - Scanner reads were missing from the budget of macro use, and a scanner can take a
+       free cycle that a result still in the pipeline needs (two hits of one way at g+1 and
+       g+2 with a scanner read of that way at g+3 are written at latencies 6 and 8).
+     - minor
+     - The budget counts scanner reads, up to 1/12 of the cycles of a way, so a macro is
+       used in up to 0.48 of the cycles in the workload and 0.53 in a full cache. The issue
+       rule is kept, because the case costs latency only and the workload run shows no late
+       write.
+     - workload (``max_write_latency``)
+   * - N6
+     - The plan derived the 25% overflow share of the one-macro stream from 4/3 accesses a
+       cycle, which would give 50%. An overflowing hit leaves its way invalid, so the
+       flow's next descriptor misses without reading it.
+     - minor
+     - Fixed in the plan's derivation and in "Flow-cache slice", "Write latency at line
+       rate".
+     - same-way stream in full sets of run slice-24 (1,520 overflows of 5,998
+       descriptors)
+   * - N7
+     - The full-cache row of the late-write table differed with relocation (0.46% and
+       0.42%) although a full cache has nothing to relocate to, and "share" had no
+       denominator.
+     - minor
+     - Explained in the plan. Relocation acts only while the cache fills (73 misses with
+       seed 1, none after), and the records it placed change every later victim, so the
+       columns differ by chance, within the spread of four seeds. The share is of way
+       writes.
+     - full-cache stream of run slice-24, seeds 1 to 4
+   * - N8
+     - ``MISSES`` was defined as descriptors that allocated a record, but ``event_miss`` is
+       also high for an overflowing miss, which allocates nothing.
+     - minor
+     - Fixed. ``MISSES`` counts descriptors that did not find their record, overflowing
+       misses included, as the RTL does.
+     - the accounting of every testbench run (``HITS`` plus ``MISSES`` equal
+       ``DESCRIPTORS``, and ``MISSES`` equal the evictions after the flush), with
+       overflowing misses in saturation; slice ``overflow_miss``
+   * - N9
+     - Wording: the relocation target also needs no waiting entry; the way updated longest
+       ago is read for every narrowed lookup of a full set, not only as a victim; the ECO
+       allowance quoted the old cell count; 1.7 x 2/3 / 4 was given as 0.29, not 0.28.
+     - minor
+     - Fixed in "Flow-cache slice" and the plan.
+     - none needed
 
 Runs
 ----

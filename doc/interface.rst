@@ -135,10 +135,26 @@ Rules of the slice
 
 - The set is fingerprint 7:0. A descriptor hits when a valid way of its set holds its tag.
 - A miss allocates in the first invalid way, searching from way fingerprint 1:0 upward
-  modulo 4. If the set is full, the way with the largest last-seen age is evicted with cause
-  capacity and the new record takes that way. Among ways of equal age the first in the same
-  order, from way fingerprint 1:0 upward, is taken. Stamps change only once a tick, so most
-  full sets hold equal ages, and a fixed tie-break would send every new record to one macro.
+  modulo 4. If the set is full, the way updated longest ago by a hit or an allocation is
+  evicted with cause capacity and the new record takes that way. A way is updated when a
+  descriptor's record is kept in it, and a saturation, an overflow or an aging or flush
+  eviction updates no way. The way evicted always has the largest last-seen age of the set,
+  and among ways of equal age it is the one updated first.
+- Relocation: a descriptor's result that must be written, but cannot be written into its
+  own way (the way it hit, or the way a miss allocates) in the cycle in which it is decided,
+  moves to another invalid way of its set. That
+  happens to hits and misses alike, when the own way is read in that cycle or an older write
+  of another set waits for it. The target way and every condition are given exactly by
+  "Flow-cache slice", section "Way writes", steps 2 to 4, which a model of the slice must
+  follow. No record moves while the slice's ``flush_busy`` is high, and a record that is
+  evicted never moves. A moved record counts as updated, and on a hit the way it leaves
+  becomes invalid.
+- The way that holds a record is visible at the ports. It decides ``event_write`` and
+  ``write_latency`` (so ``LATE_WRITES`` and ``MAX_WRITE_LATENCY``), buffer overflows
+  (``event_overflow`` and ``BUFFER_OVERFLOWS``) and the order of aging and flush evictions
+  on ``evict_data``, because the scanner visits index 4 x set + way. The aging scanner
+  visits ways, so a record that moves during a sweep can be passed over by that sweep or
+  visited twice.
 - Saturation: after its update, a record whose packets equal 4095, or whose bytes exceed
   983,040 (so that one more packet of 65,535 bytes would not fit), is evicted with cause
   saturation and its way becomes invalid.
@@ -416,7 +432,9 @@ changes none of them.
      - ``MISSES``
      - RO
      - 0
-     - descriptors that allocated a record
+     - descriptors that did not find their record, including misses that overflowed the
+       write buffer and allocated nothing, so ``HITS`` plus ``MISSES`` equals
+       ``DESCRIPTORS``
    * - + 0x0C
      - ``EVICT_CAPACITY``
      - RO

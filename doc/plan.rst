@@ -27,13 +27,16 @@ Slice
 A slice has four ways of 256 sets. Each way is one ``fakeram_256x128`` single-port macro,
 and a word holds the tag (fingerprint bits 63:8), last and first seen, packets, bytes and
 the flag union. The set is fingerprint bits 7:0. The 1,024 valid bits sit in flip-flops, so
-that an eviction only clears a flop and a lookup skips ways that hold nothing.
+that an eviction only clears a flop and a lookup skips ways that hold nothing. Beside them,
+flops hold a two-bit partial tag of each way (fingerprint bits 9:8) and the order in which
+the four ways of each set were last updated (six bits per set). A miss in a full set evicts
+the way updated longest ago.
 
 An operation passes four stages:
 
 - S0, the cycle in which the descriptor is at the port. It is registered with its stamp.
-- S1 compares set and fingerprint with the three operations ahead, reads the valid bits and
-  issues the way reads.
+- S1 compares set and fingerprint with the three operations ahead, reads the valid bits,
+  partial tags and order, and issues the way reads.
 - S2 takes the macro data and replaces each word by a newer copy from the result register
   or the write buffer, and computes everything that does not depend on the operation one
   ahead.
@@ -42,12 +45,16 @@ An operation passes four stages:
 
 The one-cycle loop from the S3 result through the record select, the adder and the way
 choice back into S3 is the slice's critical path. The set and fingerprint compares, the
-tag matches and the age order are computed a stage earlier, so only selects sit on it.
+tag matches and the update order are computed a stage earlier, so only selects sit on it.
 
-Each way is single-port and a lookup reads every valid way of its set, so at line rate a
-way is free for a write in one cycle of three. A result that cannot be written at once
-waits in an 8-entry write buffer, where a newer result for the same set and way replaces
-the waiting one. The buffer writes the oldest entry of each free way first. A result that
+Each way is single-port, and a way read in S1 cannot be written in that cycle. A lookup
+therefore reads only the valid ways whose partial tag matches, and the way updated longest
+ago when the set is full. If a descriptor of the same set is one or two ahead, whose result
+S1 cannot see yet, it reads every valid way. A result whose way is busy is written into a
+free invalid way of its set instead, and the way it leaves becomes invalid. A result that
+cannot be written at once waits in an 8-entry write buffer, where a newer result for the
+same set and way replaces the waiting one. The buffer writes the oldest entry of each free
+way first. A result that
 finds no entry free is evicted with cause saturation and counted. An aging scanner and a
 flush walk the 1,024 records one way at a time in cycles without a descriptor, through the
 same pipeline, so they are ordered against descriptors like descriptors. Evictions leave
@@ -185,6 +192,17 @@ the layout uses.
      - 5.7:1
      - 6.1:1
 
+The slice outline was fixed at RTL freeze at 149.04 by 114.48 um, from the netlist of the
+base revision, at a utilization of 53.0%. The narrowed reads (see "Descriptor to SRAM
+write") then added 3,584 flops of partial tags and update order, and the synthesized cells
+grew from about 3,000 to about 4,300 um2 (8,489 and 9,837 um2 with the macros). In the fixed
+outline the floorplan gives a utilization of 58.6%, and the floorplan check counts about 64%
+after placement. The slice therefore misses the requirement of 53% at RTL freeze, and the
+miss stands in ``signoff/pending`` as ``slice_utilization`` with its figure. We keep the
+outline, which the sign-off limits fix, because the placed slice meets setup and hold. To
+hold 53%, each slice would have to be about 31 um wider and the die about 880 um wide
+(7.1:1).
+
 The channels between slices stay at 12 um or less (11.66 um), so they hold repeaters and
 the top's wires and no logic. The south pins fit under the top region: 889 pins at
 0.096 um, alternating M5 and M7, take 85.3 um of its 114 um.
@@ -251,13 +269,16 @@ The base revision goes without end-of-flow export. With it, a descriptor carryin
 80) or RST (bit 82) updates its record and evicts it in the same pass, freeing the way.
 It goes in after netlist freeze, as an ECO script on the routed slice that all four
 instances use, with the clock tree, the SRAM placement and the pins frozen and under 1% of
-the slice's instances (about 185 of 18,500) added or moved.
+the slice's instances (about 280 of the 28,300 cells of the placed slice) added or moved.
 
 In the slice the eviction after an update is already one condition (``close_record``),
 which is saturation in the base revision. The change adds FIN or RST of the descriptor in
 S3 to it. The flags already travel with the descriptor to S3 for the flag union, so the
-term is one more input of the gate that forms ``close_record``. No new flop is needed, and
-the loop keeps 170 ps of the period for it (see the loop budget below).
+term is one more input of the gate that forms ``close_record``. No new flop is needed.
+Since the narrowed reads, ``close_record`` also feeds the relocation choice, the macros'
+write enables and the clock-gate enables of the buffer entries, so the term sits ahead of
+them rather than at the end of the loop. Synthesis with the period cut to 900 ps still met
+timing, so the loop keeps about 220 ps of the period for it (see the loop budget below).
 
 The ECO follows these rules, which keep every other rule of the slice as it is:
 
@@ -279,11 +300,29 @@ Derivations
 Write schedule and buffer size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At line rate the port pattern is two descriptors and one idle cycle. S1 holds the idle
-slot one cycle in three, and in that cycle no lookup reads any way, so each way has one
-free cycle in three. A descriptor in the first slot reaches S3 in a free cycle and is
-written straight, 3 cycles after it was presented. One in the second slot reaches S3 a
-cycle later and waits for the next free cycle, 5 cycles after it was presented.
+At line rate the port pattern is two descriptors and one idle cycle. With P = 2 partial tag
+bits a descriptor reads 1.4 ways on average in the workload run and 1.7 when every
+descriptor misses in a full cache, against 2.3 and 3.9 when every valid way is read. A way
+is then busy in S1 for descriptors in about 1.4 x 2/3 / 4 = 0.23 of the cycles
+(1.7 x 2/3 / 4 = 0.28 in the full cache) and takes 2/3 x 1/4 = 1/6 write per cycle. The
+scanner issues in the idle third of the cycles and reads its way when that way is valid,
+which adds up to 1/3 x 1/4 = 1/12 (0.08) of the cycles of each way, the whole 1/12 in a full
+cache. A way's macro is therefore used in up to 0.48 of the cycles in the workload and 0.53
+in the full cache. A result whose way is busy moves to a free invalid way of its set, so
+results wait only in sets with no free invalid way.
+
+The scanner's issue rule looks only at waiting buffer entries, not at results still in S1
+to S3, so a scanner read can take a free cycle that such a result needs. When every lookup
+reads one way, hits of that way presented at g+1 and g+2 followed by a scanner read of it
+issued at g+3 are written with latencies 6 and 8 instead of 3 and 5. We keep the rule,
+because the case costs latency only and the workload of run slice-24 has no late write.
+
+The buffer is sized for the case that narrowed reads do not help, a way that every lookup
+reads, as when every lookup read every way. S1 then holds the idle slot one cycle in three,
+and in that cycle no lookup reads the way, so it has one free cycle in three. A descriptor
+in the first slot reaches S3 in a free cycle and is written straight, 3 cycles after it was
+presented. One in the second slot reaches S3 a cycle later and waits for the next free
+cycle, 5 cycles after it was presented.
 
 Descriptors spread over the four ways load each way with 2/3 x 1/4 = 1/6 write per cycle
 against a capacity of 1/3, so the buffer is needed only for clusters. Merging bounds the
@@ -298,13 +337,15 @@ hold more than a few. The count of write latencies below, which follows the buff
 cycle, needed more than 8 entries about once in 170,000 frames (4 times in 2 million
 cycles), and more than 4 in one cycle of about 1,800. Eight entries keep overflows rare at
 sustained line rate with no merging. An overflow costs no accuracy, only an early eviction
-that the queue merges.
+that the queue merges. With narrowed reads and relocation no stream of run slice-24
+overflowed, except the one that no buffer serves (below).
 
 Descriptor to SRAM write
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requirement is a write within 6 cycles of the descriptor. A run of descriptors that
-write one way in different sets takes one free cycle each, oldest first.
+write one way in different sets, with every lookup reading that way, takes one free cycle
+each, oldest first.
 
 .. list-table:: Run on one way, starting in the first slot (idle cycle at g)
    :header-rows: 1
@@ -326,32 +367,108 @@ write one way in different sets takes one free cycle each, oldest first.
      - 8
 
 Three consecutive writes to one way meet 6 cycles and the fourth takes 8, when the run
-starts in the first slot. A run that starts in the second slot takes 5, 6 and 8. The plan
-estimated the late fraction from runs of four alone, (1/4)^3 = 1/64. The second slot makes
-it larger. A second-slot descriptor is late whenever one older entry still waits on its way
-at its first free cycle, and that happens when the first-slot descriptor before it went to
-the same way and was itself held back, so about 1/4 x 1/4 = 1/16 of second-slot
-descriptors are late from that case alone. Counting the write rules of "Flow-cache slice"
-over 1.3 million descriptors with the ways drawn evenly and no merging gives 7.3% of
-descriptors later than 6 cycles (about one in 14), with the latency distributed as 3
-(33%), 5 (45%), 6 (15%), 8 (5%), 9 and more (2%).
+starts in the first slot. A run that starts in the second slot takes 5, 6 and 8. With full
+reads the plan estimated the late fraction from runs of four alone, (1/4)^3 = 1/64. The
+second slot makes it larger. A second-slot descriptor is late whenever one older entry
+still waits on its way at its first free cycle, and that happens when the first-slot
+descriptor before it went to the same way and was itself held back, so about 1/4 x 1/4 =
+1/16 of second-slot descriptors are late from that case alone. Counting the write rules of
+"Flow-cache slice" over 1.3 million descriptors with the ways drawn evenly and no merging
+gives 7.3% of descriptors later than 6 cycles (about one in 14), with the latency
+distributed as 3 (33%), 5 (45%), 6 (15%), 8 (5%), 9 and more (2%).
 
-No schedule of a single-port way meets 6 cycles for every descriptor while every lookup
-reads every valid way, and a scheme that reads fewer ways (partial tags in flops) costs
-about 5,000 flops per slice. We keep full reads. ``LATE_WRITES`` and ``MAX_WRITE_LATENCY``
-measure the figure in the sustained workload run, whose traffic is 86% hits and merges
-much of it: it shows a worst latency of 10 cycles and 224 cycles with a late write over
-16,800 descriptors. The item stays open (see "Design review of Cambrian-FC").
+With full reads the sign-off workload run showed a worst latency of 13 cycles and 229
+cycles with a late write over 16,800 descriptors. We therefore narrowed the reads and added
+relocation, as described under "Slice" above and in "Flow-cache slice". Run slice-24
+compared the candidates in the reference model on the recorded inputs of that run and on
+two streams of our own, all at line rate:
+
+.. list-table:: Late writes (above 6 cycles), run slice-24
+   :header-rows: 1
+
+   * - Stream
+     - Full reads
+     - Partial tags and order, P = 2
+     - With relocation, P = 2
+   * - workload, late cycles and worst
+     - 229, 13
+     - 75, 11
+     - 0, 6
+   * - every descriptor a new flow (full cache), share of way writes and worst
+     - 7.06%, 15
+     - 0.46%, 11
+     - 0.42%, 11
+   * - hits on one way of 64 sets with free ways, late cycles and overflows
+     - 4,483, 1,504
+     - 4,483, 1,504
+     - 0, 0
+   * - hits on one way of 64 full sets, late cycles and overflows
+     - 4,483, 1,504
+     - 4,483, 1,504
+     - 4,483, 1,504
+
+In the full cache the way writes equal the descriptors (39,998, with no overflow).
+Relocation acts there only while the cache fills. With seed 1, 73 misses relocated in the
+first 4,933 cycles and none after, because a full set has no invalid way. Those misses
+leave records in other ways, which changes every later victim and the way that each later
+miss writes, so the two columns differ by chance and not by a gain from relocation. Over
+seeds 1 to 4 the share lies between 0.38% and 0.46% without relocation and between 0.40%
+and 0.52% with it.
+
+Three partial tag bits give the same workload figure and 0.27% in the full cache, and cost
+1,024 flops more, so we take P = 2. The partial tags and order add 3,584 flops. Synthesis
+gives 24,463 cells and 8,281 registers, against the 23,000 cells that the plan first
+assumed, and placement about 28,300 cells at about 64% of the fixed outline (see
+"Floorplan").
+
+The requirement still cannot hold for every legal stream with single-port ways:
+
+- Hits on records that all sit in one way of full sets. Every hit reads its way and writes
+  it back, two accesses of one macro per descriptor, or 4/3 per cycle at line rate against
+  a capacity of one, which is 3/2 accesses per descriptor. The backlog grows until the
+  buffer is full, and results then overflow. An overflowing hit evicts its record and leaves
+  the way invalid, so the flow's next descriptor misses without reading the way, because an
+  invalid way is not read, and only writes it. With a share x of descriptors overflowing,
+  the way is read for 1 - x and written for 1 - x of them, and 2 (1 - x) = 3/2 gives
+  x = 25% (1,504 of 5,998 in run slice-24, or 1,520 with the scanner's hold limit, whose
+  reads take some of the way's cycles). A full cache holds 256 records in every way, so
+  the stream always exists. No read rule, write order, relocation or fixed mapping of ways to macros changes
+  the count. Only a second port, more banks per way or a hit that needs no read would.
+- Misses into a full cache. Each miss reads its victim and writes the same way, about 0.45
+  accesses per macro per cycle, and 0.53 with the scanner's reads. Sets drawn at random
+  still bring bursts in which a way is busy, and reads always win because the pipeline
+  cannot stall. From 0.40% to 0.52% of way writes are late over four seeds, worst 9 to
+  11. There is no invalid way to relocate to,
+  and the victim is fixed.
+- The workload itself, with other bench seeds, keeps 2 late cycles (worst 8 and 7) from
+  the same contention in full sets, so its 0 on the sign-off seed is not a bound.
+
+``LATE_WRITES`` and ``MAX_WRITE_LATENCY`` measure the figure in the sustained workload run.
+The item stays open for the streams above (see "Design review of Cambrian-FC"). The
+requirement should be stated for traffic whose sets have free ways, or as a share of
+writes, unless the macros change.
 
 Aging sweep
 ~~~~~~~~~~~
 
 The scanner visits 1,024 records, one per cycle without a descriptor. At line rate that is
-one cycle in three, so a sweep takes 3 x 1,024 = 3,072 cycles, and with the port idle
-1,024 cycles. A tick of the time base is at least 4,096 cycles, so every record is examined
-at least once per tick at line rate. A record is therefore evicted within one tick after
-its last-seen age passes ``AGING_TIMEOUT``, and the first-seen rule (age 2^15 or more) acts
-long before a 16-bit stamp wraps at 2^16 ticks. Heavy eviction slows the sweep, because
+one cycle in three, so a sweep takes 3 x 1,024 = 3,072 cycles while no write waits for the
+scanner, and with the port idle 1,024 cycles. A tick of the time base is at least 4,096
+cycles, so every way is then examined at least once per tick at line rate.
+
+Waiting writes of its way hold a scanner or flush operation back for at most 16 of the
+cycles in which it could issue. Without that limit, hits on records of one way in full
+sets would keep writes of that way waiting at every idle cycle and stop aging and flush
+for as long as the stream lasts. At line rate a sweep therefore takes at most
+17 x 3,072 = 52,224 cycles, under 13 ticks. That stream holds back only the 256 indices of
+its way, and its sweep takes at most 3 x (768 + 17 x 256) = 15,360 cycles, under 4 ticks.
+
+A record that moves to another way during a sweep can miss that sweep, but it moves only
+after a hit, which renews its last-seen stamp, and it would have to miss 2^15 sweeps in a
+row to escape the first-seen rule, while it saturates after 4,095 packets. A record is
+therefore evicted within one sweep after its last-seen age passes ``AGING_TIMEOUT``, which
+is one tick while no write waits for the scanner and at most 13 ticks at line rate. The
+first-seen rule (age 2^15 or more) acts long before a 16-bit stamp wraps at 2^16 ticks. Heavy eviction slows the sweep, because
 the scanner waits for FIFO room. The 2^15 ticks of margin (at least 1.3 x 10^8 cycles)
 absorb any such delay.
 
@@ -455,9 +572,13 @@ The same-flow loop is one cycle from the S3 result register back to it. At SS, 0
 
 The first path out of a way macro has 240 ps of the macro (218 ps, plus 10% derate for its
 typical-only timing view) ahead of about 800 ps for the tag compare, which ends in an S2
-register. Synthesis of the slice at a period cut to 950 ps still met timing, so the loop
-keeps at least 170 ps (15%) for the later term of the ECO ("Flow-cache slice", section
-"Size and timing"). These figures rest on a typical-only SRAM model and are estimates.
+register. Synthesis of the slice with the narrowed reads still met timing with the period
+cut to 950 ps and to 900 ps, so the loop, with the relocation choice and the write enables
+at its end, keeps about 220 ps (20%) for the later term of the ECO. With the period cut to
+850 ps it misses by 89 ps, first on the path from the set select of S1 through the read
+enables into the write schedule of S3, which is not on the loop ("Flow-cache slice",
+section "Size and timing"). These figures rest on a typical-only SRAM model and are
+estimates.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -514,17 +635,25 @@ Pipeline model
 ~~~~~~~~~~~~~~
 
 ``pipeline.m`` steps the slice cycle by cycle, one rule firing per clock, with S0 to S3,
-the result register, the valid flops, the way macros, the write buffer in age order, the
-eviction register and FIFO, and the aging scanner. It follows the schedule of "Flow-cache
-slice": the read rule in S1, the buffer copy and result register in S2, write steps 1 to
-5 with renewal, the overflow rule and the scanner's room rule. Descriptors come at most
-two in three cycles. A reference state of the set is updated beside the pipeline in S3
-order.
+the result register, the valid, partial-tag and order flops, the way macros, the write
+buffer in age order, the eviction register and FIFO, and the aging scanner. It follows the
+schedule of "Flow-cache slice": the read rule in S1 with its narrowed and full reads, the
+buffer copy and result register in S2, the order taken in S1 and brought up to date in S2
+and S3, write steps 1 to 6 with renewal and relocation, the overflow rule and the scanner's
+room rule. Descriptors come at most two in three cycles. A reference state of the set, with
+its order, is updated beside the pipeline in S3 order. A partial tag is one bit, so flows 0
+and 2 share one and a lookup can read a way that does not hold its flow. With two ways the
+order is the way updated longest ago. The order flops have no reset, so every start value
+is tried, and a partial tag is undefined while its way is invalid, so that any use of it
+stops the search.
 
-Two sizes are run. One set, two ways, three flows and a one-entry buffer reach capacity
-evictions and overflows. Two sets with a two-entry buffer reach two entries waiting on one
-way. Both have the four-entry FIFO of the design, packet counts that saturate at 2 and a
-one-bit time base that may tick in any cycle.
+Two sizes are run, both with the four-entry FIFO of the design. One set, two ways, three
+flows and a one-entry buffer, with packet counts that saturate at 2 and a one-bit time
+base that may tick in any cycle, reach narrowed reads with false matches, full reads,
+capacity evictions by the order, aging and overflows. Two sets with a two-entry buffer,
+packet counts that saturate at 3 and a held time base reach relocated hits and misses and
+two entries waiting on one way. At 2 every hit saturates and frees its way, so no hit
+could relocate, and a ticking time base at 3 made the search about 12 million states.
 
 Checks
 ~~~~~~
@@ -556,14 +685,29 @@ Checks
      - a controller that sends a stray R, or a stray B
    * - pipeline
      - S3 decides as the reference does (hit, way, victim, new record, eviction)
-     - a descriptor that reads nothing when it matches the operation three ahead; S1
-       without the buffer copy
+     - S1 without the buffer copy
+   * - pipeline
+     - S3 never hits a record that nobody read or forwarded
+     - a descriptor that reads nothing when it matches the operation three ahead
    * - pipeline
      - S3 never scans a way that nobody read or forwarded
      - S2 without the result register
    * - pipeline
-     - S3 never chooses a victim among ways that nobody read or forwarded
-     - S3 that takes no word of a full set
+     - S3 never chooses a victim that nobody read or forwarded
+     - S3 that takes no word of a full set; a narrowed read behind a descriptor of the
+       same set
+   * - pipeline
+     - S3 sees the reference's update order in a full set
+     - S2 order without the result register
+   * - pipeline
+     - no way is written in a cycle in which S1 reads it
+     - relocation into a way that S1 reads
+   * - pipeline
+     - at most one write per way and cycle
+     - relocation into a way for which an entry waits
+   * - pipeline
+     - the partial tags hold the tags of the valid ways
+     - a relocated record written without its partial tag
    * - pipeline
      - S3 sees the reference's valid bits
      - S2 valid bits without the S3 result
@@ -572,7 +716,7 @@ Checks
      - a new record written into the next way
    * - pipeline
      - no tag in two ways of the slice's own state
-     - a match in the last way ignored
+     - a match in the last way ignored; a relocated hit that leaves its old way valid
    * - pipeline
      - one buffer entry per set and way
      - a result that joins the buffer instead of replacing its entry
@@ -599,15 +743,15 @@ Results
      - 54 s
      - no error
    * - pipeline, one set
-     - 1,510,812
-     - 132 s
+     - 2,686,536
+     - 177 s
      - no error
    * - pipeline, two sets
-     - 1,680,844
-     - 183 s
+     - 978,208
+     - 46 s
      - no error
 
-The whole of ``make model``, with the compiles and the seeded faults, took 13 min 49 s.
+The whole of ``make model``, with the compiles and the seeded faults, took 10 min 2 s.
 Seeded faults run on one thread, so that the search order, and with it the check that
 fails first, is the same in every run. Each is caught within seconds, except the room rule
 (about 50 s), the S1 read without the buffer copy (about 100 s) and the lost line release
@@ -638,6 +782,12 @@ A fourth case was found in a simulation of the slice alone rather than by the mo
 descriptor that read nothing behind a same-flow miss that overflowed needed a victim. The read rule
 therefore also asks for as many invalid ways as descriptors of the set one and two ahead.
 
+With the partial tags, the order and relocation the model found no fault in the rules of
+"Flow-cache slice" as written. One rule came from the slice model instead: a hit timed to
+meet the flush operation on its way in S1 was relocated into a way the flush had already
+passed, and its record outlived the flush, so no result is relocated while ``flush_busy``
+is high.
+
 In writing the models we decided the points under "Rules of ordering" and these:
 
 - An overflowing miss evicts its new record and leaves the set unchanged, so one operation
@@ -657,7 +807,16 @@ What the models leave out
 - Resets of either domain, left to the testbench.
 - Flush operations. The pipeline model issues aging operations only. A flush operation
   differs only in its eviction condition, which the aging condition covers when the time
-  base ticks.
+  base ticks. So the rule that no result is relocated while ``flush_busy`` is high is not
+  checked here. The slice model's unit test covers it.
+- The scanner's hold limit. The model issues a scan only when no entry of its way waits, so
+  a scan issued past the limit, with an entry of its own set and way waiting, is left to
+  the slice model and the slice bench.
+- A relocated hit that removes a waiting entry of its old way. A search of the two-set
+  size for such a state found none. The slice vectors reach it twice.
+- Write latency and the oldest-first order of the buffer, which the slice model and the
+  vectors cover.
+- Partial tags of more than one bit and the order of more than two ways.
 - First-seen aging, bytes, and counts above 2 packets.
 - The read rule's condition of enough invalid ways. It protects a case that needs an
   overflowing miss while a third operation reads the victim's way, which two ways cannot

@@ -9,6 +9,7 @@ RECORDS = SETS * WAYS
 BUFFER_ENTRIES = 8
 FIFO_DEPTH = 4
 FIFO_ROOM_LIMIT = 3
+SCAN_HOLD_LIMIT = 16                # cycles that waiting writes may hold the scanner back
 LATENCY_DIRECT = 3
 LATENCY_MAX = 15
 
@@ -24,7 +25,7 @@ EVENTS = ("descriptor", "hit", "miss", "capacity", "aging", "saturation", "flush
 
 
 class Operation:
-    __slots__ = ("kind", "set", "way", "tag", "length", "flags", "now", "cycle")
+    __slots__ = ("kind", "set", "way", "tag", "length", "flags", "now", "cycle", "reads")
 
     def __init__(self, kind, set_index, way, tag, length, flags, now, cycle):
         self.kind = kind
@@ -35,6 +36,7 @@ class Operation:
         self.flags = flags
         self.now = now
         self.cycle = cycle          # cycle in which the operation entered S0
+        self.reads = None           # ways read in S1, kept only where reads are narrowed
 
 
 class Partial:
@@ -77,10 +79,22 @@ class BufferEntry:
 
 
 class FlowSlice:
-    """One slice, stepped once per clk cycle."""
+    """One slice, stepped once per clk cycle.
 
-    def __init__(self, index):
+    partial_bits selects narrowed way reads: each way keeps that many low bits of its tag
+    in flops, each set keeps the order in which its ways were updated, and a miss in a full
+    set evicts the way updated longest ago. relocate lets a result that can't be written at
+    once go to an invalid way of its set whose macro is free, and needs partial_bits. The
+    defaults are the specified scheme. FlowSlice(index, partial_bits=None, relocate=False)
+    is the earlier scheme, with full reads and the victim by last-seen age.
+    """
+
+    def __init__(self, index, partial_bits=2, relocate=True):
+        if relocate and partial_bits is None:
+            raise ValueError("relocation needs partial_bits")
         self.index = index
+        self.partial_bits = partial_bits
+        self.relocate = relocate
         self.reset_registered = 0
         self.clear()
 
@@ -92,6 +106,7 @@ class FlowSlice:
         self.buffer = []
         self.fifo = deque()
         self.aging_pointer = 0
+        self.scan_held = 0                           # cycles the scanner was held back by waiting writes
         self.flush_pointer = 0
         self.flush_active = False
         self.aging_enable = 0
@@ -99,6 +114,8 @@ class FlowSlice:
         self.events = None                           # outputs of this cycle, or None
         self.write_event = None                      # latency of this cycle's write event
         self.way_writes = [None] * WAYS              # latency of each way written at the last edge
+        self.order = [list(range(WAYS)) for _ in range(SETS)]   # ways of each set, updated longest ago first
+        self.recent = deque([set(), set()], maxlen=2)           # (set, way) changed by the last two S3 operations
 
     # OUTPUTS OF THE CYCLE
     @property
@@ -162,6 +179,8 @@ class FlowSlice:
 
         # S1 reads decide which ways are free for writing in this cycle
         reads = self.ways_read(self.s1)
+        if self.partial_bits is not None and self.s1 is not None:
+            self.s1.reads = reads
         wrote, write_latency = self.execute(self.s3, reads, cycle, popped)
         self.write_event = write_latency if wrote else None
 
@@ -177,8 +196,13 @@ class FlowSlice:
             entering = Operation(DESCRIPTOR, desc_data & 0xFF, 0, (desc_data >> 8) & ((1 << 56) - 1),
                                  (desc_data >> 64) & 0xFFFF, (desc_data >> 80) & 0xFF, now, cycle)
         elif room_used <= FIFO_ROOM_LIMIT:
+            # Waiting writes of the way hold the scanner back, but not for ever, because a stream
+            # that keeps one way busy would otherwise stop aging and flush.
             pointer = self.flush_pointer if self.flush_active else self.aging_pointer
-            if not way_waiting[pointer & 3]:
+            if way_waiting[pointer & 3] and self.scan_held < SCAN_HOLD_LIMIT:
+                self.scan_held += 1
+            else:
+                self.scan_held = 0
                 if self.flush_active:
                     entering = Operation(FLUSH_SCAN, pointer >> 2, pointer & 3, 0, 0, 0, now, cycle)
                     self.flush_pointer = (pointer + 1) % RECORDS
@@ -222,7 +246,17 @@ class FlowSlice:
         if (newest is not None and newest.kind == DESCRIPTOR and newest.tag == op.tag
                 and valid.count(False) >= ahead_descriptors):
             return (False, False, False, False)
-        return valid
+        if self.partial_bits is None or ahead_descriptors:
+            return valid
+
+        # Partial tags and the update order are exact here, because no descriptor of the set
+        # is one or two ahead, and the one three ahead is forwarded from the result register.
+        mask = (1 << self.partial_bits) - 1
+        read = [valid[way] and (records[base + way][TAG] & mask) == (op.tag & mask)
+                for way in range(WAYS)]
+        if all(valid):
+            read[self.order[op.set][0]] = True
+        return read
 
     # S3
     def execute(self, op, reads, cycle, popped):
@@ -246,10 +280,16 @@ class FlowSlice:
         evictions = []
         if op is not None:
             events = dict.fromkeys(EVENTS, 0)
+            before = self.records[op.set * WAYS:(op.set + 1) * WAYS]
             if op.kind == DESCRIPTOR:
                 self.execute_descriptor(op, reads, cycle, oldest, written, latencies, events, evictions)
             else:
                 self.execute_scan(op, written, events, evictions)
+            if self.partial_bits is not None:
+                after = self.records[op.set * WAYS:(op.set + 1) * WAYS]
+                self.recent.append({(op.set, way) for way in range(WAYS) if before[way] is not after[way]})
+        elif self.partial_bits is not None:
+            self.recent.append(set())
         for entry in written:
             self.buffer.remove(entry)
         self.way_writes = latencies
@@ -298,6 +338,13 @@ class FlowSlice:
             record = [op.tag, op.now, op.now, 1, op.length, op.flags]
             fresh = True
 
+        # A narrowed read must still have fetched the hit or the victim, unless an operation
+        # one or two ahead forwards it
+        if self.partial_bits is not None and (not fresh or victim is not None):
+            if not op.reads[way] and (op.set, way) not in self.recent[0] | self.recent[1]:
+                raise ModelError(f"slice {self.index}: set {op.set:#04x} way {way} used in S3 in "
+                                 f"cycle {cycle} but not read in S1")
+
         # A saturated record leaves at once, and its way is not written
         if record[PACKETS] >= PACKETS_LIMIT or record[BYTES] > BYTES_LIMIT:
             records[base + way] = None
@@ -321,7 +368,26 @@ class FlowSlice:
             self.commit(op, way, record, victim, events, evictions)
             return
 
-        # Step 4: replaces the waiting entry of its set and way, or takes a free entry
+        # Step 4: an invalid way of the set whose macro is free takes the result, and a hit
+        # leaves its old way invalid, with the waiting entry of that way merged into it. No
+        # record moves while flush_busy is high, so that a record can't move behind the
+        # flush pointer and outlive the flush.
+        if self.relocate and not self.flush_busy:
+            target = self.relocation_way(op, way, reads, oldest)
+            if target is not None:
+                latency = LATENCY_DIRECT
+                for waiting in self.buffer:
+                    if waiting.set == op.set and waiting.way == way:
+                        latency = min(cycle - waiting.oldest, LATENCY_MAX)
+                        self.buffer.remove(waiting)
+                        break
+                latencies[target] = latency
+                if not fresh:
+                    records[base + way] = None
+                self.commit(op, target, record, victim, events, evictions)
+                return
+
+        # Step 5: replaces the waiting entry of its set and way, or takes a free entry
         for waiting in self.buffer:
             if waiting.set == op.set and waiting.way == way:
                 if fresh:
@@ -350,6 +416,8 @@ class FlowSlice:
         for way in order:
             if records[base + way] is None:
                 return way
+        if self.partial_bits is not None:
+            return self.order[op.set][0]
         choice = None
         oldest_age = -1
         for way in order:
@@ -359,14 +427,28 @@ class FlowSlice:
                 choice = way
         return choice
 
+    def relocation_way(self, op, way, reads, oldest):
+        """First invalid way of the set, other than way, that is free with nothing waiting."""
+        base = op.set * WAYS
+        for step in range(WAYS):
+            target = (op.set + step) & 3
+            if (target != way and self.records[base + target] is None and not reads[target]
+                    and oldest[target] is None):
+                return target
+        return None
+
     def commit(self, op, way, record, victim, events, evictions):
         if victim is not None:
             evictions.append(Partial(op.set, victim, CAPACITY))
             events["capacity"] = 1
         self.records[op.set * WAYS + way] = record
+        if self.partial_bits is not None:
+            order = self.order[op.set]
+            order.remove(way)
+            order.append(way)
 
     def remove_entry(self, set_index, way, written):
-        """Step 5: an invalidated way drops its waiting entry, unless step 2 writes it."""
+        """Step 6: an invalidated way drops its waiting entry, unless step 2 writes it."""
         for entry in self.buffer:
             if entry.set == set_index and entry.way == way:
                 if entry not in written:

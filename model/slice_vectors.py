@@ -40,8 +40,8 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fields import AGING, CAPACITY, FLUSH, PACKETS_LIMIT, SATURATION  # noqa: E402
-from slice import (AGING_SCAN, BUFFER_ENTRIES, BYTES, EVENTS, FIRST, FLAGS, FLUSH_SCAN,  # noqa: E402
-                   LAST, LATENCY_DIRECT, PACKETS, TAG, WAYS, FlowSlice, Partial)
+from slice import (AGING_SCAN, BUFFER_ENTRIES, BYTES, DESCRIPTOR, EVENTS, FIRST, FLAGS,  # noqa: E402
+                   FLUSH_SCAN, LAST, LATENCY_DIRECT, PACKETS, TAG, WAYS, FlowSlice, Partial)
 
 # Cycles of the initial reset, and the first cycle whose outputs it has cleared
 RESET_CYCLES = 4
@@ -52,9 +52,12 @@ LONG_LENGTH = 65535
 
 # STIMULUS
 class Flow:
-    def __init__(self, rng, set_index, length=None):
+    def __init__(self, rng, set_index, length=None, partial=None):
         self.set = set_index
         self.tag = rng.getrandbits(56)
+        if partial is not None:
+            # Flows of one partial tag make every lookup of their set read all its ways
+            self.tag = self.tag & ~3 | partial
         self.length = length
         self.flags = rng.choice((0, 0, 0, 0x10, 0x02, 0x01, 0x04, 0x18))
 
@@ -694,11 +697,13 @@ def skip_guard(stimulus, set_index, hammer_sets):
     full, and the second F, which the invalid way alone would let skip its read, must evict
     the oldest record."""
     rng = stimulus.rng
-    others = [Flow(rng, set_index) for _ in range(3)]
+
+    # One partial tag for every flow, so that each lookup reads every valid way of its set
+    others = [Flow(rng, set_index, partial=0) for _ in range(3)]
     allocated = fill(stimulus, others)
     free_way = (set_index + 3) & 3
     hammer_way = rng.choice([way for way in range(WAYS) if way != free_way])
-    residents, _ = fill_sets(stimulus, hammer_sets)
+    residents, _ = fill_sets(stimulus, hammer_sets, partial=0)
     rng.shuffle(others)
     touch(stimulus, others)
     stimulus.idle(4)
@@ -708,7 +713,7 @@ def skip_guard(stimulus, set_index, hammer_sets):
     # Hits on one way of other sets fill the buffer, and every way they share with the
     # set stays read until the second F reaches S3 behind an idle cycle.
     hammer = [residents[hammer_set][hammer_way] for hammer_set in hammer_sets]
-    new_flow, flow = Flow(rng, set_index), Flow(rng, set_index)
+    new_flow, flow = Flow(rng, set_index, partial=0), Flow(rng, set_index, partial=0)
     hammer_cycles = [present(stimulus, hammer_flow) for hammer_flow in hammer]
     start = schedule(stimulus, {0: new_flow, 1: flow, 2: flow})
     model = stimulus.model
@@ -761,9 +766,14 @@ def free_way_zero(stimulus, set_index, valid_ways):
     blocker, packets = saturating_flow(stimulus, set_index, False)
     occupants = [Flow(rng, set_index) for _ in range(valid_ways)]
     allocated = fill(stimulus, [blocker] + occupants)
+
+    # Every second cycle, so that each descriptor of the blocker reads no way and its way
+    # stays free for the one ahead. Back to back, a set with one invalid way would be read
+    # whole and the blocker's record would move to the invalid way.
     for _ in range(packets):
         present(stimulus, blocker)
-    stimulus.idle(3)
+        stimulus.idle(1)
+    stimulus.idle(2)
     rng.shuffle(occupants)
     touch(stimulus, occupants)
     stimulus.idle(3)
@@ -804,14 +814,19 @@ def skipped_read_entry(stimulus, set_index, neighbour_set):
     rng = stimulus.rng
     require(neighbour_set & 3 == 1, "the neighbour set must fill way 1 first")
     occupants, allocated = free_way_zero(stimulus, set_index, 2)
-    neighbours = [Flow(rng, neighbour_set) for _ in range(4)]
+    neighbours = [Flow(rng, neighbour_set, partial=0) for _ in range(4)]
     allocated.update(fill(stimulus, neighbours))
     stimulus.idle(4)
     waiting = next(flow for flow in occupants if resident(stimulus, set_index)[1] == flow.tag)
-    new_flow, late_flow = Flow(rng, set_index), Flow(rng, set_index)
 
-    # Reads of way 1 by the neighbours hold the update of the waiting flow in the buffer,
-    # until the second descriptor of the new flow reads nothing.
+    # The new flow shares the waiting flow's partial tag, so that its first descriptor reads
+    # way 1 too
+    new_flow = Flow(rng, set_index, partial=waiting.tag & 3)
+    late_flow = Flow(rng, set_index)
+
+    # Reads of every way by the neighbours hold the update of the waiting flow in the
+    # buffer, since no invalid way is free for it, until the second descriptor of the new
+    # flow reads nothing.
     plan = {0: waiting, 1: neighbours[0], 2: neighbours[1], 3: new_flow, 4: new_flow}
     start = schedule(stimulus, plan)
     model = stimulus.model
@@ -879,20 +894,26 @@ def case_direct_write(stimulus):
 
 
 # Case: a miss in a full set with the write buffer full
-def fill_sets(stimulus, sets):
+def fill_sets(stimulus, sets, partial=None):
     """Fills the sets, one flow of each in turn. Returns the flows of each set by way, and
     the cycle of every allocation."""
-    residents = {set_index: [None] * WAYS for set_index in sets}
+    members = {set_index: [] for set_index in sets}
     allocated = {}
     for position in range(WAYS):
         for set_index in sets:
-            flow = Flow(stimulus.rng, set_index)
-            residents[set_index][(set_index + position) & 3] = flow
+            flow = Flow(stimulus.rng, set_index, partial=partial)
+            members[set_index].append(flow)
             allocated[flow] = present(stimulus, flow)
             stimulus.idle(1)
     stimulus.idle(10)
+
+    # A new record whose way is busy is written into another invalid way, so the ways are
+    # read back from the model
+    residents = {}
     for set_index in sets:
-        require(holds(stimulus, set_index, residents[set_index]), f"set {set_index:02x} is not full")
+        require(holds(stimulus, set_index, members[set_index]), f"set {set_index:02x} is not full")
+        flows = {flow.tag: flow for flow in members[set_index]}
+        residents[set_index] = [flows[tag] for tag in resident(stimulus, set_index)]
     require(not stimulus.model.buffer, "the buffer still holds entries")
     return residents, allocated
 
@@ -917,7 +938,7 @@ def overflow_back_to_back(stimulus, residents, allocated, hammer, target, victim
     order = [victim] + rng.sample([flow for flow in residents[target] if flow is not victim], 3)
     touch(stimulus, order)
     stimulus.idle(4)
-    new_flow = Flow(rng, target)
+    new_flow = Flow(rng, target, partial=0)
     hammer_cycles = [present(stimulus, flow) for flow in hammer]
     new_cycle = present(stimulus, new_flow)
     hammer_cycles += [present(stimulus, flow) for flow in hammer[:2]]
@@ -952,7 +973,7 @@ def overflow_line_rate(stimulus, residents, allocated, hammer, target, victim_wa
     order = [victim] + rng.sample([flow for flow in residents[target] if flow is not victim], 3)
     touch(stimulus, order)
     stimulus.idle(4)
-    new_flow = Flow(rng, target)
+    new_flow = Flow(rng, target, partial=0)
     slots = []
     for index in range(120):
         slots.append(None if index % 3 == 2 else hammer[(index - index // 3) % len(hammer)])
@@ -996,7 +1017,7 @@ def overflow_own_entry(stimulus, residents, allocated, hammer, target):
     victim = order[0]
     touches = [present(stimulus, flow) for flow in order]
     hammer_cycles = [present(stimulus, flow) for flow in hammer[:4]]
-    new_flow = Flow(rng, target)
+    new_flow = Flow(rng, target, partial=0)
     new_cycle = present(stimulus, new_flow)
     hammer_cycles += [present(stimulus, flow) for flow in hammer[4:6]]
     model = stimulus.model
@@ -1023,7 +1044,9 @@ def case_overflow_miss(stimulus):
     sets = rng.sample(range(256), 20)
     hammer_sets, targets = sets[:12], sets[12:]
     stimulus.idle(2)
-    residents, allocated = fill_sets(stimulus, sets)
+
+    # One partial tag for every flow, so that each lookup reads every way of its full set
+    residents, allocated = fill_sets(stimulus, sets, partial=0)
     hammer = [residents[set_index][hammer_way] for set_index in hammer_sets]
     other_way = (hammer_way + rng.randrange(1, WAYS)) & 3
 
@@ -1147,6 +1170,349 @@ def case_scan_room(stimulus):
     return checks
 
 
+# Case: scanner hold limit under hits on one way
+HOLD_LIMIT = 16                         # held idle cycles after which the scanner issues anyway
+
+
+class ScanWatch:
+    """Cycles of a stream, with the scanner's held cycles and the issues that only the hold
+    limit let through, as the model makes them."""
+
+    def __init__(self, stimulus):
+        self.stimulus = stimulus
+        self.held = 0
+        self.longest = 0
+        self.forced = []                # cycle, kind and held count of each forced issue
+        self.blocked = 0                # idle cycles that start with an entry of the scan's way
+        self.next_flow = 0
+
+    def cycle(self, descriptor=None, flush=False):
+        stimulus = self.stimulus
+        model = stimulus.model
+        pointer = stimulus.scan_pointer()
+        waiting = any(entry.way == pointer & 3 for entry in model.buffer)
+        held = model.scan_held
+        stimulus.cycle(descriptor, flush=flush)
+        if descriptor is not None:
+            return
+        self.blocked += waiting
+        operation = model.s1
+        if operation is not None and operation.kind != DESCRIPTOR:
+            if waiting:
+                self.forced.append((len(stimulus.rows), operation.kind, held))
+            self.held = 0
+        elif model.scan_held == held + 1:
+            self.held += 1
+            self.longest = max(self.longest, self.held)
+
+    def line_rate(self, flows, cycles, flush_at=None):
+        """The flows in turn, two descriptors in every three cycles."""
+        for index in range(cycles):
+            if index % 3 == 2:
+                self.cycle(flush=index == flush_at)
+            else:
+                self.cycle(flows[self.next_flow % len(flows)].descriptor(self.stimulus.rng))
+                self.next_flow += 1
+
+
+def case_scan_hold(stimulus):
+    """Hits on the way-0 records of 64 full sets at line rate keep entries of way 0 waiting
+    in nearly every idle cycle. Aging and a flush started in the stream must still go on."""
+    rng = stimulus.rng
+    sets = list(range(64))
+    stimulus.idle(2)
+
+    # Back to back, so that the scanner stays in set 0 until the stream starts. Each way
+    # has a partial tag of its own, so a hit reads only its own way and the oldest one.
+    hot, quiet = [], {}
+    for position in range(WAYS):
+        for set_index in sets:
+            way = (set_index + position) & 3
+            flow = Flow(rng, set_index, partial=way)
+            cycle = present(stimulus, flow)
+            if way == 0:
+                hot.append(flow)
+            else:
+                quiet[fingerprint(flow)] = (flow, cycle)
+    stimulus.idle(6)
+    for flow in hot:
+        tags = resident(stimulus, flow.set)
+        require(None not in tags and tags[0] == flow.tag,
+                f"set {flow.set:02x} is not full with its hot flow in way 0")
+
+    # Each hot flow is hit every 96 cycles, well inside the timeout, and each quiet record
+    # is older than the timeout when the scanner reaches it
+    hot.sort(key=lambda flow: flow.set)
+    stimulus.tick = 1
+    stimulus.aging_enable = 1
+    stimulus.aging_timeout = 150
+    watch = ScanWatch(stimulus)
+    windows = []
+    for _ in range(3):
+        windows.append((len(stimulus.rows) + 1, len(stimulus.rows) + 300))
+        watch.line_rate(hot, 300)
+    aging_forced = len(watch.forced)
+    require(watch.blocked, "no idle cycle of the stream starts with an entry of the scan's way")
+
+    # The flush sweep, with the stream going on behind it
+    flush_cycle = len(stimulus.rows) + 3
+    watch.line_rate(hot, 4200, flush_at=2)
+    stream_end = len(stimulus.rows)
+    close(stimulus)
+
+    def check(outcome):
+        outputs = outcome.outputs
+
+        # Forced issues, each after exactly the limit, for aging and for the flush
+        for cycle, _, held in watch.forced:
+            if held != HOLD_LIMIT:
+                outcome.fail(cycle, f"the scanner issued after {held} held cycles, not {HOLD_LIMIT}")
+        if watch.longest > HOLD_LIMIT:
+            outcome.fail(stream_end, f"the scanner was held {watch.longest} cycles in a row")
+        if aging_forced < 8:
+            outcome.fail(flush_cycle, f"the hold limit let {aging_forced} aging operations through "
+                                      f"before the flush, expected 8 or more")
+        flush_forced = sum(1 for _, kind, _ in watch.forced if kind == FLUSH_SCAN)
+        if flush_forced < 8:
+            outcome.fail(stream_end, f"the hold limit let {flush_forced} flush operations through, "
+                                     f"expected 8 or more")
+
+        # Aging goes on in every window of the stream, and takes only quiet records
+        for first, last in windows:
+            if not any(outputs[cycle - 1]["event_aging"] for cycle in range(first, last + 1)):
+                outcome.fail(last, f"no aging eviction in cycles {first} to {last}")
+        for cycle, partial in outcome.evicted.items():
+            if partial.cause != AGING:
+                continue
+            if partial.fingerprint not in quiet:
+                outcome.fail(cycle, f"aging evicts {partial.fingerprint:x}, not a quiet record")
+                continue
+            flow, allocated = quiet[partial.fingerprint]
+            record = flow_record(outcome.rows, flow, allocated, allocated, AGING)
+            if partial.packed() != record.packed():
+                outcome.fail(cycle, f"aging evicts {describe(partial)}, expected {describe(record)}")
+
+        # flush_busy falls while the stream still runs
+        if not outputs[flush_cycle]["flush_busy"]:
+            outcome.fail(flush_cycle + 1, "flush_busy is low after flush_start")
+        if all(outputs[cycle - 1]["flush_busy"] for cycle in range(flush_cycle + 1, stream_end + 1)):
+            outcome.fail(stream_end, "flush_busy is still high at the end of the stream")
+    return [check]
+
+
+# Case: relocation of a result to a free invalid way
+def relocation_set(stimulus, set_index):
+    """A in way 0, way 1 invalid, and B and C in ways 2 and 3, in a set whose search starts
+    at way 0. Returns the three flows and their allocation cycles."""
+    rng = stimulus.rng
+    require(set_index & 3 == 0 and not any(resident(stimulus, set_index)),
+            f"set {set_index:02x} is in use")
+    blocker, packets = saturating_flow(stimulus, set_index, False)
+    flows = [Flow(rng, set_index) for _ in range(3)]
+    allocated = fill(stimulus, [flows[0], blocker] + flows[1:])
+    touch(stimulus, [blocker] * packets)
+    stimulus.idle(3)
+    require(resident(stimulus, set_index) == [flows[0].tag, None, flows[1].tag, flows[2].tag],
+            f"set {set_index:02x} does not hold its layout")
+    del allocated[blocker]
+    return flows, allocated
+
+
+class WayState:
+    """Ways of one set, the latency of each way write and the waiting entries, as the model
+    holds them after a cycle."""
+
+    def __init__(self, stimulus, set_index):
+        model = stimulus.model
+        self.cycle = len(stimulus.rows)
+        self.tags = resident(stimulus, set_index)
+        self.writes = list(model.way_writes)
+        self.waiting = sorted((entry.set, entry.way) for entry in model.buffer)
+
+
+def expect_layout(outcome, state, flows, writes, waiting, rule):
+    tags = [flow.tag if flow else None for flow in flows]
+    if state.tags != tags or state.writes != writes or state.waiting != waiting:
+        shown = ["-" if tag is None else f"{tag:x}" for tag in state.tags]
+        outcome.fail(state.cycle, f"{rule}: ways {' '.join(shown)}, writes {state.writes}, waiting "
+                                  f"{state.waiting}; expected writes {writes}, waiting {waiting}")
+
+
+def expect_write(outcome, cycle, latency):
+    """event_write in `cycle` for the writes made at the edge before it."""
+    output = outcome.outputs[cycle - 1]
+    seen = output["write_latency"] if output["event_write"] else None
+    if seen != latency:
+        outcome.fail(cycle, f"write latency {seen}, expected {latency}")
+
+
+def relocate_hit(stimulus, set_index, reader):
+    """A at c, nothing at c+1, and the reader of way 0 at c+2. S1 reads way 0 for the reader
+    while A is in S3, so A moves to way 1 and is written at once."""
+    (first, second, third), allocated = relocation_set(stimulus, set_index)
+    start = schedule(stimulus, {0: first, 2: reader})
+    present(stimulus)
+    moved = WayState(stimulus, set_index)
+    stimulus.idle(6)
+    again = present(stimulus, first)
+    stimulus.idle(6)
+
+    def check(outcome):
+        expect_layout(outcome, moved, [None, first, second, third],
+                      [None, LATENCY_DIRECT, None, None], [],
+                      "a hit on a busy way does not move to the free invalid way")
+        outcome.expect(start, "hit")
+        outcome.expect(start + 2, "hit")
+        outcome.expect(again, "hit")
+        expect_write(outcome, start + 4, LATENCY_DIRECT)
+        expect_write(outcome, start + 5, None)
+        expect_write(outcome, start + 6, LATENCY_DIRECT)
+    return [check], {first: allocated[first]}
+
+
+def relocate_waiting(stimulus, set_index, reader, blocker):
+    """A's first hit waits in the buffer, because the blocker reads every way of its own full
+    set. A's second hit, one cycle behind, moves to way 1 and takes the waiting entry's count."""
+    (first, second, third), allocated = relocation_set(stimulus, set_index)
+    start = schedule(stimulus, {0: first, 1: first, 2: blocker, 3: reader})
+    waited = WayState(stimulus, set_index)
+    present(stimulus)
+    moved = WayState(stimulus, set_index)
+    stimulus.idle(6)
+    again = present(stimulus, first)
+    stimulus.idle(6)
+
+    def check(outcome):
+        expect_layout(outcome, waited, [first, None, second, third], [None] * WAYS,
+                      [(set_index, 0)], "a hit with every way busy does not wait in the buffer")
+        expect_layout(outcome, moved, [None, first, second, third], [None, 4, None, None], [],
+                      "a hit over its own waiting entry does not move with the entry's count")
+        for cycle in (start, start + 1, start + 2, start + 3, again):
+            outcome.expect(cycle, "hit")
+        expect_write(outcome, start + 4, None)
+        expect_write(outcome, start + 5, 4)
+    return [check], {first: allocated[first]}
+
+
+def relocate_miss(stimulus, set_index, reader):
+    """A new flow of a set that holds records in ways 2 and 3 allocates way 0, which the
+    reader holds busy, and moves to way 1."""
+    rng = stimulus.rng
+    require(set_index & 3 == 2 and not any(resident(stimulus, set_index)),
+            f"set {set_index:02x} is in use")
+    second, third = Flow(rng, set_index), Flow(rng, set_index)
+    fill(stimulus, [second, third])
+    require(resident(stimulus, set_index) == [None, None, second.tag, third.tag],
+            f"set {set_index:02x} does not hold its layout")
+    new_flow = Flow(rng, set_index)
+    start = schedule(stimulus, {0: new_flow, 2: reader})
+    present(stimulus)
+    moved = WayState(stimulus, set_index)
+    stimulus.idle(6)
+    again = present(stimulus, new_flow)
+    stimulus.idle(6)
+
+    def check(outcome):
+        expect_layout(outcome, moved, [None, new_flow, second, third],
+                      [None, LATENCY_DIRECT, None, None], [],
+                      "a miss on a busy way does not move to the free invalid way")
+        outcome.expect(start, "miss")
+        outcome.expect(start + 2, "hit")
+        outcome.expect(again, "hit")
+        expect_write(outcome, start + 4, LATENCY_DIRECT)
+    return [check], {new_flow: start}
+
+
+def relocate_entry(stimulus, set_index, reader, other):
+    """A hit on way 1 of another full set waits for way 1 when A reaches S3, so way 1 is not a
+    relocation target although it is free. The other set's entry takes way 1, and A waits."""
+    (first, second, third), allocated = relocation_set(stimulus, set_index)
+    start = schedule(stimulus, {0: other, 1: first, 2: other, 3: reader})
+    model = stimulus.model
+    require(any(entry.set == other.set and entry.way == 1 for entry in model.buffer),
+            "no entry of the other set waits for way 1 when A reaches S3")
+    present(stimulus)
+    refused = WayState(stimulus, set_index)
+    stimulus.idle(6)
+    again = present(stimulus, first)
+    stimulus.idle(6)
+
+    def check(outcome):
+        expect_layout(outcome, refused, [first, None, second, third], [None, 4, None, None],
+                      [(set_index, 0)], "a hit moves to a way for which another set's entry waits")
+        for cycle in (start, start + 1, start + 2, start + 3, again):
+            outcome.expect(cycle, "hit")
+        expect_write(outcome, start + 5, 4)
+        expect_write(outcome, start + 6, 4)
+    return [check], {first: allocated[first]}
+
+
+def relocate_flush(stimulus, set_index, reader):
+    """The sequence of relocate_hit with flush_start one cycle ahead of A. flush_busy is high
+    when A reaches S3, so A waits for its own way."""
+    (first, second, third), allocated = relocation_set(stimulus, set_index)
+    present(stimulus, flush=True)
+    start = schedule(stimulus, {0: first, 2: reader})
+    present(stimulus)
+    refused = WayState(stimulus, set_index)
+    flush_busy = stimulus.model.flush_busy
+    stimulus.idle(6)
+
+    def check(outcome):
+        if not flush_busy:
+            outcome.fail(start + 3, "flush_busy is low while A is in S3")
+        expect_layout(outcome, refused, [first, None, second, third], [None] * WAYS,
+                      [(set_index, 0)], "a hit moves while flush_busy is high")
+        outcome.expect(start, "hit")
+        outcome.expect(start + 2, "hit")
+        expect_write(outcome, start + 4, None)
+        expect_write(outcome, start + 5, 4)
+    return [check], {first: allocated[first]}
+
+
+def case_relocate(stimulus):
+    """A result whose way is busy moves to a free invalid way of its set, with the count of
+    the entry that it takes, and stays when that way has another set's entry waiting or a
+    flush is under way."""
+    rng = stimulus.rng
+    stimulus.idle(2)
+
+    # The reader is the only record of its set, so each of its descriptors reads way 0 alone
+    reader = Flow(rng, 0x04)
+    fill(stimulus, [reader])
+    full_sets, _ = fill_sets(stimulus, [0x09, 0x0D], partial=0)
+    blocker = full_sets[0x09][0]
+    other = full_sets[0x0D][1]
+
+    checks, moved = [], {}
+    for variant in (relocate_hit(stimulus, 0x00, reader),
+                    relocate_waiting(stimulus, 0x10, reader, blocker),
+                    relocate_miss(stimulus, 0x02, reader),
+                    relocate_entry(stimulus, 0x20, reader, other)):
+        checks += variant[0]
+        moved.update(variant[1])
+        stimulus.idle(4)
+    flush_checks, flushed = relocate_flush(stimulus, 0x80, reader)
+    checks += flush_checks
+    moved.update(flushed)
+    while stimulus.model.flush_busy:
+        stimulus.cycle()
+    close(stimulus)
+
+    # Each flow leaves once, with the flush, with every packet of its own
+    def check(outcome):
+        end = len(outcome.rows)
+        for flow, allocated in moved.items():
+            record = flow_record(outcome.rows, flow, allocated, end, FLUSH)
+            taken = [partial for partial in outcome.evicted.values()
+                     if partial.fingerprint == fingerprint(flow)]
+            if [partial.packed() for partial in taken] != [record.packed()]:
+                outcome.fail(end, f"flow {fingerprint(flow):x} leaves as "
+                                  f"{[describe(partial) for partial in taken]}, expected "
+                                  f"{describe(record)}")
+    return checks + [check]
+
+
 CASES = {
     "buffer": (1101, case_buffer),
     "capacity": (1202, case_capacity),
@@ -1157,6 +1523,8 @@ CASES = {
     "direct_write": (1707, case_direct_write),
     "overflow_miss": (1808, case_overflow_miss),
     "scan_room": (1909, case_scan_room),
+    "scan_hold": (2010, case_scan_hold),
+    "relocate": (2111, case_relocate),
 }
 
 

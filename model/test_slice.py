@@ -27,25 +27,27 @@ class LineRateWrites(unittest.TestCase):
         return self.slice.way_writes
 
     def fill(self, set_index):
-        # Four flows whose tags start their allocation search at each way in turn
+        # Four flows, allocated from way fingerprint 1:0 upward in the order of their tags
         for way in range(4):
             self.step(descriptor(set_index, 0x100 * set_index + way))
             for _ in range(3):
                 self.step(None)
 
     def test_run_of_four_on_one_way(self):
-        # Sets 0x40 to 0x4C fill way 0 first, the other sets start at way 1
+        # Every set here fills from way 0, so flow 0x100 x set + w sits in way w and way 0 is
+        # the way updated longest ago
         run_sets = (0x40, 0x44, 0x48, 0x4C)
-        other_sets = (0x41, 0x45, 0x49)
+        other_sets = (0x50, 0x54, 0x58)
         for set_index in run_sets + other_sets:
             self.fill(set_index)
         for _ in range(20):
             self.step(None)
         self.assertFalse(self.slice.buffer)
 
-        # Hits on way 0 of the run's sets at g+1, g+2, g+4, g+5, and hits on way 2 of other
-        # sets in every other descriptor slot. No flow repeats within three cycles, so every
-        # lookup reads all four ways.
+        # Hits on way 0 of the run's sets at g+1, g+2, g+4, g+5, and hits on way 1 of other
+        # sets in every other descriptor slot. Each lookup reads way 0, the run's for its
+        # record and the others' for their victim, as a lookup that reads every way would.
+        # The sets are full, so no result can move to another way.
         g = self.cycle + 3
         run = {g + 1: run_sets[0], g + 2: run_sets[1], g + 4: run_sets[2], g + 5: run_sets[3]}
         written = {}
@@ -65,6 +67,71 @@ class LineRateWrites(unittest.TestCase):
 
         # Way 0 is written in its free cycles only, oldest entry first
         self.assertEqual(written, {g + 4: 3, g + 7: 5, g + 10: 6, g + 13: 8})
+
+
+
+class WayChoice(unittest.TestCase):
+    """Victim by update order, relocation, and no relocation during a flush."""
+
+    def setUp(self):
+        self.slice = FlowSlice(0)
+        self.cycle = 0
+        self.evicted = []
+        for _ in range(3):
+            self.step(None, rst_n=0)
+        self.step(None)
+
+    def step(self, data, rst_n=1, flush=0):
+        self.cycle += 1
+        self.slice.step(self.cycle, data is not None, data or 0, 0x1234, 0, 0xFFFF, flush, 1, rst_n)
+        self.evicted += [(partial.fingerprint, partial.cause) for partial in self.slice.next_push]
+        return self.slice.way_writes
+
+    def spaced(self, data):
+        self.step(data)
+        for _ in range(3):
+            self.step(None)
+
+    def record(self, set_index, way):
+        return self.slice.records[4 * set_index + way]
+
+    def test_victim_is_way_updated_longest_ago(self):
+        # Every stamp is equal, so the age alone would take way 0
+        for way in range(4):
+            self.spaced(descriptor(0x40, 0x100 + way))
+        self.spaced(descriptor(0x40, 0x100))
+        self.spaced(descriptor(0x40, 0x101))
+        self.spaced(descriptor(0x40, 0x200))
+        self.assertEqual(self.evicted, [(0x102 << 8 | 0x40, 0)])
+        self.assertEqual(self.record(0x40, 2)[0], 0x200)
+
+    def test_hit_moves_to_free_invalid_way(self):
+        # Flow A alone in way 0 of set 0x40, flow B in way 0 of set 0x44
+        self.spaced(descriptor(0x40, 0x100))
+        self.spaced(descriptor(0x44, 0x100))
+
+        # B two cycles behind A reads way 0 in the cycle in which A is in S3
+        self.step(descriptor(0x40, 0x100))
+        self.step(None)
+        self.step(descriptor(0x44, 0x100))
+        way_writes = self.step(None)
+        self.assertEqual(way_writes, [None, 3, None, None])
+        self.assertIsNone(self.record(0x40, 0))
+        self.assertEqual(self.record(0x40, 1)[3], 2)
+
+    def test_no_record_outlives_a_flush(self):
+        # A hit on each offset against a flush that starts at once: a record that moved
+        # into a way the flush had passed would still hold two packets afterwards
+        for offset in range(2, 24):
+            with self.subTest(offset=offset):
+                self.setUp()
+                self.spaced(descriptor(0x03, 0x100))
+                for index in range(1, 2000):
+                    self.step(descriptor(0x03, 0x100) if index == offset else None, flush=int(index == 1))
+                    if index > 5 and not self.slice.flush_busy:
+                        break
+                left = [record for record in self.slice.records if record is not None]
+                self.assertEqual([record for record in left if record[3] > 1], [])
 
 
 if __name__ == "__main__":

@@ -51,7 +51,8 @@ load_ff = 10.0
 top = "flow_slice_tb"
 files = ["tb/flow_slice_tb.sv"]
 plusargs = ["+case=buffer", "+case=capacity", "+case=aging", "+case=flush", "+case=scan",
-            "+case=skip_victim", "+case=direct_write", "+case=overflow_miss", "+case=scan_room"]
+            "+case=skip_victim", "+case=direct_write", "+case=overflow_miss", "+case=scan_room",
+            "+case=scan_hold", "+case=relocate"]
 
 # WAY MACROS
 [[macro]]

@@ -4,7 +4,10 @@ const
   FLOWS: 3;                 -- with two sets the last flow maps to set 1
   BUFFER: 1;                -- write buffer entries, 8 in the design
   FIFO_DEPTH: 4;            -- eviction FIFO, as in the design
-  SATURATION: 2;            -- packets at which a record is evicted
+  SATURATION: 2;            -- packets at which a record is evicted, 3 for hits that keep it
+  PARTIAL: 2;               -- partial tag values, so flows 0 and 2 share one
+  ORDER_STARTS: 2;          -- start values tried for the order flops, which have no reset
+  TICKS: 1;                 -- 0 holds the time base, so that nothing ages
   FAULT: 0;                 -- 0 is the design, others seed one fault each
 
 type
@@ -13,6 +16,7 @@ type
   flow_t: 0..FLOWS-1;
   input_t: 0..FLOWS;        -- FLOWS means no descriptor
   stamp_t: 0..1;
+  partial_t: 0..PARTIAL-1;
   packets_t: 1..SATURATION;
   fifo_t: 0..FIFO_DEPTH;
   kind_t: enum {DESCRIPTOR, SCAN};
@@ -31,6 +35,7 @@ type
     flow: flow_t;           -- descriptor
     way: way_t;             -- scan
     skip: boolean;          -- descriptor that reads no way
+    full: boolean;          -- descriptor that reads every valid way
   end;
 
   slot_t: record            -- one way as a stage sees it
@@ -48,12 +53,14 @@ type
     word: word_t;
   end;
 
-  result_t: record          -- the one way that an S3 decision changes
+  result_t: record          -- the way that an S3 decision changes
     valid: boolean;
     set: set_t;
     way: way_t;
     keep: boolean;          -- the way holds word afterwards, else it is invalid
     word: word_t;
+    moved: boolean;         -- a relocated hit, whose old way becomes invalid
+    from: way_t;
   end;
 
   decision_t: record
@@ -77,6 +84,10 @@ var
   s3_view: view_t;
   result_register: result_t;
   valid_flop: array [set_t] of array [way_t] of boolean;
+  partial_flop: array [set_t] of array [way_t] of partial_t;   -- undefined while invalid
+  oldest_flop: array [set_t] of way_t;          -- way updated longest ago (two ways)
+  s2_oldest: way_t;         -- order of the S1 read
+  s3_oldest: way_t;
   sram: array [set_t] of array [way_t] of word_t;
   buffer: array [0..BUFFER-1] of entry_t;         -- entry 0 is the oldest
   fifo_count: fifo_t;
@@ -85,6 +96,7 @@ var
   scan_way: way_t;
   reference_valid: array [set_t] of array [way_t] of boolean;
   reference: array [set_t] of array [way_t] of word_t;
+  reference_oldest: array [set_t] of way_t;
 
 -- HELPERS
 
@@ -100,6 +112,16 @@ end;
 function age(op: op_t; stamp: stamp_t): stamp_t;
 begin
   return (op.stamp + 2 - stamp) % 2;
+end;
+
+function partial_of(f: flow_t): partial_t;
+begin
+  return f % PARTIAL;
+end;
+
+function other_way(w: way_t): way_t;
+begin
+  return (w + 1) % WAYS;
 end;
 
 function same_word(a: word_t; b: word_t): boolean;
@@ -147,13 +169,12 @@ begin
   endfor;
 end;
 
--- What S3 does for an operation, given the set as it sees it
-function decide(op: op_t; view: view_t): decision_t;
+-- What S3 does for an operation, given the set and its update order as it sees them
+function decide(op: op_t; view: view_t; oldest_way: way_t): decision_t;
 var d: decision_t;
     hit: boolean;
     found: boolean;
     chosen: way_t;
-    oldest: stamp_t;
 begin
   undefine d;
   d.changes := false;
@@ -205,20 +226,11 @@ begin
       endif;
     endfor;
     if !found then
-      for w: way_t do
-        if !view[w].known then
-          error "S3 chooses a victim among ways that nobody read";
-        endif;
-      endfor;
-      -- on equal ages the first from fingerprint 1:0 upward
-      chosen := op.flow % WAYS;
-      oldest := age(op, view[chosen].word.last_seen);
-      for k: 1..WAYS-1 do
-        if age(op, view[(op.flow + k) % WAYS].word.last_seen) > oldest then
-          chosen := (op.flow + k) % WAYS;
-          oldest := age(op, view[chosen].word.last_seen);
-        endif;
-      endfor;
+      -- the way updated longest ago
+      chosen := oldest_way;
+      if !view[chosen].known then
+        error "S3 chooses a victim that nobody read";
+      endif;
       d.evicts := true;
       d.victim := view[chosen].word;
     endif;
@@ -281,6 +293,17 @@ begin
   return invalid >= ahead;
 end;
 
+-- A descriptor reads every valid way when a descriptor of its set is one or
+-- two ahead
+function reads_all(op: op_t): boolean;
+begin
+  if op.kind != DESCRIPTOR | FAULT = 10 then
+    return false;
+  endif;
+  return (s2.valid & s2.kind = DESCRIPTOR & s2.set = op.set)
+         | (s3.valid & s3.kind = DESCRIPTOR & s3.set = op.set);
+end;
+
 function reads_way(op: op_t; w: way_t): boolean;
 begin
   if !op.valid then
@@ -292,7 +315,15 @@ begin
   if op.kind = SCAN then
     return op.way = w;
   endif;
-  return !op.skip;
+  if op.skip then
+    return false;
+  endif;
+  if op.full then
+    return true;
+  endif;
+  -- narrowed read: a matching partial tag, or the victim of a full set
+  return partial_flop[op.set][w] = partial_of(op.flow)
+         | ((forall v: way_t do valid_flop[op.set][v] endforall) & oldest_flop[op.set] = w);
 end;
 
 -- CYCLE
@@ -300,6 +331,7 @@ end;
 ruleset input: input_t; scan: boolean; pop: boolean; tick: boolean do
 rule "cycle"
   (input = FLOWS | !(last_input & input_before))
+  & (TICKS = 1 | !tick)
   & (!scan | (input = FLOWS & !way_in_buffer(scan_way)
               & (fifo_count + (push_waiting ? 1 : 0) + in_flight() <= FIFO_DEPTH - 1
                  | (FAULT = 3 & fifo_count + (push_waiting ? 1 : 0) <= FIFO_DEPTH - 1))))
@@ -321,6 +353,11 @@ var
   next_view: view_t;
   next_words: view_t;
   held: fifo_t;
+  s1_oldest: way_t;
+  next_oldest: way_t;
+  holder: 0..BUFFER+1;                            -- candidate with the S3 result
+  target: way_t;
+  relocating: boolean;
 begin
 
   -- S0
@@ -332,6 +369,7 @@ begin
     s0.flow := input;
     s0.stamp := now;
     s0.skip := false;
+    s0.full := false;
   elsif scan then
     s0.valid := true;
     s0.kind := SCAN;
@@ -339,6 +377,7 @@ begin
     s0.way := scan_way;
     s0.stamp := now;
     s0.skip := false;
+    s0.full := false;
     if scan_way = WAYS-1 then
       scan_way := 0;
       scan_set := (scan_set + 1) % SETS;
@@ -350,8 +389,13 @@ begin
   -- S1: MACRO READ AND BUFFER COPY
   if s1.valid then
     s1.skip := reads_nothing(s1);
+    s1.full := reads_all(s1);
   endif;
   clear_view(next_words);
+  undefine s1_oldest;
+  if s1.valid & s1.kind = DESCRIPTOR then
+    s1_oldest := oldest_flop[s1.set];
+  endif;
   if s1.valid then
     for w: way_t do
       if reads_way(s1, w) then
@@ -380,13 +424,23 @@ begin
       endif;
     endfor;
 
+    if s3.kind = DESCRIPTOR & forall w: way_t do reference_valid[s3.set][w] endforall
+       & (isundefined(s3_oldest) | s3_oldest != reference_oldest[s3.set]) then
+      error "S3 sees a stale update order";
+    endif;
+
     if FAULT = 9 & s3.kind = DESCRIPTOR & forall w: way_t do s3_view[w].valid endforall then
       for w: way_t do
         s3_view[w].known := false;
       endfor;
     endif;
-    decision := decide(s3, s3_view);
-    expected := decide(s3, reference_view);
+    decision := decide(s3, s3_view, s3_oldest);
+    expected := decide(s3, reference_view, reference_oldest[s3.set]);
+
+    -- the record that S3 hits must have been read in S1 or forwarded
+    if s3.kind = DESCRIPTOR & !expected.fresh & !s3_view[expected.way].known then
+      error "S3 uses a record that nobody read or forwarded";
+    endif;
     if !same_decision(decision, expected) then
       error "S3 decides on a stale view";
     endif;
@@ -397,6 +451,7 @@ begin
       result.set := s3.set;
       result.way := decision.way;
       result.keep := decision.keep;
+      result.moved := false;
       if decision.keep then
         result.word := decision.word;
       endif;
@@ -417,21 +472,25 @@ begin
   endfor;
   undefine candidate[BUFFER];
   candidate[BUFFER].valid := false;
+  holder := BUFFER + 1;
   if result.valid then
     slot := buffer_slot(result.set, result.way);
     if result.keep & slot != BUFFER & FAULT != 8 then
       candidate[slot].word := result.word;
+      holder := slot;
       -- a fresh record renews the entry, a hit keeps its age
       if decision.fresh then
         candidate[BUFFER] := candidate[slot];
         undefine candidate[slot];
         candidate[slot].valid := false;
+        holder := BUFFER;
       endif;
     elsif result.keep then
       candidate[BUFFER].valid := true;
       candidate[BUFFER].set := result.set;
       candidate[BUFFER].way := result.way;
       candidate[BUFFER].word := result.word;
+      holder := BUFFER;
     else
       dropped_entry := slot;
     endif;
@@ -445,6 +504,46 @@ begin
           written[w] := i;
         endif;
       endfor;
+    endif;
+  endfor;
+
+  -- RELOCATION
+  -- A result not written in its own way goes to the first invalid way of its
+  -- set that S1 does not read and that no entry waits for. A hit leaves its
+  -- old way invalid, and its waiting entry, which holds the result, moves.
+  if holder != BUFFER + 1 & written[result.way] != holder then
+    relocating := false;
+    for k: 0..WAYS-1 do
+      if !relocating & (s3.flow + k) % WAYS != result.way
+         & !s3_view[(s3.flow + k) % WAYS].valid
+         & (!reads_way(s1, (s3.flow + k) % WAYS) | FAULT = 12)
+         & (!way_in_buffer((s3.flow + k) % WAYS) | FAULT = 13) then
+        relocating := true;
+        target := (s3.flow + k) % WAYS;
+      endif;
+    endfor;
+    if relocating then
+      if written[target] != BUFFER + 1 then
+        error "two writes to one way in a cycle";
+      endif;
+      candidate[holder].way := target;
+      written[target] := holder;
+      if !decision.fresh then
+        reference_result.moved := true;
+        reference_result.from := reference_result.way;
+        if FAULT != 14 then
+          result.moved := true;
+          result.from := result.way;
+        endif;
+      endif;
+      result.way := target;
+      reference_result.way := target;
+    endif;
+  endif;
+
+  for w: way_t do
+    if written[w] != BUFFER + 1 & reads_way(s1, w) then
+      error "S3 writes a way that S1 reads";
     endif;
   endfor;
 
@@ -512,11 +611,31 @@ begin
           next_view[w].word := result.word;
         endif;
       endif;
+      if result.valid & result.moved & result.set = s2.set & result.from = w then
+        next_view[w].valid := false;
+      endif;
       if !next_view[w].valid then
         undefine next_view[w].word;
         next_view[w].known := false;
       endif;
     endfor;
+  endif;
+
+  -- The order taken in S1, with the results two and one ahead applied
+  undefine next_oldest;
+  if s2.valid & s2.kind = DESCRIPTOR then
+    next_oldest := s2_oldest;
+    if result_register.valid & result_register.set = s2.set & result_register.keep
+       & FAULT != 11 then
+      next_oldest := other_way(result_register.way);
+    endif;
+    if result.valid & result.set = s2.set & result.keep then
+      next_oldest := other_way(result.way);
+    endif;
+    -- the order matters only to a full set
+    if exists w: way_t do !next_view[w].valid endexists then
+      undefine next_oldest;
+    endif;
   endif;
 
   -- END OF CYCLE
@@ -544,17 +663,32 @@ begin
   endfor;
 
   if result.valid then
+    if result.moved then
+      valid_flop[result.set][result.from] := false;
+      undefine partial_flop[result.set][result.from];
+      undefine sram[result.set][result.from];
+    endif;
     if result.keep then
       valid_flop[result.set][result.way] := true;
+      if !(FAULT = 15 & result.moved) then
+        partial_flop[result.set][result.way] := partial_of(result.word.tag);
+      endif;
+      oldest_flop[result.set] := other_way(result.way);
     else
       valid_flop[result.set][result.way] := false;
+      undefine partial_flop[result.set][result.way];
       undefine sram[result.set][result.way];
     endif;
   endif;
   if reference_result.valid then
+    if reference_result.moved then
+      reference_valid[reference_result.set][reference_result.from] := false;
+      undefine reference[reference_result.set][reference_result.from];
+    endif;
     if reference_result.keep then
       reference_valid[reference_result.set][reference_result.way] := true;
       reference[reference_result.set][reference_result.way] := reference_result.word;
+      reference_oldest[reference_result.set] := other_way(reference_result.way);
     else
       reference_valid[reference_result.set][reference_result.way] := false;
       undefine reference[reference_result.set][reference_result.way];
@@ -570,6 +704,22 @@ begin
   s2 := s1;
   s2_words := next_words;
   s1 := s0;
+  if isundefined(next_oldest) then
+    undefine s3_oldest;
+  else
+    s3_oldest := next_oldest;
+  endif;
+  if isundefined(s1_oldest) then
+    undefine s2_oldest;
+  else
+    s2_oldest := s1_oldest;
+  endif;
+
+  -- the read rule's flags serve S1 only
+  if s2.valid then
+    s2.skip := false;
+    s2.full := false;
+  endif;
   if !s3.valid then
     clear_view(s3_view);
   endif;
@@ -587,6 +737,7 @@ endruleset;
 
 -- START
 
+ruleset first: 0..ORDER_STARTS-1 do
 startstate "reset"
 begin
   now := 0;
@@ -602,6 +753,7 @@ begin
   for s: set_t do
     for w: way_t do
       valid_flop[s][w] := false;
+      undefine partial_flop[s][w];
       undefine sram[s][w];
       reference_valid[s][w] := false;
       undefine reference[s][w];
@@ -615,7 +767,14 @@ begin
   push_waiting := false;
   scan_set := 0;
   scan_way := 0;
+  for s: set_t do
+    oldest_flop[s] := first;
+    reference_oldest[s] := first;
+  endfor;
+  undefine s2_oldest;
+  undefine s3_oldest;
 end;
+endruleset;
 
 -- PROPERTIES
 
@@ -649,4 +808,11 @@ invariant "valid flops, macros and buffer hold the reference"
        | (buffer_slot(s, w) != BUFFER & same_word(buffer[buffer_slot(s, w)].word, reference[s][w]))
        | (buffer_slot(s, w) = BUFFER & !isundefined(sram[s][w].tag)
           & same_word(sram[s][w], reference[s][w])))
+  endforall endforall;
+
+invariant "partial tags hold the tags of valid ways"
+  forall s: set_t do forall w: way_t do
+    !valid_flop[s][w]
+    | (!isundefined(partial_flop[s][w])
+       & partial_flop[s][w] = partial_of(reference[s][w].tag))
   endforall endforall;
