@@ -90,13 +90,12 @@ module flow_slice (
   logic           s2_same_set_next;
   logic           s2_same_flow_next;
   logic [3:0]     s2_ways_valid;
+  logic [7:0]     s2_tags;
+  logic [5:0]     s2_order;
   logic [3:0]     s2_tag_equal;
   logic [511:0]   s2_record;
   logic [159:0]   s2_update;
   logic [3:0]     s2_saturate;
-  logic [5:0]     s2_pair_older;
-  logic [5:0]     s2_pair_newer_low;
-  logic [5:0]     s2_pair_newer_high;
   logic [15:0]    s2_scan_last_age;
   logic           s2_scan_first_old;
   logic [7:0]     s1_set;
@@ -104,16 +103,19 @@ module flow_slice (
   logic           s3_valid;
   logic           s3_desc;
   logic [63:0]    s3_fingerprint;
-  logic [15:0]    s3_stamp;
 
   logic           result_valid;
   logic [7:0]     result_set;
   logic [1:0]     result_way;
   logic [3:0]     result_ways_valid;
+  logic [7:0]     result_tags;
+  logic [5:0]     result_order;
   logic           result_changed;
   logic [127:0]   result_record;
 
   logic [3:0]     stored_ways_valid;
+  logic [7:0]     stored_tags;
+  logic [5:0]     stored_order;
   logic [3:0]     read_enable;
   logic [511:0]   read_data;
   logic [3:0]     buffer_hit;
@@ -137,15 +139,18 @@ module flow_slice (
     .s3_valid         (s3_valid),
     .s3_desc          (s3_desc),
     .s3_fingerprint   (s3_fingerprint),
-    .s3_stamp         (s3_stamp),
     .result_valid     (result_valid),
     .result_set       (result_set),
     .result_way       (result_way),
     .result_ways_valid(result_ways_valid),
+    .result_tags      (result_tags),
+    .result_order     (result_order),
     .result_changed   (result_changed),
     .result_record    (result_record),
     .s1_set           (s1_set),
     .stored_ways_valid(stored_ways_valid),
+    .stored_tags      (stored_tags),
+    .stored_order     (stored_order),
     .read_enable      (read_enable),
     .read_data        (read_data),
     .buffer_hit       (buffer_hit),
@@ -163,37 +168,43 @@ module flow_slice (
     .s2_same_set_next (s2_same_set_next),
     .s2_same_flow_next(s2_same_flow_next),
     .s2_ways_valid    (s2_ways_valid),
+    .s2_tags          (s2_tags),
+    .s2_order         (s2_order),
     .s2_tag_equal     (s2_tag_equal),
     .s2_record        (s2_record),
     .s2_update        (s2_update),
     .s2_saturate      (s2_saturate),
-    .s2_pair_older    (s2_pair_older),
-    .s2_pair_newer_low(s2_pair_newer_low),
-    .s2_pair_newer_high(s2_pair_newer_high),
     .s2_scan_last_age (s2_scan_last_age),
     .s2_scan_first_old(s2_scan_first_old)
   );
 
-  slice_valid_bits u_valid (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .read_set   (s1_set),
-    .read_ways  (stored_ways_valid),
-    .update     (result_valid),
-    .update_set (result_set),
-    .update_ways(result_ways_valid)
+  slice_way_state u_state (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .read_set    (s1_set),
+    .read_valid  (stored_ways_valid),
+    .read_tags   (stored_tags),
+    .read_order  (stored_order),
+    .update      (result_valid),
+    .update_set  (result_set),
+    .update_valid(result_ways_valid),
+    .update_tags (result_tags),
+    .update_order(result_order)
   );
 
   // UPDATE, S3
   logic [3:0]   direct_ok;
   logic [3:0]   entry_match;
   logic         slot_open;
+  logic [3:0]   way_open;
   logic [3:0]   chosen;
   logic         changed;
   logic         write_result;
   logic         allocated;
   logic         invalidated;
+  logic         moved;
+  logic [3:0]   move_way;
   logic [127:0] new_record;
   logic         fifo_full_next;
   logic         evict_pending;
@@ -216,35 +227,39 @@ module flow_slice (
     .s2_same_set_next (s2_same_set_next),
     .s2_same_flow_next(s2_same_flow_next),
     .s2_ways_valid    (s2_ways_valid),
+    .s2_tags          (s2_tags),
+    .s2_order         (s2_order),
     .s2_tag_equal     (s2_tag_equal),
     .s2_record        (s2_record),
     .s2_update        (s2_update),
     .s2_saturate      (s2_saturate),
-    .s2_pair_older    (s2_pair_older),
-    .s2_pair_newer_low(s2_pair_newer_low),
-    .s2_pair_newer_high(s2_pair_newer_high),
     .s2_scan_last_age (s2_scan_last_age),
     .s2_scan_first_old(s2_scan_first_old),
     .aging_enable     (aging_enable_q),
     .aging_timeout    (aging_timeout_q),
+    .flush_busy       (flush_busy),
     .s3_valid         (s3_valid),
     .s3_desc          (s3_desc),
     .s3_fingerprint   (s3_fingerprint),
-    .s3_stamp         (s3_stamp),
     .direct_ok        (direct_ok),
     .entry_match      (entry_match),
     .slot_open        (slot_open),
+    .way_open         (way_open),
     .chosen           (chosen),
     .changed          (changed),
     .write_result     (write_result),
     .allocated        (allocated),
     .invalidated      (invalidated),
+    .moved            (moved),
+    .move_way         (move_way),
     .new_record       (new_record),
     .fifo_full_next   (fifo_full_next),
     .result_valid     (result_valid),
     .result_set       (result_set),
     .result_way       (result_way),
     .result_ways_valid(result_ways_valid),
+    .result_tags      (result_tags),
+    .result_order     (result_order),
     .result_changed   (result_changed),
     .result_record    (result_record),
     .evict_pending    (evict_pending),
@@ -281,11 +296,14 @@ module flow_slice (
     .direct_ok     (direct_ok),
     .entry_match   (entry_match),
     .slot_open     (slot_open),
+    .way_open      (way_open),
     .chosen        (chosen),
     .changed       (changed),
     .write_result  (write_result),
     .allocated     (allocated),
     .invalidated   (invalidated),
+    .moved         (moved),
+    .move_way      (move_way),
     .new_record    (new_record),
     .pending_write (pending_write),
     .ram_enable    (ram_enable),

@@ -18,19 +18,22 @@ module slice_lookup (
   input  logic           s3_valid,
   input  logic           s3_desc,
   input  logic [63:0]    s3_fingerprint,
-  input  logic [15:0]    s3_stamp,
 
   // result register
   input  logic           result_valid,
   input  logic [7:0]     result_set,
   input  logic [1:0]     result_way,
   input  logic [3:0]     result_ways_valid,
+  input  logic [7:0]     result_tags,
+  input  logic [5:0]     result_order,
   input  logic           result_changed,
   input  logic [127:0]   result_record,
 
-  // valid bits and way reads in S1
+  // set state and way reads in S1
   output logic [7:0]     s1_set,
   input  logic [3:0]     stored_ways_valid,
+  input  logic [7:0]     stored_tags,
+  input  logic [5:0]     stored_order,
   output logic [3:0]     read_enable,
   input  logic [511:0]   read_data,
 
@@ -54,13 +57,12 @@ module slice_lookup (
   output logic           s2_same_set_next,    // the operation one ahead has the same set
   output logic           s2_same_flow_next,   // and is a descriptor of the same flow
   output logic [3:0]     s2_ways_valid,
+  output logic [7:0]     s2_tags,             // partial tags, two bits per way
+  output logic [5:0]     s2_order,            // pairs 0-1, 0-2, 0-3, 1-2, 1-3, 2-3: first is newer
   output logic [3:0]     s2_tag_equal,
   output logic [511:0]   s2_record,
   output logic [159:0]   s2_update,           // per way: flags, bytes, packets after a hit
   output logic [3:0]     s2_saturate,
-  output logic [5:0]     s2_pair_older,       // pairs 0-1, 0-2, 0-3, 1-2, 1-3, 2-3: first wins
-  output logic [5:0]     s2_pair_newer_low,   // the same, if the first holds the next result
-  output logic [5:0]     s2_pair_newer_high,  // the same, if the second holds the next result
   output logic [15:0]    s2_scan_last_age,    // last-seen age of the operation's own way
   output logic           s2_scan_first_old    // its first-seen age is 2^15 or more
 );
@@ -81,11 +83,15 @@ module slice_lookup (
   logic        s1_same_set_3;
   logic        s1_no_read;
   logic [3:0]  s1_ways_valid;
+  logic [7:0]  s1_tags;
+  logic [5:0]  s1_order;
   logic [3:0]  s1_way_select;
 
   logic        s2_same_set_2;
   logic [3:0]  s2_read;
   logic [3:0]  s2_stored_valid;
+  logic [7:0]  s2_stored_tags;
+  logic [5:0]  s2_stored_order;
 
   logic        s1_clk;
   logic        s2_clk;
@@ -136,6 +142,8 @@ module slice_lookup (
   logic       s1_two_free;
 
   assign s1_ways_valid = s1_same_set_3 ? result_ways_valid : stored_ways_valid;
+  assign s1_tags = s1_same_set_3 ? result_tags : stored_tags;
+  assign s1_order = s1_same_set_3 ? result_order : stored_order;
   assign s1_invalid = ~s1_ways_valid;
   assign s1_one_free = |s1_invalid;
   assign s1_two_free = (s1_invalid[0] & (|s1_invalid[3:1])) | (s1_invalid[1] & (|s1_invalid[3:2]))
@@ -143,11 +151,31 @@ module slice_lookup (
   assign s1_no_read = (s1_same_flow_1 & ((s1_same_set_2 & s3_desc) ? s1_two_free : s1_one_free))
                     | (!s1_same_set_1 & s1_same_flow_2 & s1_one_free);
 
+  // A descriptor reads the ways whose partial tag matches and, in a full set, the way updated
+  // longest ago. Both are exact only while no descriptor of the set is one or two ahead. Such a
+  // descriptor can still allocate, move or reorder, so the lookup then reads every valid way.
+  logic       s1_full_read;
+  logic [3:0] s1_tag_match;
+  logic [3:0] s1_oldest;
+  logic [3:0] s1_narrow;
+
+  assign s1_full_read = (s1_same_set_1 & s2_desc) | (s1_same_set_2 & s3_desc);
+
+  for (genvar w = 0; w < 4; w++) begin : g_tag_match
+    assign s1_tag_match[w] = s1_tags[2*w +: 2] == s1_fingerprint[9:8];
+  end
+
+  assign s1_oldest[0] = !s1_order[0] & !s1_order[1] & !s1_order[2];
+  assign s1_oldest[1] = s1_order[0] & !s1_order[3] & !s1_order[4];
+  assign s1_oldest[2] = s1_order[1] & s1_order[3] & !s1_order[5];
+  assign s1_oldest[3] = s1_order[2] & s1_order[4] & s1_order[5];
+  assign s1_narrow = s1_tag_match | (s1_oldest & {4{&s1_ways_valid}});
+
   always_comb begin
     s1_way_select = 4'b0000;
     s1_way_select[s1_way] = 1'b1;
     if (s1_desc)
-      s1_way_select = 4'b1111;
+      s1_way_select = s1_full_read ? 4'b1111 : s1_narrow;
   end
 
   assign read_enable = {4{s1_valid & !s1_no_read}} & s1_ways_valid & s1_way_select;
@@ -180,16 +208,15 @@ module slice_lookup (
     s2_same_set_2 <= s1_same_set_2;
     s2_read <= read_enable;
     s2_stored_valid <= s1_ways_valid;
+    s2_stored_tags <= s1_tags;
+    s2_stored_order <= s1_order;
   end
 
   // S2 FORWARDING
   // Newest first: the result register, then the write buffer, then the word read in S1.
   assign s2_ways_valid = s2_same_set_2 ? result_ways_valid : s2_stored_valid;
-
-  logic [15:0] newer_age;
-  logic [15:0] age [4];
-
-  assign newer_age = s2_stamp - s3_stamp;
+  assign s2_tags = s2_same_set_2 ? result_tags : s2_stored_tags;
+  assign s2_order = s2_same_set_2 ? result_order : s2_stored_order;
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic         from_result;
@@ -213,34 +240,17 @@ module slice_lookup (
     assign s2_record[128*w +: 128] = record;
     assign s2_tag_equal[w] = known & (record[55:0] == s2_fingerprint[63:8]);
 
-    // ages and the update after a hit
-    assign age[w] = s2_stamp - record[71:56];
+    // update after a hit
     assign packets = record[99:88] + 12'd1;
     assign bytes = {1'b0, record[119:100]} + {5'd0, s2_length};
     assign s2_update[40*w +: 40] = {record[127:120] | s2_flags, bytes[19:0], packets};
     assign s2_saturate[w] = (packets == 12'd4095) | (bytes > 21'd983040);
   end
 
-  // VICTIM ORDER
-  // Of each pair of ways, the first wins when it is older, or as old and earlier in the
-  // search from way fingerprint 1:0 upward. The result one ahead is given the age of its
-  // own stamp, so S3 only has to pick the right comparison.
-  for (genvar a = 0; a < 3; a++) begin : g_pair_low
-    for (genvar b = a + 1; b < 4; b++) begin : g_pair_high
-      localparam int PAIR = 3 * a - (a * (a - 1)) / 2 + b - a - 1;
-      logic low_first;
-
-      assign low_first = (2'(a) - s2_fingerprint[1:0]) < (2'(b) - s2_fingerprint[1:0]);
-      assign s2_pair_older[PAIR] = low_first ? (age[a] >= age[b]) : (age[a] > age[b]);
-      assign s2_pair_newer_low[PAIR] = low_first ? (newer_age >= age[b]) : (newer_age > age[b]);
-      assign s2_pair_newer_high[PAIR] = low_first ? (age[a] >= newer_age) : (age[a] > newer_age);
-    end
-  end
-
   // SCANNER AGES
   logic [15:0] scan_first_age;
 
-  assign s2_scan_last_age = age[s2_way];
+  assign s2_scan_last_age = s2_stamp - s2_record[128*s2_way+56 +: 16];
   assign scan_first_age = s2_stamp - s2_record[128*s2_way+72 +: 16];
   assign s2_scan_first_old = scan_first_age >= 16'h8000;
 

@@ -17,13 +17,27 @@ module slice_scanner (
   logic [9:0] flush_index;
   logic [9:0] index;
   logic       flush_active;
+  logic       slot;                   // the operation may issue but for waiting writes
+  logic       held;
+  logic [4:0] held_count;             // slots lost to waiting writes, up to 16
 
   // NEXT OPERATION
+  // Waiting writes of the way hold the operation back for 16 slots at most. A stream that
+  // keeps one way busy would otherwise stop aging and flush for good.
   assign index = flush_active ? flush_index : aging_index;
   assign issue_set = index[9:2];
   assign issue_way = index[1:0];
   assign issue_flush = flush_active;
-  assign issue = !reset & !descriptor_taken & room & !pending_write[index[1:0]];
+  assign slot = !reset & !descriptor_taken & room;
+  assign held = pending_write[index[1:0]] & !held_count[4];
+  assign issue = slot & !held;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      held_count <= 5'd0;
+    else if (slot)
+      held_count <= held ? held_count + 5'd1 : 5'd0;
+  end
 
   // POINTERS
   assign flush_active_next = !reset & (flush_start

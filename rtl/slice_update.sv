@@ -16,30 +16,30 @@ module slice_update (
   input  logic           s2_same_set_next,
   input  logic           s2_same_flow_next,
   input  logic [3:0]     s2_ways_valid,
+  input  logic [7:0]     s2_tags,
+  input  logic [5:0]     s2_order,
   input  logic [3:0]     s2_tag_equal,
   input  logic [511:0]   s2_record,
   input  logic [159:0]   s2_update,
   input  logic [3:0]     s2_saturate,
-  input  logic [5:0]     s2_pair_older,
-  input  logic [5:0]     s2_pair_newer_low,
-  input  logic [5:0]     s2_pair_newer_high,
   input  logic [15:0]    s2_scan_last_age,
   input  logic           s2_scan_first_old,
 
   // aging controls, registered on entry
   input  logic           aging_enable,
   input  logic [15:0]    aging_timeout,
+  input  logic           flush_busy,        // no record moves while it is high
 
   // S3 operation, for precompare
   output logic           s3_valid,
   output logic           s3_desc,
   output logic [63:0]    s3_fingerprint,
-  output logic [15:0]    s3_stamp,
 
   // write buffer, early in the cycle
   input  logic [3:0]     direct_ok,         // the way can take the result straight away
   input  logic [3:0]     entry_match,       // the buffer holds an entry for this set and way
   input  logic           slot_open,         // an entry is free or freed in this cycle
+  input  logic [3:0]     way_open,          // the way is free and nothing waits for it
 
   // write buffer, from the way choice
   output logic [3:0]     chosen,
@@ -47,6 +47,8 @@ module slice_update (
   output logic           write_result,      // the chosen way may take the S3 result as data
   output logic           allocated,         // that record is a fresh one
   output logic           invalidated,       // the chosen way became invalid
+  output logic           moved,             // the result goes to another way of its set
+  output logic [3:0]     move_way,
   output logic [127:0]   new_record,
 
   // eviction FIFO
@@ -57,6 +59,8 @@ module slice_update (
   output logic [7:0]     result_set,
   output logic [1:0]     result_way,
   output logic [3:0]     result_ways_valid,
+  output logic [7:0]     result_tags,
+  output logic [5:0]     result_order,
   output logic           result_changed,
   output logic [127:0]   result_record,
 
@@ -87,13 +91,13 @@ module slice_update (
   logic [15:0]  s3_length;
   logic [7:0]   s3_flags;
   logic [3:0]   s3_ways_valid;
+  logic [7:0]   s3_tags;
+  logic [5:0]   s3_order;
+  logic [15:0]  s3_stamp;
   logic [3:0]   s3_tag_equal;
   logic [511:0] s3_record;
   logic [159:0] s3_update;
   logic [3:0]   s3_saturate;
-  logic [5:0]   s3_pair_older;
-  logic [5:0]   s3_pair_newer_low;
-  logic [5:0]   s3_pair_newer_high;
   logic [15:0]  s3_scan_last_age;
   logic         s3_scan_first_old;
   logic [7:0]   s3_set;
@@ -127,13 +131,12 @@ module slice_update (
     s3_same_set_next <= s2_same_set_next;
     s3_same_flow_next <= s2_same_flow_next;
     s3_ways_valid <= s2_ways_valid;
+    s3_tags <= s2_tags;
+    s3_order <= s2_order;
     s3_tag_equal <= s2_tag_equal;
     s3_record <= s2_record;
     s3_update <= s2_update;
     s3_saturate <= s2_saturate;
-    s3_pair_older <= s2_pair_older;
-    s3_pair_newer_low <= s2_pair_newer_low;
-    s3_pair_newer_high <= s2_pair_newer_high;
     s3_scan_last_age <= s2_scan_last_age;
     s3_scan_first_old <= s2_scan_first_old;
     s3_start <= 4'b0001 << s2_fingerprint[1:0];
@@ -168,39 +171,31 @@ module slice_update (
   assign hit_any = |hit;
   assign invalid_any = |invalid;
 
-  // first invalid way, searching upward from fingerprint bits 1:0
-  for (genvar w = 0; w < 4; w++) begin : g_search
-    logic [3:0] ahead;          // ways searched before way w
-
-    for (genvar v = 0; v < 4; v++) begin : g_ahead
-      logic [3:0] from_start;
-
-      for (genvar b = 0; b < 4; b++) begin : g_start
-        localparam bit BEFORE = ((v - b + 4) % 4) < ((w - b + 4) % 4);
-        assign from_start[b] = s3_start[b] & BEFORE;
-      end
-
-      assign ahead[v] = |from_start;
+  // first of the given ways, searching upward from fingerprint bits 1:0
+  function automatic logic [3:0] first_from(input logic [3:0] start, input logic [3:0] ways);
+    logic [3:0] first;
+    logic       passed;
+    for (int w = 0; w < 4; w++) begin
+      passed = 1'b0;
+      for (int b = 0; b < 4; b++)
+        for (int v = 0; v < 4; v++)
+          if ((v - b + 4) % 4 < (w - b + 4) % 4)
+            passed = passed | (start[b] & ways[v]);
+      first[w] = ways[w] & !passed;
     end
+    return first;
+  endfunction
 
-    assign first_invalid[w] = invalid[w] & !(|(invalid & ahead));
-  end
+  assign first_invalid = first_from(s3_start, invalid);
 
-  // oldest last seen, ties broken from way fingerprint 1:0 upward
-  logic [5:0] pair_wins;        // the lower way of the pair wins
+  // way updated longest ago
+  logic [5:0] order;            // per pair, the lower way was updated after the other
 
-  for (genvar a = 0; a < 3; a++) begin : g_pair_low
-    for (genvar b = a + 1; b < 4; b++) begin : g_pair_high
-      localparam int PAIR = 3 * a - (a * (a - 1)) / 2 + b - a - 1;
-      assign pair_wins[PAIR] = override[a] ? s3_pair_newer_low[PAIR]
-                             : override[b] ? s3_pair_newer_high[PAIR] : s3_pair_older[PAIR];
-    end
-  end
-
-  assign victim[0] = pair_wins[0] & pair_wins[1] & pair_wins[2];
-  assign victim[1] = !pair_wins[0] & pair_wins[3] & pair_wins[4];
-  assign victim[2] = !pair_wins[1] & !pair_wins[3] & pair_wins[5];
-  assign victim[3] = !pair_wins[2] & !pair_wins[4] & !pair_wins[5];
+  assign order = s3_same_set_next ? result_order : s3_order;
+  assign victim[0] = !order[0] & !order[1] & !order[2];
+  assign victim[1] = order[0] & !order[3] & !order[4];
+  assign victim[2] = order[1] & order[3] & !order[5];
+  assign victim[3] = order[2] & order[4] & order[5];
 
   always_comb begin
     scan_way = 4'b0000;
@@ -229,7 +224,7 @@ module slice_update (
   logic [127:0] hit_record;
   logic [127:0] chosen_record;
   logic         saturated;
-  logic         close_record;
+  (* keep *) logic close_record;                    // a net of its own, for the late change's term
 
   assign fresh_record = {s3_flags, 4'd0, s3_length, 12'd1, s3_stamp, s3_stamp,
                          s3_fingerprint[63:8]};
@@ -272,8 +267,21 @@ module slice_update (
   logic [15:0] last_age;
   logic        first_old;
 
-  assign need_slot = !(|(chosen & direct_ok)) & !(|(chosen & entry_match));
-  assign overflow = s3_desc & !close_record & need_slot & !slot_open;
+  // A result that its own way can't take now moves to the first free invalid way of its set
+  // that nothing waits for. No record moves while a flush is under way, because it could
+  // land behind the flush pointer and outlive the flush.
+  logic       deferred;
+  logic [3:0] movable;
+  logic       can_move;
+
+  assign deferred = !(|(chosen & direct_ok));
+  assign movable = invalid & way_open;
+  assign can_move = !flush_busy & (|movable);
+  assign move_way = first_from(s3_start, movable);
+  assign moved = s3_valid & s3_desc & !close_record & deferred & can_move;
+
+  assign need_slot = deferred & !(|(chosen & entry_match));
+  assign overflow = s3_desc & !close_record & need_slot & !slot_open & !can_move;
   assign leave = s3_desc & (close_record | overflow);
   assign capacity = s3_desc & !hit_any & !invalid_any & !leave;
 
@@ -292,16 +300,39 @@ module slice_update (
   assign allocated = changed & !hit_any;
   assign invalidated = s3_valid & ((s3_desc & hit_any & leave) | scan_evict);
 
+  // NEXT STATE OF THE SET
+  // The way that keeps a descriptor's result takes its partial tag and becomes the newest.
+  logic [3:0] taken;
+  logic [3:0] kept;
   logic [3:0] next_ways_valid;
+  logic [7:0] tags;
+  logic [7:0] next_tags;
+  logic [5:0] next_order;
+
+  assign taken = moved ? move_way : chosen;
+  assign kept = {4{changed}} & taken;
 
   always_comb begin
     next_ways_valid = ways_valid;
-    if (allocated)
-      next_ways_valid = ways_valid | chosen;
+    if (changed)
+      next_ways_valid = (ways_valid & ~({4{moved}} & chosen)) | kept;
     if (s3_valid & s3_desc & leave)
       next_ways_valid = ways_valid & ~hit;
     if (scan_evict)
       next_ways_valid = ways_valid & ~scan_way;
+  end
+
+  assign tags = s3_same_set_next ? result_tags : s3_tags;
+
+  for (genvar w = 0; w < 4; w++) begin : g_next_tag
+    assign next_tags[2*w +: 2] = kept[w] ? s3_fingerprint[9:8] : tags[2*w +: 2];
+  end
+
+  for (genvar a = 0; a < 3; a++) begin : g_order_low
+    for (genvar b = a + 1; b < 4; b++) begin : g_order_high
+      localparam int PAIR = 3 * a - (a * (a - 1)) / 2 + b - a - 1;
+      assign next_order[PAIR] = kept[a] | (order[PAIR] & !kept[b]);
+    end
   end
 
   // the record that leaves, and its cause
@@ -341,8 +372,10 @@ module slice_update (
 
   always_ff @(posedge result_clk) begin
     result_set <= s3_set;
-    result_way <= {chosen[3] | chosen[2], chosen[3] | chosen[1]};
+    result_way <= {taken[3] | taken[2], taken[3] | taken[1]};
     result_ways_valid <= next_ways_valid;
+    result_tags <= next_tags;
+    result_order <= next_order;
     result_changed <= changed;
     result_record <= new_record;
   end

@@ -19,6 +19,7 @@ module slice_write_buffer (
   output logic [3:0]     direct_ok,
   output logic [3:0]     entry_match,
   output logic           slot_open,
+  output logic [3:0]     way_open,          // free, with nothing waiting, so a result can move in
 
   // S3, from the way choice
   input  logic [3:0]     chosen,
@@ -26,6 +27,8 @@ module slice_write_buffer (
   input  logic           write_result,      // false where the chosen way keeps its record
   input  logic           allocated,
   input  logic           invalidated,
+  input  logic           moved,             // the result goes to move_way instead
+  input  logic [3:0]     move_way,
   input  logic [127:0]   new_record,
 
   // scanner
@@ -76,6 +79,7 @@ module slice_write_buffer (
   logic [7:0]         oldest_set [4];
   logic [127:0]       oldest_record [4];
   logic [3:0]         oldest_latency [4];
+  logic [3:0]         match_latency [4];
   logic [3:0]         way_free;
   logic [ENTRIES-1:0] freed;
 
@@ -109,6 +113,7 @@ module slice_write_buffer (
       oldest_record[w] = '0;
       oldest_latency[w] = '0;
       entry_match[w] = 1'b0;
+      match_latency[w] = '0;
       forward_hit_next[w] = 1'b0;
       forward_record_next[128*w +: 128] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -117,8 +122,10 @@ module slice_write_buffer (
           oldest_record[w] = oldest_record[w] | entry_record[e];
           oldest_latency[w] = oldest_latency[w] | entry_latency[e];
         end
-        if (in_way[w][e] & same_set[e])
+        if (in_way[w][e] & same_set[e]) begin
           entry_match[w] = 1'b1;
+          match_latency[w] = match_latency[w] | entry_latency[e];
+        end
         if (in_way[w][e] & forward_match[e]) begin
           forward_hit_next[w] = 1'b1;
           forward_record_next[128*w +: 128] = forward_record_next[128*w +: 128] | entry_record[e];
@@ -147,26 +154,32 @@ module slice_write_buffer (
 
   // WAY PORT SCHEDULE
   // A way that S1 does not read is free: it writes its oldest entry, or the S3 result when
-  // that entry is for the same set or there is none.
+  // that entry is for the same set or there is none. A free way with nothing waiting can also
+  // take a result that moves in from another way of its set.
   assign way_free = ~read_enable;
+  assign way_open = way_free & ~has_entry;
   assign pending_write = has_entry;
 
   logic [3:0] direct;
   logic [3:0] result_first;     // the S3 result goes first on this way if it is free
 
-  // The data select leaves out the read of S1, the overflow and a saturation on a hit, which
-  // arrive late. A way that is read is not written, no overflow can happen where an entry of
-  // the same set and way waits, and a saturated record leaves its way invalid.
+  // The data select leaves out the read of S1, the overflow, a saturation on a hit and the
+  // move, which arrive late. A way that is read is not written, no overflow can happen where
+  // an entry of the same set and way waits, a saturated record leaves its way invalid, and a
+  // way with nothing waiting can only take the S3 result.
+  logic [3:0] take_result;
+
   for (genvar w = 0; w < 4; w++) begin : g_port
     assign result_first[w] = !has_entry[w] | (oldest_set[w] == s3_set);
     assign direct_ok[w] = way_free[w] & result_first[w];
     assign direct[w] = chosen[w] & changed & direct_ok[w];
-    assign ram_write[w] = way_free[w] & (has_entry[w] | (chosen[w] & changed));
+    assign ram_write[w] = way_free[w] & (has_entry[w] | (chosen[w] & changed)
+                                       | (move_way[w] & moved));
     assign ram_enable[w] = read_enable[w] | ram_write[w];
     assign ram_address[8*w +: 8] = read_enable[w] ? read_set
                                  : has_entry[w] ? oldest_set[w] : s3_set;
-    assign ram_write_data[128*w +: 128] = (chosen[w] & write_result & result_first[w])
-                                        ? new_record : oldest_record[w];
+    assign take_result[w] = !has_entry[w] | (chosen[w] & write_result & result_first[w]);
+    assign ram_write_data[128*w +: 128] = take_result[w] ? new_record : oldest_record[w];
   end
 
   always_comb begin
@@ -205,10 +218,10 @@ module slice_write_buffer (
 
   assign chosen_way = {chosen[3] | chosen[2], chosen[3] | chosen[1]};
   assign merge = |target;
-  assign buffered = changed & !(|direct);
+  assign buffered = changed & !(|direct) & !moved;
   assign load = {ENTRIES{buffered}} & (merge ? target : first_open);
   assign renew = load & {ENTRIES{!merge | allocated}};
-  assign cancel = {ENTRIES{invalidated}} & target;
+  assign cancel = {ENTRIES{invalidated | moved}} & target;
 
   // ENTRY REGISTERS
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -269,16 +282,26 @@ module slice_write_buffer (
 
   // WRITE EVENTS
   // Latencies are ranked before the late write enables select among them. A fresh record
-  // written over the waiting entry of its victim carries only its own descriptor.
+  // written over the waiting entry of its victim carries only its own descriptor. A way with
+  // nothing waiting takes only the S3 result, written directly or moved in, and a moved
+  // record keeps the latency of the entry it leaves behind.
   logic [3:0] latency [4];
   logic [3:0] latency_top;
   logic [3:0] latency_max;
+  logic [3:0] moved_latency;
+
+  always_comb begin
+    moved_latency = 4'd3;
+    for (int w = 0; w < 4; w++)
+      if (chosen[w] & entry_match[w])
+        moved_latency = match_latency[w];
+  end
 
   for (genvar w = 0; w < 4; w++) begin : g_latency
     logic [3:0] beaten;
 
-    assign latency[w] = (has_entry[w] & !(chosen[w] & allocated & result_first[w]))
-                      ? oldest_latency[w] : 4'd3;
+    assign latency[w] = !has_entry[w] ? moved_latency
+                      : (chosen[w] & allocated & result_first[w]) ? 4'd3 : oldest_latency[w];
 
     for (genvar v = 0; v < 4; v++) begin : g_rival
       if (v == w) begin : g_self

@@ -1181,7 +1181,9 @@ module flow_cache_tb;
     expect_slice(0, EVICT_SATURATION, 0, "EVICT_SATURATION");
     expect_slice(0, BUFFER_OVERFLOWS, 0, "BUFFER_OVERFLOWS");
     expect_slice(0, EVICT_FLUSH, 1, "EVICT_FLUSH");
-    expect_slice(0, MAX_WRITE_LATENCY, 5, "MAX_WRITE_LATENCY");
+    // A scanner operation on set 5 makes the next descriptor read the record's way as the result two
+    // ahead is written. That result moves to an invalid way, so every write has latency 3.
+    expect_slice(0, MAX_WRITE_LATENCY, 3, "MAX_WRITE_LATENCY");
     expect_slice(0, LATE_WRITES, 0, "LATE_WRITES");
     expect_slice(3, MISSES, 4, "MISSES");
     expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
@@ -1192,11 +1194,13 @@ module flow_cache_tb;
     // Hits to way 2 of seven full sets, two in three cycles, wait for the free cycles of the way, oldest first,
     // while hits to way 1 of another set are written in the same cycles with smaller latencies.
     // Reads are held so that a full eviction FIFO keeps the scanner out of the free cycles.
+    // Each resident's partial tag is its way, so a hit reads its own way and way 0, the way updated longest ago.
     new_epoch(1'b0);
     memory.ar_hold = 1'b1;
     for (int index = 0; index < 8; index++)
       for (int way = 0; way < 4; way++) begin
         resident[index][way] = flow(8'h80 + 4 * index, $urandom);
+        resident[index][way][9:8] = 2'(way);
         push(0, resident[index][way], 16'd64, 8'h10, 3);
       end
     for (int index = 0; index < 40; index++)
@@ -1211,13 +1215,14 @@ module flow_cache_tb;
       push(0, resident[7][1], 16'd64, 8'h10, 0, at + 11 + index + (index + 1) / 2);
     wait_sources();
     repeat (20) @(posedge clk);
-    // written in cycles g+4, 7, 10, 13, 16, 19, 22 with latencies 3, 5, 6, 8, 9, 11, 12
+    // The first hit to way 1 reads only ways 1 and 0, so way 2 is also free in cycle g+12, and the
+    // seven are written in cycles g+4, 7, 10, 12, 13, 16, 19 with latencies 3, 5, 6, 7, 6, 8, 9.
     reg_read(slice_register(0, MAX_WRITE_LATENCY), value);
-    if (value != 12)
-      complain($sformatf("seven hits to one way: MAX_WRITE_LATENCY %0d, expected 12", value));
+    if (value != 9)
+      complain($sformatf("seven hits to one way: MAX_WRITE_LATENCY %0d, expected 9", value));
     reg_read(slice_register(0, LATE_WRITES), value);
-    if (value - late_before != 4)
-      complain($sformatf("seven hits to one way: %0d cycles with a late write, expected 4", value - late_before));
+    if (value - late_before != 3)
+      complain($sformatf("seven hits to one way: %0d cycles with a late write, expected 3", value - late_before));
     close_accounts();
     print_slice_counts();
 
@@ -2450,26 +2455,41 @@ module flow_cache_tb;
       complain($sformatf("the sweep changed %0d times between merging and a new entry, expected once, from merging",
                          changes));
 
-    // One flow per queue entry in turn, each evicted by the next flow of a full set. Equal ages
-    // send every miss to the way of the newest record, so each flow leaves with 1 to 4 packets.
+    // One flow per queue entry in turn, each evicted by the next flow of a full set, so each flow
+    // leaves with 1 to 4 packets. Residents 0, 2 and 3 are hit after every new flow, which leaves
+    // that flow the way updated longest ago. Resident 0 is also hit before the first new flow, so
+    // the first victim is resident 1, not the resident allocated first.
     begin
+      logic [63:0] resident[4];
       logic [63:0] chain[2 * QUEUE_ENTRIES + 8];
+      logic [63:0] leaver[2 * QUEUE_ENTRIES + 8];       // evicted by chain[index]
       longint      evicted_at[2 * QUEUE_ENTRIES + 8];
       longint      start;
       longint      at;
       longint      fastest;
       longint      slowest;
       start = cycle + 10;
-      for (int index = 0; index < 4; index++)
-        push(3, set_flow(200), 16'd64, 8'h10, 0, start + index + index / 2);
+      foreach (resident[index]) begin
+        resident[index] = set_flow(200);
+        push(3, resident[index], 16'd64, 8'h10, 0, start + index + index / 2);
+      end
+      push(3, resident[0], 16'd64, 8'h10, 0, start + 7);
+      first_write_packets[resident[1]] = 1;
       at = start + 12;
       foreach (chain[index]) begin
+        int slot;
         chain[index] = set_flow(200);
+        leaver[index] = index == 0 ? resident[1] : chain[index - 1];
         evicted_at[index] = at;
         first_write_packets[chain[index]] = 1 + index % 4;
         push(3, chain[index], 16'(500 + index), 8'h10, 0, at);
-        for (int hit = 0; hit < index % 4; hit++)
-          push(3, chain[index], 16'(600 + hit), 8'h10, 0, at + 1 + hit + (hit + 1) / 2);
+        for (slot = 1; slot <= index % 4; slot++)
+          push(3, chain[index], 16'(600 + slot), 8'h10, 0, at + slot + slot / 2);
+        foreach (resident[way])
+          if (way != 1) begin
+            push(3, resident[way], 16'd64, 8'h10, 0, at + slot + slot / 2);
+            slot++;
+          end
         at += 9 + index % 4;
       end
       wait_sources();
@@ -2479,24 +2499,26 @@ module flow_cache_tb;
       slowest = 0;
       spacing[0] = 0;
       spacing[1] = 0;
-      for (int index = 0; index + 1 < $size(chain); index++) begin
+      foreach (leaver[index]) begin
         longint       line;
         logic [255:0] content;
+        longint       packets;
         longint       delay;
-        line = memory.line_of(chain[index]);
+        line = memory.line_of(leaver[index]);
         content = memory.line_at(line);
+        packets = index == 0 ? 1 : 1 + (index - 1) % 4;
         if (!line_reads.exists(line) || line_reads[line] != 1 || !line_writes.exists(line) || line_writes[line] != 1
-            || longint'(content[103:64]) != 1 + index % 4 || longint'(content[159:104]) != sent_bytes[chain[index]]) begin
+            || longint'(content[103:64]) != packets || longint'(content[159:104]) != sent_bytes[leaver[index]]) begin
           complain($sformatf("fresh entry %0d of flow %h: line read %0d and written %0d times, holds %0d packets and %0d bytes, expected %0d and %0d",
-                             index, chain[index], line_reads.exists(line) ? line_reads[line] : 0,
+                             index, leaver[index], line_reads.exists(line) ? line_reads[line] : 0,
                              line_writes.exists(line) ? line_writes[line] : 0, content[103:64], content[159:104],
-                             1 + index % 4, sent_bytes[chain[index]]));
+                             packets, sent_bytes[leaver[index]]));
           continue;
         end
-        delay = line_first_read[line] - evicted_at[index + 1];
+        delay = line_first_read[line] - evicted_at[index];
         fastest = delay < fastest ? delay : fastest;
         slowest = delay > slowest ? delay : slowest;
-        spacing[(evicted_at[index + 1] - release_edge) % 2]++;
+        spacing[(evicted_at[index] - release_edge) % 2]++;
       end
       // Only the slot phase may add a cycle, so every entry was drained in its earliest slot.
       $display("fresh entries: read %0d to %0d cycles after the evicting descriptor, %0d and %0d at each parity",
