@@ -501,6 +501,70 @@ registers dominate rather than the queue. The current top netlist has 33,852 cel
 a ceiling of 34,000 in the sign-off limits, 2,217 more than before the drain rule's
 per-entry line state and age order.
 
+The plan gave the top about 17,000 cells of its own. A trial synthesis that keeps each
+module (``make top-units``, slow corner, slices as black boxes, at commit ``3c06384``'s RTL)
+gives 33,692 cells, against 33,926 for the flat netlist, so we plan the top at 34,000
+cells. The table gives each unit and what makes it large.
+
+.. list-table:: Trial synthesis of the top by unit
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flip-flops
+     - What dominates
+   * - ``top_queue``
+     - 1
+     - 12,937
+     - 2,404
+     - 16 entries of fingerprint (64 bits), line index (24), holder and partial count,
+       each compared with the waiting partial in one cycle, the per-entry in-flight state
+       and age order of the drain rule, and the record adders of the merge
+   * - ``top_counter``
+     - 55
+     - 6,973
+     - 1,760
+     - one 32-bit counter per event and slice, each with its own increment and read port
+       on the ring
+   * - ``top_engine``
+     - 1
+     - 6,552
+     - 4,398
+     - the in-flight line table (2 x 64 line indices of 24 bits, 3,072 flip-flops) and
+       the state of 64 read and 64 write IDs
+   * - ``top_skid_buffer``
+     - 4
+     - 2,220
+     - 1,100
+     - two 138-bit places per slice, at each end of the eviction buses
+   * - ``top_registers``
+     - 1
+     - 2,137
+     - 569
+     - the read selection over the counters and the configuration registers
+   * - ``flow_cache``
+     - 1
+     - 1,871
+     - 69
+     - the arbiter's selection of the four eviction buses, stamp widening and glue
+   * - ``line_buffer_ram``, ``queue_ram``
+     - 2
+     - 590
+     - 0
+     - wrappers: write-data selection and bit enables around the macros
+   * - ring node, synchronizers, clock gates, arbiter
+     - 16
+     - 412
+     - 146
+     - ring node shift registers and the synchronizers
+
+The plan counted about 7,000 flip-flops for the top. The netlist has 10,446, of which the
+in-flight line table holds 3,072 and the counters 1,760, and the queue's compares and
+merge adders add about 10,000 cells of logic beyond its flip-flops. The sign-off limits'
+ceiling of 34,000 cells for the top's own logic still holds. Nothing was removed to reach
+the old estimate, because each unit serves a stated function.
+
 The tolerated burst at 16 entries:
 
 - All four slices evicting new flows at the arbiter's rate of one per cycle: the queue gains
