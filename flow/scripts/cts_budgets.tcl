@@ -52,6 +52,29 @@ foreach net [$block getNets] {
   lappend leaves [list $driver $root]
 }
 
+# The cell that feeds a leaf buffer, and its drive strength from the master's name
+proc leaf_feeder {leaf} {
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc drive_strength {inst} {
+  if {[regexp {x(\d+)} [[$inst getMaster] getName] -> strength]} {
+    return $strength
+  }
+  return 0
+}
+
+# The twin loads the leaf's feeder as much as the leaf does. The tree builder sized the
+# feeders of the ungated leaves for one buffer, often a BUFx2, and the twin then slowed the
+# scanner's registers on such a leaf to 54 ps after the port registers' mean, past the port
+# skew limit. A weak feeder therefore becomes a BUFx6f.
+set feeder_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+
 set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry name clock
@@ -81,6 +104,11 @@ foreach entry $::macro_clock_pins {
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   puts "cts_budgets: $name on [$buffer getName], beside [$leaf getName]"
+  set feeder [leaf_feeder $leaf]
+  if {$feeder ne "" && [drive_strength $feeder] < 6} {
+    puts "cts_budgets: [$feeder getName] from [[$feeder getMaster] getName] to [$feeder_master getName]"
+    $feeder swapMaster $feeder_master
+  }
   incr index
 }
 global_connect
