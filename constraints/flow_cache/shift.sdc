@@ -21,11 +21,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
-# The slices' timing views are written with the slice's own derates already in every arc,
-# so the top applies none of its own to them, which would count the 5% twice.
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */flow_slice]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells */flow_slice]
-
 # MODE
 # Shift holds the scan enable high, which also opens every clock gate, and test_mode hands both
 # reset pins straight to the logic
