@@ -261,6 +261,10 @@ and top-21, on one placement).
 - After the tree the functional constraints are read again with ``clock_tree_built`` set, so
   that the port delays count from the registers' mean arrival, and setup and hold are
   repaired with both corners loaded: setup at the slow corner, hold at the fast one.
+- Before any repair the top's 24 chains are put in order of their clock leaves
+  (``scan_order.tcl``, as in the slice). Stitched by place, 8,285 of the chains' stages
+  crossed from one leaf to another and 4,034 of them were padded for hold; in order of
+  leaves 1,225 stages cross, and the buffers on SI pins fell from 6,668 to 802.
 - Shift-mode hold is repaired in a session of its own (``top_shift_hold.tcl``) so that the
   functional constraints that the later stages read stay as they are. ``scan_en`` is
   released rather than held at 1, since the timer passes no clock edge through a clock gate
@@ -375,6 +379,12 @@ or M7 (vertical), and the eviction buses of the end slices cross slices 1 and 2 
   are repaired once more on extracted wires at both corners (``tools/finish_route.tcl``).
   The repairs before routing go by estimates, which read the top's tree 34 to 46 ps later
   than the extracted wires do (runs top-14 and top-20).
+- Global routing repairs setup only. Its estimates put the top's deep clock branches about
+  40 ps late at the fast corner and the slices' short clock feeds only 8 to 16 ps late, so a
+  hold repair there padded the slices' eviction outputs into the eviction buffers with 4,077
+  buffers, of which the extracted wires needed almost none (479 endpoints under zero on the
+  estimates, 2 once extracted, worst +3.3 ps). Hold is left to the repair after the tree and
+  to the one on extracted wires, and the hold buffers of the top fell from 6,583 to 3,339.
 - The repair on extracted wires keeps a slew margin of 5%, because six scan enable pins
   ended 0.6 ps over the 320 ps limit once extracted (run top-22). The margin stands in this
   repair alone. With it in every repair (run top-23) a gated clock branch of the AXI write
