@@ -277,10 +277,20 @@ described with the tools in ``tools/README.rst``.
      - 274
      - 2,871
      - met by 3 ps
+   * - narrowed reads (``239fd23``)
+     - 24,639
+     - 8,281
+     - 274
+     - 4,344
+     - met by 3 ps
 
 Cell counts include the four macros. The estimate is the synthesis tool's own, with
 wires and clock tree. The plan expected 23,000 cells per slice. The first synthesis came out
-at 19,200, 17% fewer, with no function cut and no cells added.
+at 19,200, 17% fewer, with no function cut and no cells added. The narrowed reads add the
+partial tags and the update order (3,584 flip-flops under the sets' existing clock gates)
+and their reads, and take the slice to 24,639 cells. Synthesis leaves the buffer trees of 18
+nets that each load up to 256 register pins to layout (its note FLOW-045), so layout adds
+more repair buffers than before.
 
 Layout flow
 -----------
@@ -487,7 +497,9 @@ Routed slice
 ~~~~~~~~~~~~
 
 Runs 16 and 23 took the placement to GDS. Run 23 added the output buffers and the chain
-ends beside them, and is the final slice. The figures are from
+ends beside them, and was the final slice of the first RTL freeze. Run clean-2 is the slice
+with narrowed reads, built and signed off by one ``make signoff`` from a clean checkout, and
+is the final slice now. The figures are from
 ``signoff run signoff/flow_slice.toml`` on the final DEF, with extracted parasitics, the
 slow corner for setup and the fast corner for hold. Cells exclude macros, taps and
 fillers.
@@ -519,13 +531,69 @@ fillers.
      - 24,000
      - 3,779
      - 0.29%
+   * - clean-2
+     - +45.4
+     - +10.6
+     - +5,389
+     - 32.4, 10.8
+     - 31,673
+     - 5,623
+     - 0.34%
 
 In the slow view of run 23, at the 10 fF load of the port budgets, the arc from ``clk``
 to each ``scan_out`` takes 500 to 503 ps with 27 ps of slew (run 16: up to 686 ps and
 527 ps). Every output leaves with at most 30.4 ps of slew, from a buffer within 2.4 um of
 its pin. Detailed routing left no marker, and antenna checks found nothing. Utilization
 rose from 53.0% at the floorplan to 55.5% with the tree, the repair and output buffers and
-the spares.
+the spares. With the narrowed reads (run clean-2) the fixed outline holds 58.6% at the
+floorplan by the flow's count and 66.6% once routed, by sign-off's count, and the slice
+routes with no marker.
+
+Placed cells by the step that made them, in the final DEF of run clean-2
+(``scripts/cell_overhead.py``, which sorts instances by the names that the flow's steps
+give them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Share of placed
+   * - logic from synthesis (of 24,635 synthesized)
+     - 23,841
+     - 69.7%
+   * - setup repair (4,118 rebuffered, 623 remapped)
+     - 4,741
+     - 13.9%
+   * - taps and end caps
+     - 2,540
+     - 7.4%
+   * - hold repair
+     - 1,719
+     - 5.0%
+   * - clock tree
+     - 738
+     - 2.2%
+   * - port buffers
+     - 320
+     - 0.9%
+   * - slew, capacitance and length repair
+     - 246
+     - 0.7%
+   * - spares and their ties
+     - 68
+     - 0.2%
+   * - placed without fill
+     - 34,213
+     - 100%
+
+Setup repair is the largest class. Synthesis leaves the buffer trees of 18 nets that each
+load up to 256 register pins to layout (its note FLOW-045), among them the set selects of
+the partial tags and the update order, and the placement repairs build and rebuild them.
+We did not split the class into those trees and the rest. The hold buffers were 2,001 on
+the first RTL before the chains were put in order of their clock leaves, and 986 after;
+with the narrowed reads they end on flop D pins (667 chains), other logic (386), SI pins
+(318) and the macros' write data (314), which need about 50 ps of hold by their Liberty.
 
 Sign-off
 --------
@@ -549,9 +617,9 @@ that it extracts itself. The whole run on run 23 with ``--record`` ended SIGNOFF
 - Configuration: ``desc_data[88]`` to ``desc_data[95]`` stand under ``[[allow]]`` as
   unread inputs, since the specification reserves them.
 
-The static drop is 2.04 mV (0.29%) on VDD and 1.61 mV (0.23%) on VSS against the slice's
-share of 1.0%, at 27.9 mW of workload power, fed over the 27 VDD and 28 VSS strap pins on
-M5.
+The static drop of run 23 is 2.04 mV (0.29%) on VDD and 1.61 mV (0.23%) on VSS against the
+slice's share of 1.0%, at 27.9 mW of workload power, fed over the 27 VDD and 28 VSS strap
+pins on M5. Run clean-2 reads 0.34% at 29.7 mW.
 
 Open points
 -----------
@@ -559,17 +627,10 @@ Open points
 - The outer channels hold little logic, because the write data and addresses of ways 0
   and 3 come from the shared S3 logic in the middle. Those wires run about 55 um, and
   were the worst paths before setup repair.
-- The worst setup path of the routed slice (+60.4 ps) runs inside S3, from
-  ``u_update.s3_way[1]`` to ``u_update.event_aging``. The late change adds a term to the S3
-  loop, and its margin after the ECO must be judged again.
-- Hold at the fast corner is +7.0 ps, from ``scan_in[3]`` to the SI pin of the first flop
-  of chain 3, under the 10 ps that repair keeps in hand. The top's flat timing reads the
-  slice's registers 4 to 6 ps worse than the slice alone.
-- The end flops of the chains take the clock about 30 ps after the mean. A leaf of their
-  own, fed from higher in the tree, would add that to the 57 ps left on the scan output
-  arcs.
-- The supply rails and straps reach 9 nm past the outline at the north and south edges,
-  since the core equals the die.
-- Hold repair inserted 1,754 buffers at the clock tree stage of run 16, mostly behind
-  inputs whose minimum delay is 0 from the mean clock arrival. A minimum budget from the top's real clock to
-  output would save most of them.
+- The late change adds a term at ``close_record``, which synthesis keeps as a net of its
+  own; the placed slice of the narrowed reads has +143 ps on the worst path through it.
+- Hold at the fast corner is +10.6 ps in run clean-2, against the 10 ps that repair keeps in
+  hand. The top's flat timing reads the slice's registers 4 to 6 ps worse than the slice
+  alone.
+- The slice fills 66.6% of its fixed outline once routed, against the requirement's 53% at
+  RTL freeze, and the miss is listed (``slice_utilization``).
