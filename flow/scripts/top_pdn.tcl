@@ -35,7 +35,10 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m
 
 # The bumps feed one M9 strap of each rail in every 21.6 um, VSS at x = 4.0 and VDD at
 # x = 6.0 (modulo 21.6), so the M9 pairs repeat every 7.2 um with those points on them.
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 7.2 -offset 3.5
+# With the slices of the narrowed reads the drop on VSS reached 1.52% beside the queue
+# macros, 15 um from the nearest VSS bump, against the top's 1.5%, so the straps are
+# 2.6 um wide rather than 2.0; both bump points still lie on their straps.
+add_pdn_stripe -grid top -layer M9 -width 2.6 -spacing 1.0 -pitch 7.2 -offset 3.5
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
