@@ -185,6 +185,97 @@ off-chip line, an export record, ``DROPPED_PACKETS``, or a line whose write was 
 an error. After a flush, with the queue and engine idle, the first two are empty and the
 balance closes exactly, in packets and in bytes.
 
+End of flow (revised revision)
+------------------------------
+
+The revised revision adds one rule to the slice, and the base revision goes without it. A
+descriptor whose flags carry FIN (bit 80) or RST (bit 82) closes its record. The descriptor
+is applied as any other, as a hit or as a new record, and its updated record then leaves the
+slice in the same operation, instead of waiting for the scanner. No port or register is
+added, and ``ID`` reads the same in both revisions.
+
+What the ports and registers show for a closed record:
+
+- The partial has cause 1 (aging), and its flag union holds the FIN or RST of the closing
+  descriptor. ``event_aging`` pulses in the cycle of that descriptor's ``event_descriptor``
+  and ``event_hit`` or ``event_miss``, so ``EVICT_AGING`` counts closed records together
+  with the scanner's aging evictions. ``EVICT_SATURATION`` and ``EVICT_CAPACITY`` do not
+  count them.
+- The record is not written, and no ``event_write`` carries it. On a hit its way becomes
+  invalid, as after a saturation, and a waiting write of that set and way is removed. The
+  update order of the set is not changed.
+- Closing takes precedence over saturation. A descriptor that both closes and saturates its
+  record gives one eviction with cause aging, counted in ``EVICT_AGING`` only.
+- A later descriptor of the same flow misses and starts a new record, which is allocated
+  by the usual rule (first invalid way from fingerprint 1:0 upward).
+
+The outcome where a closing descriptor meets other requests is given below. "Closed" means
+the record leaves as stated above. Spacings are counted in cycles between the two
+descriptors, and every rule holds at spacings 1 to 4 as at any larger one, because a
+descriptor always sees the result of every earlier descriptor of its slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Situation
+     - Outcome
+   * - FIN or RST on a new flow, set with an invalid way
+     - miss; the one-packet record is closed; nothing is allocated and the set is
+       unchanged
+   * - FIN or RST on a new flow, full set
+     - miss; the one-packet record is closed; no capacity eviction is made, and the set,
+       its records and its update order are unchanged, as for an overflowing miss
+   * - FIN or RST on a hit
+     - hit; the record with every packet, this one included, is closed and its way becomes
+       invalid
+   * - FIN or RST on the descriptor that saturates the record
+     - hit; the record is closed with cause aging; no ``event_saturation``
+   * - A descriptor of the flow, then FIN or RST of it
+     - both hit; the closed record holds both packets
+   * - FIN or RST on a hit, then a descriptor of the same flow
+     - the second misses and allocates a new one-packet record; in a full set it takes the
+       freed way and no capacity eviction is made
+   * - FIN or RST on a hit, then FIN or RST of the same flow
+     - the second misses, and its one-packet record is closed
+   * - FIN or RST on a new flow in a full set, then a descriptor of that flow or of another
+       new flow of the set
+     - the second misses and evicts the way updated longest ago with cause capacity, the
+       same record that it would have evicted without the first
+   * - FIN or RST on a new flow, then FIN or RST of that flow
+     - both miss, and each one-packet record is closed
+   * - FIN or RST on a hit, then a new flow of the set
+     - the new flow allocates; in a full set it takes the freed way and no capacity
+       eviction is made
+   * - FIN or RST during a flush, on a record that the flush has not reached
+     - the record is closed with cause aging, and the flush later finds its way invalid, so
+       it leaves once
+   * - FIN or RST during a flush, on a flow whose record the flush has evicted
+     - miss; the one-packet record is closed, so that flow leaves twice, with cause flush
+       and then with cause aging
+   * - FIN or RST one ahead of the scanner's operation on the record
+     - the descriptor closes the record, and the scanner finds the way invalid and evicts
+       nothing
+   * - FIN or RST behind the scanner's operation that evicts the record
+     - the scanner evicts the record with cause aging; the descriptor misses and its
+       one-packet record is closed
+   * - FIN or RST with the write buffer full
+     - the closed record needs no write, so it never overflows: no ``event_overflow`` and
+       no count in ``BUFFER_OVERFLOWS``; a hit still frees its way, and a miss leaves the
+       set unchanged
+   * - FIN or RST with the eviction FIFO full
+     - the closed record is dropped and counted as today: ``event_drop`` with
+       ``drop_packets`` and ``drop_bytes``, ``DROPS``, ``DROPPED_PACKETS`` and
+       ``DROPPED_BYTES``; ``event_aging`` still pulses, so ``EVICT_AGING`` counts the
+       dropped record; a hit's way is freed all the same
+
+Two rules of the slice read differently in the revised revision. A closed record is an
+eviction that a descriptor forces, so it can meet a full FIFO and be dropped, and only the
+scanner's aging and flush evictions are never dropped. A closing descriptor and a scanner
+operation on the same record are ordered like two descriptors, so the record leaves exactly
+once. At the slice's port the two aging evictions differ only in that a closed record's
+``event_aging`` comes with ``event_descriptor``. The balance of packets and bytes holds as
+in the base revision.
+
 Partial record (slice to top)
 -----------------------------
 

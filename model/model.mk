@@ -49,3 +49,16 @@ slice-vectors:
 	    || { echo "slice-vectors: tests/cases/$$name differs from the model's vectors" >&2; status=1; }; \
 	done; \
 	exit $$status
+
+# REVISED SLICE VECTORS
+# The revised revision, with the late change, keeps its vectors out of tests/cases. They
+# are written under tests/cases of a folder of their own, where the slice testbench finds
+# them when it runs from that folder.
+SLICE_REVISED_VECTORS ?= $(BUILD)/model/slice_vectors_revised
+
+.PHONY: slice-vectors-revised
+
+slice-vectors-revised:
+	rm -rf $(SLICE_REVISED_VECTORS)
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/slice_vectors.py --end-of-flow \
+	  --out $(SLICE_REVISED_VECTORS)/tests/cases --verbose

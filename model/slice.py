@@ -1,7 +1,7 @@
 from collections import deque
 
-from fields import (AGING, BYTES_LIMIT, CAPACITY, FIRST_SEEN_LIMIT, FLUSH, MASK16,
-                    PACKETS_LIMIT, SATURATION, ModelError)
+from fields import (AGING, BYTES_LIMIT, CAPACITY, FIN, FIRST_SEEN_LIMIT, FLUSH, MASK16,
+                    PACKETS_LIMIT, RST, SATURATION, ModelError)
 
 SETS = 256
 WAYS = 4
@@ -87,14 +87,18 @@ class FlowSlice:
     once go to an invalid way of its set whose macro is free, and needs partial_bits. The
     defaults are the specified scheme. FlowSlice(index, partial_bits=None, relocate=False)
     is the earlier scheme, with full reads and the victim by last-seen age.
+
+    end_of_flow adds the late change of the revised revision: a descriptor with FIN or RST
+    closes its record after the update, and the record leaves with cause aging.
     """
 
-    def __init__(self, index, partial_bits=2, relocate=True):
+    def __init__(self, index, partial_bits=2, relocate=True, end_of_flow=False):
         if relocate and partial_bits is None:
             raise ValueError("relocation needs partial_bits")
         self.index = index
         self.partial_bits = partial_bits
         self.relocate = relocate
+        self.end_of_flow = end_of_flow
         self.reset_registered = 0
         self.clear()
 
@@ -302,7 +306,7 @@ class FlowSlice:
             if held < FIFO_DEPTH:
                 self.next_push.append(partial)
                 held += 1
-            elif partial.cause in (AGING, FLUSH):
+            elif op.kind != DESCRIPTOR:
                 raise ModelError(f"slice {self.index}: scanner eviction found the FIFO full in cycle {cycle}")
             else:
                 events["drop"] = 1
@@ -338,18 +342,24 @@ class FlowSlice:
             record = [op.tag, op.now, op.now, 1, op.length, op.flags]
             fresh = True
 
+        closing = self.end_of_flow and bool(op.flags & (FIN | RST))
+
         # A narrowed read must still have fetched the hit or the victim, unless an operation
         # one or two ahead forwards it
-        if self.partial_bits is not None and (not fresh or victim is not None):
+        if self.partial_bits is not None and (not fresh or (victim is not None and not closing)):
             if not op.reads[way] and (op.set, way) not in self.recent[0] | self.recent[1]:
                 raise ModelError(f"slice {self.index}: set {op.set:#04x} way {way} used in S3 in "
                                  f"cycle {cycle} but not read in S1")
 
-        # A saturated record leaves at once, and its way is not written
-        if record[PACKETS] >= PACKETS_LIMIT or record[BYTES] > BYTES_LIMIT:
+        # A saturated or closed record leaves at once, and its way is not written. Closing
+        # takes precedence, so a saturating FIN leaves as aging, and a closed miss leaves
+        # the set as it was, as an overflowing miss does.
+        if closing or record[PACKETS] >= PACKETS_LIMIT or record[BYTES] > BYTES_LIMIT:
+            evictions.append(Partial(op.set, record, AGING if closing else SATURATION))
+            events["aging" if closing else "saturation"] = 1
+            if fresh:
+                return
             records[base + way] = None
-            evictions.append(Partial(op.set, record, SATURATION))
-            events["saturation"] = 1
             self.remove_entry(op.set, way, written)
             return
 

@@ -39,7 +39,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fields import AGING, CAPACITY, FLUSH, PACKETS_LIMIT, SATURATION  # noqa: E402
+from fields import AGING, CAPACITY, FIN, FLUSH, PACKETS_LIMIT, RST, SATURATION  # noqa: E402
 from slice import (AGING_SCAN, BUFFER_ENTRIES, BYTES, DESCRIPTOR, EVENTS, FIRST, FLAGS,  # noqa: E402
                    FLUSH_SCAN, LAST, LATENCY_DIRECT, PACKETS, TAG, WAYS, FlowSlice, Partial)
 
@@ -71,8 +71,10 @@ class Flow:
 class Stimulus:
     """Inputs of one case, cycle by cycle."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, end_of_flow=False):
         self.rng = random.Random(seed)
+        self.end_of_flow = end_of_flow
+        self.keep_open = False              # strips FIN and RST from the flows' descriptors
         self.rows = []
         self.now = self.rng.getrandbits(16)
         self.tick = 1                       # cycles per step of now
@@ -80,7 +82,7 @@ class Stimulus:
         self.aging_timeout = 0xFFFF
         self.ready = self.ready_pattern("open")
         self.ready_ahead = []
-        self.model = FlowSlice(0)           # follows the rows, for stimulus timed on its state
+        self.model = FlowSlice(0, end_of_flow=end_of_flow)   # follows the rows
         self.rst_n = 0
         for _ in range(RESET_CYCLES):
             self.cycle()
@@ -134,7 +136,11 @@ class Stimulus:
             evict_ready=self.ready_ahead[ahead],
         )
 
-    def cycle(self, descriptor=None, flush=False, rst_n=None):
+    def cycle(self, descriptor=None, flush=False, rst_n=None, closing=0):
+        if descriptor is not None and self.keep_open:
+            descriptor &= ~((FIN | RST) << 80)
+        if closing:
+            descriptor |= closing << 80
         row = self.row(descriptor, flush, rst_n)
         self.now = row["now"]
         self.ready_ahead.pop(0)
@@ -476,9 +482,10 @@ def describe(partial):
 class Outcome:
     """What the ports showed over a case, with the checks on it."""
 
-    def __init__(self, rows, outputs):
+    def __init__(self, rows, outputs, end_of_flow=False):
         self.rows = rows
         self.outputs = outputs
+        self.end_of_flow = end_of_flow
         self.failures = []
         self.evicted = {}               # cycle of an eviction event: the record taken at the port
         self.drops = {}                 # cycle of a drop: packets and bytes
@@ -493,10 +500,12 @@ class Outcome:
             if output["event_drop"]:
                 self.drops[cycle] = (output["drop_packets"], output["drop_bytes"])
                 scanner = [name for name in causes if name in ("aging", "flush")]
-                if scanner:
+                if end_of_flow and output["event_descriptor"] and scanner == ["aging"]:
+                    pass
+                elif scanner:
                     self.fail(cycle, f"the {scanner[0]} eviction was dropped")
                 elif not causes:
-                    self.fail(cycle, "a drop that no capacity or saturation event counts")
+                    self.fail(cycle, "a drop that no eviction event counts")
             elif causes:
                 pushed.append((cycle, causes[0]))
             if output["evict_valid"] and row["evict_ready"]:
@@ -570,8 +579,8 @@ class Outcome:
                            f"and {dropped[0]} and {dropped[1]} were dropped")
 
 
-def judge(name, rows, outputs, checks):
-    outcome = Outcome(rows, outputs)
+def judge(name, rows, outputs, checks, end_of_flow=False):
+    outcome = Outcome(rows, outputs, end_of_flow)
     for check in checks:
         check(outcome)
     outcome.balance()
@@ -1527,11 +1536,334 @@ CASES = {
     "relocate": (2111, case_relocate),
 }
 
+# Case: the late change, FIN or RST against every other request
+def present_closing(stimulus, flow, flags=FIN):
+    """A descriptor of `flow` that carries `flags`; returns the cycle."""
+    stimulus.cycle(flow.descriptor(stimulus.rng), closing=flags)
+    return len(stimulus.rows)
+
+
+def full_set(stimulus, set_index, partial=None):
+    """Four flows in the set, touched again in a random order; returns them oldest first
+    and the cycle of each allocation."""
+    rng = stimulus.rng
+    flows = [Flow(rng, set_index, partial=partial) for _ in range(WAYS)]
+    allocated = fill(stimulus, flows)
+    order = rng.sample(flows, WAYS)
+    touch(stimulus, order)
+    stimulus.idle(3)
+    require(holds(stimulus, set_index, flows), f"set {set_index:02x} is not full")
+    return order, allocated
+
+
+def evictions_of(outcome, flow):
+    return [partial.packed() for partial in outcome.evicted.values()
+            if partial.fingerprint == fingerprint(flow)]
+
+
+# First and second descriptor of each pair: the resident flow F, a new flow N of the set or
+# a second new flow G, and whether each carries the closing flags
+PAIRS = {
+    "close_then_same": (("F", True), ("F", False)),
+    "same_then_close": (("F", False), ("F", True)),
+    "close_twice": (("F", True), ("F", True)),
+    "new_close_then_same": (("N", True), ("N", False)),
+    "new_close_twice": (("N", True), ("N", True)),
+    "close_then_new": (("F", True), ("G", False)),
+    "new_close_then_new": (("N", True), ("G", False)),
+}
+
+
+def closing_pair(stimulus, set_index, pair, spacing, flags):
+    """Two descriptors of one flow or one set, `spacing` cycles apart, in a full set."""
+    rng = stimulus.rng
+    order, allocated = full_set(stimulus, set_index)
+    flows = {"F": order[1], "N": Flow(rng, set_index), "G": Flow(rng, set_index)}
+    (first, first_closes), (second, second_closes) = PAIRS[pair]
+    start = len(stimulus.rows) + 1
+    for offset in range(spacing + 1):
+        if offset in (0, spacing):
+            name, closes = (first, first_closes) if offset == 0 else (second, second_closes)
+            present_closing(stimulus, flows[name], flags if closes else 0)
+        else:
+            present(stimulus)
+    stimulus.idle(6)
+    later = [present(stimulus, flow) for flow in order[2:]]
+    stimulus.idle(4)
+
+    def check(outcome):
+        rows = outcome.rows
+        second_cycle = start + spacing
+        resident, new_flow = flows["F"], flows["N"]
+        oldest = flow_record(rows, order[0], allocated[order[0]], start - 1, CAPACITY)
+        if first == "F" and first_closes:
+            outcome.expect(start, "hit", "aging",
+                           record=flow_record(rows, resident, allocated[resident], start, AGING))
+        elif first == "F":
+            outcome.expect(start, "hit")
+        else:
+            outcome.expect(start, "miss", "aging",
+                           record=flow_record(rows, new_flow, start, start, AGING))
+
+        # A closed record frees its way, and a closed miss leaves the set as it was
+        if pair == "same_then_close":
+            outcome.expect(second_cycle, "hit", "aging", record=flow_record(
+                rows, resident, allocated[resident], second_cycle, AGING))
+        elif second_closes:
+            outcome.expect(second_cycle, "miss", "aging", record=flow_record(
+                rows, flows[second], second_cycle, second_cycle, AGING))
+        elif first == "F":
+            outcome.expect(second_cycle, "miss")
+        else:
+            outcome.expect(second_cycle, "miss", "capacity", record=oldest)
+        for cycle in later:
+            outcome.expect(cycle, "hit")
+    return [check]
+
+
+def closing_saturation(stimulus, set_index, flags):
+    """The descriptor that saturates a record on bytes also carries FIN or RST. The record
+    leaves as aging, and a new flow takes its way without a capacity eviction."""
+    rng = stimulus.rng
+    saturating, packets = saturating_flow(stimulus, set_index, False)
+    others = [Flow(rng, set_index) for _ in range(3)]
+    allocated = fill(stimulus, [saturating] + others)
+    for _ in range(packets - 1):
+        present(stimulus, saturating)
+    stimulus.idle(3)
+    way = resident(stimulus, set_index).index(saturating.tag)
+    require(stimulus.model.records[WAYS * set_index + way][PACKETS] == packets,
+            f"the saturating flow of set {set_index:02x} is not at {packets} packets")
+    last = present_closing(stimulus, saturating, flags)
+    stimulus.idle(4)
+    taker = present(stimulus, Flow(rng, set_index))
+    stimulus.idle(4)
+
+    def check(outcome):
+        record = flow_record(outcome.rows, saturating, allocated[saturating], last, AGING)
+        require(record.bytes > 983_040, "the closing descriptor does not saturate the record")
+        outcome.expect(last, "hit", "aging", record=record)
+        outcome.expect(taker, "miss")
+    return [check]
+
+
+def closing_buffer_full(stimulus, residents, allocated, hammer, target):
+    """FIN on a new flow, then FIN on a hit, each behind eight hits that fill the buffer.
+    Neither overflows. The new flow leaves the set as it was, and the hit frees its way."""
+    rng = stimulus.rng
+    order = rng.sample(residents[target], 4)
+    touch(stimulus, order)
+    stimulus.idle(4)
+    model = stimulus.model
+    flow, new_flow = order[1], Flow(rng, target, partial=0)
+    checks = []
+    cycles = {}
+    hammer_cycles = []
+    for name, closing in (("miss", new_flow), ("hit", flow)):
+        hammer_cycles += [present(stimulus, hammer_flow) for hammer_flow in hammer]
+        cycles[name] = present_closing(stimulus, closing, FIN | RST if name == "miss" else RST)
+        hammer_cycles += [present(stimulus, hammer_flow) for hammer_flow in hammer[:2]]
+        require(len(model.buffer) == BUFFER_ENTRIES and model.s3.cycle == cycles[name],
+                f"the buffer is not full when the closing {name} reaches S3")
+        stimulus.idle(20)
+    again = present(stimulus, new_flow)
+    stimulus.idle(2)
+    later = [present(stimulus, later_flow) for later_flow in order[2:]]
+    stimulus.idle(10)
+
+    def check(outcome):
+        rows = outcome.rows
+        for cycle in hammer_cycles + later:
+            outcome.expect(cycle, "hit")
+        outcome.expect(cycles["hit"], "hit", "aging",
+                       record=flow_record(rows, flow, allocated[flow], cycles["hit"], AGING))
+        outcome.expect(cycles["miss"], "miss", "aging",
+                       record=flow_record(rows, new_flow, cycles["miss"], cycles["miss"], AGING))
+
+        # The freed way takes the new flow, so no capacity eviction
+        outcome.expect(again, "miss")
+    checks.append(check)
+    return checks
+
+
+def closing_fifo_full(stimulus, pool):
+    """With the port stalled, four capacity evictions fill the FIFO. A closing hit and a
+    closing miss are then dropped and counted as aging, and the hit's way is still freed."""
+    rng = stimulus.rng
+    model = stimulus.model
+    chosen = [pool.pop() for _ in range(6)]
+    sets = {set_index: full_set(stimulus, set_index) for set_index in chosen}
+    fillers, (hit_set, miss_set) = list(sets)[:4], list(sets)[4:]
+    hold_port(stimulus, 0)
+    filling = [present(stimulus, Flow(rng, set_index)) for set_index in fillers]
+    stimulus.idle(8)
+    require(len(model.fifo) == 4, "the FIFO is not full")
+    hit_order, hit_allocated = sets[hit_set]
+    flow, new_flow = hit_order[2], Flow(rng, miss_set)
+    hit_cycle = present_closing(stimulus, flow, FIN)
+    miss_cycle = present_closing(stimulus, new_flow, RST)
+    stimulus.idle(6)
+    stimulus.set_ready("open")
+    stimulus.idle(12)
+    taker = present(stimulus, Flow(rng, hit_set))
+    stimulus.idle(4)
+
+    def check(outcome):
+        rows = outcome.rows
+        for cycle, set_index in zip(filling, fillers):
+            order, allocated = sets[set_index]
+            oldest = flow_record(rows, order[0], allocated[order[0]], cycle - 1, CAPACITY)
+            outcome.expect(cycle, "miss", "capacity", record=oldest)
+        outcome.expect(hit_cycle, "hit", "aging", "drop",
+                       dropped=flow_record(rows, flow, hit_allocated[flow], hit_cycle, AGING))
+        outcome.expect(miss_cycle, "miss", "aging", "drop",
+                       dropped=flow_record(rows, new_flow, miss_cycle, miss_cycle, AGING))
+        outcome.expect(taker, "miss")
+    return [check]
+
+
+def closing_flush(stimulus, passed_set, ahead_set):
+    """FIN during a flush: on a flow whose record the flush has already evicted, and on one
+    that the flush has not reached. Each leaves exactly as stated, and the second flow's
+    record is not flushed again."""
+    rng = stimulus.rng
+    model = stimulus.model
+    passed, ahead = Flow(rng, passed_set), Flow(rng, ahead_set)
+    allocated = fill(stimulus, [passed, ahead])
+    start = present(stimulus, flush=True)
+    for _ in range(1100):
+        if model.flush_pointer > WAYS * passed_set + WAYS:
+            break
+        stimulus.cycle()
+    require(model.flush_active and model.records[WAYS * passed_set + (passed_set & 3)] is None,
+            "the flush has not passed the first set")
+    passed_cycle = present_closing(stimulus, passed, FIN)
+    ahead_cycle = present_closing(stimulus, ahead, RST)
+    require(model.flush_active and model.flush_pointer < WAYS * ahead_set,
+            "the flush has passed the second set")
+    while model.flush_busy:
+        stimulus.cycle()
+    stimulus.idle(4)
+
+    def check(outcome):
+        rows = outcome.rows
+        outcome.expect(passed_cycle, "miss", "aging",
+                       record=flow_record(rows, passed, passed_cycle, passed_cycle, AGING))
+        outcome.expect(ahead_cycle, "hit", "aging",
+                       record=flow_record(rows, ahead, allocated[ahead], ahead_cycle, AGING))
+        flushed = flow_record(rows, passed, allocated[passed], start, FLUSH)
+        closed = flow_record(rows, passed, passed_cycle, passed_cycle, AGING)
+        if evictions_of(outcome, passed) != [flushed.packed(), closed.packed()]:
+            outcome.fail(ahead_cycle, f"flow {fingerprint(passed):x} does not leave once by the "
+                                      f"flush and once closed")
+        closed = flow_record(rows, ahead, allocated[ahead], ahead_cycle, AGING)
+        if evictions_of(outcome, ahead) != [closed.packed()]:
+            outcome.fail(ahead_cycle, f"flow {fingerprint(ahead):x} does not leave once, closed")
+    return [check]
+
+
+def closing_aging(stimulus, pool):
+    """FIN on an aged record one cycle ahead of the scanner's operation on it, and one
+    cycle behind. Ahead, the descriptor closes the record and the scanner finds the way
+    invalid. Behind, the scanner evicts the record and the descriptor closes a new one."""
+    rng = stimulus.rng
+    model = stimulus.model
+
+    # Two unused sets a little ahead of the aging pointer, in the order that it visits them
+    # and far enough apart for the first variant to end before the second record
+    pointer_set = stimulus.scan_pointer() // WAYS
+    ahead = sorted((set_index - pointer_set) % 256 for set_index in pool if
+                   12 <= (set_index - pointer_set) % 256 < 80)
+    later = [offset for offset in ahead if offset >= ahead[0] + 8] if ahead else []
+    require(later, "no two unused sets ahead of the aging pointer")
+    first_set, second_set = [(pointer_set + offset) % 256 for offset in (ahead[0], later[0])]
+    flows = [Flow(rng, first_set), Flow(rng, second_set)]
+    allocated = fill(stimulus, flows, gap=1)
+    stimulus.idle(3)
+    stimulus.aging_enable = 1
+    stimulus.aging_timeout = 10
+    results = []
+    for flow, descriptor_first in zip(flows, (True, False)):
+        require(flow.tag in resident(stimulus, flow.set), f"set {flow.set:02x} lost its record")
+        target = WAYS * flow.set + resident(stimulus, flow.set).index(flow.tag)
+        for _ in range(1100):
+            if stimulus.scan_pointer() == target:
+                break
+            stimulus.cycle()
+        require(stimulus.scan_pointer() == target, "the aging pointer did not reach the record")
+        if descriptor_first:
+            closing_cycle = present_closing(stimulus, flow, FIN)
+            scan_cycle = present(stimulus)
+        else:
+            scan_cycle = present(stimulus)
+            closing_cycle = present_closing(stimulus, flow, FIN)
+        scan = model.s1 if descriptor_first else model.s2
+        require(scan is not None and scan.kind == AGING_SCAN and scan.cycle == scan_cycle
+                and WAYS * scan.set + scan.way == target,
+                f"the scanner did not issue on record {target} in cycle {scan_cycle}")
+        results.append((flow, descriptor_first, closing_cycle, scan_cycle))
+        stimulus.idle(6)
+    stimulus.aging_enable = 0
+
+    def check(outcome):
+        rows = outcome.rows
+        for flow, descriptor_first, closing_cycle, scan_cycle in results:
+            if descriptor_first:
+                outcome.expect(closing_cycle, "hit", "aging", record=flow_record(
+                    rows, flow, allocated[flow], closing_cycle, AGING))
+                outcome.expect(scan_cycle, descriptor=False)
+            else:
+                outcome.expect(scan_cycle, "aging", descriptor=False, record=flow_record(
+                    rows, flow, allocated[flow], scan_cycle, AGING))
+                outcome.expect(closing_cycle, "miss", "aging", record=flow_record(
+                    rows, flow, closing_cycle, closing_cycle, AGING))
+    return [check]
+
+
+def case_end_of_flow(stimulus):
+    """The revised revision's FIN and RST: pairs in one flow and one set at spacings 1 to 4,
+    a saturating record, a full buffer, a full FIFO, a flush and the aging scanner."""
+    rng = stimulus.rng
+    pool = rng.sample(range(256), 256)
+    stimulus.idle(2)
+    checks = []
+    for index, pair in enumerate(PAIRS):
+        for spacing in range(1, 5):
+            flags = (FIN, RST, FIN | RST)[(index + spacing) % 3]
+            checks += closing_pair(stimulus, pool.pop(), pair, spacing, flags)
+    for flags in (FIN, RST):
+        checks += closing_saturation(stimulus, pool.pop(), flags)
+
+    # One partial tag for every flow, so that each lookup reads every way of its full set
+    sets = [pool.pop() for _ in range(9)]
+    hammer_way = rng.randrange(WAYS)
+    residents, allocated = fill_sets(stimulus, sets, partial=0)
+    hammer = [residents[set_index][hammer_way] for set_index in sets[:8]]
+    checks += closing_buffer_full(stimulus, residents, allocated, hammer, sets[8])
+    checks += closing_fifo_full(stimulus, pool)
+
+    passed_set = min(pool[-40:])
+    ahead_set = max(pool[-40:])
+    pool = [set_index for set_index in pool if set_index not in (passed_set, ahead_set)]
+    checks += closing_flush(stimulus, passed_set, ahead_set)
+    checks += closing_aging(stimulus, pool)
+    close(stimulus)
+    return checks
+
+
+# The revised revision adds its own case. The hazard cases build their situations from
+# flows that must stay open, so their descriptors carry no FIN or RST there.
+REVISED_CASES = {
+    "end_of_flow": (2212, case_end_of_flow),
+}
+KEEP_OPEN = {"end_of_flow", "skip_victim", "direct_write", "overflow_miss", "scan_room",
+             "scan_hold", "relocate"}
+
 
 # EXPECTED OUTPUTS
-def expected(rows):
+def expected(rows, end_of_flow=False):
     """Steps the slice model over the rows and returns the outputs of every cycle."""
-    model = FlowSlice(0)
+    model = FlowSlice(0, end_of_flow=end_of_flow)
     outputs = []
     for cycle, row in enumerate(rows, 1):
         outputs.append(model.port_outputs())
@@ -1554,20 +1886,22 @@ def line(cycle, row, output, last=False):
     return f"{control:x} {row['desc_data']:x} {ports:x} {evict_data:x}\n"
 
 
-def write_case(name, directory):
-    seed, build = CASES[name]
-    stimulus = Stimulus(seed)
+def write_case(name, directory, end_of_flow=False):
+    seed, build = (CASES | REVISED_CASES)[name]
+    stimulus = Stimulus(seed, end_of_flow)
+    stimulus.keep_open = end_of_flow and name in KEEP_OPEN
     checks = build(stimulus)
     rows = stimulus.rows
     if len(rows) > BENCH_CYCLES:
         raise CaseError(f"case {name} has {len(rows)} cycles, more than the testbench's "
                         f"{BENCH_CYCLES}")
-    outputs = expected(rows)
+    outputs = expected(rows, end_of_flow)
     if checks is not None:
-        judge(name, rows, outputs, checks)
+        judge(name, rows, outputs, checks, end_of_flow)
     path = os.path.join(directory, f"slice_{name}.hex")
+    revision = ", end of flow" if end_of_flow else ""
     with open(path, "w") as case:
-        case.write(f"// Generated by model/slice_vectors.py, case {name}, seed {seed}\n")
+        case.write(f"// Generated by model/slice_vectors.py, case {name}, seed {seed}{revision}\n")
         case.write("// Per cycle: inputs, desc_data, expected outputs, expected evict_data\n")
         for cycle, (row, output) in enumerate(zip(rows, outputs), 1):
             case.write(line(cycle, row, output, cycle == len(rows)))
@@ -1589,15 +1923,21 @@ def main():
     parser = argparse.ArgumentParser(description="Write the slice testbench's case files.")
     parser.add_argument("--out", default="tests/cases", help="directory for slice_<case>.hex")
     parser.add_argument("--verbose", action="store_true", help="print the event totals of each case")
-    parser.add_argument("cases", nargs="*", default=sorted(CASES), help="cases to write")
+    parser.add_argument("--end-of-flow", action="store_true",
+                        help="the revised revision, in which FIN or RST closes a record")
+    parser.add_argument("cases", nargs="*", help="cases to write")
     arguments = parser.parse_args()
 
+    # tests/cases holds the base revision only
+    known = CASES | REVISED_CASES if arguments.end_of_flow else CASES
+    if arguments.end_of_flow and os.path.abspath(arguments.out) == os.path.abspath("tests/cases"):
+        parser.error("the revised revision's vectors need an --out of their own")
     os.makedirs(arguments.out, exist_ok=True)
-    for name in arguments.cases:
-        if name not in CASES:
+    for name in arguments.cases or sorted(known):
+        if name not in known:
             parser.error(f"unknown case {name}")
         try:
-            path, rows, outputs = write_case(name, arguments.out)
+            path, rows, outputs = write_case(name, arguments.out, arguments.end_of_flow)
         except CaseError as error:
             print(f"slice_vectors: {error}", file=sys.stderr)
             return 1

@@ -4,11 +4,12 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from slice import FlowSlice  # noqa: E402
+from fields import AGING, CAPACITY, FIN, RST, SATURATION  # noqa: E402
+from slice import EVENTS, FlowSlice  # noqa: E402
 
 
-def descriptor(set_index, tag, length=100):
-    return length << 64 | tag << 8 | set_index
+def descriptor(set_index, tag, length=100, flags=0):
+    return flags << 80 | length << 64 | tag << 8 | set_index
 
 
 class LineRateWrites(unittest.TestCase):
@@ -132,6 +133,111 @@ class WayChoice(unittest.TestCase):
                         break
                 left = [record for record in self.slice.records if record is not None]
                 self.assertEqual([record for record in left if record[3] > 1], [])
+
+
+class EndOfFlow(unittest.TestCase):
+    """The late change: FIN or RST closes the record after its update."""
+
+    def start(self, end_of_flow=True):
+        self.slice = FlowSlice(0, end_of_flow=end_of_flow)
+        self.cycle = 0
+        self.evicted = []
+        self.events = []
+        for _ in range(3):
+            self.step(None, rst_n=0)
+        self.step(None)
+
+    def step(self, data, rst_n=1, ready=1):
+        self.cycle += 1
+        self.slice.step(self.cycle, data is not None, data or 0, 0x1234, 0, 0xFFFF, 0, ready, rst_n)
+        events = self.slice.events
+        if events and events["descriptor"]:
+            self.events.append(sorted(name for name in EVENTS if events[name]))
+        self.evicted += [(partial.fingerprint, partial.packets, partial.flags, partial.cause)
+                         for partial in self.slice.next_push]
+
+    def spaced(self, data, ready=1):
+        self.step(data, ready=ready)
+        for _ in range(3):
+            self.step(None, ready=ready)
+
+    def record(self, set_index, way):
+        return self.slice.records[4 * set_index + way]
+
+    def test_off_by_default(self):
+        self.start(end_of_flow=False)
+        self.spaced(descriptor(0x40, 0x100))
+        self.spaced(descriptor(0x40, 0x100, flags=FIN))
+        self.assertEqual(self.evicted, [])
+        self.assertEqual(self.record(0x40, 0)[5], FIN)
+
+    def test_hit_closes_and_frees_its_way(self):
+        self.start()
+        self.spaced(descriptor(0x40, 0x100, flags=0x10))
+        self.spaced(descriptor(0x40, 0x100, flags=RST))
+        self.assertEqual(self.evicted, [(0x100 << 8 | 0x40, 2, 0x10 | RST, AGING)])
+        self.assertEqual(self.events[-1], ["aging", "descriptor", "hit"])
+        self.assertIsNone(self.record(0x40, 0))
+
+        # The flow's next descriptor starts a new record
+        self.spaced(descriptor(0x40, 0x100))
+        self.assertEqual(self.record(0x40, 0)[3], 1)
+
+    def test_new_flow_in_full_set_leaves_the_set_alone(self):
+        self.start()
+        for way in range(4):
+            self.spaced(descriptor(0x40, 0x100 + way))
+        before = list(self.slice.records[0x100:0x104])
+        self.spaced(descriptor(0x40, 0x200, flags=FIN))
+        self.assertEqual(self.evicted, [(0x200 << 8 | 0x40, 1, FIN, AGING)])
+        self.assertEqual(self.events[-1], ["aging", "descriptor", "miss"])
+        self.assertEqual(self.slice.records[0x100:0x104], before)
+
+        # The way updated longest ago is still the victim
+        self.spaced(descriptor(0x40, 0x200))
+        self.assertEqual(self.evicted[-1], (0x100 << 8 | 0x40, 1, 0, CAPACITY))
+
+    def test_saturating_fin_leaves_as_aging(self):
+        self.start()
+        for _ in range(15):
+            self.spaced(descriptor(0x40, 0x100, length=65535))
+        self.spaced(descriptor(0x40, 0x100, length=65535, flags=FIN))
+        self.assertEqual(self.evicted, [(0x100 << 8 | 0x40, 16, FIN, AGING)])
+        self.assertEqual(self.events[-1], ["aging", "descriptor", "hit"])
+
+        # Without the change the same stream saturates
+        self.start(end_of_flow=False)
+        for _ in range(15):
+            self.spaced(descriptor(0x40, 0x100, length=65535))
+        self.spaced(descriptor(0x40, 0x100, length=65535, flags=FIN))
+        self.assertEqual(self.evicted, [(0x100 << 8 | 0x40, 16, FIN, SATURATION)])
+
+    def test_back_to_back_in_one_flow(self):
+        # The second descriptor finds the record closed at every spacing
+        for spacing in range(1, 5):
+            with self.subTest(spacing=spacing):
+                self.start()
+                self.spaced(descriptor(0x40, 0x100))
+                self.step(descriptor(0x40, 0x100, flags=FIN))
+                for _ in range(spacing - 1):
+                    self.step(None)
+                self.spaced(descriptor(0x40, 0x100, flags=FIN))
+                self.assertEqual(self.evicted, [(0x100 << 8 | 0x40, 2, FIN, AGING),
+                                                (0x100 << 8 | 0x40, 1, FIN, AGING)])
+                self.assertEqual(self.events[-2:], [["aging", "descriptor", "hit"],
+                                                    ["aging", "descriptor", "miss"]])
+
+    def test_full_fifo_drops_and_counts_aging(self):
+        self.start()
+        for way in range(4):
+            self.spaced(descriptor(0x40, 0x100 + way))
+        for index in range(4):
+            self.spaced(descriptor(0x44 + index, 0x300, flags=FIN), ready=0)
+        self.spaced(descriptor(0x40, 0x101, flags=FIN), ready=0)
+        self.assertEqual(self.events[-1], ["aging", "descriptor", "drop", "hit"])
+        events = self.slice.events
+        self.assertEqual((events["drop_packets"], events["drop_bytes"]), (2, 200))
+        self.assertIsNone(self.record(0x40, 1))
 
 
 if __name__ == "__main__":
