@@ -13,6 +13,7 @@ all: ci
 -include model/model.mk
 -include model/murphi/murphi.mk
 -include tests/checks.mk
+-include eco/eco.mk
 
 # SLICE VIEWS
 SLICE_PLACED_DEF ?= $(SLICE)/placed.def

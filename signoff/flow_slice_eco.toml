@@ -1,0 +1,97 @@
+include = "signoff/flow_slice.limits.toml"
+design = "designs/flow_slice_eco.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/flow_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/flow_slice/shift.sdc"]
+
+# PORT BUDGETS
+# Shares of the top's paths, derived in the slice implementation note
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]             # the parser's 0.45 ns and the top's port buffer and wire
+
+[[timing.port]]
+name = ["rst_n", "now*", "aging_*", "flush_start", "evict_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.448]            # from top registers, 40% of the period
+
+[[timing.port]]
+name = ["evict_valid", "evict_data*", "flush_busy", "event_*", "drop_*", "write_latency*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]            # to top registers, 50% of the period
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]             # as at the top
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SLICE TESTBENCH
+# Every output in every cycle against the model's vectors in tests/cases
+[[extra_bench]]
+top = "flow_slice_tb"
+files = ["tb/flow_slice_tb.sv"]
+plusargs = ["+case=buffer", "+case=capacity", "+case=aging", "+case=flush", "+case=scan",
+            "+case=skip_victim", "+case=direct_write", "+case=overflow_miss", "+case=scan_room",
+            "+case=scan_hold", "+case=relocate"]
+
+# WAY MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flip-flops are swapped for scan flip-flops after the floorplan and stitched into four chains after global placement"
+
+# RESERVED DESCRIPTOR BITS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+         "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]"]
+reason = "descriptor bits 95 to 88 are reserved and never read, as the interface specification states"
+
+# ECO TARGETS
+# Under 1% of the base slice's 34,217 instances (fill aside) added or moved
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_added + cells_moved"
+max = 342
+
+# FROZEN SINCE THE BASE
+# The ECO may add and remove logic cells and move only the cells that it adds.
+[frozen]
+start = "build/flow_slice/final.def"
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["_25291_", "_25292_", "_25391_", "_25394_", "_34381_", "_34382_", "_41107_", "_41109_",
+          "rebuffer10610", "rebuffer10611", "remap10218"]
+reason = "the ECO removes the old driver of close_record and the gates of the old cause and event terms, which nothing reads once their new cones are in"
+
+# VIEWS
+# The patched netlist is the reference for equivalence, and the ECO's layout is judged.
+[files]
+synth = "build/eco/synth/flow_slice.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
