@@ -341,10 +341,27 @@ it. It is left uncovered rather than excluded, since the bar is met.
 Mutants
 -------
 
-Sign-off's mutant check runs in CI on both levels. On the RTL of commit ``b3d1a47`` the
-top's benches catch 29 of 30 and 19 of 20 in control logic (13 minutes with three jobs),
-and the slice's 30 of 30 and 20 of 20 (RTL unchanged since the figures of commit
-``11168aa``). Neither survivor of the top can change a port, so both stay listed:
+Sign-off's mutant check runs in CI on both levels. On the RTL of commit ``239fd23`` the
+top's benches catch 29 of 30 and 19 of 20 in control logic (8 minutes with six jobs), and
+the slice's 30 of 30 and 20 of 20 (figures of commit ``11168aa``). The narrowed way reads
+left three more survivors at the top, which the bench now catches:
+
+- Bit 12 of the record in write buffer entry 3 of slice 3 inverted. Slice 3 never held four
+  waiting entries at once, so entry 3 was never written to a way. The saturation run now
+  gives slice 3 the same run of hits to one way of full sets as slice 1, which overflows
+  the buffer, and the corrupt tag then fails the balance.
+- ``s1_flush_op`` stuck at 0 in slice 3, which drops ``flush_busy`` for one cycle after the
+  last flush operation has left S1 when no other flush operation, eviction or record is in
+  the slice. A result that must be written can then be relocated. The flush run now hits a
+  flow of set 255 in way 3 two in every three cycles through a second flush, so that the
+  last operation meets it, and checks that the record, which was on chip when the flush
+  started, left the slice.
+- The compare with the drained entry inverted for queue entry 12, so that entry matches
+  nothing in a cycle that drains another entry, and a partial compared there opens a second
+  entry. The third partials of the merge run into every entry are now spaced four cycles
+  apart and timed to phase 0, so each one is first compared in a drain cycle.
+
+Neither of the two that survive can change a port, so both stay listed:
 
 - Mutant 20, ``rtl/line_buffer_ram.sv`` line 11: ``we_in`` of the line buffer macro stuck
   at 1. The macro is enabled only for the write of a drain, where ``we_in`` is already 1,
@@ -356,12 +373,12 @@ and the slice's 30 of 30 and 20 of 20 (RTL unchanged since the figures of commit
   balance exactly with the mutant in place: twice, AW and W were held for 600 cycles after a
   flush of 48 records (35 lines read and none written by then) and then released. Note that
   a macro that returned the new word on a write would expose it.
-- Control mutant 95, ``rtl/slice_write_buffer.sv`` line 241: the reset value of an entry's
+- Control mutant 95, ``rtl/slice_write_buffer.sv`` line 254: the reset value of an entry's
   latency count inverted (15 for 0), in slice 0. An entry becomes valid only through a load
   that also sets its latency to 4, since a load that does not is a merge into an entry that
-  is already valid, and the latency is read only from the oldest valid entry of a way. The
-  count also stops at 15, so both reset values read 15 after 15 cycles. The reset value
-  therefore never reaches a port.
+  is already valid, and the latency is read only from valid entries (the oldest of a way, and
+  the entry that a relocated result removes). The count also stops at 15, so both reset
+  values read 15 after 15 cycles. The reset value therefore never reaches a port.
 
 Not run yet
 -----------

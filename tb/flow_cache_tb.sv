@@ -1282,6 +1282,7 @@ module flow_cache_tb;
     logic [63:0] flagged[15];
     logic [63:0] pair[2];
     logic [63:0] resident[24][4];
+    logic [63:0] mirror[24][4];
     start_time_base(32'h0000_A5A5, 4096);
     start_up();
     set_table(40'h00_2000_0000, 20);
@@ -1322,23 +1323,33 @@ module flow_cache_tb;
       complain($sformatf("slice 3 EVICT_SATURATION %0d, expected at least 37", slice_delta(3, EVICT_SATURATION)));
 
     // A long run of hits to way 0 of full sets fills the write buffer, and misses into those sets, whose
-    // victims are in way 0 too, then overflow it.
+    // victims are in way 0 too, then overflow it. Slice 3 takes the same run with flows of its own,
+    // whose first resident in each set has partial tag 0 and so sits in way 0.
     new_epoch(1'b0);
     for (int set = 0; set < 24; set++)
       for (int way = 0; way < 4; way++) begin
         resident[set][way] = flow(8'h80 + 4 * set, $urandom);
+        mirror[set][way] = flow(8'h80 + 4 * set, $urandom);
+        if (way == 0)
+          mirror[set][way][9:8] = 2'd0;
         push(1, resident[set][way], 16'd64, 8'h10, 3);
+        push(3, mirror[set][way], 16'd64, 8'h10, 3);
       end
     wait_sources();
     repeat (50) @(posedge clk);
-    for (int set = 0; set < 24; set++)
+    for (int set = 0; set < 24; set++) begin
       push(1, resident[set][0], 16'($urandom_range(1518, 64)), 8'h10);
-    for (int set = 0; set < 8; set++)
+      push(3, mirror[set][0], 16'($urandom_range(1518, 64)), 8'h10);
+    end
+    for (int set = 0; set < 8; set++) begin
       push(1, flow(8'h80 + 4 * set, $urandom), 16'($urandom_range(1518, 64)), 8'h10);
+      push(3, flow(8'h80 + 4 * set, $urandom), 16'($urandom_range(1518, 64)), 8'h10);
+    end
     close_accounts();
     print_slice_counts();
-    if (slice_delta(1, BUFFER_OVERFLOWS) == 0)
-      complain("a run of 32 writes to one way never overflowed the write buffer");
+    for (int slice = 1; slice < 4; slice += 2)
+      if (slice_delta(slice, BUFFER_OVERFLOWS) == 0)
+        complain($sformatf("a run of 32 writes to one way never overflowed the write buffer of slice %0d", slice));
   endtask
 
   // Quiet flows age out at line rate across the wrap of the 16-bit stamps, while active flows stay.
@@ -1474,6 +1485,7 @@ module flow_cache_tb;
   // A full cache flushed while hits go on, with exact accounting and no drop.
   task automatic test_flush();
     logic [63:0] resident[4][$];
+    logic [63:0] last_flow;
     logic [31:0] value;
     start_time_base(32'hFFFF_FFFE, 2000);
     start_up();
@@ -1506,6 +1518,36 @@ module flow_cache_tb;
         push(port, resident[port][$urandom_range(1023)], 16'($urandom_range(600, 64)), tcp_flags());
     wait_sources();
     wait_idle(40000);
+
+    // A second flush while one flow of set 255, allocated in way 3, is hit two in every three cycles.
+    // The flow's first packet was on chip when this flush started, so the flush must evict the
+    // record, and no relocation may carry it past the sweep. The sweep gets only the idle slots, so
+    // its last operation, on set 255 way 3, meets hits on both sides while it is still in the
+    // pipeline after the flush has stopped. The 1,100 idle slots cover the 1,024 operations.
+    last_flow = set_flow(255);
+    last_flow[9:8] = 2'd3;
+    push(3, last_flow, 16'd64, 8'h10);
+    wait_sources();
+    repeat (20) @(posedge clk);
+    reg_write(CONTROL, 32'h2);
+    for (int packet = 0; packet < 2200; packet++)
+      push(3, last_flow, 16'd64, 8'h10);
+    wait_sources();
+    reg_read(STATUS, value);
+    if (value[3])
+      complain($sformatf("STATUS %h: slice 3 still flushing after 1,100 idle slots", value));
+    repeat (100) @(posedge clk);
+    begin
+      logic [255:0] line;
+      longint       found;
+      line = memory.line_at(memory.line_of(last_flow));
+      found = export_packets.exists(last_flow) ? export_packets[last_flow] : 0;
+      if (line[232] && line[63:0] == last_flow)
+        found += longint'(line[103:64]);
+      if (found == 0)
+        complain($sformatf("flow %h was on chip when a flush started, yet no packet of it left the slice", last_flow));
+    end
+
     close_accounts();
     print_slice_counts();
     if (total_drops != 0)
@@ -2245,7 +2287,7 @@ module flow_cache_tb;
   // queue and a second partial of each must merge, one into every entry. The four youngest
   // flows take a third partial while the queue drains oldest first, one entry per phase-0
   // cycle at most, so their entries are still waiting then, and these partials must merge
-  // too although the first compare of some of them falls in a drain cycle.
+  // too although the first compare of each of them falls in a drain cycle.
   task automatic merge_every_entry();
     logic [63:0]  blocker;
     logic [63:0]  group[4][4];             // by port, then in order of allocation
@@ -2254,6 +2296,7 @@ module flow_cache_tb;
     longint       expected[3];
     longint       start;
     longint       unheld;
+    longint       third;
     string        names[3] = '{"QUEUE_ALLOCATIONS", "QUEUE_MERGES", "DRAINS"};
 
     for (int counter = 0; counter < 3; counter++)
@@ -2271,10 +2314,15 @@ module flow_cache_tb;
         for (int port = 0; port < 4; port++)
           saturate(port, group[port][order], start + 40 + 110 * round + 24 * order);
 
-    // The third partials reach the queue from edge unheld+4, and the youngest entries cannot
+    // A third partial is compared 7 cycles after its saturating descriptor, which comes 22 cycles
+    // after the first. The four are compared alone, four cycles apart from edge unheld+6 or +7,
+    // each in a phase-0 cycle in which an older entry drains, and the youngest entries cannot
     // drain before unheld+25.
+    third = unheld - 23;
+    if ((third + 29 - release_edge) % 2 != 0)
+      third++;
     for (int port = 0; port < 4; port++)
-      saturate(port, group[port][3], unheld - 25);
+      saturate(port, group[port][3], third + 4 * port);
     while (cycle < unheld)
       @(posedge clk);
     memory.ar_hold = 1'b0;
