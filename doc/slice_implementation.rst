@@ -398,7 +398,7 @@ the GDS with the kit's cells. The way macros have no layout and stay empty in th
 .. figure:: figures/slice_routed.png
    :width: 60%
 
-   The routed slice (run slice-23), signal wires on M2 to M5.
+   The routed slice (run clean-3), signal wires on M2 to M5.
 
 Views for the top
 -----------------
@@ -497,9 +497,9 @@ Routed slice
 ~~~~~~~~~~~~
 
 Runs 16 and 23 took the placement to GDS. Run 23 added the output buffers and the chain
-ends beside them, and was the final slice of the first RTL freeze. Run clean-2 is the slice
-with narrowed reads, built and signed off by one ``make signoff`` from a clean checkout, and
-is the final slice now. The figures are from
+ends beside them, and was the final slice of the first RTL freeze. Run clean-3 is the slice
+with narrowed reads, built and signed off (SIGNOFF PASS) by one ``make signoff`` from a clean
+checkout of commit ``8535114``, and is the final slice now. The figures are from
 ``signoff run signoff/flow_slice.toml`` on the final DEF, with extracted parasitics, the
 slow corner for setup and the fast corner for hold. Cells exclude macros, taps and
 fillers.
@@ -531,7 +531,7 @@ fillers.
      - 24,000
      - 3,779
      - 0.29%
-   * - clean-2
+   * - clean-3
      - +45.4
      - +10.6
      - +5,389
@@ -545,11 +545,11 @@ to each ``scan_out`` takes 500 to 503 ps with 27 ps of slew (run 16: up to 686 p
 527 ps). Every output leaves with at most 30.4 ps of slew, from a buffer within 2.4 um of
 its pin. Detailed routing left no marker, and antenna checks found nothing. Utilization
 rose from 53.0% at the floorplan to 55.5% with the tree, the repair and output buffers and
-the spares. With the narrowed reads (run clean-2) the fixed outline holds 58.6% at the
+the spares. With the narrowed reads (run clean-3) the fixed outline holds 58.6% at the
 floorplan by the flow's count and 66.6% once routed, by sign-off's count, and the slice
 routes with no marker.
 
-Placed cells by the step that made them, in the final DEF of run clean-2
+Placed cells by the step that made them, in the final DEF of run clean-3
 (``scripts/cell_overhead.py``, which sorts instances by the names that the flow's steps
 give them):
 
@@ -619,7 +619,7 @@ that it extracts itself. The whole run on run 23 with ``--record`` ended SIGNOFF
 
 The static drop of run 23 is 2.04 mV (0.29%) on VDD and 1.61 mV (0.23%) on VSS against the
 slice's share of 1.0%, at 27.9 mW of workload power, fed over the 27 VDD and 28 VSS strap
-pins on M5. Run clean-2 reads 0.34% at 29.7 mW.
+pins on M5. Run clean-3 reads 0.34% at 29.7 mW.
 
 Open points
 -----------
@@ -629,7 +629,7 @@ Open points
   were the worst paths before setup repair.
 - The late change adds a term at ``close_record``, which synthesis keeps as a net of its
   own; the placed slice of the narrowed reads has +143 ps on the worst path through it.
-- Hold at the fast corner is +10.6 ps in run clean-2, against the 10 ps that repair keeps in
+- Hold at the fast corner is +10.6 ps in run clean-3, against the 10 ps that repair keeps in
   hand. The top's flat timing reads the slice's registers 4 to 6 ps worse than the slice
   alone.
 - The slice fills 66.6% of its fixed outline once routed, against the requirement's 53% at

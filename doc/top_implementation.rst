@@ -716,3 +716,57 @@ reset registers, and run top-22 on the engine's port reset from a register.
 
 The final stage report of run top-24 reads +49 ps of setup and +10 ps of hold, with no pin
 over its limits.
+
+Run clean-3 is the top of the second RTL freeze, built on the slices of the narrowed reads
+by the clean ``make signoff`` of commit ``8535114``, with the chains in order of their clock
+leaves, no hold repair on the global routes' estimates and M9 straps 2.6 um wide.
+
+Placed cells by the step that made them, in its final DEF (``scripts/cell_overhead.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Share of placed
+   * - logic from synthesis (of 33,968 synthesized)
+     - 32,489
+     - 64.9%
+   * - taps and end caps
+     - 6,124
+     - 12.2%
+   * - setup repair
+     - 6,007
+     - 12.0%
+   * - hold repair
+     - 2,522
+     - 5.0%
+   * - port buffers
+     - 1,328
+     - 2.7%
+   * - clock tree, with the memories' buffers and the slices' clock delay cells
+     - 1,285
+     - 2.6%
+   * - slew, capacitance and length repair
+     - 293
+     - 0.6%
+   * - placed without fill
+     - 50,048
+     - 100%
+
+Hold repair was the largest added class before (12,127 buffers in a build of the first
+freeze's RTL at this flow), mostly on scan stitching between clock leaves and on slice
+outputs padded on the global routes' estimates. Both causes are removed, and the remaining
+hold buffers end on flop D pins (1,420 chains, the AXI read inputs among them,
+whose minimum budget of 0 is the specification's), SI pins (517) and other logic (467).
+Setup repair is now the largest added class; synthesis leaves the buffer trees of 136 nets
+that each load up to 64 register pins to layout (its note FLOW-045), and the repairs build
+them. The taps are inherent to the kit's rows.
+
+Its whole sign-off (``signoff run``, within the ``make signoff``) ends SIGNOFF PASS with 29
+checks, levels and goals among them: setup +36.6 ps at the slow corner, hold +10.8 ps at the
+fast corner and +31.0 ps at the slow one, shift setup +4,112 ps, clock skew 41.2 ps, port skew
+22.1 ps, static drop 1.30%, 148.5 mW, 43,924 placed cells without taps and fill, no DRC
+violation beyond the stock markers and no router marker. Flat timing of the final netlists
+reads +24.4 ps of setup and +5.5 ps of hold.
+

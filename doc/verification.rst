@@ -20,8 +20,11 @@ The results below come from four sets of views. The routed trials were copied to
 - second routed trial: the slice's final views of 02:04 (run slice-16) with the top's of
   02:22, the top placed on the routed slice's abstract;
 - third routed trial: the same slice with the top's views of 02:55 (run top-13);
-- final views: the slice of run slice-23 (commit ``42475aa``) and the top of run top-24
-  (commit ``99c42c5``), both on the RTL of commit ``b3d1a47``, read in place.
+- final views of the first freeze: the slice of run slice-23 (commit ``42475aa``) and the
+  top of run top-24 (commit ``99c42c5``), both on the RTL of commit ``b3d1a47``, read in
+  place;
+- final views of the second freeze: run clean-3, the complete ``make signoff`` of commit
+  ``8535114`` (RTL of ``239fd23``), whose last step runs these checks on its own views.
 
 None of them comes from a complete ``make signoff`` run; the final views were built stage
 by stage with the same targets.
@@ -266,7 +269,17 @@ measure:
      - slice 0.29%, top 1.38%, sum 1.67% (the sign-off reports of runs slice-23 and
        top-24), pass
 
-On the final views all 15 targets pass. Once placement and routing have added their
+On the final views of run clean-3 (second freeze) 14 targets pass and one is open and
+listed in ``signoff/pending``: the slice's utilization at RTL freeze, 62.4% (10,566 um2 of
+cells and macros and 74 um2 of taps over the fixed core of 17,062 um2), against 53%. The
+others: channels 11.664 um; SLVT 12.9% in the slice, 4.6% at the top and 10.8% over the
+strip (18,404 of 170,616 cells); flat ``func`` setup +24.4 ps at slow and hold +5.5 ps at
+fast, ``shift`` setup +4,069.2 ps and hold +5.5 ps; the slices' mean insertion against the
+top's -19.5 ps at slow (slice 1) and +19.3 ps at fast (slice 2); static drop 0.34% in the
+slice, 1.30% at the top and 1.64% added. The scan shift runs pass on all 4 + 24 chains and
+the four-state run passes.
+
+On the final views of the first freeze all 15 targets pass. Once placement and routing have added their
 buffers, the slice fills 53.7% of its core when placed and 55.5% when routed. The clock
 reaches the top's 10,304 registers at 527.5 ps on average at the slow corner (502.9 to
 543.8 ps) and the slices' at 509.6 to 532.1 ps, a skew of 50.4 ps over every register of

@@ -50,3 +50,5 @@ clean-1-slice,2026-12-20,slice,signoff,0.060,0.000,0.007,,0,3779.4,24000,make si
 clean-1-top,2026-12-20,top,signoff,0.054,0.000,0.010,,0,7845.9,53398,same make signoff; SIGNOFF OPEN with only the goal bench_max_write_latency (13 against 6) open; own checks PASS (scan shift 4 + 24 chains; four-state; flat +43.8/+9.5 ps; targets 15 of 15); 4067 s end to end
 slice-24,2026-12-20,slice,model,,,,,,,,three write schemes in the reference model on three streams (model/write_latency.py): every way read (worst 13; 229 late cycles in the workload); partial tags and update order (P=2: worst 11; 75); the same with relocation (P=2: worst 6; 0 late on the sign-off seed; 7 and 8 on seeds 2 and 3; 0.42% late in a full cache; one-macro hits in full sets overflow 25%)
 slice-25,2026-12-20,slice,final,0.045,0.000,0.011,,0,,34213,first layout of the narrowed reads (RTL 239fd23) in the fixed outline: 58.6% at the floorplan and 63% placed; port skew 56.5 ps against 56.0 from a macro clock twin beside a leaf behind a BUFx2; with the feeder made a BUFx6f port skew 10.8 ps and clock skew 32.4 ps (quick sign-off)
+clean-3-slice,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,make signoff from a clean clone of 8535114 (RTL 239fd23: narrowed reads) at 8 threads; SIGNOFF PASS (28 checks) with --record; port skew 10.8 ps; IR drop 0.34%; 66.6% of the fixed outline routed
+clean-3-top,2026-12-20,top,signoff,0.037,0.000,0.011,,0,,43924,same make signoff; SIGNOFF PASS (29 checks, levels and goals among them; write latency 6 cycles in the workload); IR drop 1.30% with M9 straps of 2.6 um; own checks PASS (scan shift 4 + 24 chains; four-state; flat +24.4 / +5.5 ps; targets 14 of 15 with slice_utilization open and listed); 3509 s end to end

@@ -1,5 +1,5 @@
 Slice run 25: the narrowed reads in the fixed outline, and a macro twin's weak feeder
-===================================================================================
+=====================================================================================
 
 The first layout of the slice with narrowed way reads (RTL of ``239fd23``) routed clean in
 the fixed 149.04 x 114.48 um outline, at 58.6% utilization by the floorplan step's count and
