@@ -68,3 +68,7 @@ take the clock 19.5 ps before the top's at the slow corner and 19.3 ps after the
 corner, against 30 ps. The drop of both levels adds to 1.64% against 2.5%.
 
 Not run in it: the late change's ECO, which ``make signoff`` does not yet include.
+
+A second ``make signoff``, of commit ``b703ae2`` without ``--record`` (run clean-4), passed
+every step in 3,578 s: SIGNOFF PASS with 29 checks for the slice and 30 for the top, the
+record check among them, and the own checks pass with the same figures and pictures.

@@ -52,3 +52,4 @@ slice-24,2026-12-20,slice,model,,,,,,,,three write schemes in the reference mode
 slice-25,2026-12-20,slice,final,0.045,0.000,0.011,,0,,34213,first layout of the narrowed reads (RTL 239fd23) in the fixed outline: 58.6% at the floorplan and 63% placed; port skew 56.5 ps against 56.0 from a macro clock twin beside a leaf behind a BUFx2; with the feeder made a BUFx6f port skew 10.8 ps and clock skew 32.4 ps (quick sign-off)
 clean-3-slice,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,make signoff from a clean clone of 8535114 (RTL 239fd23: narrowed reads) at 8 threads; SIGNOFF PASS (28 checks) with --record; port skew 10.8 ps; IR drop 0.34%; 66.6% of the fixed outline routed
 clean-3-top,2026-12-20,top,signoff,0.037,0.000,0.011,,0,,43924,same make signoff; SIGNOFF PASS (29 checks, levels and goals among them; write latency 6 cycles in the workload); IR drop 1.30% with M9 straps of 2.6 um; own checks PASS (scan shift 4 + 24 chains; four-state; flat +24.4 / +5.5 ps; targets 14 of 15 with slice_utilization open and listed); 3509 s end to end
+clean-4,2026-12-20,both,signoff,0.037,0.000,0.011,,0,,,make signoff from a clean clone of the final commit b703ae2 without --record; SIGNOFF PASS for the slice (29 checks) and the top (30 checks), the record check now comparing against clean-3's figures; own checks PASS; equal to clean-3 in every figure read and in the pictures; 3578 s
