@@ -14,6 +14,7 @@ all: ci
 -include model/murphi/murphi.mk
 -include tests/checks.mk
 -include eco/eco.mk
+-include eco/top.mk
 
 # SLICE VIEWS
 SLICE_PLACED_DEF ?= $(SLICE)/placed.def
@@ -87,18 +88,36 @@ floorplan-check:
 	  --config flow/flow_slice/config.mk --lef $(SLICE_CHECK_LEFS)
 
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, the slice first, each followed by its sign-off run, then the
-# project's own checks. The top is placed again on the routed slice's abstract and views. The
-# first step that fails ends the run and is named. SIGNOFF_RUN may be wrapped (in a lock, say)
+# Both revisions from their RTL to GDS, each level followed by its sign-off run, then the
+# project's own checks. The base slice comes first. The top is placed
+# again on the routed slice's abstract and views. The revised slice is the ECO on the routed
+# base slice, and the revised top is the routed base top finished with it. Steps joined by +
+# run side by side, each with its own log, and no two of them are sign-off runs. The first
+# step that fails ends the run and is named. SIGNOFF_RUN may be wrapped (in a lock, say)
 # where sign-off runs must not overlap.
 SIGNOFF_RUN ?= $(SIGNOFF) run
-SIGNOFF_STEPS = slice-final slice-abstract signoff-slice top-slice-views top-signoff-build signoff-top own-checks
+SIGNOFF_STEPS = slice-final slice-abstract signoff-slice+slice-eco-build top-slice-views \
+  top-signoff-build+signoff-slice-eco signoff-top+top-eco-build signoff-top-eco+own-checks own-checks-eco
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "make signoff: FAILED at $$step after $$(( $$(date +%s) - start )) s" >&2; exit 1; }; \
+	  status=0; pids=""; \
+	  for part in $$(echo $$step | tr + ' '); do \
+	    if [ "$$part" = "$$step" ]; then \
+	      $(MAKE) --no-print-directory $$part || status=1; \
+	    else \
+	      $(MAKE) --no-print-directory $$part > $(SIGNOFF_LOGS)/$$part.log 2>&1 & pids="$$pids $$!:$$part"; \
+	    fi; \
+	  done; \
+	  for entry in $$pids; do \
+	    wait $${entry%%:*} || { status=1; echo "make signoff: $${entry#*:} failed"; }; \
+	    tail -25 $(SIGNOFF_LOGS)/$${entry#*:}.log; \
+	  done; \
+	  [ $$status -eq 0 ] || { echo "make signoff: FAILED at $$step after $$(( $$(date +%s) - start )) s" >&2; exit 1; }; \
 	done; \
 	echo "make signoff: every step passed in $$(( $$(date +%s) - start )) s"
 
@@ -112,3 +131,15 @@ top-signoff-build:
 
 signoff-top:
 	$(SIGNOFF_RUN) signoff/flow_cache.toml -D slice_views=$(TOP_SLICE_VIEWS) -j $(THREADS) --out $(BUILD)/signoff_top
+
+slice-eco-build:
+	$(MAKE) --no-print-directory slice-eco
+
+top-eco-build:
+	$(MAKE) --no-print-directory top-eco $(TOP_ROUTED_SLICE)
+
+signoff-slice-eco:
+	$(SIGNOFF_RUN) signoff/flow_slice_eco.toml -j $(THREADS) --out $(BUILD)/signoff/flow_slice_eco
+
+signoff-top-eco:
+	$(SIGNOFF_RUN) signoff/flow_cache_eco.toml -j $(THREADS) --out $(BUILD)/signoff/flow_cache_eco

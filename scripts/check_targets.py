@@ -265,6 +265,65 @@ def ir(args):
               "(worst rail of each level)")
 
 
+# ECO
+# Cells added or moved against the base slice, fill aside. A cell of the same name with
+# another master counts as resized, and one that keeps its place and master is untouched.
+DISTURBANCE_MAX_PCT = 1.0
+SEQUENTIAL = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG)")
+
+
+def eco(args):
+    base_layout = need(args.base_slice_def, "ECO disturbance")
+    layout = need(args.slice_def, "ECO disturbance")
+    base_text = need(args.base_slice_netlist, "ECO flip-flops on existing clock leaves")
+    text = need(args.slice_netlist, "ECO flip-flops on existing clock leaves")
+    if not base_layout or not layout or not base_text or not text:
+        return
+    _, base = def_components(base_layout)
+    _, revised = def_components(layout)
+    base = {name: cell for name, cell in base.items() if not PHYSICAL_ONLY.match(cell[0])}
+    revised = {name: cell for name, cell in revised.items() if not PHYSICAL_ONLY.match(cell[0])}
+    added = sorted(set(revised) - set(base))
+    removed = sorted(set(base) - set(revised))
+    kept = set(base) & set(revised)
+    moved = sorted(name for name in kept if revised[name][1] != base[name][1])
+    resized = sorted(name for name in kept if revised[name][0] != base[name][0])
+    share = 100.0 * (len(added) + len(moved)) / len(base)
+    judge("ECO disturbance", f"{len(added)} added and {len(moved)} moved of {len(base)} base cells, {share:.2f}% "
+          f"({len(removed)} removed, {len(resized)} resized)", f"under {DISTURBANCE_MAX_PCT}% added or moved",
+          share < DISTURBANCE_MAX_PCT)
+
+    # New flops on existing clock leaves and in existing chains
+    base_module = netlist.read([base_text])[args.slice_module]
+    module = netlist.read([text])[args.slice_module]
+    leaves = set()
+    for cell, _, pins in base_module.instances:
+        if SEQUENTIAL.match(cell):
+            for pin in ("CLK", "GCLK"):
+                leaves.update(pins.get(pin, []))
+    base_names = {instance for _, instance, _ in base_module.instances}
+    new_flops = [(cell, instance, pins) for cell, instance, pins in module.instances
+                 if SEQUENTIAL.match(cell) and instance not in base_names]
+    off_leaf = [instance for _, instance, pins in new_flops if not set(pins.get("CLK", [])) <= leaves]
+    judge("ECO flip-flops on existing clock leaves", f"{len(new_flops) - len(off_leaf)} of {len(new_flops)} new flip-flops",
+          "every new flip-flop on a base clock leaf", not off_leaf, f"off a leaf: {off_leaf[:5]}" if off_leaf else "")
+    scan_inputs = set()
+    for cell, _, pins in module.instances:
+        scan_inputs.update(pins.get("SI", []))
+    scan_outputs = {net for port, (direction, _, _) in module.ports.items() if port.startswith("scan_out")
+                    for net in ([port] if direction else [])}
+    scan_outputs |= {right for left, right in module.assigns if left.startswith("scan_out")}
+    unchained = []
+    for cell, instance, pins in new_flops:
+        fed = [net for net in pins.get("SI", []) if not net.startswith("1'b")]
+        drives = [net for net in pins.get("QN", []) + pins.get("Q", []) if net in scan_inputs or net in scan_outputs]
+        if not cell.startswith("SDF") or not fed or not drives:
+            unchained.append(instance)
+    judge("ECO flip-flops in scan chains", f"{len(new_flops) - len(unchained)} of {len(new_flops)} new flip-flops "
+          "between two links of a chain", "every new flip-flop in a chain", not unchained,
+          f"outside: {unchained[:5]}" if unchained else "")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Targets of the specification that sign-off does not measure")
     parser.add_argument("--only", default="utilization,channels,slvt,flat,clocks,ir")
@@ -279,12 +338,14 @@ def main():
     parser.add_argument("--flat", help="folder of the flat timing run")
     parser.add_argument("--slice-report", help="sign-off report.json of the slice")
     parser.add_argument("--top-report", help="sign-off report.json of the top")
+    parser.add_argument("--base-slice-def", help="the base slice's final DEF, for an ECO's disturbance")
+    parser.add_argument("--base-slice-netlist", help="the base slice's final netlist, for an ECO's new flip-flops")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
     sections = {"utilization": lambda: utilization(args, sizes), "channels": lambda: channels(args, sizes),
                 "slvt": lambda: slvt(args), "flat": lambda: flat(args), "clocks": lambda: clocks(args),
-                "ir": lambda: ir(args)}
+                "ir": lambda: ir(args), "eco": lambda: eco(args)}
     for section in args.only.split(","):
         sections[section]()
 

@@ -133,8 +133,11 @@ flat-timing:
 	$(call FLAT_SESSION,shift,fast,FF)
 
 # TARGETS
+CHECK_TARGETS ?= utilization,channels,slvt,flat,clocks,ir
+CHECK_TARGETS_ARGS ?=
+
 targets-check:
-	$(PYTHON) scripts/check_targets.py --lef $(CHECK_LEFS) --slice-synth $(CHECK_SLICE_SYNTH) \
+	$(PYTHON) scripts/check_targets.py --only $(CHECK_TARGETS) $(CHECK_TARGETS_ARGS) --lef $(CHECK_LEFS) --slice-synth $(CHECK_SLICE_SYNTH) \
 	  --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
 	  --slice-netlist $(CHECK_SLICE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) --flat $(CHECKS)/flat \
 	  --slice-report $(CHECK_SLICE_REPORT) --top-report $(CHECK_TOP_REPORT)
