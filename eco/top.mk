@@ -1,7 +1,9 @@
 # REVISED TOP
 # The late change leaves the top's RTL as it is, and the revised slice keeps the base's
 # outline, pins and clock tree. The top's routed database is therefore finished again with the
-# revised slice's GDS and timing views, and no top cell is placed or routed anew.
+# revised slice's GDS and timing views, and no top cell is placed or routed anew. Its DEF and
+# netlist must come out equal to the base top's. Sign-off's frozen check refuses a start that
+# equals the final layout, so the comparison is made here.
 ECO_TOP := $(ECO)/top
 ECO_TOP_WORK := $(ECO_TOP)/orfs
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/flow_cache/base
@@ -42,6 +44,9 @@ $(ECO_TOP_GDS): $(TOP_RESULTS)/5_route.odb $(ECO_TOP_VIEWS)/flow_slice.lef $(ECO
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/
 	$(ECO_TOP_FLOW) do-finish
 	$(ECO_TOP_FLOW) do-gds
+	cmp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	cmp $(TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.v
+	@echo "top-eco: the revised top's DEF and netlist equal the base top's"
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_stage_report.tcl STAGE=6_final STAGE_MODE=func
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_stage_report.tcl STAGE=6_final STAGE_MODE=shift
 	cat $(ECO_TOP_REPORTS)/6_final_func.txt $(ECO_TOP_REPORTS)/6_final_shift.txt

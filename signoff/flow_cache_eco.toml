@@ -132,13 +132,6 @@ sources.VSS = [
   ["M9", 738.4, 86.34], ["M9", 738.4, 92.34], ["M9", 738.4, 98.34],
 ]
 
-# FROZEN SINCE THE BASE
-# The revised top is the base top's routed database finished again with the revised slice.
-[frozen]
-start = "build/flow_cache/orfs/results/asap7/flow_cache/base/6_final.def"
-keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the late change is inside the slice, whose outline, pins and clock tree the slice's ECO keeps, so the top's cells and wires stay as routed for the base"
-
 # FILES
 [files]
 synth = "build/flow_cache/synth/flow_cache.v"
