@@ -15,6 +15,7 @@ all: ci
 -include tests/checks.mk
 -include eco/eco.mk
 -include eco/top.mk
+-include flow/handoff.mk
 
 # SLICE VIEWS
 SLICE_PLACED_DEF ?= $(SLICE)/placed.def
@@ -89,7 +90,7 @@ floorplan-check:
 
 # FULL SIGN-OFF
 # Both revisions from their RTL to GDS, each level followed by its sign-off run, then the
-# project's own checks. The base slice comes first. The top is placed
+# project's own checks and the hand-off views. The base slice comes first. The top is placed
 # again on the routed slice's abstract and views. The revised slice is the ECO on the routed
 # base slice, and the revised top is the routed base top finished with it. Steps joined by +
 # run side by side, each with its own log, and no two of them are sign-off runs. The first
@@ -97,7 +98,7 @@ floorplan-check:
 # where sign-off runs must not overlap.
 SIGNOFF_RUN ?= $(SIGNOFF) run
 SIGNOFF_STEPS = slice-final slice-abstract signoff-slice+slice-eco-build top-slice-views \
-  top-signoff-build+signoff-slice-eco signoff-top+top-eco-build signoff-top-eco+own-checks own-checks-eco
+  top-signoff-build+signoff-slice-eco signoff-top+top-eco-build signoff-top-eco+own-checks own-checks-eco handoff
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
 signoff:

@@ -8,7 +8,8 @@ packet from each parser, keeps per-flow records on chip, and adds them into a ta
 leave on a 256-bit export stream. Registers are reached over the chip's register ring.
 
 Ports, formats, registers and reset timing are specified in "Interface of Cambrian-FC".
-These notes give what the chip around the block must provide and what it may rely on.
+These notes give what the chip around the block must provide, what it may rely on, and the
+views of the block that the chip is given.
 
 
 Clocks
@@ -58,6 +59,29 @@ The block is closed against this environment, and the chip must keep to it:
 
 Setup is closed at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold also at FF with
 8 ps.
+
+The budgets count from the mean arrival of the clock at the block's registers, not from the
+clock pin. Sign-off measured that arrival on the final layout:
+
+.. list-table:: Mean clock arrival at the top's registers (base revision)
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 583
+     - 411
+     - 313
+   * - ``ring_clk``
+     - 464
+     - 347
+     - 278
+
+A chip that times the block by its Liberty views needs none of this, since their arcs hold
+the block's own clock insertion delay. Only a chip that works from the budgets table alone
+must add these arrivals to the clock edge at the pin.
 
 
 Resets
@@ -212,9 +236,43 @@ What the block never does
 Power
 -----
 
-The static IR-drop limit of 2.5% per rail is divided inside the block, 1.0% within a slice
-and 1.5% in the top's grid, so the chip's grid must land on the block's M9 supply with its
-own drop on top of that. The macros are counted at these figures:
+The block's supply pins are its M9 straps (``VDD`` and ``VSS``, 2.6 um wide, one of each
+rail every 7.2 um across the strip). The block's abstract also lists the grid's shapes on
+M1, M2, M6 and M8 under the same two pins, but the chip connects at M9 alone. The static
+IR-drop limit of 2.5% per rail is divided inside the block, 1.0% within a slice and 1.5% in
+the top's grid, so the chip's grid must land on the block's M9 supply with its own drop on
+top of that.
+
+The top's drop was judged with the block fed from flip-chip bumps of 16 um in two rows
+(y 30.78 and 92.34 um from the block's origin), each rail every 43.2 um along a row and
+staggered between the rows. A chip that feeds the block otherwise, at a wider bump pitch
+say, must judge the drop again, because M9 is thin and the feed points decide most of the
+figure (see "Top-level implementation", section "Power grid").
+
+.. list-table:: Power and static drop at sign-off (base revision)
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Drop on VDD
+     - Drop on VSS
+     - Limit
+   * - slice, fed over its M5 pin shapes
+     - 29.7
+     - 0.34%
+     - 0.29%
+     - 1.0%
+   * - whole block, fed at the bumps
+     - 148.5
+     - 1.12%
+     - 1.30%
+     - 1.5%
+
+Power is that of the workload test at the signed-off period, at TT, with each slice counted
+at its own run's figure. Its activity comes from a simulation without cell delays, so glitch
+power is left out. The memory macros have no power model beyond their Liberty and the
+figures that the limits give them, so their share of both power and drop is an estimate.
+The limits count them at these figures:
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +294,6 @@ own drop on top of that. The macros are counted at these figures:
      - 1
      - 3
 
-The macros take 54 mW. Cell power follows from the activity of the sustained workload
-run and is reported with the hand-off.
-
 
 Scan and test
 -------------
@@ -251,3 +306,209 @@ and the chip's test controller can shift all of them together at 100 MHz.
 ``scan_en`` high shifts every chain and opens every clock gate (it is their test enable).
 ``test_mode`` high bypasses the reset synchronizers, which, with the first flop of each
 clock-domain synchronizer, are in no chain. Both are held low in function mode.
+
+Both modes hold ``scan_en`` and ``test_mode`` constant, so no check covers a change of
+either. The slices' timing views carry no arc on ``scan_en`` for the same reason. The test
+controller must treat both as static signals and change ``scan_en`` only while ``clk`` is
+stopped, between the last shift and the capture pulse and back.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions to ``build/handoff/base`` and
+``build/handoff/revised``, and ``make handoff HANDOFF_REVISIONS=base`` writes one. The base
+revision is the block as specified. The revised revision adds the end-of-flow export
+("Interface of Cambrian-FC", section "End of flow (revised revision)") as an ECO on the
+routed slice, and finishes the base top's routed database again with the revised slice.
+The slice's outline, pins and clock tree stay as they are, so both revisions present the
+same ports at the same places.
+
+The target copies finished views and writes the timing reports and the block's abstract. It
+runs no layout step and no sign-off run. Every input is checked before anything is written,
+and a missing or empty one stops the target with its name. It also stops when the top was
+finished on other slice views than the slice's own, and when a level's sign-off run did not
+read the very GDS, constraints and slice views that are handed off, so the parasitics and
+drop taken from that run always belong to the handed-off layout. Each file is written beside
+its place and moved there whole. ``MANIFEST`` lists every file with its size, its SHA-256 and
+what made it. It is written last and removed when the target starts, so a folder without
+one is unfinished.
+
+.. list-table:: Views of a revision (``build/handoff/REVISION``)
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made by
+     - Rests on
+   * - Slice abstract
+     - ``abstract/flow_slice.lef``
+     - ``make slice-abstract`` (revised: ``make slice-eco``), from the slice's final
+       database
+     - M1 to M5 kept within 1 um of the outline and closed inside ("Slice implementation",
+       section "Views for the top"). Equal to the copy that the top was finished on.
+   * - Slice timing views
+     - ``abstract/flow_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the same targets, one corner a session
+     - functional mode only, no driving cell on the inputs, clock propagated, the flow's own
+       routed SPEF, the way macros' typical view
+   * - Block abstract
+     - ``abstract/flow_cache.lef``
+     - ``make handoff``, ``flow/scripts/handoff_abstract.tcl`` on the top's final database
+     - every layer that the block uses closed over its outline, M1 to M9, with the signal
+       pins at the edges and the supply pins on M9
+   * - Block timing views
+     - ``abstract/flow_cache_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``make handoff``, one corner a session
+     - functional constraints without driving cells, sign-off's SPEF, the slices' views and
+       the memories' typical views
+   * - Block GDS
+     - ``gds/flow_cache.gds``
+     - ``make top-signoff-build`` (revised: ``make top-eco``), the flow's GDS step
+     - the four slices merged in. The memory macros are empty cells.
+   * - Slice GDS
+     - ``gds/flow_slice.gds``
+     - ``make slice-final`` (revised: ``make slice-eco``)
+     - the way macros are empty cells
+   * - Netlists
+     - ``netlist/flow_slice.v``, ``netlist/flow_cache.v``
+     - the flow's finishing step, as for the GDS
+     - the final, routed netlists. The top's holds the slices and memories as instances.
+   * - Parasitics
+     - ``spef/LEVEL_CORNER.spef``
+     - the level's sign-off run, else the flow's routed SPEF
+     - each level's own nets. ASAP7 has one set of extraction rules, so the three corners'
+       files are equal.
+   * - Constraints
+     - ``sdc/LEVEL_MODE.sdc``
+     - committed in ``constraints/``
+     - the port budgets count from the mean clock arrival through ``at_mean_arrival``, from
+       the sign-off tool's ``sdc.tcl``
+   * - Constraints as timed
+     - ``timing/LEVEL_MODE_CORNER.sdc``
+     - ``write_sdc`` in each timing session
+     - the budgets against the reference register chosen at that corner, without ``sdc.tcl``
+   * - Timing reports
+     - ``timing/LEVEL_MODE_CORNER.rpt``, ``timing/summary.txt``
+     - ``make handoff``, ``flow/scripts/handoff_timing.tcl``, one session a mode and corner
+     - the handed-off netlist, SPEF and constraints. The top takes the slices as their
+       views.
+   * - Static IR drop
+     - ``ir/LEVEL.txt``, ``ir/LEVEL_VDD.voltage.csv``, ``ir/LEVEL_VSS.voltage.csv``
+     - the level's sign-off run, taken as it stands
+     - workload power and ideal feeds, at the slice's M5 pin shapes and at the top's bump
+       points
+   * - Manifest
+     - ``MANIFEST``
+     - ``make handoff``
+     - every file above
+
+Here ``LEVEL`` is ``flow_slice`` or ``flow_cache``, ``MODE`` is ``func`` or ``shift``, and
+``CORNER`` is ``slow``, ``typical`` or ``fast``.
+
+Timing views and corners
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner is timed with its own standard-cell Liberty, SS (0.63 V, 100 C), TT (0.70 V,
+25 C) or FF (0.77 V, 0 C), and only that corner is loaded in a session. With several loaded,
+a view takes the slow corner's clock-to-output, which hides hold misses at the level above.
+
+- The memories have a typical view only (0.7 V, 25 C): the way macros in the slice, and the
+  line buffer and queue macros in the top. The flow, sign-off and the hand-off load that
+  view at every corner, and the constraints derate the macros' cell delays by 10% either
+  way in place of 5%. Their clock-to-output at SS and FF is therefore an estimate. Their
+  setup and hold checks keep the typical values at every corner, since the derate names
+  cell delays only. Every path of the slice's slow and fast views that passes a way macro
+  carries the same estimate.
+- The slice's views hold functional mode alone. At the top, shift is timed through them
+  too. Their scan inputs and outputs have arcs, and ``scan_en`` has none.
+- The slice's views were written on the flow's routed SPEF, which leaves the slice 16 ps
+  less functional setup slack at SS than sign-off's extraction does (28.1 against 44.5 ps).
+- At the top, a path that starts or ends inside a slice is timed through the slice's arc
+  rather than its gates, and the slice times its own part against its port budgets. Only
+  the flat timing of both netlists ("Verification checks of Cambrian-FC", section "Flat
+  timing") follows such a path gate by gate, and it is not part of the hand-off.
+- The block's views were timed once in a wrapper at SS, with every budget moved by the
+  mean clock arrival above. They left the descriptor, memory and time-base ports 39 to 50 ps
+  more slack than the block's own timing, setup and hold alike. Part of that is the spread
+  of the reference register's arrival about the mean. The chip should keep that margin at
+  the block's ports, or take their slack from the block's own reports.
+- The block's views leave out the exceptions that name ``-through`` or ``-to`` points, here
+  the bounds on the crossings between ``clk`` and ``ring_clk``. An arc of the views that
+  passes a crossing may therefore be tighter than the block's own timing.
+
+The hand-off's timer and sign-off's count an output's budget from different ends of the
+reference register's clock arrival. Sign-off takes the late arrival for setup and the early
+one for hold. The hand-off's timer does the opposite, as on-chip variation gives for a
+capturing clock, so an output path reads worse there by the register's spread between
+early and late arrival. At the slice's worst output (``drop_packets[2]``) that is 46 ps at
+SS, 32.5 ps at TT and 26 ps at FF. Inputs count from the launching side, where both agree,
+and every worst path that ends at a register is within 3 ps of sign-off's, hold within
+0.1 ps.
+
+.. list-table:: Worst slack of the hand-off's timing, base revision (ps)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - slice
+     - ``func``
+     - 44.5
+     - 199.3
+     - 260.5
+     - 19.2
+     - 17.3
+     - 10.6
+   * - slice
+     - ``shift``
+     - 5,387.2
+     - 5,572.4
+     - 5,670.1
+     - 19.2
+     - 17.3
+     - 10.6
+   * - top
+     - ``func``
+     - 36.7
+     - 222.3
+     - 306.0
+     - 31.0
+     - 18.8
+     - 10.8
+   * - top
+     - ``shift``
+     - 4,112.9
+     - 4,725.9
+     - 5,066.3
+     - 31.0
+     - 18.8
+     - 10.8
+
+``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures.
+
+What the chip must supply
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Supply at the M9 straps, from bumps placed as in "Power" or with the drop judged again,
+  and the chip's own drop within what the block leaves of 2.5%.
+- ``clk`` and ``ring_clk`` as plain clocks at their periods, with no phase relation needed
+  between them, and every input driven and every output loaded as in "Clocks".
+- ``rst_n`` with the memory controller's reset, and ``ring_rst_n``, as in "Resets".
+- The environment of each port within its budget, counted from the mean clock arrival, or
+  timed with the block's views. A chip flow without the sign-off tool's ``sdc.tcl`` reads the
+  constraints as timed at its corner, which name the reference register.
+- A test controller that shifts the 24 chains, holds the reset pins high in shift and
+  capture, and changes ``scan_en`` and ``test_mode`` only as "Scan and test" allows.
+- Layout and views of the three memories. In both GDS files they are empty cells named
+  ``fakeram_256x128``, ``fakeram7_64x256`` and ``fakeregfile_32x46``, which the chip's
+  layout must fill before DRC and LVS. Slow and fast views of them would replace the
+  estimate above.
+- Antenna checks of the nets that cross the block's edge, on the merged GDS. Neither
+  abstract LEF carries antenna figures.
+- Routing over the block above M9 only. M1 to M7 are taken and M8 and M9 carry the supply.

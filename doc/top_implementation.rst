@@ -317,7 +317,7 @@ which are the slices' supply pins.
      - whole strip; one pair on the slices' middle row
    * - M9
      - straps, supply pins
-     - 2.0, 1.0, 7.2
+     - 2.6, 1.0, 7.2
      - whole strip, on the bump columns
    * - M5, M7 over the queue macros
      - straps of a macro grid
@@ -329,8 +329,8 @@ which are the slices' supply pins.
   straps of a macro grid with a 2 um halo.
 - The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing, so
   those connections get ``-cut_pitch`` 0.078 and 0.114.
-- M8 and M9 straps of 2.0 um, the widest the rules allow, need 1.0 um between a VDD and a
-  VSS strap (the LEF's spacing for wide metal over a long run). With 0.4 um the first routed
+- M8 straps of 2.0 um and M9 straps of 2.6 um (widened from 2.0 for the drop on VSS) need
+  1.0 um between a VDD and a VSS strap (the LEF's spacing for wide metal over a long run). With 0.4 um the first routed
   run had 41 spacing markers on them.
 - After the pins are moved off the M5 straps, ``top_pdn_pins.tcl`` builds the grid again, so
   that the via stacks under the moved pins' rows come back (30 stacks on the edge rows).
