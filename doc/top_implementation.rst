@@ -21,7 +21,10 @@ south edge. From west to east the strip holds:
 - an east margin, with rows for the ring output.
 
 The channels and margins are rows of the top, so the end slices' buses get repeaters and
-registers there. In run top-3 the first time base register stands in the channel between
+registers there. The core, and with it the rows, stops one row (0.27 um) short of the north
+and south edges, as in the slice, because the end rows' rails, wells and strap vias reach
+past their row. Before that inset the routed GDS reached 23 nm past both edges. The slices
+then stand a whole number of rows above the core, so their rails meet the top's in phase. In run top-3 the first time base register stands in the channel between
 slices 0 and 1 and at the west side of the top region (x 162 to 325 um), which the 500 ps
 input budget allows.
 
@@ -74,7 +77,8 @@ Top region
 ~~~~~~~~~~
 
 - The line buffer (``fakeram7_64x256``, 33.25 x 46.8 um) stands flush with the south edge
-  under the middle of the region, mirrored so that its pins face east. It sits over the AXI
+  under the middle of the region, mirrored so that its pins face east. That edge lies a row
+  below the core, where the macro placer refuses a macro, so the database places it. It sits over the AXI
   pins, which reach the engine on M5 and M7 above the macro (it blocks M1 to M4 only).
 - The three queue macros (``fakeregfile_32x46``, 6.08 x 16.8 um) form one column at the
   middle of the rows above the line buffer, 2 um apart, with their pins facing west.

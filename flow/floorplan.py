@@ -270,9 +270,16 @@ def strip_floorplan(slice_json, stem, top_netlist=None):
     width = snap_up(x + MIRROR_OFFSET + SIDE_MARGIN, WIDTH_GRID)
     height = slice_height + 2 * y
 
+    # The core stops a row short of the north and south edges, as in the slice, because the
+    # end rows' rails, wells and strap vias reach up to 63 nm past their row. The slices'
+    # origins then lie a whole number of rows above the core, so their rails meet the top's
+    # in phase.
+    core = [0.0, CORE_INSET_Y, width, height - CORE_INSET_Y]
+
     plan = {
         "design": "flow_cache",
         "die": [0.0, 0.0, round(width, 4), round(height, 4)],
+        "core": [round(value, 4) for value in core],
         "aspect": round(width / height, 2),
         "slice_size_um": [slice_width, slice_height],
         "slices": slices,

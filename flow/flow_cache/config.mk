@@ -22,10 +22,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The die and the slices' places come from the strip plan. Rows cover the whole die, so the
-# margins and channels can take the input registers and the repeaters of the long buses.
+# The die, the core and the slices' places come from the strip plan. Rows cover the die but
+# for one row at the north and south edges, so the margins and channels can take the input
+# registers and the repeaters of the long buses.
 export DIE_AREA := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(FLOORPLAN_JSON)"))["die"])')
-export CORE_AREA := $(DIE_AREA)
+export CORE_AREA := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(FLOORPLAN_JSON)"))["core"])')
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scripts/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 2 2

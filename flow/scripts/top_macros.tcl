@@ -2,8 +2,7 @@ source $::env(FLOORPLAN_DATA)
 set block [ord::get_db_block]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign $strip_top_region region_x0 region_y0 region_x1 region_y1
-set core [$block getCoreArea]
-set core_y0 [expr {[$core yMin] / double($microns)}]
+set die_y0 [expr {[[$block getDieArea] yMin] / double($microns)}]
 
 proc instances_of {master} {
   set found {}
@@ -38,15 +37,20 @@ foreach site $strip_slices {
 
 # LINE BUFFER
 # Flush with the south edge under the middle of the region, over the AXI pins, and mirrored so
-# that its pins face east, where the engine's merge logic sits.
+# that its pins face east, where the engine's merge logic sits. That edge lies a row below the
+# core, where the macro placer refuses a macro, so the database places it.
 set line_buffer [instances_of fakeram7_64x256]
 if {[llength $line_buffer] != 1} {
   error "macros: [llength $line_buffer] line buffers"
 }
 set line_buffer [lindex $line_buffer 0 1]
 set width [expr {[[$line_buffer getMaster] getWidth] / double($microns)}]
-set line_buffer_top [expr {$core_y0 + [[$line_buffer getMaster] getHeight] / double($microns)}]
-place_block $line_buffer [expr {($region_x0 + $region_x1 - $width) / 2.0}] $core_y0 MY
+set line_buffer_top [expr {$die_y0 + [[$line_buffer getMaster] getHeight] / double($microns)}]
+set line_buffer_x [expr {($region_x0 + $region_x1 - $width) / 2.0}]
+$line_buffer setOrient MY
+$line_buffer setLocation [expr {round($line_buffer_x * $microns)}] [expr {round($die_y0 * $microns)}]
+$line_buffer setPlacementStatus FIRM
+puts "macros: [$line_buffer getName] at $line_buffer_x $die_y0 MY"
 
 # QUEUE PAYLOAD
 # The three register files stand in one column at the middle of the rows above the line

@@ -17,7 +17,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # A slice takes its current through its M5 straps, which are only 0.12 um wide and run its
 # full height. An M6 pair and an M8 pair are centred on the slices' middle row, so that no
 # point of a strap lies more than half a pitch from a feed and the middle is fed directly.
-# Sign-off's drop analysis also lumps each strap's current at its middle.
+# Sign-off's drop analysis also lumps each strap's current at its middle. The grid counts
+# its offsets from the core's south edge, a row above the die's, so that row is taken off.
 set block [ord::get_db_block]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -27,8 +28,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set m6_offset [expr {fmod($slice_middle - 0.192, 5.4)}]
-set m8_offset [expr {fmod($slice_middle - 1.5, 6.0) + 6.0}]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($microns)}]
+set m6_offset [expr {fmod($slice_middle - 0.192, 5.4) - $core_y0}]
+set m8_offset [expr {fmod($slice_middle - 1.5, 6.0) + 6.0 - $core_y0}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m8_offset

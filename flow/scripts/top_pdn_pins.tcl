@@ -1,10 +1,12 @@
 # PINS CLEAR OF THE STRAPS
-# The top's M5 straps run out to the north and south edges, where the descriptor, memory and
-# scan pins stand on M5. A pin closer to a strap than the spacing of wide metal moves to the
-# nearest free track beyond it, on the same edge.
+# The top's M5 straps end on the rails of the end rows, a row short of the north and south
+# edges, where the descriptor, memory and scan pins stand on M5. A pin closer than 0.12 um to
+# a strap moves to the nearest free track beyond it, on the same edge. With the spacing of
+# wide metal (0.072 um) alone, the grid dropped the via stacks from the end rows' rails to 36
+# straps that had a pin 0.072 or 0.096 um beside them.
 set block [ord::get_db_block]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
-set ::spacing [expr {round(0.072 * $microns)}]
+set ::clearance [expr {round(0.12 * $microns)}]
 set track_offset [expr {round(0.012 * $microns)}]
 set track_pitch [expr {round(0.048 * $microns)}]
 set die [$block getDieArea]
@@ -34,8 +36,8 @@ foreach bterm [$block getBTerms] {
 proc blocked {x half y0 y1} {
   foreach strap $::straps {
     lassign $strap sx0 sx1 sy0 sy1
-    if {$sy1 <= $y0 - $::spacing || $sy0 >= $y1 + $::spacing} continue
-    if {$x + $half > $sx0 - $::spacing && $x - $half < $sx1 + $::spacing} {
+    if {$sy1 <= $y0 - $::clearance || $sy0 >= $y1 + $::clearance} continue
+    if {$x + $half > $sx0 - $::clearance && $x - $half < $sx1 + $::clearance} {
       return 1
     }
   }
