@@ -31,11 +31,11 @@
   "bench": {
     "top": "flow_cache_tb",
     "files": [
-      "tb/descriptor_driver.sv",
-      "tb/axi_memory.sv",
-      "tb/export_sink.sv",
-      "tb/ring_master.sv",
-      "tb/flow_cache_tb.sv"
+      "build/eco/tb/descriptor_driver.sv",
+      "build/eco/tb/axi_memory.sv",
+      "build/eco/tb/export_sink.sv",
+      "build/eco/tb/ring_master.sv",
+      "build/eco/tb/flow_cache_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -20,37 +20,27 @@
     "sync": true
   },
   "bench": {
-    "top": "flow_cache_tb",
+    "top": "flow_slice_tb",
     "files": [
-      "build/eco/rtl/flow_cache.sv",
-      "build/eco/rtl/top_*.sv",
-      "build/eco/rtl/line_buffer_ram.sv",
-      "build/eco/rtl/queue_ram.sv",
-      "build/eco/rtl/reset_sync.sv",
-      "build/eco/rtl/sync_bit.sv",
-      "tb/macros/fakeram7_64x256.sv",
-      "tb/macros/fakeregfile_32x46.sv",
-      "tb/descriptor_driver.sv",
-      "tb/axi_memory.sv",
-      "tb/export_sink.sv",
-      "tb/ring_master.sv",
-      "tb/flow_cache_tb.sv"
+      "build/eco/tb/flow_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "instance": "dut.u_slice0",
+    "data": [
+      "build/eco/tests/cases"
+    ],
     "plusargs": [
-      "+test=workload",
-      "+test=line_rate",
-      "+test=saturation",
-      "+test=aging",
-      "+test=flush",
-      "+test=overflow",
-      "+test=lines",
-      "+test=axi_errors",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_regs"
+      "+case=buffer",
+      "+case=capacity",
+      "+case=aging",
+      "+case=flush",
+      "+case=scan",
+      "+case=skip_victim",
+      "+case=direct_write",
+      "+case=overflow_miss",
+      "+case=scan_room",
+      "+case=scan_hold",
+      "+case=relocate",
+      "+case=end_of_flow"
     ]
   },
   "spec": "doc/interface.rst",

@@ -206,6 +206,10 @@ What the ports and registers show for a closed record:
   update order of the set is not changed.
 - Closing takes precedence over saturation. A descriptor that both closes and saturates its
   record gives one eviction with cause aging, counted in ``EVICT_AGING`` only.
+- A closed record is an eviction that a descriptor forces. Like a saturation it can find
+  the slice's eviction FIFO full, and it is then dropped and counted in ``DROPS``,
+  ``DROPPED_PACKETS`` and ``DROPPED_BYTES`` as well as in ``EVICT_AGING``. This holds
+  during a flush too. Only the scanner's aging and flush evictions are never dropped.
 - A later descriptor of the same flow misses and starts a new record, which is allocated
   by the usual rule (first invalid way from fingerprint 1:0 upward).
 

@@ -393,6 +393,173 @@ Neither of the two that survive can change a port, so both stay listed:
   the entry that a relocated result removes). The count also stops at 15, so both reset
   values read 15 after 15 cycles. The reset value therefore never reaches a port.
 
+Revised revision
+----------------
+
+The late change ("Interface of Cambrian-FC", section "End of flow (revised revision)") is
+verified on copies, so that the frozen RTL, testbenches and slice cases stay as they are.
+``make slice-eco-bench-inputs`` writes the patched RTL to ``build/eco/rtl``, the
+testbenches with the test patch to ``build/eco/tb`` and the twelve revised slice cases to
+``build/eco/tests/cases``. The cases come from the slice model with the late change, and
+are the eleven base cases and ``end_of_flow``, which sets FIN and RST against every other
+request. The revised slice's sign-off configuration takes the slice testbench on the revised
+cases as the design's bench, as the base slice's does, and the revised top's configuration
+runs the top testbench on the patched RTL.
+
+The buffer, capacity and flush cases keep their flows open, as the hazard cases already
+did. With FIN and RST in them, closed records emptied the write buffer, took the places of
+the capacity victims and left the last set of a flush sweep invalid. Three mutants that
+these cases catch in the base revision then survived: entry 7 forwarded into way 2, the
+order of entries 1 and 5 of one way inverted, and ``flush_busy`` falling one cycle early
+when the last operation of a sweep evicts. Without FIN and RST the three cases equal the
+base ones but for the flag bits.
+
+Top testbench
+~~~~~~~~~~~~~
+
+On the patched RTL 10 of the 11 runs first failed, each on an expectation of the base
+revision:
+
+- Every run with FIN or RST in its traffic counted the closed records in ``EVICT_AGING``
+  with aging disabled (workload: "slice 0 aged 246 records with aging disabled").
+- The saturation run dropped closed records, which the drop bound did not count as forced
+  by a descriptor.
+- In line_rate the four flows of one set of slice 3 missed 178 times, because the next
+  descriptor after FIN or RST of a flow misses.
+- In the aging run closed records counted as aging within the first tick.
+- In the flush run FIN and RST in the fill left ways free, and 1,024 flows took 1,045
+  misses.
+- After the core reset in test mode, closed records were drained at once into the table at
+  its reset address, which the memory model did not follow.
+- In drain_hazards, a run of the top's own configuration, flows of the load at the rated
+  0.3 new flows a cycle closed their records, which added evictions above that rate. Five
+  records then left 196 and 197 cycles after their descriptor, against the bound of 148.
+  The load's flows now stay open, and the check is unchanged.
+
+The bench now counts, for each slice, the closing descriptors taken and the descriptors
+that follow a closing one of their flow (reopened below). Every revised expectation is
+exact or, where the base one was a bound, the same bound with closed records added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base revision
+     - Revised revision
+   * - ``EVICT_AGING``, aging disabled
+     - 0
+     - the closing descriptors
+   * - ``EVICT_AGING``, aging enabled
+     - not checked
+     - at least the closing descriptors
+   * - ``DROPS``
+     - at most ``EVICT_CAPACITY`` plus ``EVICT_SATURATION``
+     - the same plus the closing descriptors
+   * - line_rate, four flows of one set
+     - ``MISSES`` 4
+     - 4 plus reopened
+   * - line_rate, second descriptor at spacings 1 to 8
+     - ``EVICT_FLUSH`` 20
+     - ``EVICT_AGING`` 6 and ``EVICT_FLUSH`` 14, since six third descriptors carry FIN
+   * - line_rate, twelve full sets
+     - ``MISSES`` 48, ``HITS`` 1,200
+     - 48 plus reopened, 1,200 less reopened
+   * - aging and flush runs
+     - random flags
+     - the same draw without FIN and RST
+   * - test mode after a core reset
+     - table as last set
+     - memory model at the reset base and 20 index bits
+
+The aging run reads ``EVICT_AGING`` at fixed times under traffic, and the flush run needs a
+full cache and no drop, so their flows stay open. With FIN and RST the flush run dropped
+one closed record that met a full eviction FIFO during the flush. Packet and byte balance
+is checked as before, per flow when nothing was dropped and in total always. On the base
+RTL the revised bench fails 9 of its 11 runs ("slice 0 aged 0 records with aging disabled
+and 283 closing descriptors"), and each line_rate expectation above failed there once the
+checks before it were taken out of a scratch copy. The revised slice cases fail on the
+base RTL in aging, scan and end_of_flow.
+
+.. list-table:: Sign-off on the patched RTL, ``--only lock,design,bench,coverage,mutants``
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - Revised revision
+     - Revised, top testbench alone
+   * - top runs passed
+     - 11 of 11
+     - 11 of 11
+     - 11 of 11
+   * - slice cases passed
+     - 11 of 11
+     - 12 of 12
+     - not run
+   * - lines
+     - 100% (318 of 318)
+     - 100% (318 of 318)
+     - 100%
+   * - branches
+     - 100% (142 of 142)
+     - 100% (144 of 144)
+     - 99.3% (143 of 144)
+   * - mutants over all modules
+     - 30 of 30
+     - 30 of 30
+     - 23 of 30, under the 85% bar
+   * - mutants in control logic
+     - 20 of 20
+     - 20 of 20
+     - 18 of 20
+
+The last column is the top testbench alone, which the slice's configuration took as the
+design's bench before, and which a release counts without the extra benches. As for the
+base, it does not meet the bar, and the survivors are in the write buffer, the FIFO's
+flush flag, ``flush_evicting`` and the scanner's hold count. Both slice configurations
+therefore take the slice testbench as the design's bench. On the revised RTL it alone
+catches 29 of 30 mutants and 20 of 20 in control logic, reaches 100% of lines (318) and
+branches (144), and passes every gate-level run on both netlists (24 of 24). On the base
+RTL it alone catches 29 of 30 and 20 of 20, with 100% of lines and branches.
+
+We also replay the trace testbench on the patched RTL through the top model with the late
+change (``make slice-eco-trace-replay``, seeds 11 to 13). Every output matches in every
+cycle. Without the late change in the model the replay of seed 11 stops at clk cycle 220.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``pipeline.m`` takes the late change with ``END_OF_FLOW: 1`` (``make murphi-revised``).
+A descriptor then carries a closing flag. A closing hit leaves as a saturation does, and a
+closing miss evicts its one-packet record without a victim read, leaving the set, its
+order and the buffer unchanged. Three checks are added: a closed record leaves the slice,
+no way keeps a closed flow, and a closed miss leaves its set as it was. With
+``END_OF_FLOW: 0`` the base runs reach the same state counts as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Base revision
+     - Revised revision
+   * - one set
+     - 2,686,536 states, 207 s
+     - 10,984,992 states, 1,271 s
+   * - two sets
+     - 978,208 states, 54 s
+     - 3,616,019 states, 286 s
+
+The one-set run is well over five minutes, so the revised runs have a limit of one hour.
+Faults seeded in a scratch copy were caught at the two-set size:
+
+- the pipeline keeps the way of a closed hit, by "valid flops, macros and buffer hold the
+  reference" (also at the one-set size);
+- the rule lets a closing hit keep its record, and a closed miss allocates, both by "a
+  closed record leaves the slice";
+- a closing hit evicts and keeps its record, by "a closed flow keeps no way";
+- a closed miss invalidates a way that was read, by "a closed miss leaves its set as it
+  was".
+
+
 Not run yet
 -----------
 

@@ -76,3 +76,5 @@ $(ECO)/abstract/flow_slice_%.lib: $(ECO_GDS) flow/scripts/routed_view.tcl $(SLIC
 	  VIEW_SDC=$(dir $@)view.sdc ROUTED_ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 	  $(PNR) flow/scripts/routed_view.tcl > $(dir $@)$*.log 2>&1 \
 	  || { tail -20 $(dir $@)$*.log; exit 1; }
+
+include eco/bench.mk

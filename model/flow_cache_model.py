@@ -26,7 +26,7 @@ SLICE_COUNTER = {
 class FlowCache:
     """Reference model of flow_cache. Each clock edge of the trace steps its own domain."""
 
-    def __init__(self, queue_depth=QUEUE_DEPTH):
+    def __init__(self, queue_depth=QUEUE_DEPTH, end_of_flow=False):
         # Core reset: synchronizer and two distribution registers
         self.reset_meta = 0
         self.reset_sync = 0
@@ -36,7 +36,7 @@ class FlowCache:
         self.time_stage1 = 0
         self.time_stage2 = 0
 
-        self.slices = [FlowSlice(index) for index in range(4)]
+        self.slices = [FlowSlice(index, end_of_flow=end_of_flow) for index in range(4)]
         self.evict_buffers = [PartialFifo() for _ in range(4)]
         self.partial_fifo = PartialFifo()
         self.arbiter = Arbiter()

@@ -89,14 +89,14 @@ def slice_outputs(index, probes):
     return {name[len(prefix):]: value for name, value in probes.items() if name.startswith(prefix)}
 
 
-def replay(path, limit=None, mode="all", verbose=False):
+def replay(path, limit=None, mode="all", verbose=False, end_of_flow=False):
     """Replays one trace; returns the cycle counts of both clocks and the elapsed time."""
     trace = Trace(path)
     parameters = trace.parameters()
     if "QUEUE_DEPTH" not in parameters:
         raise TraceFormatError(f"{path}: no QUEUE_DEPTH line in the header")
-    model = FlowCache(parameters["QUEUE_DEPTH"])
-    slices = [FlowSlice(index) for index in range(4)]
+    model = FlowCache(parameters["QUEUE_DEPTH"], end_of_flow=end_of_flow)
+    slices = [FlowSlice(index, end_of_flow=end_of_flow) for index in range(4)]
     cycles = {"C": 0, "R": 0}
     checked = set()
     start = time.time()
@@ -156,11 +156,14 @@ def main():
     parser.add_argument("--top", action="store_const", const="top", dest="mode",
                         help="check the top alone, with the slices' recorded outputs in place of the slice models")
     parser.add_argument("--verbose", action="store_true", help="print the model's event totals")
+    parser.add_argument("--end-of-flow", action="store_true",
+                        help="the revised revision, in which FIN or RST closes a record")
     arguments = parser.parse_args()
 
     for path in arguments.traces:
         try:
-            cycles, elapsed, comment = replay(path, arguments.cycles, arguments.mode, arguments.verbose)
+            cycles, elapsed, comment = replay(path, arguments.cycles, arguments.mode, arguments.verbose,
+                                              arguments.end_of_flow)
         except Mismatch as mismatch:
             print(f"MISMATCH {path}: {mismatch}")
             return 1

@@ -1852,12 +1852,14 @@ def case_end_of_flow(stimulus):
 
 
 # The revised revision adds its own case. The hazard cases build their situations from
-# flows that must stay open, so their descriptors carry no FIN or RST there.
+# flows that must stay open, so their descriptors carry no FIN or RST there. So do the
+# buffer, capacity and flush cases, because closed records empty the write buffer, take
+# the capacity victims' places and leave the last set of a flush sweep invalid.
 REVISED_CASES = {
     "end_of_flow": (2212, case_end_of_flow),
 }
-KEEP_OPEN = {"end_of_flow", "skip_victim", "direct_write", "overflow_miss", "scan_room",
-             "scan_hold", "relocate"}
+KEEP_OPEN = {"end_of_flow", "buffer", "capacity", "flush", "skip_victim", "direct_write",
+             "overflow_miss", "scan_room", "scan_hold", "relocate"}
 
 
 # EXPECTED OUTPUTS

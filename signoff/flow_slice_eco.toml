@@ -45,14 +45,10 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# SLICE TESTBENCH
-# Every output in every cycle against the model's vectors in tests/cases
-[[extra_bench]]
-top = "flow_slice_tb"
-files = ["tb/flow_slice_tb.sv"]
-plusargs = ["+case=buffer", "+case=capacity", "+case=aging", "+case=flush", "+case=scan",
-            "+case=skip_victim", "+case=direct_write", "+case=overflow_miss", "+case=scan_room",
-            "+case=scan_hold", "+case=relocate"]
+# POWER
+# The buffer case's activity, as for the base
+[power]
+workload = "case=buffer"
 
 # WAY MACROS
 [[macro]]

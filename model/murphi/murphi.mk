@@ -8,7 +8,11 @@ MURPHI_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=300 sh $(MURPHI_DIR)/run.sh
 # makes too large a search, so this size holds the time base
 PIPELINE_TWO_SETS := SETS=2 BUFFER=2 SATURATION=3 TICKS=0
 
-.PHONY: model murphi murphi-install
+# The revised revision lets a descriptor close its record. Its one-set search is about four
+# times the base one's, so it has a longer limit.
+MURPHI_REVISED_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=3600 sh $(MURPHI_DIR)/run.sh
+
+.PHONY: model murphi murphi-install murphi-revised
 
 model: murphi
 
@@ -43,3 +47,7 @@ murphi: murphi-install
 	$(MURPHI_RUN) pipeline 13 $(MURPHI_BUILD) 'two writes to one way in a cycle' pipeline_fault13 $(PIPELINE_TWO_SETS)
 	$(MURPHI_RUN) pipeline 14 $(MURPHI_BUILD) 'no tag in two ways' pipeline_fault14 $(PIPELINE_TWO_SETS)
 	$(MURPHI_RUN) pipeline 15 $(MURPHI_BUILD) 'partial tags hold the tags of valid ways' pipeline_fault15 $(PIPELINE_TWO_SETS)
+
+murphi-revised: murphi-install
+	$(MURPHI_REVISED_RUN) pipeline 0 $(MURPHI_BUILD) '' pipeline_revised END_OF_FLOW=1
+	$(MURPHI_REVISED_RUN) pipeline 0 $(MURPHI_BUILD) '' pipeline_revised_two_sets END_OF_FLOW=1 $(PIPELINE_TWO_SETS)

@@ -8,6 +8,7 @@ const
   PARTIAL: 2;               -- partial tag values, so flows 0 and 2 share one
   ORDER_STARTS: 2;          -- start values tried for the order flops, which have no reset
   TICKS: 1;                 -- 0 holds the time base, so that nothing ages
+  END_OF_FLOW: 0;           -- 1 for the revised revision, in which FIN or RST closes a record
   FAULT: 0;                 -- 0 is the design, others seed one fault each
 
 type
@@ -33,6 +34,7 @@ type
     set: set_t;
     stamp: stamp_t;
     flow: flow_t;           -- descriptor
+    closing: boolean;       -- descriptor with FIN or RST
     way: way_t;             -- scan
     skip: boolean;          -- descriptor that reads no way
     full: boolean;          -- descriptor that reads every valid way
@@ -194,7 +196,6 @@ begin
     return d;
   endif;
 
-  d.changes := true;
   hit := false;
   -- a way that was neither read nor forwarded cannot hit
   for w: way_t do
@@ -204,10 +205,20 @@ begin
       chosen := w;
     endif;
   endfor;
+  -- a closed miss allocates nothing, makes no capacity eviction and leaves the set as it was
+  if !hit & op.closing then
+    d.evicts := true;
+    d.victim.tag := op.flow;
+    d.victim.packets := 1;
+    d.victim.last_seen := op.stamp;
+    return d;
+  endif;
+
+  d.changes := true;
   if hit then
     d.word := view[chosen].word;
     d.word.last_seen := op.stamp;
-    if d.word.packets + 1 = SATURATION then
+    if op.closing | d.word.packets + 1 = SATURATION then
       d.keep := false;
       d.evicts := true;
       d.victim := d.word;
@@ -328,9 +339,10 @@ end;
 
 -- CYCLE
 
-ruleset input: input_t; scan: boolean; pop: boolean; tick: boolean do
+ruleset input: input_t; closing: boolean; scan: boolean; pop: boolean; tick: boolean do
 rule "cycle"
   (input = FLOWS | !(last_input & input_before))
+  & (!closing | (END_OF_FLOW = 1 & input != FLOWS))
   & (TICKS = 1 | !tick)
   & (!scan | (input = FLOWS & !way_in_buffer(scan_way)
               & (fifo_count + (push_waiting ? 1 : 0) + in_flight() <= FIFO_DEPTH - 1
@@ -358,6 +370,8 @@ var
   holder: 0..BUFFER+1;                            -- candidate with the S3 result
   target: way_t;
   relocating: boolean;
+  closed_set: array [way_t] of slot_t;            -- reference set before a closing descriptor
+  missed: boolean;                                -- that descriptor's flow held no way
 begin
 
   -- S0
@@ -367,6 +381,7 @@ begin
     s0.kind := DESCRIPTOR;
     s0.set := set_of(input);
     s0.flow := input;
+    s0.closing := closing;
     s0.stamp := now;
     s0.skip := false;
     s0.full := false;
@@ -375,6 +390,7 @@ begin
     s0.kind := SCAN;
     s0.set := scan_set;
     s0.way := scan_way;
+    s0.closing := false;
     s0.stamp := now;
     s0.skip := false;
     s0.full := false;
@@ -438,12 +454,15 @@ begin
     expected := decide(s3, reference_view, reference_oldest[s3.set]);
 
     -- the record that S3 hits must have been read in S1 or forwarded
-    if s3.kind = DESCRIPTOR & !expected.fresh & !s3_view[expected.way].known then
+    if s3.kind = DESCRIPTOR & expected.changes & !expected.fresh & !s3_view[expected.way].known then
       error "S3 uses a record that nobody read or forwarded";
     endif;
     if !same_decision(decision, expected) then
       error "S3 decides on a stale view";
     endif;
+    for w: way_t do
+      closed_set[w] := reference_view[w];
+    endfor;
 
     evicts := decision.evicts;
     if decision.changes then
@@ -695,6 +714,25 @@ begin
     endif;
   endif;
   result_register := result;
+
+  -- CLOSED RECORDS
+  -- A closed record leaves the slice, no way keeps its flow, and a closed miss
+  -- leaves the set as it was.
+  if s3.valid & s3.kind = DESCRIPTOR & s3.closing then
+    if !evicts then
+      error "a closed record leaves the slice";
+    endif;
+    missed := forall v: way_t do !closed_set[v].valid | closed_set[v].word.tag != s3.flow endforall;
+    for w: way_t do
+      if reference_valid[s3.set][w] & reference[s3.set][w].tag = s3.flow then
+        error "a closed flow keeps no way";
+      endif;
+      if missed & (reference_valid[s3.set][w] != closed_set[w].valid
+                   | (closed_set[w].valid & !same_word(reference[s3.set][w], closed_set[w].word))) then
+        error "a closed miss leaves its set as it was";
+      endif;
+    endfor;
+  endif;
 
   fifo_count := held;
   push_waiting := evicts & held < FIFO_DEPTH;
