@@ -28,30 +28,42 @@ SLICE_LEF ?= $(SLICE)/abstract/flow_slice.lef
 SLICE_LIB_SLOW ?= $(SLICE)/abstract/flow_slice_slow.lib
 
 # CONTINUOUS INTEGRATION
-# The function checks (bench, coverage and mutants of both levels) and the layout chain
-# share nothing, so they run side by side, each with its own log. Inside each, a step runs
-# only if the one before it passed, so the closing count is printed only when all passed.
-CI_FUNCTION_THREADS ?= 8
-CI_STEPS = 9
+# The function checks of each revision (bench, coverage and mutants of both levels) and the
+# layout chain share nothing, so they run side by side, each with its own log. Inside each,
+# a step runs only if the one before it passed, so the closing count is printed only when
+# all passed.
+CI_FUNCTION_THREADS ?= 6
+CI_ECO_THREADS ?= 4
+CI_STEPS = 12
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-function-eco ci-layout
 
 ci:
 	@mkdir -p $(BUILD)/ci
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory ci-function > $(BUILD)/ci/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-function-eco > $(BUILD)/ci/function_eco.log 2>&1 & eco_pid=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(BUILD)/ci/layout.log 2>&1 & layout_pid=$$!; \
 	wait $$function_pid; function_status=$$?; \
+	wait $$eco_pid; eco_status=$$?; \
 	wait $$layout_pid; layout_status=$$?; \
 	grep -E "^(SIGNOFF|make|ci)|FAIL|Error|ERROR" $(BUILD)/ci/function.log | tail -40; \
+	grep -E "^(SIGNOFF|make|ci)|FAIL|Error|ERROR" $(BUILD)/ci/function_eco.log | tail -40; \
 	grep -E "^(make|ci|placed|scan_stitch)|Verdict|FAIL|Error|ERROR" $(BUILD)/ci/layout.log | tail -60; \
-	echo "ci: function checks exit $$function_status, layout chain exit $$layout_status, $$(( $$(date +%s) - start )) s"; \
-	[ $$function_status -eq 0 ] && [ $$layout_status -eq 0 ] || { echo "ci: FAILED, see $(BUILD)/ci/function.log and $(BUILD)/ci/layout.log"; exit 1; }; \
+	echo "ci: function checks exit $$function_status, revised function checks exit $$eco_status, layout chain exit $$layout_status, $$(( $$(date +%s) - start )) s"; \
+	[ $$function_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$layout_status -eq 0 ] \
+	  || { echo "ci: FAILED, see the logs in $(BUILD)/ci"; exit 1; }; \
 	echo "ci: $(CI_STEPS) passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/flow_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out $(BUILD)/ci/slice-bench
 	$(SIGNOFF) run signoff/flow_cache.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out $(BUILD)/ci/top-bench
+
+# The revised revision's patched RTL, testbenches and vectors, then its benches
+ci-function-eco:
+	$(MAKE) --no-print-directory slice-eco-bench-inputs
+	$(SIGNOFF) run signoff/flow_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_ECO_THREADS) --out $(BUILD)/ci/slice-eco-bench
+	$(SIGNOFF) run signoff/flow_cache_eco.toml --only lock,design,bench -j $(CI_ECO_THREADS) --out $(BUILD)/ci/top-eco-bench
 
 ci-layout:
 	$(MAKE) slice-place
@@ -135,6 +147,7 @@ signoff-top:
 
 slice-eco-build:
 	$(MAKE) --no-print-directory slice-eco
+	$(MAKE) --no-print-directory slice-eco-bench-inputs
 
 top-eco-build:
 	$(MAKE) --no-print-directory top-eco $(TOP_ROUTED_SLICE)
