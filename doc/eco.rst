@@ -1,0 +1,121 @@
+Late change as an ECO
+=====================
+
+The late change closes a flow's record when a descriptor carries FIN or RST, and evicts it
+to the queue in the same pass (interface specification, "End of flow (revised revision)").
+It is taken into the routed base slice as an engineering change, so that the slice's
+outline, pins, macros and clock tree stay as signed off. We call the result the revised
+revision. The base revision's RTL and tests in ``rtl/``, ``tb/`` and ``tests/`` are not
+touched.
+
+Sources
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``eco/end_of_flow.patch``
+     - the RTL change, in ``slice_update.sv`` only
+   * - ``eco/end_of_flow_tests.patch``
+     - the testbench changes that the revised behaviour needs
+   * - ``eco/eco.mk``, ``eco/bench.mk``
+     - patched copies under ``build/eco/``, synthesis, the ECO stage, views, bench inputs
+   * - ``eco/top.mk``
+     - the revised top and the own checks of the revised views
+   * - ``flow/scripts/eco.tcl``, ``eco_netlist.tcl``, ``eco_edit.tcl``
+     - the ECO stage on the routed database
+   * - ``signoff/flow_slice_eco.toml``, ``signoff/flow_cache_eco.toml``
+     - sign-off of the revised slice and top
+
+The RTL change is small. S3 already registers all eight flag bits, so ``closing`` is
+``s3_flags[0] | s3_flags[2]`` and the kept net ``close_record`` becomes
+``saturated | closing``. A closing descriptor's eviction takes cause 1 (aging) and is counted
+by ``event_aging``, and closing wins over saturation. No register and no port is added.
+
+ECO stage
+---------
+
+``make slice-eco`` starts from the routed base slice (``6_final.odb``) that ``make
+slice-final`` leaves, and writes the revised slice's database, DEF, netlist, GDS, routed LEF
+and Liberty at each corner under ``build/eco/``. The stage runs in one place-and-route
+session:
+
+#. The patched RTL is synthesized with the base's script and constraints.
+#. Registers and kept nets are paired by name between the patched netlist and the
+   database. Every register input, macro input, output port and kept net's driver is an
+   endpoint, and an endpoint differs when its logic signature does. For this change five
+   endpoints differ: the driver of ``close_record``, two cause bits of the eviction record,
+   and the D inputs of ``event_aging`` and ``event_saturation``.
+#. The patched cones of those endpoints are copied into the database, and the old gates
+   that nothing reads any more are removed. The edited database is then compared with the
+   patched netlist again, and the stage stops unless every endpoint (9,572) agrees.
+#. Only the new cells are placed and legalized, with every other cell locked.
+#. Only nets whose pins changed lose their wires (43), and the router fits them among the
+   others in an incremental global and detailed route.
+#. After extraction, a driver whose net has gone over its slew limit through the new wires'
+   coupling is swapped to a faster threshold of the same footprint. One was (an ``INVx1``
+   from RVT to LVT). The stage fails if any pin stays over its limit.
+#. Fill, then the stock finishing steps and the views, one timing view per corner in a
+   session of its own.
+
+The 34 spare gates beside the S3 registers were not used. They stand 30 to 50 um from the
+loads of ``close_record``, and a trial that took two of them left the path through it at
+-72.4 ps after routing. The copied gates therefore sit beside their loads, and the spares
+stay as placed.
+
+Disturbance and timing
+----------------------
+
+The targets script counts the change against the base slice's final DEF (logic cells,
+without taps and fill). Sign-off's frozen check holds the clock tree, the placement of every
+kept cell, the pins and the outline to the base, and lists the 11 removed cells as its only
+exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revised slice
+   * - Cells added
+     - 12
+   * - Cells moved
+     - 0
+   * - Cells removed
+     - 11
+   * - Cells resized
+     - 1 (threshold swap)
+   * - Added or moved, of 31,677 logic cells
+     - 0.04% (limit 1%)
+   * - New flip-flops
+     - none
+   * - Nets rerouted by the stage
+     - 43
+   * - Clock tree, macros, pins
+     - unchanged
+
+The change adds a term to the S3 eviction condition, which was the slice's worst path
+before the narrowed reads. The worst path through ``close_record`` at the slow corner went
+from +65.1 ps to +35.0 ps, from ``s3_length[0]`` to a way macro's write data, since its
+driver grew from one ``OAI21x1`` to an ``OA331x1`` and an inverter. The slice's worst path
+lies elsewhere, and sign-off reads +45.2 ps of setup slack for the revised slice against
++45.4 ps for the base.
+
+Revised top
+-----------
+
+The top's RTL does not change, and the revised slice keeps the base's outline, pins and
+clock tree. ``make top-eco`` therefore takes the routed base top and only finishes it again
+with the revised slice's GDS and timing views, after ``scripts/compare_pins.py`` has shown
+that the two slice abstracts have the same size and pin shapes. The finished DEF and netlist
+must equal the base top's, and did. Every instance of the slice is the one revised slice.
+
+Verification of the revision
+----------------------------
+
+The revised slice's bench is the slice testbench on twelve cases from the slice model with
+the late change (``make slice-eco-bench-inputs``), and the revised top's is the top
+testbench on the patched RTL, with the expectations that the change alters rewritten in
+``eco/end_of_flow_tests.patch``. The trace replay, the pipeline model and the figures of
+both benches are in the verification notes, section "Revised revision".
