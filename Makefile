@@ -106,16 +106,20 @@ floorplan-check:
 # again on the routed slice's abstract and views. The revised slice is the ECO on the routed
 # base slice, and the revised top is the routed base top finished with it. Steps joined by +
 # run side by side, each with its own log, and no two of them are sign-off runs. The first
-# step that fails ends the run and is named. SIGNOFF_RUN may be wrapped (in a lock, say)
-# where sign-off runs must not overlap.
+# step that fails ends the run and is named. With SIGNOFF_KEEP_GOING=1 the run goes on past a
+# failed step, since later steps read its files and not its verdict, and ends failed with the
+# list of failed steps: a release run then judges every revision. SIGNOFF_RUN may be wrapped
+# (in a lock, say) where sign-off runs must not overlap.
 SIGNOFF_RUN ?= $(SIGNOFF) run
 SIGNOFF_STEPS = slice-final slice-abstract signoff-slice+slice-eco-build top-slice-views \
   top-signoff-build+signoff-slice-eco signoff-top+top-eco-build signoff-top-eco+own-checks own-checks-eco handoff
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 
+SIGNOFF_KEEP_GOING ?= 0
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@start=$$(date +%s); \
+	@start=$$(date +%s); failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; \
 	  status=0; pids=""; \
@@ -130,8 +134,13 @@ signoff:
 	    wait $${entry%%:*} || { status=1; echo "make signoff: $${entry#*:} failed"; }; \
 	    tail -25 $(SIGNOFF_LOGS)/$${entry#*:}.log; \
 	  done; \
-	  [ $$status -eq 0 ] || { echo "make signoff: FAILED at $$step after $$(( $$(date +%s) - start )) s" >&2; exit 1; }; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "make signoff: FAILED at $$step after $$(( $$(date +%s) - start )) s" >&2; \
+	    [ "$(SIGNOFF_KEEP_GOING)" = 1 ] || exit 1; \
+	    failed="$$failed $$step"; \
+	  fi; \
 	done; \
+	[ -z "$$failed" ] || { echo "make signoff: steps failed:$$failed, after $$(( $$(date +%s) - start )) s" >&2; exit 1; }; \
 	echo "make signoff: every step passed in $$(( $$(date +%s) - start )) s"
 
 signoff-slice:
