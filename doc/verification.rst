@@ -431,6 +431,16 @@ revision:
   misses.
 - After the core reset in test mode, closed records were drained at once into the table at
   its reset address, which the memory model did not follow.
+- In the saturation run from the second random start at gate level (release run
+  release-1, and at RTL with ``+seed=2``), slice 3 never overflowed its write buffer in the
+  run of writes to way 0. The closed records of the run before keep slice 3's eviction FIFO
+  busier, so its aging scanner stood at set 446 rather than 1001 when the fill began. Its
+  reads then met the fill's allocations, and nine records were relocated as the relocation
+  rule requires, the way-0 residents of four sets into way 1, which broke the run of writes
+  to one way. The base RTL fails the same way when the run is delayed by 469 cycles. The
+  fill now leaves one idle cycle between descriptors, so that the operation behind each
+  allocation is the next descriptor. The base testbench has the same dependence on the
+  scanner's place, and passes at every start that sign-off draws, but ``tb/`` is frozen.
 - In drain_hazards, a run of the top's own configuration, flows of the load at the rated
   0.3 new flows a cycle closed their records, which added evictions above that rate. Five
   records then left 196 and 197 cycles after their descriptor, against the bound of 148.
@@ -563,9 +573,14 @@ Faults seeded in a scratch copy were caught at the two-set size:
 Not run yet
 -----------
 
-- Every check on the views that ``make signoff`` builds in one run from a clean checkout.
-  The final views above were built stage by stage with the same targets, and the targets
-  check read the sign-off reports from ``build/signoff_slice`` and ``build/signoff_top``
-  (``CHECK_SLICE_REPORT`` and ``CHECK_TOP_REPORT``), where ``make signoff`` writes the
-  slice's to ``build/signoff/flow_slice``.
+- The revised revision's packet saturation together with FIN (4,095 packets of one flow) is
+  in neither the slice cases nor the model's unit tests, since it would take a case past
+  the bench's 8,192 cycles. Byte saturation with FIN and with RST is in both.
+- A second mutant draw on the revised slice (``--seed 2``) caught 27 of 30 and 19 of 20.
+  Every mutant that it drew in the closing logic was caught. The four survivors (in the
+  write buffer, a clock gate, a way macro's enable and the saturation logic) were not
+  followed up.
+- The revised pipeline model's one-set run takes about 21 minutes, against the five
+  minutes that the other models keep to, so ``make murphi-revised`` is not part of
+  ``make model``.
 - Verilator. The simulator ran every netlist and RTL run above, so no run fell back to it.
