@@ -61,9 +61,10 @@ Setup is closed at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold also a
 8 ps.
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. Sign-off measured that arrival on the final layout:
+clock pin. Sign-off measured that arrival on the final layout (run release-1, equal for
+both revisions, whose tops share one layout):
 
-.. list-table:: Mean clock arrival at the top's registers (base revision)
+.. list-table:: Mean clock arrival at the top's registers
    :header-rows: 1
 
    * - Clock
@@ -71,13 +72,13 @@ clock pin. Sign-off measured that arrival on the final layout:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 583
-     - 411
-     - 313
+     - 519
+     - 375
+     - 292
    * - ``ring_clk``
-     - 464
-     - 347
-     - 278
+     - 462
+     - 345
+     - 276
 
 A chip that times the block by its Liberty views needs none of this, since their arcs hold
 the block's own clock insertion delay. Only a chip that works from the budgets table alone
@@ -258,18 +259,20 @@ figure (see "Top-level implementation", section "Power grid").
      - Drop on VSS
      - Limit
    * - slice, fed over its M5 pin shapes
-     - 29.7
-     - 0.34%
-     - 0.29%
+     - 33.9
+     - 0.36%
+     - 0.31%
      - 1.0%
    * - whole block, fed at the bumps
-     - 148.5
+     - 165.5
+     - 1.14%
      - 1.12%
-     - 1.30%
      - 1.5%
 
-Power is that of the workload test at the signed-off period, at TT, with each slice counted
-at its own run's figure. Its activity comes from a simulation without cell delays, so glitch
+Figures are from run release-1. The slice's power is that of the slice testbench's buffer
+case, and the block's that of the top's workload test, at the signed-off period and TT,
+with each slice counted at its own run's figure (the top's own logic and macros take
+29.8 mW of the 165.5). Its activity comes from a simulation without cell delays, so glitch
 power is left out. The memory macros have no power model beyond their Liberty and the
 figures that the limits give them, so their share of both power and drop is an estimate.
 The limits count them at these figures:
@@ -446,7 +449,7 @@ SS, 32.5 ps at TT and 26 ps at FF. Inputs count from the launching side, where b
 and every worst path that ends at a register is within 3 ps of sign-off's, hold within
 0.1 ps.
 
-.. list-table:: Worst slack of the hand-off's timing, base revision (ps)
+.. list-table:: Worst slack of the hand-off's timing in run release-1, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
    :header-rows: 1
 
    * - Level
@@ -459,10 +462,10 @@ and every worst path that ends at a register is within 3 ps of sign-off's, hold 
      - Hold FF
    * - slice
      - ``func``
-     - 44.5
-     - 199.3
-     - 260.5
-     - 19.2
+     - 44.5 (44.2)
+     - 199.3 (206.5)
+     - 260.5 (260.6)
+     - 19.2 (20.0)
      - 17.3
      - 10.6
    * - slice
@@ -470,25 +473,25 @@ and every worst path that ends at a register is within 3 ps of sign-off's, hold 
      - 5,387.2
      - 5,572.4
      - 5,670.1
-     - 19.2
+     - 19.2 (20.0)
      - 17.3
      - 10.6
    * - top
      - ``func``
-     - 36.7
-     - 222.3
-     - 306.0
-     - 31.0
-     - 18.8
-     - 10.8
+     - 48.6
+     - 207.1
+     - 286.0
+     - 34.0
+     - 23.7
+     - 13.3
    * - top
      - ``shift``
-     - 4,112.9
-     - 4,725.9
-     - 5,066.3
-     - 31.0
-     - 18.8
-     - 10.8
+     - 4,349.2
+     - 4,858.3
+     - 5,143.6
+     - 34.0
+     - 23.7
+     - 13.3
 
 ``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures.
 

@@ -619,7 +619,9 @@ that it extracts itself. The whole run on run 23 with ``--record`` ended SIGNOFF
 
 The static drop of run 23 is 2.04 mV (0.29%) on VDD and 1.61 mV (0.23%) on VSS against the
 slice's share of 1.0%, at 27.9 mW of workload power, fed over the 27 VDD and 28 VSS strap
-pins on M5. Run clean-3 reads 0.34% at 29.7 mW.
+pins on M5. Run clean-3 reads 0.34% at 29.7 mW. Run release-1 reads 0.36% at 33.9 mW,
+since the slice's power now comes from the slice testbench's buffer case (descriptors at
+line rate with the write buffer full) rather than from slice 0 in the top's workload.
 
 Open points
 -----------

@@ -767,10 +767,11 @@ Setup repair is now the largest added class; synthesis leaves the buffer trees o
 that each load up to 64 register pins to layout (its note FLOW-045), and the repairs build
 them. The taps are inherent to the kit's rows.
 
-Its whole sign-off (``signoff run``, within the ``make signoff``) ends SIGNOFF PASS with 29
-checks, levels and goals among them: setup +36.6 ps at the slow corner, hold +10.8 ps at the
-fast corner and +31.0 ps at the slow one, shift setup +4,112 ps, clock skew 41.2 ps, port skew
-22.1 ps, static drop 1.30%, 148.5 mW, 43,924 placed cells without taps and fill, no DRC
-violation beyond the stock markers and no router marker. Flat timing of the final netlists
-reads +24.4 ps of setup and +5.5 ps of hold.
+Its whole sign-off within the release run (run release-1, ``--release``) ends SIGNOFF PASS
+with 30 checks, levels and goals among them: setup +47.5 ps at the slow corner, hold +13.3 ps
+at the fast corner and +34.0 ps at the slow one, shift setup +4,348 ps, clock skew 34.0 ps,
+port skew 14.5 ps, static drop 1.14%, 165.5 mW, 44,318 placed cells without taps and fill,
+no DRC violation beyond the stock markers and no router marker. The run before the core's
+inset (clean-3) read +36.6 ps and +10.8 ps, with 43,924 placed cells. Flat timing of the
+final netlists reads +28.1 ps of setup and +10.6 ps of hold.
 

@@ -53,3 +53,7 @@ slice-25,2026-12-20,slice,final,0.045,0.000,0.011,,0,,34213,first layout of the 
 clean-3-slice,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,make signoff from a clean clone of 8535114 (RTL 239fd23: narrowed reads) at 8 threads; SIGNOFF PASS (28 checks) with --record; port skew 10.8 ps; IR drop 0.34%; 66.6% of the fixed outline routed
 clean-3-top,2026-12-20,top,signoff,0.037,0.000,0.011,,0,,43924,same make signoff; SIGNOFF PASS (29 checks, levels and goals among them; write latency 6 cycles in the workload); IR drop 1.30% with M9 straps of 2.6 um; own checks PASS (scan shift 4 + 24 chains; four-state; flat +24.4 / +5.5 ps; targets 14 of 15 with slice_utilization open and listed); 3509 s end to end
 clean-4,2026-12-20,both,signoff,0.037,0.000,0.011,,0,,,make signoff from a clean clone of the final commit b703ae2 without --record; SIGNOFF PASS for the slice (29 checks) and the top (30 checks), the record check now comparing against clean-3's figures; own checks PASS; equal to clean-3 in every figure read and in the pictures; 3578 s
+release-1-slice,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,make signoff of d58b989 from a clean clone at 8 threads with --release; SIGNOFF PASS (29 checks) with the slice testbench as the design's bench; 33.9 mW on its buffer case; IR 0.36%
+release-1-slice-eco,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.8,31674,same run; revised slice (ECO: 12 added 0 moved); SIGNOFF PASS (30 checks, frozen among them) with --release; own ECO targets pass
+release-1-top,2026-12-20,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; top with its core a row inside the die; SIGNOFF PASS (30 checks) with --release; IR 1.14%; own checks PASS (flat +28.1 / +10.6 ps)
+release-1-top-eco,2026-12-20,top,signoff,0.048,0.000,0.013,,0,7319.6,44318,same run; revised top (base top finished with the revised slice); SIGNOFF FAIL (28 passed): goals (write latency 8 against 6; listed) and gatesim (saturation from the second random start; slice 3 never overflows); own checks PASS (flat +27.5 / +10.6 ps); 6290 s end to end with the hand-off of both revisions
