@@ -58,7 +58,10 @@ What is open
 
 - The revised top's workload run writes 3 records late, worst 8 cycles against 6 (listed).
 - The revised top's saturation run fails from the second random start: slice 3 never
-  overflows its write buffer where the test requires it (see the README, "Open items").
+  overflows its write buffer where the test requires it. The RTL does what the
+  specification asks, and the test's fill is mended after the release in ``bdc24db``, on
+  which the revised top's sign-off is open only on the listed write-latency goal (see the
+  README, "Open items").
 - The base revision's write bound holds on the sign-off workload but not for every legal
   stream (listed as ``write_latency``).
 - The slice fills 62.4% of its fixed outline at RTL freeze against 53% (listed as

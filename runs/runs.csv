@@ -57,3 +57,4 @@ release-1-slice,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,make 
 release-1-slice-eco,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.8,31674,same run; revised slice (ECO: 12 added 0 moved); SIGNOFF PASS (30 checks, frozen among them) with --release; own ECO targets pass
 release-1-top,2026-12-20,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; top with its core a row inside the die; SIGNOFF PASS (30 checks) with --release; IR 1.14%; own checks PASS (flat +28.1 / +10.6 ps)
 release-1-top-eco,2026-12-20,top,signoff,0.048,0.000,0.013,,0,7319.6,44318,same run; revised top (base top finished with the revised slice); SIGNOFF FAIL (28 passed): goals (write latency 8 against 6; listed) and gatesim (saturation from the second random start; slice 3 never overflows); own checks PASS (flat +27.5 / +10.6 ps); 6290 s end to end with the hand-off of both revisions
+top-eco-2,2026-12-20,top,signoff,0.048,0.000,0.013,,0,7319.6,44318,whole sign-off of the revised top on bdc24db (saturation fill mended) on the release-1 layout without --release; SIGNOFF OPEN (29 passed; open: goals; write latency 8 against 6 listed); gate level 24 of 24
