@@ -100,6 +100,7 @@ class FlowSlice:
         self.relocate = relocate
         self.end_of_flow = end_of_flow
         self.reset_registered = 0
+        self.trace = None                            # list that collects the S3 decisions, or None
         self.clear()
 
     def clear(self):
@@ -276,6 +277,8 @@ class FlowSlice:
             if not reads[way] and (oldest[way] is None or entry.age < oldest[way].age):
                 oldest[way] = entry
         written = [entry for entry in oldest if entry is not None]
+        for entry in written:
+            self.note("entry", cycle, entry.way, entry.set, entry.oldest)
         latencies = [None] * WAYS
         for entry in written:
             latencies[entry.way] = min(cycle - entry.oldest, LATENCY_MAX)
@@ -355,6 +358,7 @@ class FlowSlice:
         # takes precedence, so a saturating FIN leaves as aging, and a closed miss leaves
         # the set as it was, as an overflowing miss does.
         if closing or record[PACKETS] >= PACKETS_LIMIT or record[BYTES] > BYTES_LIMIT:
+            self.note("result", cycle, op, way, fresh, "closed" if closing else "saturated", way)
             evictions.append(Partial(op.set, record, AGING if closing else SATURATION))
             events["aging" if closing else "saturation"] = 1
             if fresh:
@@ -367,6 +371,7 @@ class FlowSlice:
         # own descriptor, because the entry's record left as the capacity victim.
         entry = oldest[way]
         if entry is not None and entry.set == op.set:
+            self.note("result", cycle, op, way, fresh, "in place of entry", way)
             if fresh:
                 latencies[way] = LATENCY_DIRECT
             self.commit(op, way, record, victim, events, evictions)
@@ -374,6 +379,7 @@ class FlowSlice:
 
         # Step 3: written directly into a free way with nothing waiting
         if entry is None and not reads[way]:
+            self.note("result", cycle, op, way, fresh, "direct", way)
             latencies[way] = LATENCY_DIRECT
             self.commit(op, way, record, victim, events, evictions)
             return
@@ -385,6 +391,7 @@ class FlowSlice:
         if self.relocate and not self.flush_busy:
             target = self.relocation_way(op, way, reads, oldest)
             if target is not None:
+                self.note("result", cycle, op, way, fresh, "relocated", target)
                 latency = LATENCY_DIRECT
                 for waiting in self.buffer:
                     if waiting.set == op.set and waiting.way == way:
@@ -400,17 +407,20 @@ class FlowSlice:
         # Step 5: replaces the waiting entry of its set and way, or takes a free entry
         for waiting in self.buffer:
             if waiting.set == op.set and waiting.way == way:
+                self.note("result", cycle, op, way, fresh, "renews entry" if fresh else "merged into entry", way)
                 if fresh:
                     waiting.age = cycle
                     waiting.oldest = op.cycle
                 self.commit(op, way, record, victim, events, evictions)
                 return
         if len(self.buffer) - len(written) < BUFFER_ENTRIES:
+            self.note("result", cycle, op, way, fresh, "new entry", way)
             self.buffer.append(BufferEntry(op.set, way, cycle, op.cycle))
             self.commit(op, way, record, victim, events, evictions)
             return
 
         # Overflow: the result leaves as a saturation eviction, and a miss leaves the set alone
+        self.note("result", cycle, op, way, fresh, "overflow", way)
         events["overflow"] = 1
         events["saturation"] = 1
         evictions.append(Partial(op.set, record, SATURATION))
@@ -446,6 +456,10 @@ class FlowSlice:
                     and oldest[target] is None):
                 return target
         return None
+
+    def note(self, *event):
+        if self.trace is not None:
+            self.trace.append(event)
 
     def commit(self, op, way, record, victim, events, evictions):
         if victim is not None:
