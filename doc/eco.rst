@@ -119,3 +119,50 @@ the late change (``make slice-eco-bench-inputs``), and the revised top's is the 
 testbench on the patched RTL, with the expectations that the change alters rewritten in
 ``eco/end_of_flow_tests.patch``. The trace replay, the pipeline model and the figures of
 both benches are in the verification notes, section "Revised revision".
+
+Write latency of the revised revision
+-------------------------------------
+
+The revised top's workload run at sign-off's seed writes three records late, with a worst of
+8 cycles against the goal of 6, where the base's run has none. We recorded the slice inputs
+of both benches at seeds 1 to 24 and traced each late write in the reference model with the
+late change (slice run 26, ``model/write_latency.py --end-of-flow --check --trace``). The
+model replays every write event of both revisions at every seed.
+
+Each of the three writes is a hit whose way S1 was reading when it reached S3. It could not
+be relocated, because its set was full or its invalid ways were being read, and it waited
+behind writes of the same macro from earlier descriptors while that macro was busy in every
+cycle. No descriptor in those cycles closes a flow, no closed record is written and no
+victim is chosen. The late change therefore causes none of them. They are the single-port
+bound that the base lists under ``write_latency``, and the seed of the sign-off run is one of
+the four in 24 at which the base has no late write.
+
+.. list-table:: Workload, scheme A3 with P = 2, four slices (slice run 26)
+   :header-rows: 1
+
+   * - Seed
+     - Base worst
+     - Base late writes
+     - Revised worst
+     - Revised late writes
+   * - 1
+     - 6
+     - 0
+     - 8
+     - 3
+   * - 2
+     - 8
+     - 2
+     - 8
+     - 2
+   * - 3
+     - 7
+     - 2
+     - 8
+     - 3
+
+Over seeds 1 to 24 the base writes 64 records late and the revised revision 40, each with a
+worst of 8 and no overflow. No corrected rule is proposed for the revised revision. A rule
+outside the present scheme, which would move a waiting entry to an invalid way of its set
+once that way is free, would have served all three writes. It changes the base scheme and
+was not modelled.
