@@ -103,3 +103,41 @@ close $out
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 puts [format "handoff_timing: %s %s %s setup %.1f hold %.1f ps" $level $mode $corner $setup_wns $hold_wns]
+
+# PORT SLACK
+# Each port's worst setup and hold slack, for the comparison with the views. The clock's arrival
+# at its reference register is taken from the output checks, where it is the capture: early for
+# setup and late for hold. An input launches from the same two arrivals the other way round.
+if {[info exists ::env(HANDOFF_PORTS)]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set arrivals {}
+  set out [open $::env(HANDOFF_PORTS) w]
+  foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} {
+      continue
+    }
+    set slacks {}
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      lappend slacks [expr {$slack eq "INF" || abs($slack) > 1e20 ? "none" : [format %.2f $slack]}]
+      if {[get_property $port direction] ne "output"} {
+        continue
+      }
+      foreach end [find_timing_paths -to $port -path_delay $side] {
+        if {[$end is_output_delay]} {
+          dict set arrivals [get_name [$end target_clk]] $side [sta::time_sta_ui [$end target_clk_delay]]
+        }
+      }
+    }
+    puts $out "port [get_full_name $port] [get_property $port direction] [join $slacks]"
+  }
+  dict for {clock sides} $arrivals {
+    puts $out [format "arrival %s %.2f %.2f" $clock [dict get $sides max] [dict get $sides min]]
+  }
+  close $out
+}
