@@ -310,10 +310,48 @@ and the chip's test controller can shift all of them together at 100 MHz.
 ``test_mode`` high bypasses the reset synchronizers, which, with the first flop of each
 clock-domain synchronizer, are in no chain. Both are held low in function mode.
 
-Both modes hold ``scan_en`` and ``test_mode`` constant, so no check covers a change of
-either. The slices' timing views carry no arc on ``scan_en`` for the same reason. The test
-controller must treat both as static signals and change ``scan_en`` only while ``clk`` is
-stopped, between the last shift and the capture pulse and back.
+Function and shift mode hold ``scan_en`` constant. A third sign-off mode, ``scan_enable``,
+times it as a changing input at each level. It reads the shift constraints followed by
+``constraints/<level>/scan_enable.sdc``, which only removes the case analysis on
+``scan_en``, so ``test_mode`` stays high and the released constraints are read unchanged.
+``scan_en`` keeps the shift port budget (at most 4 ns after the clock at the registers,
+at least 0). At the top it counts from ``ring_clk`` as well, so that the SE pins of chain 23
+are checked for hold in their own domain and not only bounded as a crossing.
+
+The mode covers every SE pin of a scan flop and of a clock gate. The slices' timing views
+carry no arc on ``scan_en``, so the top's run stops at the slice pins and the slice's own
+run times ``scan_en`` from its pin inwards, against the budget above. No run checks the top's
+delivery against that budget. ``make handoff`` writes the slack of each pin class at each
+level and corner to ``timing/scan_enable_<level>_<corner>.rpt``, with the arrival at the
+four slice pins, and fails where an SE pin is not reached or a slack is negative.
+
+.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision (the revised is within 1 ps)
+   :header-rows: 1
+
+   * - Level, pins
+     - Setup slack, ns (SS / TT / FF)
+     - Hold slack, ps (SS / TT / FF)
+   * - slice, 8,281 scan flops
+     - 5.55 / 5.66 / 5.71
+     - 48 / 39 / 31
+   * - slice, 274 clock gates
+     - 5.49 / 5.62 / 5.69
+     - 168 / 119 / 94
+   * - top, 10,439 scan flops
+     - 3.15 / 4.06 / 4.55
+     - 53 / 39 / 29
+   * - top, 214 clock gates
+     - 3.03 / 3.97 / 4.49
+     - 562 / 392 / 290
+
+At the top ``scan_en`` reaches the slice pins up to 6.8 ns after the clock at the slow
+corner, 2.8 ns past the slice's budget. With the slice's 5.5 ns of setup slack behind its
+pin that leaves about 2.7 ns, an estimate that no check repeats.
+
+The test controller may therefore change ``scan_en`` with the shift clock running, from a
+register on ``clk`` (or ``ring_clk``) within the budget above. ``test_mode`` must stay
+static through shift and capture. A capture pulse at the function period right after
+``scan_en`` falls is not covered, since the mode times ``scan_en`` at the shift period.
 
 
 Hand-off views
@@ -327,12 +365,14 @@ routed slice, and finishes the base top's routed database again with the revised
 The slice's outline, pins and clock tree stay as they are, so both revisions present the
 same ports at the same places.
 
-The target copies finished views and writes the timing reports and the block's abstract. It
-runs no layout step and no sign-off run. Every input is checked before anything is written,
-and a missing or empty one stops the target with its name. It also stops when the top was
-finished on other slice views than the slice's own, and when a level's sign-off run did not
-read the very GDS, constraints and slice views that are handed off, so the parasitics and
-drop taken from that run always belong to the handed-off layout. Each file is written beside
+The target copies finished views, writes the timing reports and the block's abstract, and
+compares each timing view with its level's own timing, adding a margin where the view is
+kinder. It runs no layout step and no sign-off run. Every input is checked before anything
+is written, and a missing or empty one stops the target with its name. It also stops when
+the top was finished on other slice views than the slice's own, and when a level's sign-off
+run did not read the very GDS and constraints that are handed off (at the top, also the
+slice views it was finished on), so the parasitics and drop taken from that run always
+belong to the handed-off layout. Each file is written beside
 its place and moved there whole. ``MANIFEST`` lists every file with its size, its SHA-256 and
 what made it. It is written last and removed when the target starts, so a folder without
 one is unfinished.
@@ -352,18 +392,20 @@ one is unfinished.
        section "Views for the top"). Equal to the copy that the top was finished on.
    * - Slice timing views
      - ``abstract/flow_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - the same targets, one corner a session
-     - functional mode only, no driving cell on the inputs, clock propagated, the flow's own
-       routed SPEF, the way macros' typical view
+     - ``make handoff``, from the views of the same targets that the top was finished on,
+       with the margins below
+     - functional mode only, for both modes, no driving cell on the inputs, clock
+       propagated, the flow's own routed SPEF, the way macros' typical view
    * - Block abstract
      - ``abstract/flow_cache.lef``
      - ``make handoff``, ``flow/scripts/handoff_abstract.tcl`` on the top's final database
      - every layer that the block uses closed over its outline, M1 to M9, with the signal
        pins at the edges and the supply pins on M9
    * - Block timing views
-     - ``abstract/flow_cache_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``make handoff``, one corner a session
-     - functional constraints without driving cells, sign-off's SPEF, the slices' views and
+     - ``abstract/flow_cache_slow.lib``, ``_typical.lib``, ``_fast.lib`` (function mode),
+       ``abstract/flow_cache_shift_slow.lib``, ``_typical.lib``, ``_fast.lib`` (shift mode)
+     - ``make handoff``, one mode and corner a session, then the margins below
+     - the mode's constraints without driving cells, sign-off's SPEF, the slices' views and
        the memories' typical views
    * - Block GDS
      - ``gds/flow_cache.gds``
@@ -396,6 +438,18 @@ one is unfinished.
      - ``make handoff``, ``flow/scripts/handoff_timing.tcl``, one session a mode and corner
      - the handed-off netlist, SPEF and constraints. The top takes the slices as their
        views.
+   * - View comparison
+     - ``timing/views.txt``, ``timing/view_margins.txt``, ``timing/slice_views.txt``
+     - ``make handoff``, ``scripts/handoff_wrapper.py``
+     - each view in a wrapper against its level's own timing reports, the margins added to
+       the slice's and the block's views, and the slice on the SPEF of its views against
+       sign-off's
+   * - Scan enable timing
+     - ``timing/scan_enable_LEVEL_CORNER.rpt``, ``sdc/LEVEL_scan_enable.sdc``
+     - ``make handoff``, ``flow/scripts/scan_enable_report.tcl``, one session a level and
+       corner
+     - the shift constraints with ``scan_en`` free, the handed-off netlist and SPEF; the
+       worst slack to each class of SE pin, and the count of pins reached
    * - Static IR drop
      - ``ir/LEVEL.txt``, ``ir/LEVEL_VDD.voltage.csv``, ``ir/LEVEL_VSS.voltage.csv``
      - the level's sign-off run, taken as it stands
@@ -424,18 +478,17 @@ a view takes the slow corner's clock-to-output, which hides hold misses at the l
   cell delays only. Every path of the slice's slow and fast views that passes a way macro
   carries the same estimate.
 - The slice's views hold functional mode alone. At the top, shift is timed through them
-  too. Their scan inputs and outputs have arcs, and ``scan_en`` has none.
+  too. Their scan inputs and outputs have arcs, and ``scan_en`` has none. A view written at
+  SS from the shift constraints (``scan_en`` high) differed from the functional one only in
+  the clock pin's transition table, by 0.3 ps, and gave every port the same slack in the
+  wrapper, so no separate shift view is written.
 - The slice's views were written on the flow's routed SPEF, which leaves the slice 16 ps
   less functional setup slack at SS than sign-off's extraction does (28.1 against 44.5 ps).
+  The table below gives every corner.
 - At the top, a path that starts or ends inside a slice is timed through the slice's arc
   rather than its gates, and the slice times its own part against its port budgets. Only
   the flat timing of both netlists ("Verification checks of Cambrian-FC", section "Flat
   timing") follows such a path gate by gate, and it is not part of the hand-off.
-- The block's views were timed once in a wrapper at SS, with every budget moved by the
-  mean clock arrival above. They left the descriptor, memory and time-base ports 39 to 50 ps
-  more slack than the block's own timing, setup and hold alike. Part of that is the spread
-  of the reference register's arrival about the mean. The chip should keep that margin at
-  the block's ports, or take their slack from the block's own reports.
 - The block's views leave out the exceptions that name ``-through`` or ``-to`` points, here
   the bounds on the crossings between ``clk`` and ``ring_clk``. An arc of the views that
   passes a crossing may therefore be tighter than the block's own timing.
@@ -493,7 +546,203 @@ and every worst path that ends at a register is within 3 ps of sign-off's, hold 
      - 23.7
      - 13.3
 
-``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures.
+``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures. The
+top is timed on the margined slice views (see below), and its worst slack is the same as on
+the views it was finished on, in every mode and corner of both revisions, because none of
+its worst paths passes a margined arc. Paths through the slices' ports lose slack, most
+where they leave a slice. We measured the worst slack at the slices' pins in the top's
+timing sessions on both sets of views:
+
+.. list-table:: Top's worst slack through the slices' pins in function mode, base revision, on the views the top was finished on and on the margined views (ps)
+   :header-rows: 1
+
+   * - Paths
+     - SS
+     - TT
+     - FF
+   * - into a slice, setup
+     - 48.6, 48.6
+     - 207.1, 207.1
+     - 286.0, 286.0
+   * - into a slice, hold
+     - 61.6, 59.3
+     - 42.1, 41.5
+     - 30.3, 29.2
+   * - out of a slice, setup
+     - 180.9, 164.1
+     - 305.5, 294.3
+     - 364.9, 355.9
+   * - out of a slice, hold
+     - 67.0, 53.2
+     - 41.4, 32.4
+     - 26.3, 18.9
+
+Shift mode loses the same hold slack. In the revised revision the outputs lose slack at TT
+alone (setup 305.5 to 294.2, hold 41.5 to 32.4 ps), since its worst output paths at SS and FF
+carry no margin. No slack at the top becomes negative.
+
+Views against each level's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port of the slice's or the block's views has more setup or hold slack in a wrapper than
+the level's own timing gives it, at any corner and in either mode. ``make handoff`` checks
+this for each revision, level, mode and corner, the slice's functional view in both modes.
+The view is the one cell of a wrapper with the level's ports, timed under the level's
+constraints as timed (``timing/LEVEL_MODE_CORNER.sdc``) with clocks propagated and without
+derates, which the arcs already hold. Each port's slack is compared with that of the level's
+own timing session. The target stops where a view is kinder by more than 0.5 ps, and
+``timing/views.txt`` gives the worst difference of each port group. Both revisions pass with
+no port kinder than its level. Two copies with one arc shortened, each checked in place of
+the handed-off view, stopped the target on that one port:
+
+- the block's slow functional view with the setup constraint of ``desc0_valid`` cut by 5 ps,
+  through ``HANDOFF_VIEW_flow_cache_func_slow`` (view 53.8 ps, block 48.8 ps);
+- the slice's slow view with the late clock-to-output delays of ``drop_bytes[9]`` cut by
+  5 ps, through ``HANDOFF_VIEW_flow_slice_func_slow`` (view 143.5 ps, slice 138.5 ps).
+
+The budgets count from the clock arrival at one reference register, the one nearest the
+mean. The timer takes that arrival late where an input launches for setup and early where it
+launches for hold, and the other way round where an output is captured. The wrapper moves
+each budget by the same arrival, which it reads from the block's own session:
+
+.. list-table:: Clock arrival at the reference register, early and late (ps), both revisions
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 481.9, 556.7
+     - 346.0, 403.6
+     - 270.8, 313.2
+   * - ``ring_clk``
+     - 432.2, 498.4
+     - 322.5, 372.4
+     - 257.3, 297.3
+
+A wrapper that moves every budget by the mean arrival instead leaves the block's ports 37 to
+50 ps more slack than its own timing at SS, because the block counts from these two ends of
+the reference register's arrival and not from the mean. A chip that works from the budgets
+table alone and counts from the mean is held to a tighter window than the block was closed
+against.
+
+With the budgets moved alike, the raw views of ``write_timing_model`` were still kinder at
+some ports. An output's delay tables are indexed by the whole net's capacitance, the
+block's own wire to the pin included, while a timer that loads the view counts the external
+load alone (``scan_out[10]``: 5.05 fF of wire, 31.9 ps kinder at SS). Where the view is
+kinder, ``make handoff`` adds the difference, rounded up to 0.1 ps, to every arc of that
+port and check: to the setup and hold constraints of an input, to the late clock-to-output
+delays of an output for setup, and off the early ones for hold. The cause of the remaining
+input hold differences is not traced. The margins are listed by view and port group in
+``timing/view_margins.txt``. Their largest values, equal for both modes except at the reset
+pins, are:
+
+.. list-table:: Largest margin in the block's views, setup and hold, base revision with the revised revision's in parentheses where it differs (ps)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+   * - inputs
+     - 1.2, 15.2
+     - 0.9, 12.4
+     - 0.8, 9.5
+   * - outputs
+     - 31.9, 28.5 (31.2, 29.1)
+     - 22.7, 20.8
+     - 17.6, 16.0 (17.2, 16.3)
+   * - ``rst_n``, ``ring_rst_n``, function mode
+     - 414.2, none
+     - 307.4, none
+     - 244.3, none
+
+The reset pins' margin is large because the block bounds them with ``set_max_delay
+-ignore_clock_latency``, while the view's arcs hold the clock's insertion delay. These margins
+are pessimism for a chip that times the block by its views. With them in place the views are
+also less kind than the block at some ports, at most 12.1 ps at an input and 26.7 ps at an
+output (SS), mainly where the block credits the clock path that an output's register shares
+with the reference register.
+
+The slice's views are margined in the same way. The views that the top was finished on are
+an input of the hand-off and stay with the top's build, since the top's layout and sign-off
+rest on them. The hand-off checks them in a wrapper under the slice's own budgets in both
+modes and adds the larger of the two modes' differences. As they came, they were kinder than
+the slice's own timing on sign-off's extraction at every output of the base revision, by 7.2
+to 20.5 ps for setup and 10.5 to 39.8 ps for hold at SS, and at the scan inputs by up to
+16.8 ps for hold. The cause is not traced. The largest margins are:
+
+.. list-table:: Largest margin in the slice's views, setup and hold, base revision with the revised revision's in parentheses where it differs (ps)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+   * - inputs
+     - 1.6, 16.9
+     - 0.6 (0.7), 13.5
+     - 0.3, 10.3
+   * - outputs
+     - 20.5, 39.8
+     - 16.5, 28.6 (15.7, 22.4)
+     - 13.6, 22.2
+
+These margins are pessimism at the top, where they cost the slack given in "Timing views and
+corners". With them in place the slice's views are also less kind than the slice at some
+ports, where they were already so before the margins: at most 16.3 ps at an input
+(``scan_in[1]`` setup at SS) and, in the revised revision only, 33.2 ps at an output
+(``evict_data[104]`` setup at SS). Paths through the slice's ports are followed gate by gate
+only by the flat timing of both netlists.
+``timing/slice_views.txt`` sets the slice's worst slack on the SPEF of its views beside its
+slack on sign-off's extraction:
+
+.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision, revised in parentheses where it differs by more than 0.5 ps (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``
+     - SS
+     - 28.1 (27.5)
+     - 44.5
+     - 18.4 (19.3)
+     - 19.2 (20.0)
+   * - ``func``
+     - TT
+     - 190.1 (192.0)
+     - 199.3 (206.5)
+     - 17.5
+     - 17.3
+   * - ``func``
+     - FF
+     - 257.7
+     - 260.5
+     - 10.6
+     - 10.6
+   * - ``shift``
+     - SS
+     - 5,379.3
+     - 5,387.2 (5,388.2)
+     - 18.4 (19.3)
+     - 19.2 (20.0)
+   * - ``shift``
+     - TT
+     - 5,567.2 (5,569.0)
+     - 5,572.4 (5,573.3)
+     - 17.5
+     - 17.3
+   * - ``shift``
+     - FF
+     - 5,666.6
+     - 5,670.1
+     - 10.6
+     - 10.6
 
 What the chip must supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -403,3 +403,5 @@ $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_VIEWS) scripts/handoff_records.py
 	  --revision $(HANDOFF_REVISION) --out $(HANDOFF_LOGS)/MANIFEST.new
 	mv $(HANDOFF_LOGS)/MANIFEST.new $@
 endif
+
+include flow/handoff_scan.mk

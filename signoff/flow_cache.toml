@@ -19,6 +19,25 @@ sdc = ["constraints/flow_cache/func.sdc"]
 name = "shift"
 sdc = ["constraints/flow_cache/shift.sdc"]
 
+# Shift with scan_en free and test_mode still held, so that its paths to every SE pin are timed
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/flow_cache/shift.sdc", "constraints/flow_cache/scan_enable.sdc"]
+
+[[timing.clock]]
+name = ["clk", "ring_clk"]
+modes = ["scan_enable"]
+period_ns = 10.0                   # the shift clocks
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_enable"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
@@ -61,7 +80,7 @@ reason = "the top's flops are swapped for scan flops after the floorplan and sti
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 reason = "test_mode bypasses both reset synchronizers, so in shift the reset pins drive the logic directly as test inputs"
 
 [[crossing]]

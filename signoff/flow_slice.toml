@@ -10,6 +10,17 @@ sdc = ["constraints/flow_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/flow_slice/shift.sdc"]
 
+# Shift with scan_en free, so that its paths to every SE pin are timed
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/flow_slice/shift.sdc", "constraints/flow_slice/scan_enable.sdc"]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["scan_enable"]
+period_ns = 10.0                   # the shift clock
+uncertainty_ns = [0.008, 0.030]
+
 # PORT BUDGETS
 # Shares of the top's paths, derived in the slice implementation note
 [[timing.port]]
@@ -35,13 +46,13 @@ output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "scan_enable"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "scan_enable"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
