@@ -437,10 +437,16 @@ revision:
   busier, so its aging scanner stood at set 446 rather than 1001 when the fill began. Its
   reads then met the fill's allocations, and nine records were relocated as the relocation
   rule requires, the way-0 residents of four sets into way 1, which broke the run of writes
-  to one way. The base RTL fails the same way when the run is delayed by 469 cycles. The
-  fill now leaves one idle cycle between descriptors, so that the operation behind each
-  allocation is the next descriptor. The base testbench has the same dependence on the
-  scanner's place, and passes at every start that sign-off draws, but ``tb/`` is frozen.
+  to one way. The base RTL fails the same way when the run is delayed by 469 cycles. No
+  register stops the scanner, which runs whether or not aging is enabled, so the fill of
+  both testbenches now leaves one idle cycle between descriptors. The operation in S1 while
+  a new record is written is then always the next descriptor, which does not read that
+  way, and no scanner read can relocate the record. At RTL we delayed the fill by 0 to
+  1,040 cycles, which moves the scanner's place at its start through a whole sweep. With
+  the old fill the base testbench missed the overflow in slice 1 at 109 of the 1,041
+  delays, and with the new fill both revisions overflowed both slices at every delay. The run still fails when a
+  slice never overflows, as we saw on a fill that spread the first residents over the
+  four ways.
 - In drain_hazards, a run of the top's own configuration, flows of the load at the rated
   0.3 new flows a cycle closed their records, which added evictions above that rate. Five
   records then left 196 and 197 cycles after their descriptor, against the bound of 148.

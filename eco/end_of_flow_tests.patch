@@ -106,28 +106,7 @@
      end
    endtask
  
-@@ -1325,6 +1352,9 @@
-     // A long run of hits to way 0 of full sets fills the write buffer, and misses into those sets, whose
-     // victims are in way 0 too, then overflow it. Slice 3 takes the same run with flows of its own,
-     // whose first resident in each set has partial tag 0 and so sits in way 0.
-+    // The fill leaves one idle cycle between descriptors, so that the operation behind each
-+    // allocation is always the next descriptor. An aging scanner read in that cycle would
-+    // relocate the new record, and where the scanner stands depends on the traffic before.
-     new_epoch(1'b0);
-     for (int set = 0; set < 24; set++)
-       for (int way = 0; way < 4; way++) begin
-@@ -1332,8 +1362,8 @@
-         mirror[set][way] = flow(8'h80 + 4 * set, $urandom);
-         if (way == 0)
-           mirror[set][way][9:8] = 2'd0;
--        push(1, resident[set][way], 16'd64, 8'h10, 3);
--        push(3, mirror[set][way], 16'd64, 8'h10, 3);
-+        push(1, resident[set][way], 16'd64, 8'h10, 1);
-+        push(3, mirror[set][way], 16'd64, 8'h10, 1);
-       end
-     wait_sources();
-     repeat (50) @(posedge clk);
-@@ -1379,6 +1409,7 @@
+@@ -1383,6 +1410,7 @@
      longint      eligible;
      longint      checked;
      logic [31:0] value;
@@ -135,7 +114,7 @@
      start_time_base(32'h0001_FFFE, 4096);
      start_up();
      set_table(40'h00_0000_0000, 20);
-@@ -1400,13 +1431,13 @@
+@@ -1404,13 +1432,13 @@
          equal[port][way] = flow(8'hC2, $urandom);
        end
        for (int way = 0; way < 4; way++) begin
@@ -153,7 +132,7 @@
          end
        // active flows until the check, with the revived flows during the sweep
        for (longint packet = 0; packet < (checked - start) * 2 / 3; packet++) begin
-@@ -1415,13 +1446,13 @@
+@@ -1419,13 +1447,13 @@
          if (at_cycle == start + 2400) begin
            // one tick later: the oldest way goes, and among equal ages the first from way fingerprint 1:0
            for (int way = 1; way < 5; way++)
@@ -171,7 +150,7 @@
        end
      end
  
-@@ -1487,6 +1518,8 @@
+@@ -1491,6 +1519,8 @@
      logic [63:0] resident[4][$];
      logic [63:0] last_flow;
      logic [31:0] value;
@@ -180,7 +159,7 @@
      start_time_base(32'hFFFF_FFFE, 2000);
      start_up();
      set_table(40'h10_0000_0000, 22);
-@@ -1494,10 +1527,10 @@
+@@ -1498,10 +1528,10 @@
        for (int set = 0; set < 256; set++)
          for (int way = 0; way < 4; way++) begin
            resident[port].push_back(flow(set, $urandom));
@@ -193,7 +172,7 @@
      end
      wait_sources();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -1515,7 +1548,7 @@
+@@ -1519,7 +1549,7 @@
        complain($sformatf("STATUS %h just after a flush of a full cache", value));
      for (int port = 0; port < 2; port++)
        for (int packet = 0; packet < 600; packet++)
@@ -202,7 +181,7 @@
      wait_sources();
      wait_idle(40000);
  
-@@ -1888,6 +1921,9 @@
+@@ -1892,6 +1922,9 @@
      rst_n = 1'b0;
      repeat (6) @(posedge clk);
      new_epoch(1'b1);
@@ -212,7 +191,7 @@
      @(negedge clk);
      rst_n = 1'b1;
      edge_e = cycle + 1;
-@@ -2637,7 +2673,8 @@
+@@ -2641,7 +2674,8 @@
          push(port, fingerprint, 16'd64, 8'h02, 0, start + index + index / 2);
        end
  
@@ -222,7 +201,7 @@
      load_start = start + 80;
      for (int round = 0; round < LOAD_ROUNDS; round++)
        for (int port = 1; port < 4; port++) begin
-@@ -2652,7 +2689,7 @@
+@@ -2656,7 +2690,7 @@
          victim.push_back(resident[port][set].pop_front());
          due.push_back(at + WRITE_BOUND);
          resident[port][set].push_back(fingerprint);

@@ -1323,8 +1323,12 @@ module flow_cache_tb;
       complain($sformatf("slice 3 EVICT_SATURATION %0d, expected at least 37", slice_delta(3, EVICT_SATURATION)));
 
     // A long run of hits to way 0 of full sets fills the write buffer, and misses into those sets, whose
-    // victims are in way 0 too, then overflow it. Slice 3 takes the same run with flows of its own,
-    // whose first resident in each set has partial tag 0 and so sits in way 0.
+    // victims are in way 0 too, then overflow it. The sets have fingerprint bits 1:0 at 0, so the first
+    // resident of each is allocated in way 0. Slice 3 takes the same run with flows of its own, whose
+    // first resident in each set also has partial tag 0.
+    // The fill leaves one idle cycle between descriptors. The operation in S1 while a new record is
+    // written is then always the next descriptor, which does not read that way. A scanner read of the
+    // way in that cycle would relocate the record, and the runs before decide where the scanner stands.
     new_epoch(1'b0);
     for (int set = 0; set < 24; set++)
       for (int way = 0; way < 4; way++) begin
@@ -1332,8 +1336,8 @@ module flow_cache_tb;
         mirror[set][way] = flow(8'h80 + 4 * set, $urandom);
         if (way == 0)
           mirror[set][way][9:8] = 2'd0;
-        push(1, resident[set][way], 16'd64, 8'h10, 3);
-        push(3, mirror[set][way], 16'd64, 8'h10, 3);
+        push(1, resident[set][way], 16'd64, 8'h10, 1);
+        push(3, mirror[set][way], 16'd64, 8'h10, 1);
       end
     wait_sources();
     repeat (50) @(posedge clk);
