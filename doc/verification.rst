@@ -397,7 +397,7 @@ Revised revision
 ----------------
 
 The late change ("Interface of Cambrian-FC", section "End of flow (revised revision)") is
-verified on copies, so that the frozen RTL, testbenches and slice cases stay as they are.
+verified on copies, so that the frozen RTL and slice cases stay as they are.
 ``make slice-eco-bench-inputs`` writes the patched RTL to ``build/eco/rtl``, the
 testbenches with the test patch to ``build/eco/tb`` and the twelve revised slice cases to
 ``build/eco/tests/cases``. The cases come from the slice model with the late change, and
@@ -589,4 +589,12 @@ Not run yet
 - The revised pipeline model's one-set run takes about 21 minutes, against the five
   minutes that the other models keep to, so ``make murphi-revised`` is not part of
   ``make model``.
+- The top testbench from other random starts than sign-off's. With
+  ``+verilator+rand+reset+2`` and seeds 1 to 24, every run of both revisions past start-up
+  passed the saturation test, but from seeds 6, 11, 14, 17, 22 and 23 every test stops at
+  start-up, the same way before and after the saturation fill changed: at seed 6 the ring
+  test reads an unexpected word at ring edge 4, and at the others the bench sees AXI valid
+  or ready high at edge 3 while the core is held in reset. Sign-off's starts (seeds 1 to 3
+  and all ones) are not affected. The cause, in the bench's reset or in the design, is not
+  traced.
 - Verilator. The simulator ran every netlist and RTL run above, so no run fell back to it.
