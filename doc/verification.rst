@@ -131,6 +131,17 @@ synchronizers assert on the pin's falling edge, which a simulator does not see a
 zero. This is a property of the simulation, not of the logic, so the testbench lets the
 pins fall.
 
+The top testbench had the same hazard in its two-state random starts. It set both pins low
+at time zero, and at starts where they already held 0 the synchronizers cleared only at the
+first clock edge, one edge later than "Resets" allows. From seeds 6, 11, 14, 17, 22 and 23
+of ``+verilator+rand+reset+2`` every test then stopped at start-up, on AXI valid or ready
+high at edge 3 or on a random word on ``ring_out`` at ring edge 4. The pins now start high
+and fall at 0.1 ns, before the first edge of either clock. Both revisions then pass all 12
+tests from seeds 1 to 24, all ones and zeros (288 runs a revision plus 24). A copy of the RTL
+that clears one edge late failed 213 of 312 such runs. The change moves the random traffic
+at most random starts, because the bench's draws and the simulator's random start share one
+generator.
+
 
 Flat timing
 -----------
@@ -589,12 +600,4 @@ Not run yet
 - The revised pipeline model's one-set run takes about 21 minutes, against the five
   minutes that the other models keep to, so ``make murphi-revised`` is not part of
   ``make model``.
-- The top testbench from other random starts than sign-off's. With
-  ``+verilator+rand+reset+2`` and seeds 1 to 24, every run of both revisions past start-up
-  passed the saturation test, but from seeds 6, 11, 14, 17, 22 and 23 every test stops at
-  start-up, the same way before and after the saturation fill changed: at seed 6 the ring
-  test reads an unexpected word at ring edge 4, and at the others the bench sees AXI valid
-  or ready high at edge 3 while the core is held in reset. Sign-off's starts (seeds 1 to 3
-  and all ones) are not affected. The cause, in the bench's reset or in the design, is not
-  traced.
 - Verilator. The simulator ran every netlist and RTL run above, so no run fell back to it.

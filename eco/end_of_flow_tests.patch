@@ -1,6 +1,6 @@
 --- a/tb/flow_cache_tb.sv
 +++ b/tb/flow_cache_tb.sv
-@@ -343,6 +343,12 @@
+@@ -349,6 +349,12 @@
    bit          valid_last[4];
    bit          valid_before[4];
  
@@ -13,7 +13,7 @@
    function automatic bit earlier(logic [31:0] a, logic [31:0] b);
      return $signed(a - b) < 0;
    endfunction
-@@ -364,6 +370,11 @@
+@@ -370,6 +376,11 @@
      if (earlier(sent_last[fingerprint], stamp))
        sent_last[fingerprint] = stamp;
      sent_flags[fingerprint] |= descriptor[87:80];
@@ -25,7 +25,7 @@
      if (taken[port] == 0)
        first_taken[port] = cycle;
      last_taken[port] = cycle;
-@@ -547,6 +558,9 @@
+@@ -553,6 +564,9 @@
        taken[port] = 0;
        first_taken[port] = 0;
        last_taken[port] = 0;
@@ -35,7 +35,7 @@
      end
      // otherwise the counts read by the last closed accounts
      for (int slice = 0; slice < 4; slice++)
-@@ -722,6 +736,11 @@
+@@ -728,6 +742,11 @@
      return 8'h14;
    endfunction
  
@@ -47,7 +47,7 @@
    // Most packets go to a hot set of flows, skewed toward its head, and a share to new flows.
    task automatic offer_mix(int port, int count, int hot, int new_pct, int gap);
      logic [63:0] flows[$];
-@@ -949,7 +968,8 @@
+@@ -955,7 +974,8 @@
        if (slice_delta(slice, BUFFER_OVERFLOWS) > slice_delta(slice, EVICT_SATURATION))
          complain($sformatf("slice %0d BUFFER_OVERFLOWS %0d exceed EVICT_SATURATION %0d", slice,
                             slice_delta(slice, BUFFER_OVERFLOWS), slice_delta(slice, EVICT_SATURATION)));
@@ -57,7 +57,7 @@
          complain($sformatf("slice %0d dropped %0d records, more than its descriptor-forced evictions", slice,
                             slice_delta(slice, DROPS)));
        if ((slice_delta(slice, DROPS) == 0) != (slice_delta(slice, DROPPED_PACKETS) == 0)
-@@ -957,9 +977,14 @@
+@@ -963,9 +983,14 @@
            || slice_delta(slice, DROPPED_BYTES) < 64 * slice_delta(slice, DROPPED_PACKETS))
          complain($sformatf("slice %0d DROPS %0d, DROPPED_PACKETS %0d, DROPPED_BYTES %0d disagree", slice,
                             slice_delta(slice, DROPS), slice_delta(slice, DROPPED_PACKETS), slice_delta(slice, DROPPED_BYTES)));
@@ -75,7 +75,7 @@
        if ((slice_count[slice][LATE_WRITES] != 0) != (slice_count[slice][MAX_WRITE_LATENCY] > 6)
            || (slice_count[slice][DESCRIPTORS] != 0 && slice_count[slice][MAX_WRITE_LATENCY] == 0)
            || slice_count[slice][MAX_WRITE_LATENCY] > 15)
-@@ -1185,7 +1210,7 @@
+@@ -1191,7 +1216,7 @@
      // ahead is written. That result moves to an invalid way, so every write has latency 3.
      expect_slice(0, MAX_WRITE_LATENCY, 3, "MAX_WRITE_LATENCY");
      expect_slice(0, LATE_WRITES, 0, "LATE_WRITES");
@@ -84,7 +84,7 @@
      expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
      if (slice_delta(2, EVICT_CAPACITY) == 0)
        complain("six flows in one set made no capacity eviction");
-@@ -1251,7 +1276,9 @@
+@@ -1257,7 +1282,9 @@
      expect_slice(2, MISSES, 20, "MISSES");
      expect_slice(2, HITS, 14, "HITS");
      expect_slice(2, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
@@ -95,7 +95,7 @@
  
      // Hits at line rate that return to three full sets at a time take their records from waiting buffer
      // entries of every way. A record missed there would be allocated a second time, at a capacity eviction.
-@@ -1269,8 +1296,8 @@
+@@ -1275,8 +1302,8 @@
      print_slice_counts();
      expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
      if (slice_delta(3, BUFFER_OVERFLOWS) == 0) begin
@@ -106,7 +106,7 @@
      end
    endtask
  
-@@ -1383,6 +1410,7 @@
+@@ -1389,6 +1416,7 @@
      longint      eligible;
      longint      checked;
      logic [31:0] value;
@@ -114,7 +114,7 @@
      start_time_base(32'h0001_FFFE, 4096);
      start_up();
      set_table(40'h00_0000_0000, 20);
-@@ -1404,13 +1432,13 @@
+@@ -1410,13 +1438,13 @@
          equal[port][way] = flow(8'hC2, $urandom);
        end
        for (int way = 0; way < 4; way++) begin
@@ -132,7 +132,7 @@
          end
        // active flows until the check, with the revived flows during the sweep
        for (longint packet = 0; packet < (checked - start) * 2 / 3; packet++) begin
-@@ -1419,13 +1447,13 @@
+@@ -1425,13 +1453,13 @@
          if (at_cycle == start + 2400) begin
            // one tick later: the oldest way goes, and among equal ages the first from way fingerprint 1:0
            for (int way = 1; way < 5; way++)
@@ -150,7 +150,7 @@
        end
      end
  
-@@ -1491,6 +1519,8 @@
+@@ -1497,6 +1525,8 @@
      logic [63:0] resident[4][$];
      logic [63:0] last_flow;
      logic [31:0] value;
@@ -159,7 +159,7 @@
      start_time_base(32'hFFFF_FFFE, 2000);
      start_up();
      set_table(40'h10_0000_0000, 22);
-@@ -1498,10 +1528,10 @@
+@@ -1504,10 +1534,10 @@
        for (int set = 0; set < 256; set++)
          for (int way = 0; way < 4; way++) begin
            resident[port].push_back(flow(set, $urandom));
@@ -172,7 +172,7 @@
      end
      wait_sources();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -1519,7 +1549,7 @@
+@@ -1525,7 +1555,7 @@
        complain($sformatf("STATUS %h just after a flush of a full cache", value));
      for (int port = 0; port < 2; port++)
        for (int packet = 0; packet < 600; packet++)
@@ -181,7 +181,7 @@
      wait_sources();
      wait_idle(40000);
  
-@@ -1892,6 +1922,9 @@
+@@ -1898,6 +1928,9 @@
      rst_n = 1'b0;
      repeat (6) @(posedge clk);
      new_epoch(1'b1);
@@ -191,7 +191,7 @@
      @(negedge clk);
      rst_n = 1'b1;
      edge_e = cycle + 1;
-@@ -2641,7 +2674,8 @@
+@@ -2647,7 +2680,8 @@
          push(port, fingerprint, 16'd64, 8'h02, 0, start + index + index / 2);
        end
  
@@ -201,7 +201,7 @@
      load_start = start + 80;
      for (int round = 0; round < LOAD_ROUNDS; round++)
        for (int port = 1; port < 4; port++) begin
-@@ -2656,7 +2690,7 @@
+@@ -2662,7 +2696,7 @@
          victim.push_back(resident[port][set].pop_front());
          due.push_back(at + WRITE_BOUND);
          resident[port][set].push_back(fingerprint);

@@ -306,8 +306,8 @@ module flow_cache_tb;
   logic [31:0] time_seen [4];
 
   initial begin
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -319,6 +319,12 @@ module flow_cache_tb;
     errors = 0;
     ending = 1'b0;
     next_line = 0;
+
+    // Both pins fall after time 0, so that the synchronizers' asynchronous clear is seen
+    // whatever value a random start gave them.
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   function automatic void check_quiet_outputs();
