@@ -166,3 +166,7 @@ worst of 8 and no overflow. No corrected rule is proposed for the revised revisi
 outside the present scheme, which would move a waiting entry to an invalid way of its set
 once that way is free, would have served all three writes. It changes the base scheme and
 was not modelled.
+
+In release 1.1 (run release-1.1) the revised slice is signed off with the release bars and
+the revised top fails on this goal alone, with 29 checks passed and its gate-level runs 24
+of 24.

@@ -1,5 +1,90 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Cambrian-FC is commit ``181a8f9``. It holds the same two revisions as
+release 1.0, with the same RTL, constraints of the flow and layouts, and closes what release
+1.0 left open on the revised revision's tests and on the hand-off views.
+
+One ``make signoff`` from a clean checkout of ``181a8f9`` rebuilt both revisions, ran the
+sign-off of each configuration with ``--release``, the project's own checks on both and
+``make handoff`` (run release-1.1, 6,360 s at 8 threads). Its figures are in the README and
+in ``runs/release-1.1-make-signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Sign-off with the release bars
+     - Status
+   * - base
+     - slice
+     - SIGNOFF PASS, 29 checks
+     - signed off
+   * - base
+     - top
+     - SIGNOFF PASS, 30 checks
+     - signed off
+   * - revised
+     - slice
+     - SIGNOFF PASS, 30 checks
+     - signed off
+   * - revised
+     - top
+     - SIGNOFF FAIL, 29 passed, failed ``goals`` alone (listed)
+     - not signed off; released from the routed database of the run, open only on the
+       write-latency goal
+
+The own checks pass on both revisions, with the slice's utilization open and listed. The
+hand-off views of both revisions pass their comparison with each level's own timing, and
+``scan_en`` reaches every SE pin with positive slack at both levels and every corner.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL, constraint file of the layout or layout script changed, and both revisions' layouts
+come out as in 1.0.
+
+- The revised top's late writes are traced in the reference model (run slice-26). They are
+  hits that wait behind writes of the same single-port macro, the bound that the base lists,
+  and the late change takes no part. No rule of the revision is changed.
+- The saturation runs of both revisions reach their write-buffer overflow wherever the aging
+  scanner stands: the fill leaves an idle cycle between descriptors, so no scanner read meets
+  a new record. The base fill changed to match the revised one.
+- Sign-off has a third mode at each level, ``scan_enable``: the shift constraints with
+  ``scan_en`` free, which times it as a changing input to every scan flop and clock gate.
+- ``make handoff`` compares every timing view with its level's own timing in a wrapper, at
+  every corner and in both modes, and stops on a view that is kinder. Where a raw view was
+  kinder, the measured difference is added to that port's arcs. The block gains shift-mode
+  views, and the hand-off reports ``scan_en``'s slack to each class of SE pin and sets the
+  slice on its views' parasitics beside sign-off's extraction.
+
+After the release, ``bf0d6ac`` lets the top testbench's reset pins fall after time zero,
+since from six random starts in 24, outside sign-off's draw, every test stopped at start-up
+(``doc/verification.rst``, "Four-state reset"). Sign-off's bench, coverage, mutant and
+gate-level checks on that commit pass for both tops on the release's layouts.
+
+What is open in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The revised top's workload run writes 3 records late, worst 8 cycles against 6. They are
+  the single-port bound that the base lists, which the base meets at the sign-off seed only
+  by chance (run slice-26). A scheme that moves a waiting entry to a freed way of its set
+  was not modelled.
+- The base revision's write bound holds on the sign-off workload but not for every legal
+  stream (listed as ``write_latency``).
+- The slice fills 62.4% of its fixed outline at RTL freeze against 53% (listed as
+  ``slice_utilization``).
+- The views' margins are pessimism for the chip, up to 39.8 ps at the slice's outputs and
+  414 ps at the block's reset pins. Memories have typical views only. ``scan_en`` is timed
+  at the shift period only, and the top's delivery of it to the slices is not checked
+  against the slices' budget (``doc/integration.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Cambrian-FC is commit ``d58b989``. It holds two revisions of the block:
 
@@ -13,7 +98,7 @@ sign-off of each configuration with ``--release``, the project's own checks on b
 ``make handoff`` (run release-1, 6,290 s at 8 threads). Its figures are in the README.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +129,7 @@ revision the ECO's targets) pass on both revisions, with the slice's utilization
 listed. The run record is ``runs/release-1-make-signoff.rst``.
 
 What is delivered
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes each revision's views under ``build/handoff/base`` and
 ``build/handoff/revised``: the slice's abstract (LEF, Liberty at slow, typical and fast),
@@ -54,7 +139,7 @@ the IR-drop results and a manifest. None of them is committed. The integration n
 each view, what it rests on and what the chip must supply.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 - The revised top's workload run writes 3 records late, worst 8 cycles against 6 (listed).
 - The revised top's saturation run fails from the second random start: slice 3 never
@@ -70,9 +155,10 @@ What is open
   the flow's parasitics, port margins of the block's abstract.
 
 How to rebuild
---------------
+~~~~~~~~~~~~~~
 
-From a clean checkout of ``d58b989``, with the tools that the README names::
+From a clean checkout of a release's commit (``181a8f9`` or ``d58b989``), with the tools
+that the README names::
 
     ln -s SCRATCH_FOLDER build
     make signoff THREADS=8 SIGNOFF_KEEP_GOING=1 SIGNOFF_RUN="signoff run --release"

@@ -58,3 +58,8 @@ release-1-slice-eco,2026-12-20,slice,signoff,0.045,0.000,0.011,,0,5622.8,31674,s
 release-1-top,2026-12-20,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; top with its core a row inside the die; SIGNOFF PASS (30 checks) with --release; IR 1.14%; own checks PASS (flat +28.1 / +10.6 ps)
 release-1-top-eco,2026-12-20,top,signoff,0.048,0.000,0.013,,0,7319.6,44318,same run; revised top (base top finished with the revised slice); SIGNOFF FAIL (28 passed): goals (write latency 8 against 6; listed) and gatesim (saturation from the second random start; slice 3 never overflows); own checks PASS (flat +27.5 / +10.6 ps); 6290 s end to end with the hand-off of both revisions
 top-eco-2,2026-12-20,top,signoff,0.048,0.000,0.013,,0,7319.6,44318,whole sign-off of the revised top on bdc24db (saturation fill mended) on the release-1 layout without --release; SIGNOFF OPEN (29 passed; open: goals; write latency 8 against 6 listed); gate level 24 of 24
+slice-26,2026-12-21,slice,model,,,,,,,,late writes of the revised workload traced in the reference model (model/write_latency.py --end-of-flow --check --trace) on slice inputs recorded at seeds 1 to 24: each of the 3 is a hit waiting behind writes of the same single-port macro; base 64 late writes and revised 40 over the 24 seeds (worst 8 in both); no rule of the late change takes part
+release-1.1-slice,2026-12-21,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,make signoff of 181a8f9 from a clean clone at 8 threads with --release; SIGNOFF PASS (29 checks) in three modes (scan_enable added); port skew 22.4 ps
+release-1.1-slice-eco,2026-12-21,slice,signoff,0.045,0.000,0.011,,0,5622.8,31674,same run; revised slice; SIGNOFF PASS (30 checks, frozen among them); ECO targets pass (12 added 0 moved)
+release-1.1-top,2026-12-21,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; SIGNOFF PASS (30 checks); scan_enable setup +3,030 ps SS and hold +13.3 ps FF; own checks PASS (flat +28.1 / +10.6 ps)
+release-1.1-top-eco,2026-12-21,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6; listed as the base's single-port bound); gate level 24 of 24; hand-off views of both revisions pass their wrapper comparison; 6360 s end to end
