@@ -61,8 +61,8 @@ Setup is closed at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold also a
 8 ps.
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. Sign-off measured that arrival on the final layout (run release-1, equal for
-both revisions, whose tops share one layout):
+clock pin. Sign-off measured that arrival on the final layout (runs release-1 and
+release-1.1, equal for both revisions, whose tops share one layout):
 
 .. list-table:: Mean clock arrival at the top's registers
    :header-rows: 1
@@ -269,13 +269,13 @@ figure (see "Top-level implementation", section "Power grid").
      - 1.12%
      - 1.5%
 
-Figures are from run release-1. The slice's power is that of the slice testbench's buffer
-case, and the block's that of the top's workload test, at the signed-off period and TT,
-with each slice counted at its own run's figure (the top's own logic and macros take
-29.8 mW of the 165.5). Its activity comes from a simulation without cell delays, so glitch
-power is left out. The memory macros have no power model beyond their Liberty and the
-figures that the limits give them, so their share of both power and drop is an estimate.
-The limits count them at these figures:
+Figures are from runs release-1 and release-1.1, which agree. The slice's power is that of
+the slice testbench's buffer case, and the block's that of the top's workload test, at the
+signed-off period and TT, with each slice counted at its own run's figure (the top's own
+logic and macros take 29.8 mW of the 165.5). Its activity comes from a simulation without
+cell delays, so glitch power is left out. The memory macros have no power model beyond their
+Liberty and the figures that the limits give them, so their share of both power and drop is
+an estimate. The limits count them at these figures:
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +502,7 @@ SS, 32.5 ps at TT and 26 ps at FF. Inputs count from the launching side, where b
 and every worst path that ends at a register is within 3 ps of sign-off's, hold within
 0.1 ps.
 
-.. list-table:: Worst slack of the hand-off's timing in run release-1, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
+.. list-table:: Worst slack of the hand-off's timing in runs release-1 and release-1.1, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
    :header-rows: 1
 
    * - Level
