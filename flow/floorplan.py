@@ -20,7 +20,16 @@ HEIGHT_GRID = 2.16                     # rows in pairs (supply rails) on whole M
 WIDTH_GRID = 0.432                     # whole sites on whole M5 tracks
 
 # OUTLINES FIXED AT RTL FREEZE
-SLICE_OUTLINE = (149.040, 114.480)     # the slice's die, at 53% utilization then
+# The slice's outline is derived from the netlist of RTL freeze (239fd23) by
+# 'floorplan.py derive': 53% utilization, the way macros' height and 41 um of rows above
+# them. 41 um rather than 30: in the routed slice of release 1.1 nine tenths of the
+# horizontal overflow of global routing lay in the rows above the macros, the only place
+# where wires cross between channels below M5. Fixed here, so later logic raises the
+# utilization instead of moving the outline.
+UTILIZATION = 0.53
+ROWS_ABOVE_MACROS = 41.0
+TAP_AREA_AT_FREEZE = 74.07             # 2,540 taps of the release 1.1 slice, as the targets check counts them
+SLICE_OUTLINE = (160.272, 125.280)     # the slice's die, 53% of the frozen netlist
 TOP_REGION_WIDTH = 119.664             # between slices 1 and 2
 CORE_INSET_Y = ROW_HEIGHT              # one row off the north and south edges
 
@@ -28,7 +37,7 @@ CORE_INSET_Y = ROW_HEIGHT              # one row off the north and south edges
 WAY_MACRO = "fakeram_256x128"
 WAYS = 4
 TAP_DISTANCE = 25.0
-CHANNEL_SHARES = (1, 3, 1)             # west, middle, east
+OUTER_CHANNEL = 16.416                  # west and east: the pins of one way each; the middle takes the rest
 PIN_GAP = 2.0                          # between pin groups
 PIN_EDGE_CLEARANCE = 1.0
 NORTH_PIN_PITCH = 8 * M5_PITCH
@@ -174,11 +183,15 @@ def slice_floorplan(netlist, stem):
     tap_area = (core_height / ROW_HEIGHT) * taps_per_row * tap_width * ROW_HEIGHT
 
     # Channels: the middle one faces the pins of two ways and takes the shared S0..S3 logic
-    # as well, the outer ones only the pins of one way each.
+    # as well, the outer ones only the pins of one way each. The outer channels keep the
+    # width of release 1.1, where they were placed to 27% and 34% against 57% in the middle
+    # channel and the rows above, and stay wider than the 14 um under which rows beside a
+    # macro get no taps. The middle channel takes all the width that the outline adds.
     free = width - WAYS * macro_width
-    west = snap_down(free * CHANNEL_SHARES[0] / sum(CHANNEL_SHARES), SITE_WIDTH)
-    east = west
+    west = east = OUTER_CHANNEL
     middle = free - west - east
+    if middle < 2 * OUTER_CHANNEL:
+        raise SystemExit(f"floorplan: a middle channel of {middle:.3f} um is narrower than the outer two")
     x = west
     macros = []
     for way, orient in enumerate(["R0", "MY", "R0", "MY"]):
@@ -232,6 +245,29 @@ def slice_floorplan(netlist, stem):
         "pins": pins,
     }
     write(plan, stem, "slice")
+
+
+def derive(netlist):
+    """The derivation of the slice outline from a netlist, as the plan's table gives it."""
+    _, _, counts = read_netlist(netlist)
+    cell_area, flops = scan_cell_area(counts, liberty_areas(), (WAY_MACRO,))
+    macro_width, macro_height = macro_size(WAY_MACRO)
+    macro_area = counts.get(WAY_MACRO, 0) * macro_width * macro_height
+    core_area = (cell_area + macro_area + TAP_AREA_AT_FREEZE) / UTILIZATION
+    height = snap_up(macro_height + ROWS_ABOVE_MACROS, HEIGHT_GRID)
+    width = snap_up(core_area / height, WIDTH_GRID)
+    rows = [("standard cells, scan flops counted", f"{cell_area:,.2f} um2 ({flops:,} scan flops)"),
+            ("way macros", f"{macro_area:,.2f} um2"),
+            ("taps (release 1.1's count)", f"{TAP_AREA_AT_FREEZE:.2f} um2"),
+            (f"die at {100 * UTILIZATION:.0f}%", f"{core_area:,.1f} um2"),
+            ("height", f"{height:.3f} um (macro {macro_height} + {ROWS_ABOVE_MACROS} um of rows, up to {HEIGHT_GRID} um)"),
+            ("width", f"{width:.3f} um (die / height, up to {WIDTH_GRID} um)"),
+            ("outline", f"{width:.3f} x {height:.3f} um = {width * height:,.1f} um2"),
+            ("utilization", f"{100 * (cell_area + macro_area + TAP_AREA_AT_FREEZE) / (width * height):.2f}%")]
+    for item, figure in rows:
+        print(f"{item:40s} {figure}")
+    if (round(width, 3), round(height, 3)) != SLICE_OUTLINE:
+        print(f"note: the fixed outline is {SLICE_OUTLINE[0]:.3f} x {SLICE_OUTLINE[1]:.3f} um")
 
 
 def strip_floorplan(slice_json, stem, top_netlist=None):
@@ -314,12 +350,15 @@ def write(plan, stem, name):
 USAGE = """usage:
     floorplan.py slice NETLIST OUT_STEM                   slice outline, way macros and pins
     floorplan.py strip SLICE_JSON OUT_STEM [TOP_NETLIST]  die, slice places and top region
+    floorplan.py derive NETLIST                           the slice outline's derivation
 Each writes OUT_STEM.json and OUT_STEM.tcl, the same figures as Tcl variables for the hooks."""
 
 
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "slice":
         slice_floorplan(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 3 and sys.argv[1] == "derive":
+        derive(sys.argv[2])
     elif len(sys.argv) in (4, 5) and sys.argv[1] == "strip":
         strip_floorplan(*sys.argv[2:])
     else:
