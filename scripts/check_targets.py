@@ -186,8 +186,8 @@ def read_summary(path):
 
 def flat(args):
     folder = Path(args.flat) if args.flat else None
-    checks = [("func", "slow", "setup_wns"), ("shift", "slow", "setup_wns"),
-              ("func", "fast", "hold_wns"), ("shift", "fast", "hold_wns")]
+    checks = [("func", "slow", "setup_wns"), ("shift", "slow", "setup_wns"), ("scan_enable", "slow", "setup_wns"),
+              ("func", "fast", "hold_wns"), ("shift", "fast", "hold_wns"), ("scan_enable", "fast", "hold_wns")]
     for mode, corner, key in checks:
         name = f"flat {key.split('_')[0]}, {mode} at {corner}"
         path = need(folder / f"{mode}_{corner}.summary" if folder else None, name)
@@ -203,6 +203,200 @@ def flat(args):
             continue
         slack = float(summary[key])
         judge(name, f"{slack:+.1f} ps", "0 ps or more", slack >= 0.0)
+    scan_enable(args, folder)
+
+
+# SCAN ENABLE ACROSS THE HIERARCHY
+# The slice's budget for scan_en is the last max input delay on it from clk, once the shift
+# constraints and then the scan_enable ones are read. Only the forms that the constraints use
+# are understood, and any other line that sets or removes an input delay stops the check.
+SCAN_PORT = "scan_en"
+SCAN_CLOCK = "clk"
+SE_CLASSES = ("clock_gates", "scan_flops")
+SLICE_SCAN_SDC = [Path(__file__).resolve().parent.parent / "constraints" / "flow_slice" / name
+                  for name in ("shift.sdc", "scan_enable.sdc")]
+
+
+def sdc_commands(path):
+    text = re.sub(r"\\\n", " ", Path(path).read_text())
+    for line in text.splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            yield line
+
+
+def port_pattern(pattern):
+    return re.compile("^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$")
+
+
+def covers_port(target, variables):
+    """True or False where the target's ports are known, None where they are not."""
+    target = target.strip()
+    if target.startswith("$"):
+        return variables.get(target[1:], {}).get("ports")
+    if re.fullmatch(r"\[all_inputs(?: -no_clocks)?\]", target):
+        return True
+    match = re.fullmatch(r'\[get_ports (?:-filter "direction == input" )?(\{[^{}]*\}|[^\s\[\]{}]+)\]', target)
+    if not match:
+        return None
+    return any(port_pattern(word).match(SCAN_PORT) for word in match.group(1).strip("{}").split())
+
+
+def input_budget(paths):
+    """The max input delay on scan_en from SCAN_CLOCK, whether it counts from the mean arrival, and a
+    reason where it cannot be read."""
+    variables = {}
+    delays = {}
+    for path in paths:
+        if not Path(path).is_file():
+            return None, None, f"missing {path}"
+        for line in sdc_commands(path):
+            words = line.split()
+            if words[0] == "set" and len(words) >= 3:
+                value = line.split(None, 2)[2]
+                mean = re.fullmatch(r"\[at_mean_arrival (\S+)\]", value)
+                if mean:
+                    variables[words[1]] = {"clock": mean.group(1), "mean": True}
+                elif value.startswith(("[get_ports", "[all_inputs")):
+                    variables[words[1]] = {"ports": covers_port(value, variables)}
+                continue
+            if "input_delay" not in line:
+                continue
+            if words[0] != "set_input_delay":
+                return None, None, f"cannot follow '{line}' in {path}"
+            match = re.fullmatch(r"set_input_delay (?:\{\*\}\$(\w+)|-clock (\S+)) (-max|-min) ([0-9.]+)( -add_delay)? (.+)",
+                                 line)
+            if not match:
+                return None, None, f"cannot read '{line}' in {path}"
+            reference, clock, side, value, add, target = match.groups()
+            if reference:
+                if reference not in variables or "clock" not in variables[reference]:
+                    return None, None, f"no clock for ${reference} in {path}"
+                clock, mean = variables[reference]["clock"], variables[reference]["mean"]
+            else:
+                mean = False
+            covered = covers_port(target, variables)
+            if covered is None:
+                return None, None, f"cannot tell the ports of '{target}' in {path}"
+            if not covered or side != "-max":
+                continue
+            if not add:
+                delays = {}
+            delays[clock] = (float(value), mean)
+    if SCAN_CLOCK not in delays:
+        return None, None, f"no max input delay on {SCAN_PORT} from {SCAN_CLOCK} in {', '.join(map(str, paths))}"
+    return delays[SCAN_CLOCK][0], delays[SCAN_CLOCK][1], None
+
+
+def se_counts(path, module_name):
+    counts = Counter()
+    for cell, _, _ in netlist.read([path])[module_name].instances:
+        if cell.startswith("ICG"):
+            counts["clock_gates"] += 1
+        elif cell.startswith("SDF"):
+            counts["scan_flops"] += 1
+    return counts
+
+
+def read_scan_report(path):
+    rows = {"se": {}, "delivery": {}, "unreached": []}
+    ended = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if ended:
+            raise ValueError(f"text after the end: {line.strip()}")
+        if words[0] == "se" and len(words) == 7 and words[2] in SE_CLASSES:
+            slack = None if words[5] == "-" else float(words[5])
+            rows["se"][(words[1], words[2])] = (int(words[3]), int(words[4]), slack, words[6])
+        elif words[0] == "delivery" and len(words) == 7:
+            figures = None if "-" in words[4:] else tuple(float(word) for word in words[4:])
+            rows["delivery"][words[1]] = (words[2], figures)
+        elif words[0] == "unreached" and len(words) == 2:
+            rows["unreached"].append(words[1])
+        elif words == ["end"]:
+            ended = True
+        else:
+            raise ValueError(f"unknown line: {line.strip()}")
+    if not ended:
+        raise ValueError("no end line, so the report is cut short")
+    return rows
+
+
+def scan_enable(args, folder):
+    slice_netlist = need(args.slice_netlist, "scan_en SE pins of the slices")
+    expected = se_counts(slice_netlist, args.slice_module) if slice_netlist else None
+    for corner, check in (("slow", "setup"), ("fast", "hold")):
+        name = f"scan_en {check} slack to the slices' SE pins, scan_enable at {corner}"
+        delivery_name = f"delivery of scan_en to the slices, scan_enable at {corner}"
+        summary_path = need(folder / f"scan_enable_{corner}.summary" if folder else None, name)
+        report_path = need(folder / f"scan_enable_{corner}.scan_en" if folder else None, name)
+        if not summary_path or not report_path:
+            continue
+        summary = read_summary(summary_path)
+        if summary.get("parasitics") != "spef" or summary.get("clocks") != "propagated":
+            cannot(name, f"the run had parasitics {summary.get('parasitics')} and {summary.get('clocks')} clocks")
+            continue
+        try:
+            rows = read_scan_report(report_path)
+        except ValueError as error:
+            cannot(name, f"{report_path}: {error}")
+            continue
+
+        # Pins reached and their slack
+        missing = [(block, kind) for block in SLICES for kind in SE_CLASSES if (block, kind) not in rows["se"]]
+        if missing:
+            cannot(name, f"no row for {missing[:3]} in {report_path}")
+            continue
+        for block in SLICES:
+            counts = ", ".join(f"{rows['se'][(block, kind)][1]} of {rows['se'][(block, kind)][0]} "
+                               f"{kind.replace('_', ' ')}" for kind in SE_CLASSES)
+            print(f"scan_en at {corner}, {block}: {counts} reached")
+        present = sum(rows["se"][key][0] for key in rows["se"])
+        reached = sum(rows["se"][key][1] for key in rows["se"])
+        wrong_counts = [f"{block} {kind} {rows['se'][(block, kind)][0]} against {expected[kind]} in the netlist"
+                        for block in SLICES for kind in SE_CLASSES
+                        if expected is not None and rows["se"][(block, kind)][0] != expected[kind]]
+        judge(f"scan_en reaches every SE pin of the slices, {corner}", f"{reached} of {present} pins, "
+              f"{len(rows['unreached'])} listed unreached", "every pin of the netlist reached",
+              reached == present and not rows["unreached"] and expected is not None and not wrong_counts,
+              "; ".join(wrong_counts[:2] + rows["unreached"][:3]))
+        slacks = [(rows["se"][key][2], rows["se"][key][3]) for key in rows["se"] if rows["se"][key][2] is not None]
+        if len(slacks) != len(rows["se"]):
+            cannot(name, f"a class of pins without slack in {report_path}")
+        else:
+            slack, pin = min(slacks)
+            judge(name, f"{slack:+.1f} ps ({pin})", "0 ps or more", slack >= 0.0)
+
+        # Delivery against the slice's budget
+        deliveries = {}
+        for block in SLICES:
+            entry, figures = rows["delivery"].get(block, (None, None))
+            if figures is None:
+                continue
+            arrival, mean, delivery = figures
+            deliveries[block] = delivery
+            print(f"scan_en at {corner}, {block}: {arrival:.1f} ps at {entry}, clock mean {mean:.1f} ps, "
+                  f"delivery {delivery:.1f} ps")
+        if len(deliveries) != len(SLICES):
+            cannot(delivery_name, f"no delivery for {sorted(set(SLICES) - set(deliveries))} in {report_path}")
+            continue
+        if corner == "fast":
+            block = min(deliveries, key=deliveries.get)
+            print(f"note: scan_en reaches {block} {deliveries[block]:.1f} ps after the mean clock arrival at its "
+                  "registers at the fast corner")
+            continue
+        budget, from_mean, reason = input_budget(args.slice_scan_sdc)
+        if reason:
+            cannot(delivery_name, reason)
+            continue
+        if not from_mean:
+            cannot(delivery_name, f"the slice's budget on {SCAN_PORT} does not count from the mean clock arrival")
+            continue
+        block = max(deliveries, key=deliveries.get)
+        judge(delivery_name, f"{deliveries[block]:.1f} ps ({block}), {budget - deliveries[block]:+.1f} ps to spare",
+              f"{budget:.0f} ps or less, the slice's max input delay on {SCAN_PORT}", deliveries[block] <= budget)
 
 
 def clocks(args):
@@ -340,6 +534,8 @@ def main():
     parser.add_argument("--top-report", help="sign-off report.json of the top")
     parser.add_argument("--base-slice-def", help="the base slice's final DEF, for an ECO's disturbance")
     parser.add_argument("--base-slice-netlist", help="the base slice's final netlist, for an ECO's new flip-flops")
+    parser.add_argument("--slice-scan-sdc", nargs="+", default=SLICE_SCAN_SDC,
+                        help="the slice's constraints of the scan_enable mode, in the order they are read")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)

@@ -144,5 +144,141 @@ foreach clock [get_clocks *] {
   }
 }
 close $arrivals
+
+# SCAN ENABLE ACROSS THE HIERARCHY
+# Only the scan_enable mode lets scan_en change. Each SE pin of a scan flop or clock gate
+# inside the blocks is timed from the top's port, and each block's scan_en pin gets its
+# delivery: the arrival from clk at the pin's loads inside the block, less the mean clock
+# arrival at the block's own registers, which is where the block's port budget counts from.
+# The ring_clk launch of scan_en is left out of the delivery, since it reaches the blocks
+# only as a crossing bounded without clock latency.
+if {$mode eq "scan_enable"} {
+  set scan_port [get_ports scan_en]
+  set block_clock clk
+  if {$corner eq "slow"} {
+    set delay max
+    set check setup
+  } else {
+    set delay min
+    set check hold
+  }
+  set scan_report [open "$prefix.scan_en" w]
+  puts $scan_report "# scan_en from the top's port to the SE pins of the blocks, $mode at the $corner corner, $check slack"
+  puts $scan_report [format "# %-9s %-8s %-12s %6s %8s %10s  %s" kind block class pins reached slack_ps worst_pin]
+
+  set unreached {}
+  set worst_slack ""
+  set pin_count 0
+  set reached_count 0
+  foreach block $block_names {
+    set class_pins(clock_gates) {}
+    set class_pins(scan_flops) {}
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet $block/*] -filter "name == SE"] {
+      if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend class_pins(clock_gates) $pin
+      } else {
+        lappend class_pins(scan_flops) $pin
+      }
+    }
+    foreach class {clock_gates scan_flops} {
+      set pins $class_pins($class)
+      set slacks [dict create]
+      if {[llength $pins] > 0} {
+        foreach path [find_timing_paths -from $scan_port -to $pins -path_delay $delay \
+            -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1 -unique_paths_to_endpoint] {
+          set endpoint [get_full_name [get_property $path endpoint]]
+          set slack [get_property $path slack]
+          if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+            dict set slacks $endpoint $slack
+          }
+        }
+      }
+      set worst {"" -}
+      set reached 0
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $slacks $name]} {
+          lappend unreached $name
+          continue
+        }
+        incr reached
+        set slack [dict get $slacks $name]
+        if {[lindex $worst 0] eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack $name]
+        }
+      }
+      set slack_text [expr {[lindex $worst 0] eq "" ? "-" : [format %.1f [lindex $worst 0]]}]
+      puts $scan_report [format "  %-9s %-8s %-12s %6d %8d %10s  %s" se $block $class [llength $pins] $reached \
+        $slack_text [lindex $worst 1]]
+      incr pin_count [llength $pins]
+      incr reached_count $reached
+      if {[lindex $worst 0] ne "" && ($worst_slack eq "" || [lindex $worst 0] < $worst_slack)} {
+        set worst_slack [lindex $worst 0]
+      }
+    }
+  }
+
+  # Delivery at each block's pin
+  # The latest arrival over both edges at the slow corner and the earliest at the fast one
+  foreach block $block_names {
+    set clock_sum($block) 0.0
+    set clock_count($block) 0
+  }
+  foreach pin [all_registers -clock $block_clock -rise_clock $block_clock -edge_triggered -clock_pins] {
+    set block [lindex [split [get_full_name $pin] /] 0]
+    if {$block ni $block_names || [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clock_sum($block) [expr {$clock_sum($block) + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    incr clock_count($block)
+  }
+  puts $scan_report [format "# %-9s %-8s %-28s %-4s %10s %13s %11s" kind block entry_pin edge arrival_ps clock_mean_ps delivery_ps]
+  set worst_delivery ""
+  file delete "$prefix.scan_en_paths.rpt"
+  foreach block $block_names {
+    set entry {"" - -}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $block/scan_en] -filter "direction == input"] {
+      foreach edge {rise fall} {
+        foreach path [find_timing_paths -from $scan_port -${edge}_through $load -path_delay $delay -group_path_count 4 -endpoint_path_count 1] {
+          if {[get_full_name [get_property $path startpoint_clock]] ne $block_clock} {
+            continue
+          }
+          foreach point [get_property $path points] {
+            if {[get_full_name [get_property $point pin]] ne [get_full_name $load]} {
+              continue
+            }
+            set arrival [get_property $point arrival]
+            if {[lindex $entry 0] eq "" || ($delay eq "max" ? $arrival > [lindex $entry 0] : $arrival < [lindex $entry 0])} {
+              set entry [list $arrival [get_full_name $load] $edge]
+            }
+          }
+        }
+      }
+      report_checks -from $scan_port -through $load -path_delay $delay -group_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> "$prefix.scan_en_paths.rpt"
+    }
+    lassign $entry arrival load edge
+    if {$arrival eq "" || $clock_count($block) == 0} {
+      puts $scan_report [format "  %-9s %-8s %-28s %-4s %10s %13s %11s" delivery $block $load $edge - - -]
+      continue
+    }
+    set mean [expr {$clock_sum($block) / $clock_count($block)}]
+    set delivery [expr {$arrival - $mean}]
+    puts $scan_report [format "  %-9s %-8s %-28s %-4s %10.1f %13.1f %11.1f" delivery $block $load $edge $arrival $mean $delivery]
+    if {$worst_delivery eq "" || ($delay eq "max" ? $delivery > $worst_delivery : $delivery < $worst_delivery)} {
+      set worst_delivery $delivery
+    }
+  }
+
+  foreach name $unreached {
+    puts $scan_report "  unreached $name"
+  }
+  puts $scan_report "end"
+  close $scan_report
+  puts $summary "scan_en_pins $pin_count"
+  puts $summary "scan_en_reached $reached_count"
+  puts $summary "scan_en_${check}_wns [expr {$worst_slack eq "" ? "-" : [format %.1f $worst_slack]}]"
+  puts $summary "scan_en_delivery_$delay [expr {$worst_delivery eq "" ? "-" : [format %.1f $worst_delivery]}]"
+}
 close $summary
 puts "flat_timing: $mode $corner done, summary in $prefix.summary"

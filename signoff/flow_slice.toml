@@ -51,6 +51,11 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name = ["scan_en"]
+modes = ["scan_enable"]
+input_ns = [0.0, 7.0]              # the top's 4 ns at its port and up to 3 ns across the strip
+
+[[timing.port]]
 name = ["*"]
 modes = ["func", "shift", "scan_enable"]
 driver = "BUFx4_ASAP7_75t_R"

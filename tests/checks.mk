@@ -108,7 +108,12 @@ four-state-check:
 
 # FLAT TIMING
 # One session for each mode and corner: setup at the slow corner and hold at the fast one.
+# The scan_enable mode reads the shift constraints first, as sign-off does.
 # $(call FLAT_SESSION,MODE,CORNER,LIBRARY_CORNER)
+FLAT_SDC_func = constraints/flow_cache/func.sdc
+FLAT_SDC_shift = constraints/flow_cache/shift.sdc
+FLAT_SDC_scan_enable = constraints/flow_cache/shift.sdc constraints/flow_cache/scan_enable.sdc
+
 define FLAT_SESSION
 	@echo "flat timing: $(1) at the $(2) corner"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(CHECKS)/flat \
@@ -117,7 +122,7 @@ define FLAT_SESSION
 	  FLAT_BLOCK_MODULE=flow_slice FLAT_BLOCK_COUNT=4 \
 	  FLAT_TOP_SPEF="$(CHECK_TOP_SPEF)" FLAT_BLOCK_SPEF="$(CHECK_SLICE_SPEF)" \
 	  FLAT_ALLOW_NO_SPEF=$(if $(filter placed,$(CHECK_STAGE)),1,0) FLAT_PROPAGATED=$(CHECK_TREE) \
-	  FLAT_SDC=constraints/flow_cache/$(1).sdc \
+	  FLAT_SDC="$(FLAT_SDC_$(1))" \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat/$(1)_$(2).log 2>&1 \
 	  || { grep -E "Error|ERROR" $(CHECKS)/flat/$(1)_$(2).log | head -5; exit 1; }
 	@cat $(CHECKS)/flat/$(1)_$(2).summary
@@ -131,6 +136,8 @@ flat-timing:
 	$(call FLAT_SESSION,func,fast,FF)
 	$(call FLAT_SESSION,shift,slow,SS)
 	$(call FLAT_SESSION,shift,fast,FF)
+	$(call FLAT_SESSION,scan_enable,slow,SS)
+	$(call FLAT_SESSION,scan_enable,fast,FF)
 
 # TARGETS
 CHECK_TARGETS ?= utilization,channels,slvt,flat,clocks,ir
