@@ -124,6 +124,74 @@ if {$corner eq "slow"} {
   puts $summary "hold_tns [format %.1f [total_negative_slack -min]]"
 }
 
+# BLOCK BOUNDARIES
+# The worst path through each group of a block's ports, as the block's port budgets group
+# them. The share outside the block is read off that path against the mean clock arrival
+# at the block's registers, where the budgets count from: for an input, the arrival at the
+# first cell inside the block; for an output, the period less the arrival at the last cell
+# inside the block and less the slack. The block's pin wire is counted outside.
+set boundary_delay [expr {$corner eq "slow" ? "max" : "min"}]
+set boundary_groups {
+  descriptors input {desc_*}
+  controls input {rst_n now* aging_* flush_start evict_ready}
+  evictions output {evict_valid evict_data* flush_busy}
+  events output {event_* drop_* write_latency*}
+}
+set period [get_property [get_clocks clk] period]
+foreach block $block_names {
+  set mean_sum 0.0
+  set mean_count 0
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string first "$block/" [get_full_name $pin]] == 0} {
+      set mean_sum [expr {$mean_sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      incr mean_count
+    }
+  }
+  if {!$mean_count} {
+    error "flat_timing: no registers on clk in $block"
+  }
+  set block_mean($block) [expr {$mean_sum / $mean_count}]
+}
+set boundary [open "$prefix.boundary" w]
+puts $boundary [format "# %-8s %-11s %9s %10s  %s" block ports slack_ps outside_ps path]
+foreach block $block_names {
+  foreach {group direction patterns} $boundary_groups {
+    set pins {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $block/$pattern] {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      error "flat_timing: $block has no pins of $group"
+    }
+    set path [lindex [find_timing_paths -through $pins -path_delay $boundary_delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts $boundary [format "  %-8s %-11s %9s %10s  %s" $block $group - - "no timed path in $mode"]
+      continue
+    }
+    set slack [get_property $path slack]
+    set inside {}
+    foreach point [get_property $path points] {
+      if {[string first "$block/" [get_full_name [get_property $point pin]]] == 0} {
+        lappend inside [get_property $point arrival]
+      }
+    }
+    set outside -
+    if {[llength $inside] && $boundary_delay eq "max"} {
+      if {$direction eq "input"} {
+        set outside [format %.1f [expr {[lindex $inside 0] - $block_mean($block)}]]
+      } else {
+        set outside [format %.1f [expr {$period + $block_mean($block) - [lindex $inside end] - $slack}]]
+      }
+    }
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    puts $boundary [format "  %-8s %-11s %9.1f %10s  %s to %s" $block $group $slack $outside $from $to]
+  }
+}
+close $boundary
+
 # CLOCK ARRIVAL AT EVERY REGISTER
 # Insertion delay is taken midway between the early and late arrival of the rising edge at
 # each register and macro clock pin, and skew as the spread of it over both levels.
