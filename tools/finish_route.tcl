@@ -13,6 +13,8 @@ puts "finish_route: $left markers left"
 # extracted exactly: with the quick reading of small nets the repair took hold at the ports
 # as met while a full extraction missed it by 28 ps. Each round is routed and extracted again.
 # Slew limits are repaired 5% short of the limit: the scan enable's tree ended 0.6 ps over
-# 320 ps without that (run top-22).
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES) -exact] \
+# 320 ps without that (run top-22). Hold keeps 12 ps in hand: on the strip of the new slice
+# outline sign-off read the line buffer's write data 7.6 ps worse at the fast corner than this
+# repair did, and a margin of 5 ps left it 1.2 ps short (run top-25).
+repair_routed_timing -hold_margin 12 -extract_args [list -ext_model_file $::env(RCX_RULES) -exact] \
   -design_args [list -slew_margin 5]
