@@ -26,7 +26,7 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.port]]
 name = ["desc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.54]             # the parser's 0.45 ns from the top's clock, its port buffer and wire
+input_ns = [0.0, 0.48]             # the parser's 0.45 ns and the top's port buffer and wire
 
 [[timing.port]]
 name = ["rst_n", "now*", "aging_*", "flush_start", "evict_ready"]
@@ -34,12 +34,7 @@ modes = ["func"]
 input_ns = [0.0, 0.448]            # from top registers, 40% of the period
 
 [[timing.port]]
-name = ["evict_valid", "evict_data*", "flush_busy"]
-modes = ["func"]
-output_ns = [0.0, 0.64]            # across the next slice to the top's eviction buffers
-
-[[timing.port]]
-name = ["event_*", "drop_*", "write_latency*"]
+name = ["evict_valid", "evict_data*", "flush_busy", "event_*", "drop_*", "write_latency*"]
 modes = ["func"]
 output_ns = [0.0, 0.56]            # to top registers, 50% of the period
 

@@ -25,10 +25,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Descriptors, straight from the parser pins. The parser's 450 ps count from the top's mean
-# clock arrival, which the slices' registers take up to about 35 ps earlier.
+# Descriptors, straight from the parser pins
 set descriptor [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -max 540 $descriptor
+set_input_delay {*}$outside -max 480 $descriptor
 set_input_delay {*}$outside -min 0 $descriptor
 
 # Reset, time and configuration from top registers, 40% of the period
@@ -36,16 +35,10 @@ set from_top [get_ports {rst_n now[*] aging_enable aging_timeout[*] flush_start 
 set_input_delay {*}$outside -max 448 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
-# Evictions and flush status to the top's eviction buffers. The end slices' buses cross the
-# next slice and a channel, about 175 um, ahead of the buffer's own logic.
-set evictions [get_ports {evict_valid evict_data[*] flush_busy}]
-set_output_delay {*}$outside -max 640 $evictions
-set_output_delay {*}$outside -min 0 $evictions
-
-# Events and drop counts to top registers, 50% of the period
-set events [get_ports {event_* drop_packets[*] drop_bytes[*] write_latency[*]}]
-set_output_delay {*}$outside -max 560 $events
-set_output_delay {*}$outside -min 0 $events
+# Evictions, events and flush status to top registers, 50% of the period
+set to_top [get_ports {evict_valid evict_data[*] flush_busy event_* drop_packets[*] drop_bytes[*] write_latency[*]}]
+set_output_delay {*}$outside -max 560 $to_top
+set_output_delay {*}$outside -min 0 $to_top
 
 # Scan ports, as at the top
 set scan_inputs [get_ports {scan_en scan_in[*]}]
