@@ -63,3 +63,9 @@ release-1.1-slice,2026-12-21,slice,signoff,0.045,0.000,0.011,,0,5622.6,31673,mak
 release-1.1-slice-eco,2026-12-21,slice,signoff,0.045,0.000,0.011,,0,5622.8,31674,same run; revised slice; SIGNOFF PASS (30 checks, frozen among them); ECO targets pass (12 added 0 moved)
 release-1.1-top,2026-12-21,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; SIGNOFF PASS (30 checks); scan_enable setup +3,030 ps SS and hold +13.3 ps FF; own checks PASS (flat +28.1 / +10.6 ps)
 release-1.1-top-eco,2026-12-21,top,signoff,0.047,0.000,0.013,,0,7319.6,44318,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6; listed as the base's single-port bound); gate level 24 of 24; hand-off views of both revisions pass their wrapper comparison; 6360 s end to end
+slice-27,2026-12-21,slice,signoff,0.067,0.000,0.010,66,0,5537.7,30942,outline derived from the frozen netlist at 53% (160.272 x 125.280 um; 41 um of rows above the way macros; middle channel 60.56 um); global route 66 edges over against 2415; setup repair 4206 cells against 4741; utilization 53.1% at RTL freeze 54.6% placed 56.2% routed; SIGNOFF PASS with --record (28 checks)
+top-25,2026-12-21,top,signoff,0.048,0.000,-0.001,,0,7206.4,42714,first route of the 804.816 x 133.920 um strip on slice-27; hold at FF -1.2 ps on the line buffer's write data (router's reading +6.4 ps); flat +28.4 / +3.5 ps; flat boundary shares outside the slice above the 480 and 560 ps budgets (descriptors 515.7 ps; end slices' evictions 610.1 ps)
+slice-28,2026-12-21,slice,signoff,0.074,0.000,0.011,35,0,5449.5,30196,descriptor and eviction budgets 540 and 640 ps; SIGNOFF PASS (27 checks); the ECO on it failed sign-off's equivalence (1255 registers) and gate level (event_saturation) though its own check passed; not released and budgets taken back
+top-26,2026-12-21,top,signoff,0.084,0.000,0.014,,0,7104.4,44587,strip on slice-28 with 12 ps of hold in hand in the repair on extracted wires; SIGNOFF PASS (29 checks); flat +71.6 / +11.6 ps; not released
+top-27,2026-12-21,top,signoff,0.042,0.000,0.015,110,0,7278.7,44013,released strip on slice-27 with 12 ps of hold in hand in the repair on extracted wires; SIGNOFF PASS with --record (29 checks); static drop 1.14% VDD 1.05% VSS; flat +28.4 / +10.7 ps; descriptors and end slices' evictions take up to 519.1 and 627.5 ps outside the slice against 480 and 560 ps (listed)
+slice-27-eco,2026-12-21,slice,signoff,0.029,0.000,0.010,,0,5538.0,,the late change as an ECO on slice-27 (13 cells added 9 removed none moved); SIGNOFF PASS with --record (29 checks, frozen among them)
