@@ -142,14 +142,14 @@ pin edge, and with it its eviction port, faces the top region.
 
 In a slice the four way macros (16.72 by 84 um, pins on one long side on M4) stand
 upright and flush with the south edge, in back-to-back pairs so that every pin side faces
-a channel of logic. About 30 um of rows above them carry the pipeline, the write buffer,
+a channel of logic. About 41 um of rows above them carry the pipeline, the write buffer,
 the FIFO and all horizontal wiring, because no signal of the slice can cross a macro. The
 top region holds the line buffer against the south edge, over the AXI pins, and the queue
 macros in one column above it.
 
 Slices route signals on M1 to M5 and end their supply straps on M5, so the top routes over
 them on M6 and M7. M8 and M9 carry power. The end slices' eviction buses cross a channel
-and the next slice on M6 and M7, about 160 um, with a register at each end.
+and the next slice on M6 and M7, about 175 um, with a register at each end.
 
 The sizes below are the plan's, derived from the estimates. "Top-level implementation",
 section "Derivation", gives the outline that the synthesized netlists set, which is what
@@ -161,51 +161,56 @@ the layout uses.
    * - Item
      - Arithmetic
      - Plan
-     - From the netlists
-   * - slice core
+     - From the frozen netlist
+   * - slice die
      - 4 macros of 1,404.5 um2 = 5,618 um2, plus about 3,000 um2 of cells, at 53%:
-       8,618 / 0.53
+       8,618 / 0.53 (frozen: 5,618 + 4,948 + 74 um2 of taps = 10,640 / 0.53)
      - 16,260 um2
-     - 17,062 um2
+     - 20,076 um2
    * - slice height
-     - 84 um of macro plus 30 um of rows
+     - 84 um of macro plus 30 um of rows (frozen: plus 41 um)
      - 114 um
-     - 114.48 um
+     - 125.28 um
    * - slice width
-     - 16,260 / 114
+     - 16,260 / 114 (frozen: 20,076 / 125.28)
      - about 140 um
-     - 149.04 um
+     - 160.272 um
    * - top region
      - 1,862 um2 of macros plus about 3,500 um2 of cells, over 114 um of height
      - 85 um
-     - 114.05 um
+     - 119.664 um
    * - die width
      - 2 x 10 (margins) + 4 x 140 + 2 x 12 (channels) + 85
      - about 690 um
-     - 754.27 um
+     - 804.816 um
    * - die height
      - 114 + 2 x 4 um
      - about 122 um
-     - 123.12 um
+     - 133.92 um
    * - aspect
      - width / height
      - 5.7:1
-     - 6.1:1
+     - 6.0:1
 
-The slice outline was fixed at RTL freeze at 149.04 by 114.48 um, from the netlist of the
-base revision, at a utilization of 53.0%. The narrowed reads (see "Descriptor to SRAM
-write") then added 3,584 flops of partial tags and update order, and the synthesized cells
-grew from about 3,000 to about 4,300 um2 (8,489 and 9,837 um2 with the macros). In the fixed
-outline the floorplan gives a utilization of 58.6%, and the floorplan check counts about 64%
-after placement. The slice therefore misses the requirement of 53% at RTL freeze, and the
-miss stands in ``signoff/pending`` as ``slice_utilization`` with its figure. We keep the
-outline, which the sign-off limits fix, because the placed slice meets setup and hold. To
-hold 53%, each slice would have to be about 31 um wider and the die about 880 um wide
-(7.1:1).
+The slice outline is derived from the netlist at RTL freeze (``239fd23``) by
+``flow/floorplan.py derive``. Cells count with every flip-flop at the area of its scan twin,
+and the taps at the 74 um2 that the slice of release 1.1 placed. The height is set to the
+macros and 41 um of rows above them, rounded up to 2.16 um, and the width follows, rounded
+up to 0.432 um. The targets check reads 53.1% at RTL freeze, since the new outline's own
+taps come to 86 um2. Sign-off holds the die at 20,100 um2 or less.
+
+The first outline, 149.04 by 114.48 um, was derived from the netlist before the narrowed
+reads (see "Descriptor to SRAM write"), which added 3,584 flops of partial tags and update
+order and took the cells from about 3,000 to 4,948 um2. It held 62.4% at RTL freeze. The
+added area goes mostly to the rows above the macros. In the routed slice of release 1.1,
+1,667 of the 1,810 horizontal edges over capacity in global routing lay there, because the
+macros block M1 to M4 and every wire between channels crosses above them. The added width
+goes to the middle channel, which was placed to 57% against 27% and 34% in the outer ones
+(run record ``runs/slice-27-outline.rst``).
 
 The channels between slices stay at 12 um or less (11.66 um), so they hold repeaters and
 the top's wires and no logic. The south pins fit under the top region: 889 pins at
-0.096 um, alternating M5 and M7, take 85.3 um of its 114 um.
+0.096 um, alternating M5 and M7, take 85.3 um of its 119.7 um.
 
 
 Clocking
@@ -418,7 +423,7 @@ and 0.52% with it.
 Three partial tag bits give the same workload figure and 0.27% in the full cache, and cost
 1,024 flops more, so we take P = 2. The partial tags and order add 3,584 flops. Synthesis
 gives 24,463 cells and 8,281 registers, against the 23,000 cells that the plan first
-assumed, and placement about 28,300 cells at about 64% of the fixed outline (see
+assumed, and placement about 28,400 cells at 54.6% of the outline derived from it (see
 "Floorplan").
 
 The requirement still cannot hold for every legal stream with single-port ways:

@@ -12,7 +12,7 @@ figure below from the synthesized netlist, and the hooks in ``flow/scripts`` app
 .. figure:: figures/slice_placed.png
    :width: 60%
 
-   The placed slice (run slice-13): ways 0 to 3 from west to east, the logic in the
+   The placed slice (run slice-27): ways 0 to 3 from west to east, the logic in the
    middle channel and the rows above the macros.
 
 Floorplan
@@ -22,9 +22,9 @@ Outline
 ~~~~~~~
 
 The outline follows from the utilization target of 53% at RTL freeze. Utilization counts
-standard cells, taps and macros over the core. We count the cells of the synthesized
-netlist with every flip-flop already at the area of its scan twin, since the swap comes
-right after the floorplan.
+standard cells, taps and macros over the die. We count the cells of the netlist at RTL freeze
+(``239fd23``) with every flip-flop already at the area of its scan twin, since the swap comes
+right after the floorplan. ``flow/floorplan.py derive`` prints this table from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -33,35 +33,38 @@ right after the floorplan.
      - Figure
      - Source
    * - standard cells, scan flops counted
-     - 3,326 um2
+     - 4,948 um2
      - synthesized netlist, slow-corner Liberty areas
    * - taps
-     - 99 um2
-     - rows times taps per row at 25 um
+     - 74 um2
+     - the 2,540 taps of the release 1.1 slice
    * - way macros
      - 5,618 um2
      - 4 x 16.72 x 84 um
-   * - core at 53%
-     - 17,061 um2
+   * - die at 53%
+     - 20,076 um2
      - sum / 0.53
    * - height
-     - 114.48 um
-     - macro 84 um + 30 um of rows, up to a multiple of 2.16 um
+     - 125.28 um
+     - macro 84 um + 41 um of rows, up to a multiple of 2.16 um
    * - width
-     - 149.04 um
-     - core / height, up to a multiple of 0.432 um
+     - 160.272 um
+     - die / height, up to a multiple of 0.432 um
    * - utilization
      - 53.0%
-     - after rounding
+     - after rounding; 53.1% by the targets check, with the new outline's 86 um2 of taps
 
 The height is set by the macros and the rows above them. No signal can cross a way macro
 below M5 (its obstruction covers M1 to M4, and M6 belongs to the top), so all horizontal
-wiring between channels, and the lookup, forwarding and S3 logic, lives in the 30 um
-above the macros. The height grid of 2.16 um keeps whole pairs of rows (the supply rails
-alternate) and whole M4 tracks, and the width grid of 0.432 um keeps whole sites and
-whole M5 tracks. The outline moved with the netlist until RTL freeze and is now fixed at
-149.04 x 114.48 um, in ``flow/floorplan.py`` and in the sign-off limits, so later logic
-raises the utilization instead.
+wiring between channels, and the lookup, forwarding and S3 logic, lives in the rows above
+the macros. The first outline (149.04 x 114.48 um, derived before the narrowed reads) had
+30 um there, and its global route put 1,667 of its 1,810 horizontal edges over capacity in
+them. The new outline gives those rows 41 um, and the router's overflow fell from 2,415
+edges to 66 (run record ``runs/slice-27-outline.rst``). The height grid of 2.16 um keeps
+whole pairs of rows (the supply rails alternate) and whole M4 tracks, and the width grid of
+0.432 um keeps whole sites and whole M5 tracks. The outline is fixed in ``flow/floorplan.py``
+and in the sign-off limits (20,100 um2 at most), so later logic raises the utilization
+instead.
 
 The core stops one row (0.27 um) short of the north and south edges. With the core equal to
 the die, the rails, wells and strap vias of the end rows reached up to 46 nm past the
@@ -88,14 +91,14 @@ Macros and channels
 
 The macros are upright, flush with the south edge, and stand back to back in pairs, so
 that every pin edge faces a channel of logic: way 0 faces west, ways 1 and 2 face the
-middle channel from both sides, and way 3 faces east. The free width is shared 1, 3 and
-1 between the west, middle and east channels. The middle channel faces two pin edges and
+middle channel from both sides, and way 3 faces east. The outer channels are 16.416 um wide
+and the middle channel takes the rest, 60.56 um. The middle channel faces two pin edges and
 also takes the shared S0 to S3 logic and the write buffer, whose wires to the rows above
 all cross its mouth at y = 84 um. The outer channels hold only what the outer ways need
-beside their pins, and stay wider than the 14 um under which rows beside a macro get no
-taps. An even split by pin edges (1, 2, 1) left the outer channels nearly empty and put
-91% of the trial route's overflow at the mouth of the middle channel (run record
-``runs/slice-4-channel-mouth.rst``).
+beside their pins (27% and 34% placed in release 1.1, against 57% in the middle), and stay
+wider than the 14 um under which rows beside a macro get no taps. An even split by pin
+edges (1, 2, 1) left the outer channels nearly empty and put 91% of the trial route's
+overflow at the mouth of the middle channel (run record ``runs/slice-4-channel-mouth.rst``).
 
 The macro script finds the macros by their master, sorts them by instance name and
 places way w at place w, fixed. A halo of 2 um keeps cells and rows off the macros.
@@ -128,7 +131,7 @@ Pins
      - east, M4
      - below the eviction port, to the south end of the edge
 
-The east edge carries 232 pins at a pitch of 0.432 um (9 tracks) with 2 um between
+The east edge carries 232 pins at a pitch of 0.48 um (10 tracks) with 2 um between
 groups, which spreads them over the whole edge. The west and south edges carry no pins.
 The descriptor pins sit under the die pins of their port. In the mirrored slices 2 and 3
 the east edge faces the middle of the strip, and the descriptor order reads east to west,
@@ -144,9 +147,9 @@ Place in the strip
 ~~~~~~~~~~~~~~~~~~
 
 ``floorplan.py strip`` places the slices from west to east: a side margin of 10.4 um, slice
-0, a channel of 11.7 um, slice 1, the top region, slice 2, a channel, slice 3 and a side
-margin, with 4.3 um above and below the slices. The top region's width follows from the
-top's own cells and macros at 60% utilization. Slice origins sit on whole sites and M5
+0, a channel of 11.7 um, slice 1, the top region of 119.7 um, slice 2, a channel, slice 3
+and a side margin, with 4.3 um above and below the slices. The strip is 804.8 by 133.9 um
+(6.0:1). Slice origins sit on whole sites and M5
 tracks (0.432 um in x, 2.16 um in y). A mirrored slice's origin is offset by 0.024 um, so
 that its tracks, counted from its far edge, land on the top's.
 
@@ -202,29 +205,55 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the slice's registers. The top's own
-budgets are the specification's, and the slice's are derived from them.
+budgets are the specification's, and the slice's are derived from them and read against flat
+timing of the strip. For every slice and group of ports, the project's flat timing reports
+the worst path and the part of it outside the slice (``build/checks/flat/func_slow.boundary``).
+The table gives the largest outside share over the four slices on the released strip (run
+top-27).
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Delay outside (max)
+     - Flat, run top-27
      - Derivation
    * - ``desc_valid``, ``desc_data``
      - 480 ps in
+     - 509.1 to 519.1 ps
      - the parser's 450 ps at the die pin, the top's port buffer (about 20 ps at the slow
        corner) and 4.3 um of wire from the die edge, rounded up
    * - ``rst_n``, ``now``, ``aging_*``, ``flush_start``, ``evict_ready``
      - 448 ps in (40%)
-     - a top register's clock to output (about 60 ps) and up to 160 um of wire with
-       repeaters in the channel (about 150 ps) for slice 0, with room to spare
+     - 405.7 ps
+     - a top register's clock to output (about 60 ps) and up to 175 um of wire with
+       repeaters over the next slice and the channel for the end slices
    * - ``evict_*``, ``flush_busy``, ``event_*``, ``drop_*``, ``write_latency``
      - 560 ps out (50%)
-     - the same wire, the arbiter's select ahead of the top's register (about 250 ps),
+     - 627.5 ps (evictions), 328.8 ps (events)
+     - the same wire, the eviction buffer's or counter's logic ahead of the top's register,
        setup and uncertainty
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 560 ps (func), 4 ns (shift)
+     - not reported
      - as at the top, and functional mode holds ``scan_en`` low
+   * - ``scan_en`` in the ``scan_enable`` mode
+     - 7 ns in
+     - 5,223.3 ps
+     - the top's 4 ns at its port and the top's buffers across the strip
+
+Flat timing meets every one of these paths, but the slice alone is timed against less than
+the strip takes on two groups. The end slices' eviction buses cross the next slice and a
+channel, about 175 um, and then pass the eviction buffer's ready and clock-gate logic before
+its registers. The top's constraints count the descriptors' 450 ps from the clock at one
+reference register, which in the released strip takes it 37 ps after the top's mean and 47
+ps after the mean of slice 0, and the top's port buffer and wire add about 20 ps. A slice
+laid out with 540 and 640 ps (run slice-28) met timing, but the late change did not take on
+it (see "Open points"), so the released slice keeps 480 and 560 ps and
+the miss is listed. The ``scan_en`` budget of the ``scan_enable`` mode was the shift budget of
+4 ns until flat timing of release 1.1 read the top's delivery at 6,345.9 ps (slice 3): the
+top's budget of 4 ns at its port and the slice's at its pin had been stacked. The own checks
+fail when a delivery exceeds the budget.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. The minimum
 delays are 0, the least the top can promise. The eviction and event outputs leave the
@@ -398,7 +427,7 @@ the GDS with the kit's cells. The way macros have no layout and stay empty in th
 .. figure:: figures/slice_routed.png
    :width: 60%
 
-   The routed slice (run clean-3), signal wires on M2 to M5.
+   The routed slice (run slice-27), signal wires on M2 to M5.
 
 Views for the top
 -----------------
@@ -498,8 +527,10 @@ Routed slice
 
 Runs 16 and 23 took the placement to GDS. Run 23 added the output buffers and the chain
 ends beside them, and was the final slice of the first RTL freeze. Run clean-3 is the slice
-with narrowed reads, built and signed off (SIGNOFF PASS) by one ``make signoff`` from a clean
-checkout of commit ``8535114``, and is the final slice now. The figures are from
+with narrowed reads in the first outline, built and signed off (SIGNOFF PASS) by one ``make
+signoff`` from a clean checkout of commit ``8535114``, and was the slice of releases 1.0 and
+1.1. Run slice-27 lays the same netlist out in the derived outline and is the slice of
+release 1.2; run slice-28 tried wider port budgets and was not released. The figures are from
 ``signoff run signoff/flow_slice.toml`` on the final DEF, with extracted parasitics, the
 slow corner for setup and the fast corner for hold. Cells exclude macros, taps and
 fillers.
@@ -539,61 +570,80 @@ fillers.
      - 31,673
      - 5,623
      - 0.34%
+   * - slice-27 (new outline)
+     - +67.1
+     - +10.4
+     - +5,452
+     - 29.2, 18.5
+     - 30,942
+     - 5,538
+     - 0.19%
+   * - slice-28 (budgets, not released)
+     - +73.6
+     - +10.8
+     - +5,431
+     - 22.0, 13.2
+     - 30,196
+     - 5,449
+     - 0.22%
 
 In the slow view of run 23, at the 10 fF load of the port budgets, the arc from ``clk``
 to each ``scan_out`` takes 500 to 503 ps with 27 ps of slew (run 16: up to 686 ps and
 527 ps). Every output leaves with at most 30.4 ps of slew, from a buffer within 2.4 um of
 its pin. Detailed routing left no marker, and antenna checks found nothing. Utilization
 rose from 53.0% at the floorplan to 55.5% with the tree, the repair and output buffers and
-the spares. With the narrowed reads (run clean-3) the fixed outline holds 58.6% at the
-floorplan by the flow's count and 66.6% once routed, by sign-off's count, and the slice
-routes with no marker.
+the spares. With the narrowed reads (run clean-3) the first outline held 62.4% at RTL freeze
+and 66.6% once routed. The outline derived from the frozen netlist (run slice-27) holds
+53.1% at RTL freeze by the targets check, 54.6% placed by the floorplan check and 56.2%
+routed by sign-off's count.
 
-Placed cells by the step that made them, in the final DEF of run clean-3
-(``scripts/cell_overhead.py``, which sorts instances by the names that the flow's steps
-give them):
+Placed cells by the step that made them, in the final DEF (``scripts/cell_overhead.py``,
+which sorts instances by the names that the flow's steps give them), in the first outline
+(run clean-3, release 1.1) and the derived one (run slice-27, released):
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Cells
-     - Share of placed
-   * - logic from synthesis (of 24,635 synthesized)
-     - 23,841
-     - 69.7%
-   * - setup repair (4,118 rebuffered, 623 remapped)
-     - 4,741
-     - 13.9%
+     - Release 1.1
+     - Run slice-27
+   * - logic from synthesis
+     - 23,841 (of 24,635)
+     - 23,811 (of 24,635)
+   * - setup repair
+     - 4,741 (13.9%)
+     - 4,206 (12.4%)
    * - taps and end caps
-     - 2,540
-     - 7.4%
+     - 2,540 (7.4%)
+     - 2,953 (8.7%)
    * - hold repair
-     - 1,719
-     - 5.0%
+     - 1,719 (5.0%)
+     - 1,624 (4.8%)
    * - clock tree
-     - 738
-     - 2.2%
+     - 738 (2.2%)
+     - 739 (2.2%)
    * - port buffers
-     - 320
-     - 0.9%
+     - 320 (0.9%)
+     - 319 (0.9%)
    * - slew, capacitance and length repair
-     - 246
-     - 0.7%
+     - 246 (0.7%)
+     - 175 (0.5%)
    * - spares and their ties
-     - 68
-     - 0.2%
+     - 68 (0.2%)
+     - 68 (0.2%)
    * - placed without fill
      - 34,213
-     - 100%
+     - 33,895
 
 Setup repair is the largest class. Synthesis leaves the buffer trees of 18 nets that each
 load up to 256 register pins to layout (its note FLOW-045), among them the set selects of
 the partial tags and the update order, and the placement repairs build and rebuild them.
-We did not split the class into those trees and the rest. The hold buffers were 2,001 on
-the first RTL before the chains were put in order of their clock leaves, and 986 after;
-with the narrowed reads they end on flop D pins (667 chains), other logic (386), SI pins
-(318) and the macros' write data (314), which need about 50 ps of hold by their Liberty.
+The added room shrank the class by 535 cells (11%) in run slice-27, on the same netlist as
+release 1.1, but not at placement, where both outlines came out with about 28,440 cells:
+the trees follow from their loads, and the room only spares the repairs after global routing
+the detours around crowded edges. We did not split the class into those trees and the rest.
+The hold buffers were 2,001 on the first RTL before the chains were put in order of their
+clock leaves, and 986 after.
 
 Sign-off
 --------
@@ -631,8 +681,11 @@ Open points
   were the worst paths before setup repair.
 - The late change adds a term at ``close_record``, which synthesis keeps as a net of its
   own; the placed slice of the narrowed reads has +143 ps on the worst path through it.
-- Hold at the fast corner is +10.6 ps in run clean-3, against the 10 ps that repair keeps in
+- Hold at the fast corner is +10.4 ps in run slice-27, against the 10 ps that repair keeps in
   hand. The top's flat timing reads the slice's registers 4 to 6 ps worse than the slice
   alone.
-- The slice fills 66.6% of its fixed outline once routed, against the requirement's 53% at
-  RTL freeze, and the miss is listed (``slice_utilization``).
+- The descriptor and eviction budgets (480 and 560 ps) are short of the strip's paths by up
+  to 39 and 68 ps as flat timing reads them (run top-27), so the slice alone is timed
+  kinder than the strip there. Flat timing meets those paths. A slice laid out with 540 and
+  640 ps met timing, but the ECO on it, passed by the ECO's own check, failed sign-off's
+  equivalence check on 1,255 registers (run slice-28); the cause was not found.

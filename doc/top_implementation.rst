@@ -46,8 +46,8 @@ tracks: x to 0.432 um (8 sites, 9 M5 tracks) and y to 2.16 um (8 rows, 45 M4 tra
      - Rule
      - Size (um)
    * - Slice
-     - slice plan at 53% utilization
-     - 149.040 x 114.480
+     - slice plan at 53% utilization of the frozen netlist
+     - 160.272 x 125.280
    * - Channel
      - 12 um or less, snapped down
      - 11.664
@@ -58,20 +58,26 @@ tracks: x to 0.432 um (8 sites, 9 M5 tracks) and y to 2.16 um (8 rows, 45 M4 tra
      - two row pairs
      - 4.320
    * - Top region
-     - (cells with scan twins + macros) / (0.60 x 114.48)
+     - (cells with scan twins + macros) / (0.60 x 114.48), kept
      - 119.664
    * - Die
      - sum of the above
-     - 759.888 x 123.120
+     - 804.816 x 133.920
 
 The top region follows from the top's own cell area. Synthesis of the frozen RTL with a
 queue of 16 entries gives 6,337 um2 of cells once every flop is counted as its scan twin,
 and the line buffer and the three queue macros add 1,862 um2. At 60% utilization (the top's
 logic is mostly flops and multiplexers, which place denser than the slice's lookup) the
-region needs 119.4 um, and 119.664 um on the grid. The plan had assumed 3,500 um2 of cells
-and 85 um, and the slices came out 149 um wide against 140, so the die is 759.888 um long
-(6.2:1) against about 690 um. Before the drain rule's per-entry state (2,217 cells) it was
-754.272 um.
+region needed 119.4 um at the first slice height, and 119.664 um on the grid. The region
+keeps that width in the taller strip, where it holds 54.65% (``floorplan.py`` counts 6,330
+um2 of cells and 1,862 um2 of macros over 119.664 x 125.28 um), since no report of the top
+calls for more: the top meets setup with +42.3 ps and its global route ends 110 edges over
+the adjusted capacity, almost all of them on M6 over the slices, where detailed routing
+leaves no marker. The
+plan had assumed 3,500 um2 of cells and 85 um, and the slices came out 160 um wide against
+140, so the die is 804.816 um long (6.0:1) against about 690 um, within the 108,000 um2 of
+the sign-off limits (107,781 um2). The strip of the first slice outline was 759.888 x
+123.120 um.
 
 Top region
 ~~~~~~~~~~
@@ -89,7 +95,7 @@ Top region
 .. figure:: figures/top_placed.png
    :width: 100%
 
-   The placed strip (run top-5): slices 0 to 3 as blocks, the top region with the queue
+   The placed strip (run top-27): slices 0 to 3 as blocks, the top region with the queue
    column and the line buffer, and the memory pins under the region.
 
 Pin plan
@@ -346,10 +352,11 @@ which are the slices' supply pins.
   (``top_final.tcl``).
 
 Sign-off feeds the grid at bumps rather than over every M9 strap, since a grid fed
-everywhere shows almost no drop. The bumps are 16 um pads in two rows (y 30.78 and 92.34 um),
-each rail every 43.2 um along a row and staggered between the rows, and each bump feeds the
-M9 strap of its rail under it at three points 6 um apart (``[power]`` in
-``signoff/flow_cache.toml``). The macros count 3 mW for the line buffer and 1 mW for each
+everywhere shows almost no drop. The bumps are 16 um pads in two rows, at a quarter and three
+quarters of the die's height (y 33.48 and 100.44 um), each rail every 43.2 um along a row and
+staggered between the rows, and each bump feeds the M9 strap of its rail under it at three
+points 6 um apart (``[power]`` in ``signoff/flow_cache.toml``, written by
+``scripts/power_sources.py`` from the strip plan). The macros count 3 mW for the line buffer and 1 mW for each
 queue macro, from the locked limits, and each slice its own sign-off run's power. The
 top's share of the drop is 1.5% per rail, of 2.5% in all.
 
@@ -419,10 +426,10 @@ net with two drivers.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed strip (run top-24): slices 0 to 3 with the top's wires on M3, M6 and M7 over
+   The routed strip (run top-27): slices 0 to 3 with the top's wires on M3, M6 and M7 over
    and between them, M1, M2, M4, M5 and the supply hidden. The buses of the end slices
    cross slices 1 and 2 on M6, and the AXI and export wires gather under the top region.
-   ``figures/top_routed_detail.png`` shows every signal layer above M1 of run top-24 at
+   ``figures/top_routed_detail.png`` shows every signal layer above M1 of run top-27 at
    four times the detail.
 
 Sign-off
@@ -717,6 +724,28 @@ reset registers, and run top-22 on the engine's port reset from a register.
      - 7,843
      - buffers at the top's scan outputs, slew margin on routed wires, static drop 1.22% on
        VDD and 1.38% on VSS
+   * - top-25
+     - +47.9 / -1.2
+     - +28.4 / +3.5
+     - -12.5 / -2.2
+     - 42,714
+     - 7,206
+     - strip of the derived slice outline (804.8 x 133.9 um), hold repair on extracted
+       wires with 5 ps in hand; static drop 1.14% on VDD and 1.05% on VSS
+   * - top-26
+     - +84.3 / +14.2
+     - +71.6 / +11.6
+     - +4.7 / -7.2
+     - 44,587
+     - 7,104
+     - on the slice of run slice-28 (not released), 12 ps of hold in hand
+   * - top-27
+     - +42.3 / +14.7
+     - +28.4 / +10.7
+     - -12.5 / -2.2
+     - 44,013
+     - 7,279
+     - released: on the slice of run slice-27, 12 ps of hold in hand
 
 The final stage report of run top-24 reads +49 ps of setup and +10 ps of hold, with no pin
 over its limits.
@@ -774,4 +803,11 @@ port skew 14.5 ps, static drop 1.14%, 165.5 mW, 44,318 placed cells without taps
 no DRC violation beyond the stock markers and no router marker. The run before the core's
 inset (clean-3) read +36.6 ps and +10.8 ps, with 43,924 placed cells. Flat timing of the
 final netlists reads +28.1 ps of setup and +10.6 ps of hold.
+
+Run top-27 is the top of release 1.2, on the slice of the derived outline. Its sign-off
+with ``--record`` ends SIGNOFF PASS with 29 checks: setup +42.3 ps at the slow corner, hold
++14.7 ps at the fast corner and +26.3 ps at the slow one, shift setup +4,524 ps, clock skew
+40.8 ps, port skew 21.7 ps, static drop 1.14% on VDD and 1.05% on VSS, 162.9 mW, 44,013
+placed cells without taps and fill. Flat timing of the final netlists reads +28.4 ps of
+setup and +10.7 ps of hold (run record ``runs/top-27-release-strip.rst``).
 

@@ -223,6 +223,22 @@ We saw the script fail with the slice netlist left out (``u_slice0 has no cells`
 SPEF that does not exist, and with the routed slice SPEF read onto the placed slice netlist
 (10,226 loaded nets without parasitics).
 
+Two further sessions time the ``scan_enable`` mode, the top's shift constraints and then
+``scan_enable.sdc``, at the slow and fast corners. In them the script times ``scan_en`` from
+the top's port to the SE pin of every scan flop and clock gate in the four slices, and lists
+for each slice and pin class the pins present, the pins reached and the worst slack, then
+each slice's delivery: the arrival at the first cell behind the slice's ``scan_en`` pin less
+the mean clock arrival at that slice's registers, which is where the slice's budget counts
+from. A pin that no path reaches is written out by name.
+
+Every session also writes ``MODE_CORNER.boundary``: for each slice and each group of ports
+that the slice's budgets name, the worst path through those pins, and at the slow corner
+the part of it outside the slice, read against the slice's mean clock arrival. For an input
+that part runs to the first cell inside the slice, and for an output it is the period less
+the arrival at the last cell inside and less the slack, so the slice's pin wire is counted
+outside. The report is read against the budgets in "Slice implementation", section "Port
+budgets", and is not judged by a check.
+
 
 Targets
 -------
@@ -237,8 +253,14 @@ measure:
 - Channels between slices 0 and 1 and between slices 2 and 3: 12 um or less.
 - SLVT: 32% of the standard cells or less in the slice, in the top's own netlist, and in
   the strip with four slices.
-- Flat timing: setup at slow and hold at fast, in both modes, zero or better, from a run
-  with SPEF and propagated clocks only.
+- Flat timing: setup at slow and hold at fast, in all three modes, zero or better, from a
+  run with SPEF and propagated clocks only.
+- ``scan_en`` across the hierarchy: every SE pin of the slices' netlist reached from the top's
+  port, with zero or more setup and hold slack, and each slice's delivery no later than the
+  maximum input delay on ``scan_en`` that the slice's ``shift.sdc`` and ``scan_enable.sdc``
+  give it. It was seen failing on a budget below the delivery, on a budget line it could not
+  read, on a report with a slice row or a pin removed, on a pin made unreachable by a false
+  path, on a report cut short or deleted, on a negative slack and on a missing delivery.
 - Clock across the hierarchy: insertion delay of ``clk`` at the registers of the top and of
   each slice, and the skew over all of them, at both corners. The mean insertion of each
   slice's registers must stay within 30 ps of the top's, because both levels count their
