@@ -61,8 +61,8 @@ Setup is closed at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold also a
 8 ps.
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. Sign-off measured that arrival on the final layout (runs release-1 and
-release-1.1, equal for both revisions, whose tops share one layout):
+clock pin. Sign-off measured that arrival on the final layout (run top-27, equal for both
+revisions, whose tops share one layout):
 
 .. list-table:: Mean clock arrival at the top's registers
    :header-rows: 1
@@ -72,13 +72,13 @@ release-1.1, equal for both revisions, whose tops share one layout):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 519
-     - 375
-     - 292
+     - 542
+     - 390
+     - 303
    * - ``ring_clk``
-     - 462
-     - 345
-     - 276
+     - 377
+     - 286
+     - 231
 
 A chip that times the block by its Liberty views needs none of this, since their arcs hold
 the block's own clock insertion delay. Only a chip that works from the budgets table alone
@@ -245,7 +245,7 @@ the top's grid, so the chip's grid must land on the block's M9 supply with its o
 top of that.
 
 The top's drop was judged with the block fed from flip-chip bumps of 16 um in two rows
-(y 30.78 and 92.34 um from the block's origin), each rail every 43.2 um along a row and
+(y 33.48 and 100.44 um from the block's origin), each rail every 43.2 um along a row and
 staggered between the rows. A chip that feeds the block otherwise, at a wider bump pitch
 say, must judge the drop again, because M9 is thin and the feed points decide most of the
 figure (see "Top-level implementation", section "Power grid").
@@ -259,20 +259,20 @@ figure (see "Top-level implementation", section "Power grid").
      - Drop on VSS
      - Limit
    * - slice, fed over its M5 pin shapes
-     - 33.9
-     - 0.36%
+     - 33.3
+     - 0.19%
      - 0.31%
      - 1.0%
    * - whole block, fed at the bumps
-     - 165.5
+     - 162.9
      - 1.14%
-     - 1.12%
+     - 1.05%
      - 1.5%
 
-Figures are from runs release-1 and release-1.1, which agree. The slice's power is that of
-the slice testbench's buffer case, and the block's that of the top's workload test, at the
-signed-off period and TT, with each slice counted at its own run's figure (the top's own
-logic and macros take 29.8 mW of the 165.5). Its activity comes from a simulation without
+Figures are from runs slice-27 and top-27, the layouts of release 1.2. The slice's power is
+that of the slice testbench's buffer case, and the block's that of the top's workload test,
+at the signed-off period and TT, with each slice counted at its own run's figure (the top's
+own logic and macros take 29.7 mW of the 162.9). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The memory macros have no power model beyond their
 Liberty and the figures that the limits give them, so their share of both power and drop is
 an estimate. The limits count them at these figures:
@@ -314,39 +314,49 @@ Function and shift mode hold ``scan_en`` constant. A third sign-off mode, ``scan
 times it as a changing input at each level. It reads the shift constraints followed by
 ``constraints/<level>/scan_enable.sdc``, which only removes the case analysis on
 ``scan_en``, so ``test_mode`` stays high and the released constraints are read unchanged.
-``scan_en`` keeps the shift port budget (at most 4 ns after the clock at the registers,
-at least 0). At the top it counts from ``ring_clk`` as well, so that the SE pins of chain 23
-are checked for hold in their own domain and not only bounded as a crossing.
+``scan_en`` keeps the shift port budget at the top (at most 4 ns after the clock at the
+registers, at least 0). At the top it counts from ``ring_clk`` as well, so that the SE pins of
+chain 23 are checked for hold in their own domain and not only bounded as a crossing. At a
+slice's pin it may come up to 7 ns after the clock at the slice's registers: the top's 4 ns
+and up to 3 ns of the top's buffers across the strip.
 
 The mode covers every SE pin of a scan flop and of a clock gate. The slices' timing views
 carry no arc on ``scan_en``, so the top's run stops at the slice pins and the slice's own
-run times ``scan_en`` from its pin inwards, against the budget above. No run checks the top's
-delivery against that budget. ``make handoff`` writes the slack of each pin class at each
-level and corner to ``timing/scan_enable_<level>_<corner>.rpt``, with the arrival at the
-four slice pins, and fails where an SE pin is not reached or a slack is negative.
+run times ``scan_en`` from its pin inwards, against the budget above. The project's flat
+timing (``make own-checks``) times ``scan_en`` from the top's port to every SE pin inside the
+four slices in the ``scan_enable`` mode, and fails on a pin that it does not reach, on
+negative slack, or on a delivery at a slice pin later than the slice's budget. ``make
+handoff`` writes the slack of each pin class at each level and corner to
+``timing/scan_enable_<level>_<corner>.rpt``, with the arrival at the four slice pins, and
+fails where an SE pin is not reached or a slack is negative.
 
-.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision (the revised is within 1 ps)
+.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision, ``make handoff`` of run release-1.2
    :header-rows: 1
 
    * - Level, pins
      - Setup slack, ns (SS / TT / FF)
      - Hold slack, ps (SS / TT / FF)
    * - slice, 8,281 scan flops
-     - 5.55 / 5.66 / 5.71
-     - 48 / 39 / 31
+     - 2.55 / 2.66 / 2.72
+     - 35 / 29 / 23
    * - slice, 274 clock gates
-     - 5.49 / 5.62 / 5.69
-     - 168 / 119 / 94
+     - 2.51 / 2.64 / 2.71
+     - 175 / 125 / 96
    * - top, 10,439 scan flops
-     - 3.15 / 4.06 / 4.55
-     - 53 / 39 / 29
+     - 4.16 / 4.71 / 5.00
+     - 101 / 82 / 67
    * - top, 214 clock gates
-     - 3.03 / 3.97 / 4.49
-     - 562 / 392 / 290
+     - 4.14 / 4.70 / 5.00
+     - 578 / 404 / 302
 
-At the top ``scan_en`` reaches the slice pins up to 6.8 ns after the clock at the slow
-corner, 2.8 ns past the slice's budget. With the slice's 5.5 ns of setup slack behind its
-pin that leaves about 2.7 ns, an estimate that no check repeats.
+The slice's setup slack on ``scan_en`` is about 3 ns less than in release 1.1, because its
+budget grew from 4 to 7 ns.
+
+Flat, ``scan_en`` reaches all 34,220 SE pins of the four slices, with at least +4,071.9 ps
+of setup slack at SS and +369.8 ps of hold at FF, and arrives at the slices' pins up to
+5,223.3 ps after their registers' mean clock at SS (slice 3), 1,776.7 ps inside the slices'
+budget (run top-27). On the way the top's repair buffers take it through 10 to 17 cells to
+each slice pin. In release 1.1 they were 28 to slice 3, and it arrived there at 6,345.9 ps.
 
 The test controller may therefore change ``scan_en`` with the shift clock running, from a
 register on ``clk`` (or ``ring_clk``) within the budget above. ``test_mode`` must stay
@@ -497,12 +507,12 @@ The hand-off's timer and sign-off's count an output's budget from different ends
 reference register's clock arrival. Sign-off takes the late arrival for setup and the early
 one for hold. The hand-off's timer does the opposite, as on-chip variation gives for a
 capturing clock, so an output path reads worse there by the register's spread between
-early and late arrival. At the slice's worst output (``drop_packets[2]``) that is 46 ps at
-SS, 32.5 ps at TT and 26 ps at FF. Inputs count from the launching side, where both agree,
+early and late arrival. At the slice's worst output (``drop_packets[2]``) that was 46 ps at
+SS, 32.5 ps at TT and 26 ps at FF in release 1.1. Inputs count from the launching side, where both agree,
 and every worst path that ends at a register is within 3 ps of sign-off's, hold within
 0.1 ps.
 
-.. list-table:: Worst slack of the hand-off's timing in runs release-1 and release-1.1, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
+.. list-table:: Worst slack of the hand-off's timing in run release-1.2, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
    :header-rows: 1
 
    * - Level
@@ -515,36 +525,36 @@ and every worst path that ends at a register is within 3 ps of sign-off's, hold 
      - Hold FF
    * - slice
      - ``func``
-     - 44.5 (44.2)
-     - 199.3 (206.5)
-     - 260.5 (260.6)
-     - 19.2 (20.0)
-     - 17.3
-     - 10.6
+     - 67.1 (28.2)
+     - 224.1
+     - 290.1
+     - 23.4
+     - 16.7
+     - 10.4
    * - slice
      - ``shift``
-     - 5,387.2
-     - 5,572.4
-     - 5,670.1
-     - 19.2 (20.0)
-     - 17.3
-     - 10.6
+     - 5,448.9
+     - 5,606.0
+     - 5,694.6 (5,695.2)
+     - 23.4
+     - 16.7
+     - 10.4
    * - top
      - ``func``
-     - 48.6
-     - 207.1
-     - 286.0
-     - 34.0
-     - 23.7
-     - 13.3
+     - 41.7
+     - 233.6
+     - 312.7
+     - 27.3
+     - 22.6
+     - 14.7
    * - top
      - ``shift``
-     - 4,349.2
-     - 4,858.3
-     - 5,143.6
-     - 34.0
-     - 23.7
-     - 13.3
+     - 4,524.5
+     - 4,988.7
+     - 5,249.9
+     - 27.3
+     - 22.6
+     - 14.7
 
 ``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures. The
 top is timed on the margined slice views (see below), and its worst slack is the same as on
@@ -638,7 +648,7 @@ input hold differences is not traced. The margins are listed by view and port gr
 ``timing/view_margins.txt``. Their largest values, equal for both modes except at the reset
 pins, are:
 
-.. list-table:: Largest margin in the block's views, setup and hold, base revision with the revised revision's in parentheses where it differs (ps)
+.. list-table:: Largest margin in the block's views, setup and hold, base revision of run release-1.2, with the revised revision's in parentheses where it differs (ps)
    :header-rows: 1
 
    * - Ports
@@ -646,34 +656,34 @@ pins, are:
      - TT
      - FF
    * - inputs
-     - 1.2, 15.2
-     - 0.9, 12.4
-     - 0.8, 9.5
+     - 1.0, 16.1
+     - 0.8, 12.2
+     - 0.6, 9.2
    * - outputs
-     - 31.9, 28.5 (31.2, 29.1)
-     - 22.7, 20.8
-     - 17.6, 16.0 (17.2, 16.3)
+     - 35.8, 34.1
+     - 22.5, 21.7
+     - 18.1, 16.6
    * - ``rst_n``, ``ring_rst_n``, function mode
-     - 414.2, none
-     - 307.4, none
-     - 244.3, none
+     - 344.4, none
+     - 261.7, none
+     - 211.4, none
 
 The reset pins' margin is large because the block bounds them with ``set_max_delay
 -ignore_clock_latency``, while the view's arcs hold the clock's insertion delay. These margins
 are pessimism for a chip that times the block by its views. With them in place the views are
-also less kind than the block at some ports, at most 12.1 ps at an input and 26.7 ps at an
-output (SS), mainly where the block credits the clock path that an output's register shares
-with the reference register.
+also less kind than the block at some ports, at most 8.0 ps in the base revision
+(``export_valid`` hold at TT), mainly where the block credits the clock path that an output's
+register shares with the reference register.
 
 The slice's views are margined in the same way. The views that the top was finished on are
 an input of the hand-off and stay with the top's build, since the top's layout and sign-off
 rest on them. The hand-off checks them in a wrapper under the slice's own budgets in both
 modes and adds the larger of the two modes' differences. As they came, they were kinder than
 the slice's own timing on sign-off's extraction at every output of the base revision, by 7.2
-to 20.5 ps for setup and 10.5 to 39.8 ps for hold at SS, and at the scan inputs by up to
-16.8 ps for hold. The cause is not traced. The largest margins are:
+to 20.5 ps for setup and 10.5 to 39.8 ps for hold at SS in release 1.1, and at the scan
+inputs by up to 16.8 ps for hold. The cause is not traced. The largest margins are:
 
-.. list-table:: Largest margin in the slice's views, setup and hold, base revision with the revised revision's in parentheses where it differs (ps)
+.. list-table:: Largest margin in the slice's views, setup and hold, base revision of run release-1.2, with the revised revision's in parentheses where it differs (ps)
    :header-rows: 1
 
    * - Ports
@@ -681,24 +691,23 @@ to 20.5 ps for setup and 10.5 to 39.8 ps for hold at SS, and at the scan inputs 
      - TT
      - FF
    * - inputs
-     - 1.6, 16.9
-     - 0.6 (0.7), 13.5
-     - 0.3, 10.3
+     - 2.2, 14.6
+     - 1.1, 11.6
+     - 0.5, 8.9
    * - outputs
-     - 20.5, 39.8
-     - 16.5, 28.6 (15.7, 22.4)
-     - 13.6, 22.2
+     - 12.7, 26.3 (16.7, 30.2)
+     - 14.0, 20.3 (14.1, 20.3)
+     - 17.3, 19.4 (17.4, 19.4)
 
 These margins are pessimism at the top, where they cost the slack given in "Timing views and
 corners". With them in place the slice's views are also less kind than the slice at some
-ports, where they were already so before the margins: at most 16.3 ps at an input
-(``scan_in[1]`` setup at SS) and, in the revised revision only, 33.2 ps at an output
-(``evict_data[104]`` setup at SS). Paths through the slice's ports are followed gate by gate
+ports, where they were already so before the margins: at most 17.2 ps in the base revision
+(``rst_n`` setup at SS). Paths through the slice's ports are followed gate by gate
 only by the flat timing of both netlists.
 ``timing/slice_views.txt`` sets the slice's worst slack on the SPEF of its views beside its
 slack on sign-off's extraction:
 
-.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision, revised in parentheses where it differs by more than 0.5 ps (ps)
+.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision in run release-1.2, revised in parentheses where it differs by more than 0.5 ps (ps)
    :header-rows: 1
 
    * - Mode
@@ -709,40 +718,46 @@ slack on sign-off's extraction:
      - Hold, sign-off
    * - ``func``
      - SS
-     - 28.1 (27.5)
-     - 44.5
-     - 18.4 (19.3)
-     - 19.2 (20.0)
+     - 65.2 (5.7)
+     - 67.1 (28.2)
+     - 23.0
+     - 23.4
    * - ``func``
      - TT
-     - 190.1 (192.0)
-     - 199.3 (206.5)
-     - 17.5
-     - 17.3
+     - 242.0 (218.1)
+     - 224.1
+     - 16.6
+     - 16.7
    * - ``func``
      - FF
-     - 257.7
-     - 260.5
-     - 10.6
-     - 10.6
+     - 292.0 (310.9)
+     - 290.1
+     - 10.7
+     - 10.4
    * - ``shift``
      - SS
-     - 5,379.3
-     - 5,387.2 (5,388.2)
-     - 18.4 (19.3)
-     - 19.2 (20.0)
+     - 5,440.5 (5,442.5)
+     - 5,448.9
+     - 23.0
+     - 23.4
    * - ``shift``
      - TT
-     - 5,567.2 (5,569.0)
-     - 5,572.4 (5,573.3)
-     - 17.5
-     - 17.3
+     - 5,602.1
+     - 5,606.0
+     - 16.6
+     - 16.7
    * - ``shift``
      - FF
-     - 5,666.6
-     - 5,670.1
-     - 10.6
-     - 10.6
+     - 5,693.6
+     - 5,694.6 (5,695.2)
+     - 10.7
+     - 10.4
+
+In the base revision the views' SPEF and sign-off's extraction agree within 20 ps at every
+corner; in release 1.1 the views read 16.4 ps less setup at SS. In the revised revision the
+views' SPEF reads 22.5 ps less setup at SS than sign-off, on the cone of ``close_record``
+that the ECO routed again, and the flat timing of the revised strip, which reads the same
+SPEF, meets that cone by +5.7 ps.
 
 What the chip must supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~
