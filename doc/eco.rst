@@ -70,7 +70,7 @@ Disturbance and timing
 
 The targets script counts the change against the base slice's final DEF (logic cells,
 without taps and fill). Sign-off's frozen check holds the clock tree, the placement of every
-kept cell, the pins and the outline to the base, and lists the 11 removed cells as its only
+kept cell, the pins and the outline to the base, and lists the 9 removed cells as its only
 exceptions.
 
 .. list-table::
@@ -79,28 +79,32 @@ exceptions.
    * - Figure
      - Revised slice
    * - Cells added
-     - 12
+     - 13
    * - Cells moved
      - 0
    * - Cells removed
-     - 11
+     - 9
    * - Cells resized
-     - 1 (threshold swap)
+     - 0
    * - Added or moved, of 31,677 logic cells
      - 0.04% (limit 1%)
    * - New flip-flops
      - none
    * - Nets rerouted by the stage
-     - 43
+     - 51
    * - Clock tree, macros, pins
      - unchanged
 
 The change adds a term to the S3 eviction condition, which was the slice's worst path
-before the narrowed reads. The worst path through ``close_record`` at the slow corner went
-from +65.1 ps to +35.0 ps, from ``s3_length[0]`` to a way macro's write data, since its
-driver grew from one ``OAI21x1`` to an ``OA331x1`` and an inverter. The slice's worst path
-lies elsewhere, and sign-off reads +45.2 ps of setup slack for the revised slice against
-+45.4 ps for the base.
+before the narrowed reads. In release 1.1 the worst path through ``close_record`` at the slow
+corner went from +65.1 ps to +35.0 ps, from ``s3_length[0]`` to a way macro's write data,
+since its driver grew from one ``OAI21x1`` to an ``OA331x1`` and an inverter. On the slice of
+the derived outline (run slice-27) the change adds 13 cells and removes 9 of 30,946, and the
+revised slice's worst path now runs through the new cone of ``close_record``: sign-off reads
++29.0 ps of setup slack for it, from ``u_update.result_way[1]`` to
+``u_buffer.write_latency[2]``, against +67.1 ps for the base. Flat timing of the revised
+strip reads +5.7 ps on the same cone in slice 1, into a way macro's inputs, against +28.4 ps
+for the base strip.
 
 Revised top
 -----------
@@ -169,4 +173,7 @@ was not modelled.
 
 In release 1.1 (run release-1.1) the revised slice is signed off with the release bars and
 the revised top fails on this goal alone, with 29 checks passed and its gate-level runs 24
-of 24.
+of 24. In release 1.2 (run release-1.2), on the slice of the derived outline, the revised slice is
+again signed off with the release bars (30 checks) and the revised top again fails on this
+goal alone, with 29 checks passed, its gate-level runs 24 of 24, and the same worst of 8
+cycles with 3 late writes: the layout changes no cycle.

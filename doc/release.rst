@@ -1,6 +1,82 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Cambrian-FC is commit ``5372806``. It holds the same two revisions as
+release 1.1, with the same RTL, testbenches and models, laid out again in the slice outline
+that the frozen netlist gives at 53%.
+
+One ``make signoff`` from a clean checkout of ``5372806`` rebuilt both revisions, ran the
+sign-off of each configuration with ``--release``, the project's own checks on both and
+``make handoff`` (run release-1.2, 8,050 s at 8 threads). Its figures are in the README and
+in ``runs/release-1.2-make-signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Sign-off with the release bars
+     - Status
+   * - base
+     - slice
+     - SIGNOFF PASS, 29 checks
+     - signed off
+   * - base
+     - top
+     - SIGNOFF PASS, 30 checks
+     - signed off
+   * - revised
+     - slice
+     - SIGNOFF PASS, 30 checks
+     - signed off
+   * - revised
+     - top
+     - SIGNOFF FAIL, 29 passed, failed ``goals`` alone (listed)
+     - not signed off; released from the routed database of the run, open only on the
+       write-latency goal
+
+The own checks pass on both revisions, and ``slice_utilization`` is met. The hand-off views
+of both revisions pass their comparison with each level's own timing, and ``scan_en``
+reaches every SE pin with positive slack at both levels, at every corner and flat across
+the hierarchy.
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The slice outline is derived from the netlist at RTL freeze: 160.272 x 125.280 um in place
+  of 149.040 x 114.480 um, with 41 um of rows above the way macros in place of 30 and a
+  middle channel of 60.56 um in place of 49.33 um. The slice holds 53.1% at RTL freeze,
+  54.6% placed and 56.2% routed, and ``slice_utilization`` is no longer listed. The strip is
+  804.816 x 133.920 um, and sign-off's bump feeds moved with it (run slice-27).
+- Flat timing now reports each slice boundary by port group, with the share of the worst path
+  outside the slice. It reads the eviction and descriptor budgets short of the new strip's
+  paths. A slice laid out with wider budgets (run slice-28) did not take the late change,
+  so the released slice keeps them, and the miss is listed.
+- ``scan_en`` is timed flat from the top's port to every SE pin of the slices in the
+  ``scan_enable`` mode, and the own checks fail on an unreached pin, a negative slack or a
+  delivery later than the slice's budget, which is now 7 ns in that mode.
+- The top's repair on extracted wires keeps 12 ps of hold in hand in place of 5 ps, after
+  sign-off read the line buffer's write data 7.6 ps worse than the router did (run top-25).
+- The ECO took the same patch into the new base slice: 13 cells added, 9 removed, none moved.
+
+What is open in 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The revised top's workload run writes 3 records late, worst 8 cycles against 6, the
+  single-port bound that the base lists (run slice-26). The layout changes no cycle, and the
+  revised top's bench figures equal release 1.1's.
+- The base revision's write bound holds on the sign-off workload but not for every legal
+  stream (listed as ``write_latency``).
+- The slice's descriptor and eviction budgets (480 and 560 ps) are short of the strip's paths
+  by up to 39 and 68 ps as flat timing reads them; flat timing meets those paths. The ECO's
+  own check passed an edit that sign-off's equivalence check failed (run slice-28).
+- The revised strip meets setup in flat timing by +5.7 ps, on the new ``close_record`` cone.
+- The views' margins are pessimism for the chip (``doc/integration.rst``). Memories have
+  typical views only. ``scan_en`` is timed at the shift period only.
+
 Release 1.1
 -----------
 
@@ -157,7 +233,7 @@ What is open
 How to rebuild
 ~~~~~~~~~~~~~~
 
-From a clean checkout of a release's commit (``181a8f9`` or ``d58b989``), with the tools
+From a clean checkout of a release's commit (``5372806``, ``181a8f9`` or ``d58b989``), with the tools
 that the README names::
 
     ln -s SCRATCH_FOLDER build

@@ -69,3 +69,7 @@ slice-28,2026-12-21,slice,signoff,0.074,0.000,0.011,35,0,5449.5,30196,descriptor
 top-26,2026-12-21,top,signoff,0.084,0.000,0.014,,0,7104.4,44587,strip on slice-28 with 12 ps of hold in hand in the repair on extracted wires; SIGNOFF PASS (29 checks); flat +71.6 / +11.6 ps; not released
 top-27,2026-12-21,top,signoff,0.042,0.000,0.015,110,0,7278.7,44013,released strip on slice-27 with 12 ps of hold in hand in the repair on extracted wires; SIGNOFF PASS with --record (29 checks); static drop 1.14% VDD 1.05% VSS; flat +28.4 / +10.7 ps; descriptors and end slices' evictions take up to 519.1 and 627.5 ps outside the slice against 480 and 560 ps (listed)
 slice-27-eco,2026-12-21,slice,signoff,0.029,0.000,0.010,,0,5538.0,,the late change as an ECO on slice-27 (13 cells added 9 removed none moved); SIGNOFF PASS with --record (29 checks, frozen among them)
+release-1.2-slice,2026-12-21,slice,signoff,0.067,0.000,0.010,,0,5537.7,30942,make signoff of 5372806 from a clean clone at 8 threads with --release; SIGNOFF PASS (29 checks); layouts byte for byte those of slice-27 and top-27
+release-1.2-slice-eco,2026-12-21,slice,signoff,0.029,0.000,0.010,,0,5538.0,30946,same run; revised slice; SIGNOFF PASS (30 checks, frozen among them); ECO targets pass (13 added 0 moved)
+release-1.2-top,2026-12-21,top,signoff,0.042,0.000,0.015,,0,7278.7,44013,same run; SIGNOFF PASS (30 checks); own checks PASS (flat +28.4 / +10.7 ps; scan_en delivery 5223.3 ps against 7 ns)
+release-1.2-top-eco,2026-12-21,top,signoff,0.042,0.000,0.015,,0,7278.7,44013,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6, listed); gate level 24 of 24; hand-off of both revisions passes its wrapper comparison; 8050 s end to end
