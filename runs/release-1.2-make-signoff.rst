@@ -99,5 +99,5 @@ ps (setup at ``ring_rst_n`` of the block, function mode, SS). Every SE pin is re
 timing summary and margins equal those of ``make handoff`` on the layouts of runs slice-27
 and top-27.
 
-Not run in this record: the CI on the release commit, which was run on ``a596051``, whose code
-it shares.
+CI ran on ``a596051``, whose code the release commit shares, and on ``eb2668a``, which adds
+this record: both passed ("ci: 12 passed, 0 failed", 781 s under load and 754 s).
