@@ -58,3 +58,10 @@ equivalence-slice:
 equivalence-top:
 	$(call EQUIVALENCE_JOB,top,flow_cache,$(TOP_RESULTS)/3_place.v,$(TOP_SYNTH)/stages,$(TOP_RTL),\
 	  $(TOP_MACRO_LIBS),clk ring_clk,--blackbox flow_slice,echo "control_rule: off";)
+
+# The revised slice's final netlist against the patched RTL. The late change is a copy of
+# cones into the routed database, so this proof, not the stage's own, decides whether the
+# edit holds.
+equivalence-slice-eco:
+	$(call EQUIVALENCE_JOB,slice_eco,flow_slice,$(ECO_FINAL_V),$(ECO_SYNTH)/stages,$(ECO_RTL),\
+	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,clk)

@@ -43,6 +43,8 @@ SIM_EXE ?= poppy
 SIMULATE = $(SIM_EXE) sim
 EQUIV_EXE ?= eqcheck
 EQUIVALENCE = $(EQUIV_EXE) --config
+# The solver alone, for the ECO's proofs: DIMACS and proof file in, exit 10 or 20
+SAT_SOLVE = $(EQUIV_EXE) sat
 
 # SIGN-OFF
 SIGNOFF ?= signoff
