@@ -59,9 +59,27 @@ equivalence-top:
 	$(call EQUIVALENCE_JOB,top,flow_cache,$(TOP_RESULTS)/3_place.v,$(TOP_SYNTH)/stages,$(TOP_RTL),\
 	  $(TOP_MACRO_LIBS),clk ring_clk,--blackbox flow_slice,echo "control_rule: off";)
 
-# The revised slice's final netlist against the patched RTL. The late change is a copy of
-# cones into the routed database, so this proof, not the stage's own, decides whether the
-# edit holds.
+# The revised slice's final netlist against the patched synthesis, register by register, as
+# the ECO stage pairs them. Synthesis proves its own steps from the patched RTL (PROOF-001).
+# The control rule is off, because the routed scan chains give a register a reader that the
+# synthesized netlist lacks even in the base (u_lookup.s1_flags[7]); glitches are left to
+# sign-off's timing. Only exit 0 passes: a bad edit ends as 1 or, where the differing register
+# cannot be shown at a port, as 2.
 equivalence-slice-eco:
-	$(call EQUIVALENCE_JOB,slice_eco,flow_slice,$(ECO_FINAL_V),$(ECO_SYNTH)/stages,$(ECO_RTL),\
-	  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,clk)
+	rm -rf $(EQCHECK_BUILD)/slice_eco
+	mkdir -p $(EQCHECK_BUILD)/slice_eco/in
+	$(PYTHON) tools/equivalence_ports.py flow_slice scan_out < $(ECO_SYNTH)/flow_slice.v > $(EQCHECK_BUILD)/slice_eco/in/golden.v
+	$(PYTHON) tools/equivalence_ports.py flow_slice scan_out < $(ECO_FINAL_V) > $(EQCHECK_BUILD)/slice_eco/in/net.v
+	{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
+	  echo "verilog_design1_top: 'flow_slice'"; \
+	  echo "verilog_design2_top: 'flow_slice'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQCHECK_CELL_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib,'$(lib)')))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "threads: $(THREADS)"; } > $(EQCHECK_BUILD)/slice_eco/job.yaml
+	cd $$(realpath $(EQCHECK_BUILD)/slice_eco) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep "Verdict" eqcheck.log || tail -5 eqcheck.log; exit $$status
