@@ -63,5 +63,5 @@ own-checks-eco:
 	  CHECK_TOP_NETLIST=$(ECO_TOP_RESULTS_FINAL).v CHECK_TOP_DEF=$(ECO_TOP_RESULTS_FINAL).def \
 	  CHECK_TOP_SPEF=$(ECO_TOP_RESULTS_FINAL).spef CHECK_SLICE_LEF=$(ECO_LEF) CHECK_SLICE_SYNTH=$(ECO_SYNTH)/flow_slice.v \
 	  CHECK_SLICE_REPORT=build/signoff/flow_slice_eco/report.json CHECK_TOP_REPORT=build/signoff/flow_cache_eco/report.json \
-	  CHECK_RTL="$(wildcard $(ECO)/rtl/*.sv)" CHECK_TARGETS=utilization,channels,slvt,flat,clocks,ir,eco \
+	  CHECK_RTL="$(wildcard $(ECO)/rtl/*.sv)" CHECK_TARGETS=utilization,channels,slvt,flat,clocks,budgets,ir,eco \
 	  CHECK_TARGETS_ARGS="--base-slice-def $(SLICE_FINAL_DEF) --base-slice-netlist $(SLICE_FINAL_V)"

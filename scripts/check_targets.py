@@ -433,6 +433,293 @@ def clocks(args):
               f"{LEVEL_OFFSET_MAX_PS:.0f} ps or less", abs(offset) <= LEVEL_OFFSET_MAX_PS)
 
 
+# PORT BUDGETS OF THE SLICE
+# Flat timing gives, for each group of the slice's ports, the largest share of a path outside
+# the slice at the slow corner and the smallest at the fast one, both from the mean clock
+# arrival at the slice's registers. Each must keep within the -max or -min delay of every port
+# of the group in the slice's own constraints. The reader knows only the commands and forms
+# that those constraints use, and stops at any other line, so that no budget is missed.
+SLICE_SDC_DIR = Path(__file__).resolve().parent.parent / "constraints" / "flow_slice"
+BUDGET_MODES = {"func": ["func.sdc"], "shift": ["shift.sdc"], "scan_enable": ["shift.sdc", "scan_enable.sdc"]}
+BUDGET_CLOCK = "clk"
+BOUNDARY_GROUPS = {
+    "descriptors": ("input", ["desc_valid", "desc_data*"]),
+    "controls": ("input", ["rst_n", "now*", "aging_*", "flush_start"]),
+    "evict_ready": ("input", ["evict_ready"]),
+    "evictions": ("output", ["evict_valid", "evict_data*"]),
+    "flush_busy": ("output", ["flush_busy"]),
+    "events": ("output", ["event_*", "write_latency*"]),
+    "drops": ("output", ["drop_packets*", "drop_bytes*"]),
+    "scan_in": ("input", ["scan_in*"]),
+    "scan_out": ("output", ["scan_out*"]),
+    "scan_en": ("input", ["scan_en"]),
+}
+SDC_INERT = {"set_clock_uncertainty", "set_timing_derate", "set_case_analysis", "unset_case_analysis",
+             "set_driving_cell", "set_load", "source"}
+NUMBER = re.compile(r"-?\d+(\.\d+)?")
+
+
+class SdcError(Exception):
+    pass
+
+
+def tcl_words(line):
+    words, word, depth = [], "", 0
+    for char in line:
+        if char in "{[":
+            depth += 1
+        elif char in "}]":
+            depth -= 1
+        if char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if depth != 0:
+        raise SdcError("unbalanced braces or brackets")
+    return words + ([word] if word else [])
+
+
+def sdc_ports(value, variables, ports, clock_ports):
+    """The ports that a [get_ports ...], [all_inputs], [all_outputs] or $variable names."""
+    if value.startswith("$"):
+        kind, found = variables.get(value[1:], (None, None))
+        if kind != "ports":
+            raise SdcError(f"{value} holds no ports")
+        return found
+    if not (value.startswith("[") and value.endswith("]")):
+        raise SdcError(f"cannot tell the ports of {value}")
+    words = tcl_words(value[1:-1])
+    if words == ["all_inputs"] or words == ["all_inputs", "-no_clocks"]:
+        skip = clock_ports if "-no_clocks" in words else set()
+        return {port for port, direction in ports.items() if direction == "input" and port not in skip}
+    if words == ["all_outputs"]:
+        return {port for port, direction in ports.items() if direction == "output"}
+    if words[0] != "get_ports" or len(words) != 2:
+        raise SdcError(f"cannot tell the ports of {value}")
+    found = set()
+    for pattern in words[1].strip("{}").split():
+        matched = {port for port in ports if port_pattern(pattern).match(port)}
+        if not matched:
+            raise SdcError(f"{pattern} matches no port of the slice")
+        found |= matched
+    return found
+
+
+def sdc_budgets(paths, ports):
+    """{port: {"max" or "min": {clock: (delay, from_mean)}}} once every file is read in order."""
+    variables = {}
+    clock_ports = set()
+    budgets = defaultdict(lambda: {"max": {}, "min": {}})
+    for path in paths:
+        if not Path(path).is_file():
+            raise SdcError(f"missing {path}")
+        block = 0
+        for line in sdc_commands(path):
+            if re.fullmatch(r"if \{.*\} \{", line):
+                block += 1
+                continue
+            if line == "}":
+                block -= 1
+                continue
+            try:
+                words = tcl_words(line)
+                command = words[0]
+                if command in SDC_INERT:
+                    pass
+                elif command == "create_clock":
+                    clock_ports |= {port for word in words if word.startswith("[")
+                                    for port in sdc_ports(word, variables, ports, clock_ports)}
+                elif command == "set" and len(words) == 3:
+                    value = words[2]
+                    mean = re.fullmatch(r"\[at_mean_arrival (\S+)\]", value)
+                    if mean:
+                        variables[words[1]] = ("mean", mean.group(1))
+                    elif NUMBER.fullmatch(value):
+                        variables[words[1]] = ("number", float(value))
+                    else:
+                        variables[words[1]] = ("ports", sdc_ports(value, variables, ports, clock_ports))
+                elif command in ("set_input_delay", "set_output_delay"):
+                    if block:
+                        raise SdcError("a budget under a condition")
+                    sdc_delay(command, words[1:], variables, ports, clock_ports, budgets)
+                else:
+                    raise SdcError("a command that the check does not know")
+            except SdcError as error:
+                raise SdcError(f"{path}: cannot read '{line}': {error}")
+        if block:
+            raise SdcError(f"{path}: a block is left open")
+    return budgets
+
+
+def sdc_delay(command, words, variables, ports, clock_ports, budgets):
+    clock, mean, sides, add, values = None, False, [], False, []
+    position = 0
+    while position < len(words):
+        word = words[position]
+        if word.startswith("{*}$"):
+            kind, value = variables.get(word[4:], (None, None))
+            if kind != "mean":
+                raise SdcError(f"{word} is no clock from the mean arrival")
+            clock, mean = value, True
+        elif word == "-clock" and position + 1 < len(words):
+            clock, mean = words[position + 1], False
+            position += 1
+        elif word in ("-max", "-min"):
+            sides.append(word[1:])
+        elif word == "-add_delay":
+            add = True
+        elif word.startswith("-") and not NUMBER.fullmatch(word):
+            raise SdcError(f"the option {word}")
+        else:
+            values.append(word)
+        position += 1
+    if clock is None or len(values) != 2:
+        raise SdcError("no clock, or not one delay and one list of ports")
+    delay, target = values
+    if delay.startswith("$") and variables.get(delay[1:], (None,))[0] == "number":
+        delay = variables[delay[1:]][1]
+    elif NUMBER.fullmatch(delay):
+        delay = float(delay)
+    else:
+        raise SdcError(f"the delay {delay}")
+    direction = "input" if command == "set_input_delay" else "output"
+    targets = sdc_ports(target, variables, ports, clock_ports)
+    wrong = sorted(port for port in targets if ports[port] != direction)
+    if wrong:
+        raise SdcError(f"{wrong[0]} is no {direction}")
+    for port in targets:
+        for side in sides or ["max", "min"]:
+            if not add:
+                budgets[port][side] = {}
+            budgets[port][side][clock] = (delay, mean)
+
+
+def group_ports(ports):
+    groups = {}
+    for group, (direction, patterns) in BOUNDARY_GROUPS.items():
+        groups[group] = sorted(port for port in ports if ports[port] == direction
+                               and any(port_pattern(pattern).match(port) for pattern in patterns))
+    return groups
+
+
+def read_boundary(path):
+    """The delay kind and {(block, group): (pins, timed, share or None, pin)} of a .boundary file."""
+    delay, rows, ended = None, {}, False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if ended:
+            raise ValueError(f"text after the end: {line.strip()}")
+        if words[0] == "delay" and len(words) == 2 and words[1] in ("max", "min"):
+            delay = words[1]
+        elif words == ["end"]:
+            ended = True
+        elif len(words) >= 8 and words[0] in SLICES and words[1] in BOUNDARY_GROUPS:
+            key = (words[0], words[1])
+            if key in rows:
+                raise ValueError(f"a second row for {key}")
+            try:
+                share = None if words[6] == "-" else float(words[6])
+                rows[key] = (int(words[2]), int(words[3]), share, words[7])
+                float(words[4])
+            except ValueError:
+                raise ValueError(f"unknown line: {line.strip()}")
+        else:
+            raise ValueError(f"unknown line: {line.strip()}")
+    if not ended:
+        raise ValueError("no end line, so the report is cut short")
+    if delay is None:
+        raise ValueError("no delay line")
+    return delay, rows
+
+
+def budgets(args):
+    name = "slice port budgets"
+    slice_netlist = need(args.slice_netlist, name)
+    folder = Path(args.flat) if args.flat else None
+    if not slice_netlist or not folder:
+        if not folder:
+            cannot(name, "no flat timing folder")
+        return
+    module = netlist.read([slice_netlist])[args.slice_module]
+    ports = {bit: direction for port, (direction, _, _) in module.ports.items() for bit in module.port_bits(port)}
+    groups = group_ports(ports)
+    empty = [group for group, members in groups.items() if not members]
+    if empty:
+        cannot(name, f"no ports of {', '.join(empty)} in {slice_netlist}")
+        return
+
+    timed = Counter()
+    read_modes = Counter()
+    for corner, side in (("slow", "max"), ("fast", "min")):
+        for mode, files in BUDGET_MODES.items():
+            label = f"{mode} at {corner}"
+            try:
+                budget_of = sdc_budgets([Path(args.slice_sdc_dir) / file for file in files], ports)
+            except SdcError as error:
+                cannot(f"{name}, {label}", str(error))
+                continue
+            report = need(folder / f"{mode}_{corner}.boundary", f"{name}, {label}")
+            if not report:
+                continue
+            try:
+                delay, rows = read_boundary(report)
+            except ValueError as error:
+                cannot(f"{name}, {label}", f"{report}: {error}")
+                continue
+            if delay != side:
+                cannot(f"{name}, {label}", f"{report} holds {delay} delays, not {side}")
+                continue
+            read_modes[corner] += 1
+            for block in SLICES:
+                for group, members in groups.items():
+                    check = f"{side} budget of {group}, {block} {label}"
+                    if (block, group) not in rows:
+                        cannot(check, f"no row in {report}")
+                        continue
+                    pins, timed_pins, share, pin = rows[(block, group)]
+                    if pins != len(members):
+                        cannot(check, f"{pins} pins in {report} against {len(members)} ports in the netlist")
+                        continue
+                    if share is None:
+                        print(f"note: {check}: no timed path from {BUDGET_CLOCK} in the strip")
+                        continue
+                    timed[(block, group, corner)] += 1
+                    values = [budget_of[port][side].get(BUDGET_CLOCK) for port in members]
+                    missing = [port for port, value in zip(members, values) if value is None]
+                    if missing:
+                        cannot(check, f"no {side} delay from {BUDGET_CLOCK} on {len(missing)} ports "
+                                      f"({', '.join(missing[:3])}) in the slice's constraints")
+                        continue
+                    if not all(from_mean for _, from_mean in values):
+                        cannot(check, "a budget that does not count from the mean clock arrival")
+                        continue
+                    delays = sorted({value for value, _ in values})
+                    spread = f", budgets {delays[0]:.0f} to {delays[-1]:.0f} ps" if len(delays) > 1 else ""
+                    if side == "max":
+                        budget = delays[0]
+                        margin = budget - share
+                        limit = f"{budget:.0f} ps or less"
+                    else:
+                        budget = delays[-1]
+                        margin = share - budget
+                        limit = f"{budget:.0f} ps or more"
+                    judge(check, f"outside {share:.1f} ps ({pin}, {timed_pins} of {pins} pins timed), "
+                                 f"margin {margin:+.1f} ps", f"{limit}{spread}", margin >= 0.0)
+
+    # Every group must be timed in some mode, or the check measured nothing for it
+    for corner in ("slow", "fast"):
+        if read_modes[corner] != len(BUDGET_MODES):
+            continue
+        for block in SLICES:
+            for group in groups:
+                if not timed[(block, group, corner)]:
+                    cannot(f"budget of {group}, {block} at {corner}", "no mode times a path through it")
+
+
 # IR DROP
 def ir_figure(path, level):
     report = need(path, f"IR drop, {level}")
@@ -520,7 +807,7 @@ def eco(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Targets of the specification that sign-off does not measure")
-    parser.add_argument("--only", default="utilization,channels,slvt,flat,clocks,ir")
+    parser.add_argument("--only", default="utilization,channels,slvt,flat,clocks,budgets,ir")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--slice-module", default="flow_slice")
     parser.add_argument("--top-module", default="flow_cache")
@@ -536,12 +823,13 @@ def main():
     parser.add_argument("--base-slice-netlist", help="the base slice's final netlist, for an ECO's new flip-flops")
     parser.add_argument("--slice-scan-sdc", nargs="+", default=SLICE_SCAN_SDC,
                         help="the slice's constraints of the scan_enable mode, in the order they are read")
+    parser.add_argument("--slice-sdc-dir", default=SLICE_SDC_DIR, help="the slice's constraints of every mode")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
     sections = {"utilization": lambda: utilization(args, sizes), "channels": lambda: channels(args, sizes),
                 "slvt": lambda: slvt(args), "flat": lambda: flat(args), "clocks": lambda: clocks(args),
-                "ir": lambda: ir(args), "eco": lambda: eco(args)}
+                "budgets": lambda: budgets(args), "ir": lambda: ir(args), "eco": lambda: eco(args)}
     for section in args.only.split(","):
         sections[section]()
 

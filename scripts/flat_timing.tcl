@@ -124,74 +124,6 @@ if {$corner eq "slow"} {
   puts $summary "hold_tns [format %.1f [total_negative_slack -min]]"
 }
 
-# BLOCK BOUNDARIES
-# The worst path through each group of a block's ports, as the block's port budgets group
-# them. The share outside the block is read off that path against the mean clock arrival
-# at the block's registers, where the budgets count from: for an input, the arrival at the
-# first cell inside the block; for an output, the period less the arrival at the last cell
-# inside the block and less the slack. The block's pin wire is counted outside.
-set boundary_delay [expr {$corner eq "slow" ? "max" : "min"}]
-set boundary_groups {
-  descriptors input {desc_*}
-  controls input {rst_n now* aging_* flush_start evict_ready}
-  evictions output {evict_valid evict_data* flush_busy}
-  events output {event_* drop_* write_latency*}
-}
-set period [get_property [get_clocks clk] period]
-foreach block $block_names {
-  set mean_sum 0.0
-  set mean_count 0
-  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-    if {[string first "$block/" [get_full_name $pin]] == 0} {
-      set mean_sum [expr {$mean_sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-      incr mean_count
-    }
-  }
-  if {!$mean_count} {
-    error "flat_timing: no registers on clk in $block"
-  }
-  set block_mean($block) [expr {$mean_sum / $mean_count}]
-}
-set boundary [open "$prefix.boundary" w]
-puts $boundary [format "# %-8s %-11s %9s %10s  %s" block ports slack_ps outside_ps path]
-foreach block $block_names {
-  foreach {group direction patterns} $boundary_groups {
-    set pins {}
-    foreach pattern $patterns {
-      foreach pin [get_pins -quiet $block/$pattern] {
-        lappend pins $pin
-      }
-    }
-    if {![llength $pins]} {
-      error "flat_timing: $block has no pins of $group"
-    }
-    set path [lindex [find_timing_paths -through $pins -path_delay $boundary_delay -group_path_count 1 -sort_by_slack] 0]
-    if {$path eq ""} {
-      puts $boundary [format "  %-8s %-11s %9s %10s  %s" $block $group - - "no timed path in $mode"]
-      continue
-    }
-    set slack [get_property $path slack]
-    set inside {}
-    foreach point [get_property $path points] {
-      if {[string first "$block/" [get_full_name [get_property $point pin]]] == 0} {
-        lappend inside [get_property $point arrival]
-      }
-    }
-    set outside -
-    if {[llength $inside] && $boundary_delay eq "max"} {
-      if {$direction eq "input"} {
-        set outside [format %.1f [expr {[lindex $inside 0] - $block_mean($block)}]]
-      } else {
-        set outside [format %.1f [expr {$period + $block_mean($block) - [lindex $inside end] - $slack}]]
-      }
-    }
-    set from [get_full_name [get_property $path startpoint]]
-    set to [get_full_name [get_property $path endpoint]]
-    puts $boundary [format "  %-8s %-11s %9.1f %10s  %s to %s" $block $group $slack $outside $from $to]
-  }
-}
-close $boundary
-
 # CLOCK ARRIVAL AT EVERY REGISTER
 # Insertion delay is taken midway between the early and late arrival of the rising edge at
 # each register and macro clock pin, and skew as the spread of it over both levels.
@@ -348,5 +280,175 @@ if {$mode eq "scan_enable"} {
   puts $summary "scan_en_${check}_wns [expr {$worst_slack eq "" ? "-" : [format %.1f $worst_slack]}]"
   puts $summary "scan_en_delivery_$delay [expr {$worst_delivery eq "" ? "-" : [format %.1f $worst_delivery]}]"
 }
+
+# BLOCK BOUNDARIES
+# Every pin of a block is timed through on both edges. Each group of pins, as the block's port
+# budgets group them, reports its worst slack and its largest share outside the block at the
+# slow corner, or its smallest at the fast one, with the pin and path it came from. Shares count
+# from the mean clock arrival at the block's registers, and the block's pin wire counts outside:
+#   input          arrival at the first cell inside, less the mean
+#   output, max    period and mean, less the arrival at the last cell inside and the setup slack
+#   output, min    hold slack and mean, less the arrival at the last cell inside, so the -min
+#                  output delay at which the block alone would see the strip's hold slack
+# Only paths from clk to clk count. The others reach the blocks as crossings or as the reset's
+# assertion, under bounds without clock latency, where no budget of the block applies.
+# This section runs last, because it makes thousands of path ends and the timer's get_property
+# then fails on the points of some of them. Points are read with their own methods instead.
+set boundary_delay [expr {$corner eq "slow" ? "max" : "min"}]
+set boundary_clock [get_clocks clk]
+set boundary_groups {
+  descriptors input {desc_valid desc_data*}
+  controls input {rst_n now* aging_* flush_start}
+  evict_ready input {evict_ready}
+  evictions output {evict_valid evict_data*}
+  flush_busy output {flush_busy}
+  events output {event_* write_latency*}
+  drops output {drop_packets* drop_bytes*}
+  scan_in input {scan_in*}
+  scan_out output {scan_out*}
+  scan_en input {scan_en}
+}
+set boundary_clock_pins {clk}
+set period [get_property $boundary_clock period]
+
+foreach block $block_names {
+  set mean_sum 0.0
+  set mean_count 0
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string first "$block/" [get_full_name $pin]] == 0} {
+      set mean_sum [expr {$mean_sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      incr mean_count
+    }
+  }
+  if {!$mean_count} {
+    error "flat_timing: no registers on clk in $block"
+  }
+  set block_mean($block) [expr {$mean_sum / $mean_count}]
+}
+
+proc clocked_by {path clock} {
+  foreach side {startpoint_clock endpoint_clock} {
+    set edge_clock [get_property $path $side]
+    if {$edge_clock eq "" || [get_full_name $edge_clock] ne $clock} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc outside_share {path pin block direction delay period mean} {
+  set crossings {}
+  set was_inside ""
+  foreach point [$path points] {
+    set inside [expr {[string first "$block/" [get_full_name [$point pin]]] == 0}]
+    set arrival [sta::time_sta_ui [$point arrival]]
+    if {$direction eq "input" && $inside && $was_inside eq "0"} {
+      lappend crossings $arrival
+    }
+    if {$direction eq "output" && !$inside && $was_inside eq "1"} {
+      lappend crossings $last_arrival
+    }
+    set was_inside $inside
+    set last_arrival $arrival
+  }
+  if {[llength $crossings] != 1} {
+    error "flat_timing: a path through [get_full_name $pin] crosses the boundary of $block [llength $crossings] times as an $direction"
+  }
+  set crossing [lindex $crossings 0]
+  set slack [get_property $path slack]
+  if {$direction eq "input"} {
+    return [expr {$crossing - $mean}]
+  } elseif {$delay eq "max"} {
+    return [expr {$period + $mean - $crossing - $slack}]
+  }
+  return [expr {$mean + $slack - $crossing}]
+}
+
+# Pins without paths, such as scan_en under case analysis, would warn on every query
+suppress_message STA 3440
+set boundary [open "$prefix.boundary" w]
+puts $boundary "# Ports of each block from the mean clock arrival at its registers, $mode at the $corner corner"
+puts $boundary "delay $boundary_delay"
+puts $boundary [format "# %-8s %-11s %4s %5s %7s %9s %10s  %-18s %s" \
+  block ports pins timed mean_ps slack_ps outside_ps pin path]
+foreach block $block_names {
+  set mean $block_mean($block)
+  set grouped {}
+  foreach {group direction patterns} $boundary_groups {
+    set pins {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $block/$pattern] {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      error "flat_timing: $block has no pins of $group"
+    }
+
+    set worst_slack ""
+    set extreme {}
+    set timed 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] ne $direction} {
+        error "flat_timing: $name is no $direction, so it does not belong to $group"
+      }
+      lappend grouped $name
+      set counted 0
+      foreach edge {rise fall} {
+        set paths [find_timing_paths -${edge}_through $pin -path_delay $boundary_delay -group_path_count 1]
+        # A path from a port without a clock or from ring_clk can be the worst of the clk group
+        # and hide the worst path from clk, so clk is then asked for on its own.
+        set clocked 0
+        foreach path $paths {
+          incr clocked [clocked_by $path clk]
+        }
+        if {[llength $paths] && !$clocked} {
+          lappend paths {*}[find_timing_paths -${edge}_through $pin -from $boundary_clock -to $boundary_clock \
+            -path_delay $boundary_delay -group_path_count 1]
+        }
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$worst_slack eq "" || $slack < $worst_slack} {
+            set worst_slack $slack
+          }
+          if {![clocked_by $path clk]} {
+            continue
+          }
+          set share [outside_share $path $pin $block $direction $boundary_delay $period $mean]
+          incr counted
+          if {![llength $extreme] || ($boundary_delay eq "max" ? $share > [lindex $extreme 0] : $share < [lindex $extreme 0])} {
+            set extreme [list $share [string range $name [string length $block/] end] \
+              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+          }
+        }
+      }
+      if {$counted} {
+        incr timed
+      }
+    }
+
+    if {![llength $extreme]} {
+      set slack_text [expr {$worst_slack eq "" ? "-" : [format %.1f $worst_slack]}]
+      puts $boundary [format "  %-8s %-11s %4d %5d %7.1f %9s %10s  %-18s %s" $block $group [llength $pins] 0 $mean \
+        $slack_text - - "no timed path from clk to clk in $mode"]
+      continue
+    }
+    lassign $extreme share pin_name from to
+    puts $boundary [format "  %-8s %-11s %4d %5d %7.1f %9.1f %10.1f  %-18s %s to %s" $block $group [llength $pins] $timed \
+      $mean $worst_slack $share $pin_name $from $to]
+  }
+
+  foreach pin [get_pins $block/*] {
+    set name [get_full_name $pin]
+    if {$name ni $grouped && [string range $name [string length $block/] end] ni $boundary_clock_pins} {
+      error "flat_timing: $name is in no group of ports"
+    }
+  }
+}
+puts $boundary "end"
+close $boundary
+unsuppress_message STA 3440
+
 close $summary
 puts "flat_timing: $mode $corner done, summary in $prefix.summary"

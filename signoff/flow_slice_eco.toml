@@ -22,38 +22,78 @@ period_ns = 10.0                   # the shift clock
 uncertainty_ns = [0.008, 0.030]
 
 # PORT BUDGETS
-# Shares of the top's paths, derived in the slice implementation note
+# Shares of the strip's paths outside the slice with a margin, derived in the slice
+# implementation note
 [[timing.port]]
 name = ["desc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.48]             # the parser's 0.45 ns and the top's port buffer and wire
+input_ns = [0.0, 0.59]             # 554.7 ps in the far end slice
 
 [[timing.port]]
-name = ["rst_n", "now*", "aging_*", "flush_start", "evict_ready"]
+name = ["rst_n", "now*", "aging_*", "flush_start"]
 modes = ["func"]
-input_ns = [0.0, 0.448]            # from top registers, 40% of the period
+input_ns = [0.0, 0.68]             # 649.0 ps to the far end slice
 
 [[timing.port]]
-name = ["evict_valid", "evict_data*", "flush_busy", "event_*", "drop_*", "write_latency*"]
+name = ["evict_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.56]            # to top registers, 50% of the period
+input_ns = [0.0, 0.45]             # 419.5 ps
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["evict_valid", "evict_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.56]             # as at the top
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.66]            # 627.5 ps from the end slices
+
+[[timing.port]]
+name = ["flush_busy", "event_*", "drop_*", "write_latency*"]
+modes = ["func"]
+output_ns = [0.0, 0.56]            # 50% of the period, above the 332.3 ps read
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.56]             # held low by case analysis
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.85]             # 815.7 ps
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.76]            # 727.8 ps
+
+[[timing.port]]
+name = ["desc_*"]
+modes = ["shift", "scan_enable"]
+input_ns = [0.0, 4.14]             # 4,104.7 ps
+
+[[timing.port]]
+name = ["rst_n", "now*", "aging_*", "flush_start"]
+modes = ["shift", "scan_enable"]
+input_ns = [0.0, 4.72]             # 4,689.8 ps, the reset's tree
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift", "scan_enable"]
+input_ns = [0.0, 4.29]             # 4,255.7 ps
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift", "scan_enable"]
+output_ns = [0.0, 4.2]             # 4,167.8 ps
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["scan_enable"]
+input_ns = [0.0, 7.0]              # the top's 4 ns at its port and up to 3 ns across the strip
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "scan_enable"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_en"]
-modes = ["scan_enable"]
-input_ns = [0.0, 7.0]              # the top's 4 ns at its port and up to 3 ns across the strip
 
 [[timing.port]]
 name = ["*"]

@@ -140,7 +140,7 @@ flat-timing:
 	$(call FLAT_SESSION,scan_enable,fast,FF)
 
 # TARGETS
-CHECK_TARGETS ?= utilization,channels,slvt,flat,clocks,ir
+CHECK_TARGETS ?= utilization,channels,slvt,flat,clocks,budgets,ir
 CHECK_TARGETS_ARGS ?=
 
 targets-check:

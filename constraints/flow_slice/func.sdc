@@ -22,27 +22,44 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# Each is the largest share outside the slice over the four slice positions, as flat timing
+# of the strip reads it from the slice registers' mean clock arrival, plus the 30 ps setup
+# uncertainty, and rounded up to 10 ps (derived in the slice implementation note). The
+# minimums are the smallest share less the 8 ps hold uncertainty, where that is below zero.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Descriptors, straight from the parser pins
+# Descriptors, from the parser pins across the top's port buffers
 set descriptor [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$outside -max 480 $descriptor
-set_input_delay {*}$outside -min 0 $descriptor
+set_input_delay {*}$outside -max 590 $descriptor
+set_input_delay {*}$outside -min -30 $descriptor
 
-# Reset, time and configuration from top registers, 40% of the period
-set from_top [get_ports {rst_n now[*] aging_enable aging_timeout[*] flush_start evict_ready}]
-set_input_delay {*}$outside -max 448 $from_top
+# Reset, time and configuration, from top registers as far as the far end slice
+set from_top [get_ports {rst_n now[*] aging_enable aging_timeout[*] flush_start}]
+set_input_delay {*}$outside -max 680 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
-# Evictions, events and flush status to top registers, 50% of the period
-set to_top [get_ports {evict_valid evict_data[*] flush_busy event_* drop_packets[*] drop_bytes[*] write_latency[*]}]
-set_output_delay {*}$outside -max 560 $to_top
-set_output_delay {*}$outside -min 0 $to_top
+# Eviction ready, from the eviction buffer's register
+set_input_delay {*}$outside -max 450 [get_ports evict_ready]
+set_input_delay {*}$outside -min 0 [get_ports evict_ready]
 
-# Scan ports, as at the top
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 560 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 560 [get_ports {scan_out[*]}]
+# Evictions, across the next slice and a channel for the end slices
+set evictions [get_ports {evict_valid evict_data[*]}]
+set_output_delay {*}$outside -max 660 $evictions
+set_output_delay {*}$outside -min -40 $evictions
+
+# Flush status, events and drop counts, to top registers
+set flush [get_ports flush_busy]
+set_output_delay {*}$outside -max 560 $flush
+set_output_delay {*}$outside -min -20 $flush
+set counts [get_ports {event_* drop_packets[*] drop_bytes[*] write_latency[*]}]
+set_output_delay {*}$outside -max 560 $counts
+set_output_delay {*}$outside -min -50 $counts
+
+# Scan ports, from and to the top's scan pins
+set_input_delay {*}$outside -max 560 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 850 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 760 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

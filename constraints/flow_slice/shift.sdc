@@ -19,11 +19,23 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# 40% of the shift period outside the slice, and more where flat timing of the strip reads a
+# larger share: the descriptors, the reset's tree across the strip and the scan chains. The
+# minimums are those of the functional mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains and every other port, 40% of the shift period outside the slice
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+set descriptor [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$outside -max 4140 $descriptor
+set_input_delay {*}$outside -min -30 $descriptor
+set_input_delay {*}$outside -max 4720 [get_ports {rst_n now[*] aging_enable aging_timeout[*] flush_start}]
+set_input_delay {*}$outside -max 4290 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4200 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {evict_valid evict_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports flush_busy]
+set_output_delay {*}$outside -min -50 [get_ports {event_* drop_packets[*] drop_bytes[*] write_latency[*]}]
