@@ -34,7 +34,7 @@ SLICE_LIB_SLOW ?= $(SLICE)/abstract/flow_slice_slow.lib
 # all passed.
 CI_FUNCTION_THREADS ?= 6
 CI_ECO_THREADS ?= 4
-CI_STEPS = 12
+CI_STEPS = 13
 
 .PHONY: ci-function ci-function-eco ci-layout
 
@@ -61,6 +61,7 @@ ci-function:
 
 # The revised revision's patched RTL, testbenches and vectors, then its benches
 ci-function-eco:
+	$(MAKE) --no-print-directory slice-eco-check-cases
 	$(MAKE) --no-print-directory slice-eco-bench-inputs
 	$(SIGNOFF) run signoff/flow_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_ECO_THREADS) --out $(BUILD)/ci/slice-eco-bench
 	$(SIGNOFF) run signoff/flow_cache_eco.toml --only lock,design,bench -j $(CI_ECO_THREADS) --out $(BUILD)/ci/top-eco-bench

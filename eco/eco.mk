@@ -17,7 +17,8 @@ ECO_LEF := $(ECO)/abstract/flow_slice.lef
 
 .PHONY: slice-eco slice-eco-rtl slice-eco-synth
 
-slice-eco: $(ECO_LEF) $(foreach corner,slow typical fast,$(ECO)/abstract/flow_slice_$(corner).lib)
+slice-eco: $(ECO_LEF) $(foreach corner,slow typical fast,$(ECO)/abstract/flow_slice_$(corner).lib) \
+  $(ECO)/proof/passed
 
 # PATCHED RTL
 # The frozen rtl/ stays as it is. The patch goes onto a copy, and a patch that no longer
@@ -47,7 +48,7 @@ $(ECO_RESULTS)/5_route.odb: $(SLICE_GDS) $(ECO_SYNTH)/flow_slice.v $(wildcard fl
 	cp $(SLICE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_NETLIST=$(ECO_SYNTH)/flow_slice.v ECO_ODB=$@.new \
 	  ECO_SDC=$(SLICE_RESULTS)/5_route.sdc ECO_REPORTS=$(ECO)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FILES="$(SLICE_FAST_LIBS)" \
+	  SLOW_LIB_FILES="$(SLICE_SLOW_LIBS)" FAST_LIB_FILES="$(SLICE_FAST_LIBS)" ECO_SAT="$(SAT_SOLVE)" \
 	  $(PNR) flow/scripts/eco.tcl > $(ECO)/reports/eco.log 2>&1 \
 	  || { grep -E "^eco" $(ECO)/reports/eco.log; tail -20 $(ECO)/reports/eco.log; exit 1; }
 	mv $@.new $@
@@ -60,6 +61,14 @@ $(ECO_GDS): $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL_DEF)
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL_V)
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# PROOF
+# The final netlist is proven equal to the patched RTL, registers paired by name. A failed
+# or undecided proof stops the target.
+$(ECO)/proof/passed: $(ECO_GDS)
+	$(MAKE) --no-print-directory equivalence-slice-eco
+	mkdir -p $(dir $@)
+	touch $@
 
 # ABSTRACT FOR THE TOP
 # As for the base: the routed LEF, and one timing view a corner, each in a session of its own.
@@ -76,5 +85,30 @@ $(ECO)/abstract/flow_slice_%.lib: $(ECO_GDS) flow/scripts/routed_view.tcl $(SLIC
 	  VIEW_SDC=$(dir $@)view.sdc ROUTED_ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 	  $(PNR) flow/scripts/routed_view.tcl > $(dir $@)$*.log 2>&1 \
 	  || { tail -20 $(dir $@)$*.log; exit 1; }
+
+# OWN CHECK ON KNOWN CASES
+# The stage's proof, run alone on the cone of close_record as the edit of slice run 28 left
+# it, which the random signatures pass, and as the mended stage copies it. The first must
+# fail on that endpoint alone, the second pass.
+ECO_CHECK_CASE = $(ECO)/check_case
+ECO_CHECK = ECO_CHECK_LIBS="$(SLICE_SLOW_LIBS)" ECO_SAT="$(SAT_SOLVE)" ECO_CHECK_TOP=cone \
+  ECO_NETLIST=eco/check/close_record_patched.v
+
+.PHONY: slice-eco-check-cases
+slice-eco-check-cases:
+	rm -rf $(ECO_CHECK_CASE)
+	mkdir -p $(ECO_CHECK_CASE)/run28 $(ECO_CHECK_CASE)/mended
+	$(ECO_CHECK) ECO_CHECK_DESIGN=eco/check/close_record_run28.v ECO_REPORTS=$(ECO_CHECK_CASE)/run28 \
+	  $(PNR) flow/scripts/eco_check.tcl > $(ECO_CHECK_CASE)/run28/check.log 2>&1; \
+	  status=$$?; grep -E "^eco" $(ECO_CHECK_CASE)/run28/check.log; \
+	  [ $$status -ne 0 ] || { echo "eco check cases: the edit of run 28 passed"; exit 1; }
+	grep -q "^eco check: FAIL, 1 endpoints differ" $(ECO_CHECK_CASE)/run28/check.log
+	grep -q "^eco: proof: port/close_record differs" $(ECO_CHECK_CASE)/run28/check.log
+	! grep -q "differs on the signatures" $(ECO_CHECK_CASE)/run28/check.log
+	$(ECO_CHECK) ECO_CHECK_DESIGN=eco/check/close_record_mended.v ECO_REPORTS=$(ECO_CHECK_CASE)/mended \
+	  $(PNR) flow/scripts/eco_check.tcl > $(ECO_CHECK_CASE)/mended/check.log 2>&1 \
+	  || { grep -E "^eco|Error" $(ECO_CHECK_CASE)/mended/check.log; exit 1; }
+	grep -E "^eco check" $(ECO_CHECK_CASE)/mended/check.log
+	@echo "eco check cases: PASS (the edit of run 28 fails on close_record alone, the mended cone passes)"
 
 include eco/bench.mk

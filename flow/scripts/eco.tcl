@@ -112,9 +112,7 @@ foreach name $new_registers {
 }
 eco_sweep $block
 puts "eco: [llength $::created] cells copied, [llength $::removed] dead cells removed"
-if {[info exists ::env(ECO_DRY_RUN)]} {
-  exit
-}
+puts "eco: [expr {$::eco_refused_matches}] signature matches refused by the solver"
 
 # SPARES
 # A copied gate moves onto an unused spare of the same function within reach of its place.
@@ -133,26 +131,17 @@ foreach name $new_registers {
 }
 
 # CHECK
-# The edited database must now give every endpoint the patched signature.
+# Every endpoint behind a net that the edits touched is proven equal to the patched
+# netlist, registers paired by name, since the signatures miss a condition that few
+# patterns meet.
 eco_read_database $block
 array unset ::overrides old,*
-eco_forget old
-set endpoints_old [eco_endpoints old]
-set wrong 0
-dict for {key net} $endpoints_new {
-  if {[lindex $key 0] eq "port" && [string match scan_out* [lindex $key 1]]} continue
-  if {![dict exists $endpoints_old $key]} {
-    puts "eco: check: [join $key /] is missing"
-    incr wrong
-  } elseif {[eco_value new $key $net] != [eco_value old $key [dict get $endpoints_old $key]]} {
-    puts "eco: check: [join $key /] differs"
-    incr wrong
-  }
+if {[eco_check [dict keys $::touched]]} {
+  error "eco: endpoints differ from the patched netlist after the edits"
 }
-if {$wrong} {
-  error "eco: $wrong endpoints differ from the patched netlist after the edits"
+if {[info exists ::env(ECO_DRY_RUN)]} {
+  exit
 }
-puts "eco: check: all [dict size $endpoints_new] endpoints equal the patched netlist"
 
 # PLACE
 # Only the new cells and the spares in use may move, so the rest is locked meanwhile.
@@ -162,12 +151,15 @@ check_placement
 # TIMING ON ESTIMATES
 estimate_parasitics -placement
 eco_report_endpoints $block "placed"
-if {[eco_worst_setup] < 0} {
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning
-  eco_legalize_new $block
-}
-if {[eco_worst_hold] < 0} {
-  repair_timing -hold -hold_margin 5
+if {[eco_worst_setup] < 0 || [eco_worst_hold] < 0} {
+  set held [eco_hold_base $block]
+  if {[eco_worst_setup] < 0} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning
+  }
+  if {[eco_worst_hold] < 0} {
+    repair_timing -hold -hold_margin 5
+  }
+  eco_release $held
   eco_legalize_new $block
 }
 eco_report_endpoints $block "repaired"
@@ -215,6 +207,13 @@ if {$over} {
 # FILL
 filler_placement [eco_fill_cells]
 global_connect
+
+# CHECK AGAIN
+# Repair, faster drivers and antenna diodes change cells after the first check.
+eco_read_database $block
+if {[eco_check [eco_changed_nets $block]]} {
+  error "eco: endpoints differ from the patched netlist after routing"
+}
 
 # DISTURBANCE
 eco_disturbance $block $rerouted $::env(ECO_REPORTS)/disturbance.txt

@@ -6,6 +6,7 @@ set ::removed {}
 set ::movable [dict create]
 set ::touched [dict create]
 set ::serial 0
+set ::eco_refused_matches 0
 
 proc eco_snapshot {block} {
   set ::base_count 0
@@ -452,11 +453,20 @@ proc eco_copy {block net mode} {
   set value [eco_signature new $net]
   if {[info exists ::index($mode,$value)]} {
     set result [lindex $::index($mode,$value) 0]
-    while {[info exists ::redirect($result)]} {
-      set result $::redirect($result)
+    if {[info exists ::redirect($result)]} {
+      set verdict refused
+    } else {
+      set verdict [eco_prove $net $result]
     }
-    set ::copies($mode,$net) $result
-    return $result
+    puts "eco: match $net to $result: $verdict"
+    if {$verdict eq "differs"} {
+      puts "eco:   differs where [eco_model_text]"
+    }
+    if {$verdict eq "equal"} {
+      set ::copies($mode,$net) $result
+      return $result
+    }
+    incr ::eco_refused_matches
   }
   if {![info exists ::drivers(new,$net)]} {
     error "eco: patched net $net has no driver"
@@ -529,6 +539,8 @@ proc eco_drive_endpoint {block key source} {
 proc eco_drive_kept {block name} {
   lassign $::cut_nets($name) new_net old_net
   set kept [$block findNet $old_net]
+  set held [$kept isDoNotTouch]
+  $kept setDoNotTouch 0
   foreach iterm [$kept getITerms] {
     if {[$iterm isOutputSignal]} {
       set unread [odb::dbNet_create $block [eco_name eco_net]]
@@ -548,6 +560,7 @@ proc eco_drive_kept {block name} {
     [$cell findITerm $input] connect [$block findNet $source]
     eco_touch [$block findNet $source]
   }
+  $kept setDoNotTouch $held
   puts "eco: kept net $name driven by [$cell getName] ($master)"
 }
 
@@ -650,40 +663,70 @@ proc eco_sweep {block} {
 }
 
 # PLACES OF NEW CELLS
-# The mean of the placed cells that a new cell drives or is driven by, in passes, so that a
-# chain of new cells lines up between its placed ends.
+# The median of the placed cells that a new cell drives or is driven by, which gives its
+# wires the least length. Readers of its input nets that it does not drive are left out, as
+# they pulled a cone's cells tens of microns away from its path. Chains of new cells are
+# placed in passes, and the whole set is settled again once every cell has a place.
+proc eco_median {values} {
+  set values [lsort -real $values]
+  set count [llength $values]
+  if {$count % 2} {
+    return [lindex $values [expr {$count / 2}]]
+  }
+  expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2}
+}
+
+proc eco_neighbour_places {block inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+      if {[$iterm isOutputSignal] && ![$other isInputSignal]} continue
+      lassign [$neighbour getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+    }
+  }
+  list $xs $ys
+}
+
 proc eco_place_targets {block} {
   set waiting $::created
   for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
     set still {}
     foreach name $waiting {
       set inst [$block findInst $name]
-      set xs {}
-      set ys {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
-          lassign [$neighbour getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
+      lassign [eco_neighbour_places $block $inst] xs ys
       if {![llength $xs]} {
         lappend still $name
         continue
       }
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      $inst setLocation $x $y
+      $inst setLocation [eco_median $xs] [eco_median $ys]
       $inst setPlacementStatus PLACED
     }
     set waiting $still
   }
   if {[llength $waiting]} {
     error "eco: no place found for [llength $waiting] new cells"
+  }
+  for {set pass 0} {$pass < 5} {incr pass} {
+    foreach name $::created {
+      set inst [$block findInst $name]
+      lassign [eco_neighbour_places $block $inst] xs ys
+      $inst setLocation [eco_median $xs] [eco_median $ys]
+    }
   }
 }
 
@@ -902,6 +945,43 @@ proc eco_worst_hold {} {
 proc eco_report_endpoints {block stage} {
   puts [format "eco: %s, worst slack through new cells: setup %.1f ps, hold %.1f ps" \
     $stage [eco_worst_setup] [eco_worst_hold]]
+  set pins [eco_endpoint_pins $block]
+  if {[llength $pins]} {
+    report_checks -through $pins -path_delay max -fields {slew cap fanout} -digits 1 \
+      > $::env(ECO_REPORTS)/${stage}_setup.rpt
+  }
+}
+
+# REPAIR OF THE NEW CELLS ALONE
+# On placement estimates repair reaches paths all over the routed slice, so every cell but
+# the new ones, and every net but theirs, is held while it runs. Returns what it held.
+proc eco_hold_base {block} {
+  set held {}
+  set driven [dict create]
+  foreach name $::created {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set driven [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $::movable [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $driven [$net getName]] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  return $held
+}
+
+proc eco_release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
 }
 
 # Only new and resized cells may move, so the rest is locked meanwhile.
@@ -1071,4 +1151,22 @@ proc eco_faster_drivers {block} {
     incr swapped
   }
   return $swapped
+}
+
+# Nets of every cell that the base does not hold as it is, and every net touched on the way
+proc eco_changed_nets {block} {
+  set nets $::touched
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set name [$inst getName]
+    if {[info exists ::base($name)] && [lindex $::base($name) 0] eq [$master getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  dict keys $nets
 }

@@ -344,3 +344,319 @@ proc eco_endpoints {side} {
   }
   return $endpoints
 }
+
+# PROOFS
+# Equal signatures only say that two nets agree on the random patterns. A condition that is
+# true on few patterns, such as a saturated counter's wide AND, agrees with a net that lacks
+# it, so a net taken on its signature is first proven equal by a SAT solver on both cones,
+# with the same free inputs as the signatures. ECO_SAT names the solver command; it is given
+# a DIMACS file and a proof file, exits 10 with a model and 20 with none.
+proc eco_cnf_start {} {
+  array unset ::cnf_lit
+  array unset ::cnf_leaf
+  set ::cnf_count 1
+  set ::cnf_clauses {{-1}}
+  set ::cnf_refused 0
+}
+
+proc eco_cnf_var {} {
+  incr ::cnf_count
+}
+
+proc eco_cnf_leaf {name} {
+  if {![info exists ::cnf_leaf($name)]} {
+    set ::cnf_leaf($name) [eco_cnf_var]
+  }
+  return $::cnf_leaf($name)
+}
+
+proc eco_cnf_gate {op a b} {
+  set out [eco_cnf_var]
+  switch -- $op {
+    and {
+      lappend ::cnf_clauses [list -$out $a] [list -$out $b] [list $out [expr {-$a}] [expr {-$b}]]
+    }
+    or {
+      lappend ::cnf_clauses [list $out [expr {-$a}]] [list $out [expr {-$b}]] [list -$out $a $b]
+    }
+    xor {
+      lappend ::cnf_clauses [list -$out $a $b] [list -$out [expr {-$a}] [expr {-$b}]] \
+        [list $out [expr {-$a}] $b] [list $out $a [expr {-$b}]]
+    }
+  }
+  return $out
+}
+
+# Liberty function to a literal, by precedence: | + below ^ below & * below !
+proc eco_cnf_function {function values} {
+  set ::cnf_tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^&|()]} $function]
+  set ::cnf_position 0
+  set literal [eco_cnf_or $values]
+  if {$::cnf_position != [llength $::cnf_tokens]} {
+    error "eco: function $function not read to its end"
+  }
+  return $literal
+}
+
+proc eco_cnf_peek {} {
+  lindex $::cnf_tokens $::cnf_position
+}
+
+proc eco_cnf_or {values} {
+  set left [eco_cnf_xor $values]
+  while {[eco_cnf_peek] in {+ |}} {
+    incr ::cnf_position
+    set left [eco_cnf_gate or $left [eco_cnf_xor $values]]
+  }
+  return $left
+}
+
+proc eco_cnf_xor {values} {
+  set left [eco_cnf_and $values]
+  while {[eco_cnf_peek] eq "^"} {
+    incr ::cnf_position
+    set left [eco_cnf_gate xor $left [eco_cnf_and $values]]
+  }
+  return $left
+}
+
+proc eco_cnf_and {values} {
+  set left [eco_cnf_not $values]
+  while {[eco_cnf_peek] in {* &}} {
+    incr ::cnf_position
+    set left [eco_cnf_gate and $left [eco_cnf_not $values]]
+  }
+  return $left
+}
+
+proc eco_cnf_not {values} {
+  set token [eco_cnf_peek]
+  incr ::cnf_position
+  switch -- $token {
+    ! { return [expr {-[eco_cnf_not $values]}] }
+    ( {
+      set literal [eco_cnf_or $values]
+      if {[eco_cnf_peek] ne ")"} {
+        error "eco: unbalanced function"
+      }
+      incr ::cnf_position
+      return $literal
+    }
+    0 { return 1 }
+    1 { return -1 }
+    default {
+      if {![dict exists $values $token]} {
+        error "eco: function input $token unknown"
+      }
+      return [dict get $values $token]
+    }
+  }
+}
+
+# The literal of a net, built from its cone as the signatures see it. A net whose value the
+# search overrides stands for an edit still to come, and refuses the proof.
+proc eco_cnf_net {side net} {
+  if {[info exists ::cnf_lit($side,$net)]} {
+    return $::cnf_lit($side,$net)
+  }
+  if {[info exists ::overrides($side,$net)]} {
+    set ::cnf_refused 1
+    set literal [eco_cnf_leaf override/$side/$net]
+  } elseif {[info exists ::cut($side,$net)]} {
+    set literal [eco_cnf_leaf cut/$::cut($side,$net)]
+  } elseif {![info exists ::drivers($side,$net)]} {
+    set literal 1
+  } else {
+    lassign $::drivers($side,$net) inst pin
+    if {$inst eq "port"} {
+      set literal [eco_cnf_leaf $pin]
+    } else {
+      set kind [dict get [eco_cell_outputs $::masters($side,$inst)] $pin]
+      if {[lindex $kind 0] eq "state"} {
+        set literal [eco_cnf_leaf [eco_key $inst]/$pin]
+      } else {
+        set values {}
+        foreach input [lindex $kind 2] {
+          if {[dict exists $::pins($side,$inst) $input]} {
+            dict set values $input [eco_cnf_net $side [dict get $::pins($side,$inst) $input]]
+          } else {
+            dict set values $input 1
+          }
+        }
+        set literal [eco_cnf_function [lindex $kind 3] $values]
+      }
+    }
+  }
+  set ::cnf_lit($side,$net) $literal
+  return $literal
+}
+
+# The driver's value of a kept net, past the cut that its readers see
+proc eco_cnf_driven {side net} {
+  if {![info exists ::cut($side,$net)]} {
+    return [eco_cnf_net $side $net]
+  }
+  set name $::cut($side,$net)
+  unset ::cut($side,$net)
+  set leaf [array get ::cnf_lit $side,$net]
+  array unset ::cnf_lit $side,$net
+  set literal [eco_cnf_net $side $net]
+  set ::cut($side,$net) $name
+  array unset ::cnf_lit $side,$net
+  array set ::cnf_lit $leaf
+  return $literal
+}
+
+# Runs the solver on the clauses with one more that asks for any of the literals. Returns
+# unsat, or the model as a dict of variable to value.
+proc eco_cnf_solve {wanted} {
+  lappend ::cnf_clauses $wanted
+  incr ::eco_proofs
+  set path $::env(ECO_REPORTS)/proof.cnf
+  set file [open $path w]
+  puts $file "p cnf $::cnf_count [llength $::cnf_clauses]"
+  foreach clause $::cnf_clauses {
+    puts $file "[join $clause] 0"
+  }
+  close $file
+  set ::cnf_clauses [lrange $::cnf_clauses 0 end-1]
+  set status [catch {exec {*}$::env(ECO_SAT) $path $::env(ECO_REPORTS)/proof.lrat} output options]
+  set code 0
+  if {$status} {
+    set error_code [dict get $options -errorcode]
+    if {[lindex $error_code 0] eq "CHILDSTATUS"} {
+      set code [lindex $error_code 2]
+    } else {
+      error "eco: the solver did not run: $output"
+    }
+  }
+  if {$code == 20} {
+    return unsat
+  }
+  if {$code != 10} {
+    error "eco: the solver gave no answer (exit $code)"
+  }
+  set model [dict create]
+  foreach line [split $output \n] {
+    if {[string match "v *" $line]} {
+      foreach literal [lrange $line 1 end] {
+        if {$literal != 0} {
+          dict set model [expr {abs($literal)}] [expr {$literal > 0}]
+        }
+      }
+    }
+  }
+  set ::eco_model {}
+  foreach {name variable} [array get ::cnf_leaf] {
+    if {[dict exists $model $variable]} {
+      lappend ::eco_model $name [dict get $model $variable]
+    }
+  }
+  return $model
+}
+
+# equal, differs (the model's free inputs in ::eco_model) or refused
+proc eco_prove {new_net old_net} {
+  eco_cnf_start
+  set miter [eco_cnf_gate xor [eco_cnf_net new $new_net] [eco_cnf_net old $old_net]]
+  if {$::cnf_refused} {
+    return refused
+  }
+  if {[eco_cnf_solve [list $miter]] eq "unsat"} {
+    return equal
+  }
+  return differs
+}
+
+# Endpoints proven in batches: a batch whose miters the solver cannot set is equal, and one
+# that it can loses the endpoints that the model shows, which are reported. Each item is
+# {key new_net old_net}. Returns the items that differ.
+proc eco_prove_endpoints {items} {
+  set differing {}
+  for {set first 0} {$first < [llength $items]} {incr first 64} {
+    set batch [lrange $items $first [expr {$first + 63}]]
+    while {[llength $batch]} {
+      eco_cnf_start
+      set miters {}
+      foreach item $batch {
+        lassign $item key new_net old_net
+        if {[lindex $key 0] eq "net"} {
+          lappend miters [eco_cnf_gate xor [eco_cnf_driven new $new_net] [eco_cnf_driven old $old_net]]
+        } else {
+          lappend miters [eco_cnf_gate xor [eco_cnf_net new $new_net] [eco_cnf_net old $old_net]]
+        }
+      }
+      if {$::cnf_refused} {
+        error "eco: a proof met a net whose value the search still overrides"
+      }
+      set model [eco_cnf_solve $miters]
+      if {$model eq "unsat"} break
+      set rest {}
+      foreach item $batch miter $miters {
+        if {[dict exists $model $miter] && [dict get $model $miter]} {
+          lappend differing $item
+          puts "eco: proof: [join [lindex $item 0] /] differs where [eco_model_text]"
+        } else {
+          lappend rest $item
+        }
+      }
+      if {[llength $rest] == [llength $batch]} {
+        error "eco: the solver's model shows no differing endpoint"
+      }
+      set batch $rest
+    }
+  }
+  return $differing
+}
+
+# The model's leaves that are set, for the log
+proc eco_model_text {} {
+  set ones {}
+  foreach {name value} $::eco_model {
+    if {$value} {
+      lappend ones $name
+    }
+  }
+  set text "[llength $ones] of [expr {[llength $::eco_model] / 2}] free inputs are 1"
+  if {[llength $ones] <= 40} {
+    append text ": [join [lsort $ones] {, }]"
+  }
+  return $text
+}
+
+# CHECK
+# Every endpoint must give the patched value on the signatures, and every endpoint behind a
+# net in behind (or all, with "all") is proven equal. Returns the number of endpoints that
+# differ or are missing.
+proc eco_check {behind} {
+  eco_forget old
+  set endpoints_new [eco_endpoints new]
+  set endpoints_old [eco_endpoints old]
+  set wrong 0
+  set items {}
+  if {$behind ne "all"} {
+    set ahead [eco_fanout $behind]
+  }
+  dict for {key net} $endpoints_new {
+    if {[lindex $key 0] eq "port" && [string match scan_out* [lindex $key 1]]} continue
+    if {![dict exists $endpoints_old $key]} {
+      puts "eco: check: [join $key /] is missing"
+      incr wrong
+      continue
+    }
+    set old_net [dict get $endpoints_old $key]
+    if {[eco_value new $key $net] != [eco_value old $key $old_net]} {
+      puts "eco: check: [join $key /] differs on the signatures"
+      incr wrong
+    }
+    if {$behind eq "all" || [dict exists $ahead $old_net]} {
+      lappend items [list $key $net $old_net]
+    }
+  }
+  set ::eco_proofs 0
+  set differing [eco_prove_endpoints $items]
+  incr wrong [llength $differing]
+  puts "eco: check: [dict size $endpoints_new] endpoints on the signatures,\
+    [llength $items] of them proven in $::eco_proofs solver runs, $wrong differ"
+  return $wrong
+}
