@@ -126,20 +126,17 @@ names = ["desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
 reason = "descriptor bits 95 to 88 are reserved and never read, as the interface specification states"
 
 # ECO TARGETS
-# Under 1% of the base slice's 33,899 instances (fill aside) added or moved
+# Under 1% of the base slice's 34,314 instances (fill aside) added or moved
 [[goal]]
 figure = "eco_disturbance"
 value = "cells_added + cells_moved"
-max = 338
+max = 343
 
 # FROZEN SINCE THE BASE
 # The ECO may add and remove logic cells and move only the cells that it adds.
 [frozen]
 start = "build/flow_slice/final.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_25291_", "_25292_", "_25389_", "_25391_", "_34381_", "_34382_", "_41107_", "_41109_",
-          "rebuffer5972"]
-reason = "the ECO removes the old driver of close_record and the gates of the old cause and event terms, which nothing reads once their new cones are in"
 
 # VIEWS
 # The patched netlist is the reference for equivalence, and the ECO's layout is judged.

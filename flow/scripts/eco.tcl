@@ -101,7 +101,12 @@ dict for {net source} $points {
   set ::redirect($net) [eco_copy $block $source rework]
 }
 foreach key $direct {
-  if {[lindex $key 0] eq "net"} {
+  set term [eco_find_term $key [dict get $endpoints_new $key] [dict get $endpoints_old $key]]
+  if {[llength $term] && [lindex $key 0] eq "net"} {
+    eco_term_kept $block [lindex $key 1] {*}$term
+  } elseif {[llength $term]} {
+    eco_term_endpoint $block $key {*}$term
+  } elseif {[lindex $key 0] eq "net"} {
     eco_drive_kept $block [lindex $key 1]
   } else {
     eco_drive_endpoint $block $key [eco_copy $block [dict get $endpoints_new $key] endpoint]

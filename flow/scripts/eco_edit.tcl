@@ -7,6 +7,7 @@ set ::movable [dict create]
 set ::touched [dict create]
 set ::serial 0
 set ::eco_refused_matches 0
+set ::sweep {}
 
 proc eco_snapshot {block} {
   set ::base_count 0
@@ -426,7 +427,8 @@ proc eco_index {block points} {
   }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] ni {SIGNAL} || [$net isDoNotTouch] || ![info exists ::drivers(old,$name)]} continue
+    if {[$net getSigType] ni {SIGNAL} || ![info exists ::drivers(old,$name)]} continue
+    if {[$net isDoNotTouch] && ![info exists ::cut(old,$name)]} continue
     lassign $::drivers(old,$name) inst pin
     set buffered 0
     if {$inst ne "port"} {
@@ -1169,4 +1171,128 @@ proc eco_changed_nets {block} {
     }
   }
   dict keys $nets
+}
+
+# ONE TERM ON AN ENDPOINT
+# Where the patched endpoint is its old value with one patched signal ANDed or ORed in, the
+# edit is that one gate behind the old logic, which keeps the old path and its timing. The
+# candidates are found on the signatures, shallowest first, and each is proven before it is
+# taken. Returns {term gate} or nothing.
+proc eco_depth {net} {
+  if {[info exists ::depths($net)]} {
+    return $::depths($net)
+  }
+  set ::depths($net) 0
+  set depth 0
+  if {[info exists ::drivers(new,$net)] && ![info exists ::cut(new,$net)]} {
+    lassign $::drivers(new,$net) inst pin
+    if {$inst ne "port"} {
+      set kind [dict get [eco_cell_outputs $::masters(new,$inst)] $pin]
+      if {[lindex $kind 0] eq "comb"} {
+        foreach input [lindex $kind 2] {
+          if {[dict exists $::pins(new,$inst) $input]} {
+            set depth [expr {max($depth, 1 + [eco_depth [dict get $::pins(new,$inst) $input]])}]
+          }
+        }
+      }
+    }
+  }
+  set ::depths($net) $depth
+}
+
+proc eco_find_term {key new_net old_net} {
+  set new_value [eco_value new $key $new_net]
+  set old_value [eco_value old $key $old_net]
+  set candidates {}
+  foreach name [array names ::drivers new,*] {
+    set term [string range $name 4 end]
+    set value [eco_signature new $term]
+    set inverse [expr {$::eco_mask & ~$value}]
+    foreach gate {or and or_not and_not} result [list [expr {$old_value | $value}] \
+        [expr {$old_value & $value}] [expr {$old_value | $inverse}] [expr {$old_value & $inverse}]] {
+      if {$result == $new_value} {
+        lappend candidates [list $term $gate [eco_depth $term]]
+      }
+    }
+  }
+  foreach candidate [lrange [lsort -integer -index 2 $candidates] 0 7] {
+    lassign $candidate term gate
+    eco_cnf_start
+    if {[lindex $key 0] eq "net"} {
+      set new_literal [eco_cnf_driven new $new_net]
+      set old_literal [eco_cnf_driven old $old_net]
+    } else {
+      set new_literal [eco_cnf_net new $new_net]
+      set old_literal [eco_cnf_net old $old_net]
+    }
+    set term_literal [eco_cnf_net new $term]
+    if {[string match *_not $gate]} {
+      set term_literal [expr {-$term_literal}]
+    }
+    set combined [eco_cnf_gate [expr {[string match and* $gate] ? "and" : "or"}] $old_literal $term_literal]
+    set miter [eco_cnf_gate xor $new_literal $combined]
+    if {$::cnf_refused} continue
+    if {[eco_cnf_solve [list $miter]] eq "unsat"} {
+      puts "eco: [join $key /] is its old value $gate $term (depth [lindex $candidate 2]), proven"
+      return [list $term $gate]
+    }
+    puts "eco: [join $key /] as its old value $gate $term: refused by the solver"
+  }
+  return {}
+}
+
+# The gate that joins a database net and a copied term, on a net of its own
+proc eco_term_gate {block core term gate} {
+  set source [$block findNet [eco_copy $block $term endpoint]]
+  eco_touch $source
+  if {[string match *_not $gate]} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] [eco_name eco_cell]]
+    set inverted [odb::dbNet_create $block [eco_name eco_net]]
+    [$inverter findITerm A] connect $source
+    [$inverter findITerm Y] connect $inverted
+    lappend ::created [$inverter getName]
+    dict set ::movable [$inverter getName] 1
+    set source $inverted
+  }
+  set master [expr {[string match and* $gate] ? "AND2x2_ASAP7_75t_R" : "OR2x2_ASAP7_75t_R"}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [eco_name eco_cell]]
+  set output [odb::dbNet_create $block [eco_name eco_net]]
+  [$cell findITerm A] connect $core
+  [$cell findITerm B] connect $source
+  [$cell findITerm Y] connect $output
+  eco_touch $core
+  eco_touch $output
+  lappend ::created [$cell getName]
+  dict set ::movable [$cell getName] 1
+  return $output
+}
+
+# A kept net's old driver moves to a net of its own, and the gate drives the kept net.
+proc eco_term_kept {block name term gate} {
+  lassign $::cut_nets($name) new_net old_net
+  set kept [$block findNet $old_net]
+  set held [$kept isDoNotTouch]
+  $kept setDoNotTouch 0
+  set core [odb::dbNet_create $block [eco_name eco_net]]
+  foreach iterm [$kept getITerms] {
+    if {[$iterm isOutputSignal]} {
+      eco_connect $iterm $core
+    }
+  }
+  set output [eco_term_gate $block $core $term $gate]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      eco_connect $iterm $kept
+    }
+  }
+  odb::dbNet_destroy $output
+  $kept setDoNotTouch $held
+}
+
+# A register or macro input reads the gate, and the other readers of its old net keep it.
+proc eco_term_endpoint {block key term gate} {
+  lassign $key inst pin
+  set iterm [[$block findInst $::old_names($inst)] findITerm $pin]
+  set output [eco_term_gate $block [$iterm getNet] $term $gate]
+  eco_connect $iterm $output
 }
