@@ -81,7 +81,8 @@ Fix
 - **The stage.** A net taken on its signature is now proven equal by the SAT solver of the
   equivalence tool before the copy reads it. A pair that the solver separates is refused, and
   the copy goes on into the patched cone. A database net whose value still stands for an edit
-  to come refuses the proof and is not taken.
+  to come refuses the proof and is not taken. Before any copy, a changed endpoint is tried as
+  its old value with one patched term, which is taken only once proven.
 - **The stage's own check.** After the edits, and again after routing and repair, every
   endpoint behind a touched net or a new or resized cell is proven equal to the patched
   netlist, with registers and kept nets paired by name, in batches of 64 endpoints per solver
@@ -97,6 +98,13 @@ Fix
 Run 28 again with the mended stage
 ----------------------------------
 
+The stage was mended in two steps. With every match proven, it refused the four matches and
+copied deeper (18 cells added, 16 removed), and that revision passed sign-off's ``design``,
+``equiv`` and ``gatesim``. On the slice of the new budgets the same stage copied 43 cells and
+missed setup by 32.7 ps (run slice-30), so it now first tries each changed endpoint as its
+old value with one proven term, and copies a cone only where no such form exists. The final
+stage on run 28's slice:
+
 .. list-table::
    :header-rows: 1
 
@@ -105,20 +113,23 @@ Run 28 again with the mended stage
      - Mended stage
    * - signature matches refused by the solver
      - (not proven)
-     - 4
+     - none needed: all five endpoints take one proven term
    * - cells added, removed, moved; spares used
      - 13, 14, 0; 0
-     - 18, 16, 0 (0.05%); 1
+     - 15, 0, 0 (0.05%); 0
    * - endpoints proven after the edits, after routing
      - none
-     - 1,817 and 1,853, in 29 solver runs each, none differ
+     - 777 and 835, in 13 and 14 solver runs, none differ
    * - worst setup slack through the new cells, placed
      - +112.9 ps
-     - +37.7 ps
+     - +77.2 ps
+   * - proof of the final netlist against the patched synthesis
+     - not run; exit 2 when run since, on ``event_saturation``
+     - equivalent
    * - sign-off ``design``, ``equiv``, ``gatesim``
      - ``equiv`` FAIL (1,255 registers, 8 macro inputs), ``gatesim`` FAIL (4 cases)
      - PASS, PASS (6 of 6), PASS (24 of 24)
 
-The proofs take about 90 s of the stage's run on the slice. The mended stage on run 28's
+The proofs take under a minute of the stage's run on the slice. The mended stage on run 28's
 slice was run from a clone at ``481713c`` with the new stage scripts; nothing else of run 28
 changed.
