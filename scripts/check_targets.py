@@ -27,16 +27,28 @@ FLOP_TWIN = re.compile(r"^DFFHQN(x\d)_ASAP7_75t_(R|L|SL)$")
 results = []
 
 
-# Targets that a row of signoff/pending may hold open, by the row's key
+# Targets that a row of signoff/pending may hold open, by the row's key, for a whole name or
+# for every name that starts so
 PENDING_KEYS = {"slice utilization at RTL freeze": "slice_utilization"}
+PENDING_PREFIXES = {"min budget of flush_busy, u_slice2 ": "flush_busy_hold_budget"}
+
+
+def pending_key(name):
+    if name in PENDING_KEYS:
+        return PENDING_KEYS[name]
+    for prefix, key in PENDING_PREFIXES.items():
+        if name.startswith(prefix):
+            return key
+    return None
 
 
 def judge(name, figure, limit, passed, note=""):
     verdict = "PASS" if passed else "FAIL"
-    if name in PENDING_KEYS:
-        verdict = pending.verdict(PENDING_KEYS[name], passed, pending.own_rows())
+    key = pending_key(name)
+    if key:
+        verdict = pending.verdict(key, passed, pending.own_rows())
         if verdict == "STALE":
-            note = f"{note} (met, so {PENDING_KEYS[name]} must leave signoff/pending)".strip()
+            note = f"{note} (met, so {key} must leave signoff/pending)".strip()
     results.append((name, verdict))
     print(f"{verdict} {name}: {figure} (target {limit}){' ' + note if note else ''}")
 
@@ -264,7 +276,7 @@ def input_budget(paths):
                 continue
             if words[0] != "set_input_delay":
                 return None, None, f"cannot follow '{line}' in {path}"
-            match = re.fullmatch(r"set_input_delay (?:\{\*\}\$(\w+)|-clock (\S+)) (-max|-min) ([0-9.]+)( -add_delay)? (.+)",
+            match = re.fullmatch(r"set_input_delay (?:\{\*\}\$(\w+)|-clock (\S+)) (-max|-min) (-?[0-9.]+)( -add_delay)? (.+)",
                                  line)
             if not match:
                 return None, None, f"cannot read '{line}' in {path}"
