@@ -73,3 +73,8 @@ release-1.2-slice,2026-12-21,slice,signoff,0.067,0.000,0.010,,0,5537.7,30942,mak
 release-1.2-slice-eco,2026-12-21,slice,signoff,0.029,0.000,0.010,,0,5538.0,30946,same run; revised slice; SIGNOFF PASS (30 checks, frozen among them); ECO targets pass (13 added 0 moved)
 release-1.2-top,2026-12-21,top,signoff,0.042,0.000,0.015,,0,7278.7,44013,same run; SIGNOFF PASS (30 checks); own checks PASS (flat +28.4 / +10.7 ps; scan_en delivery 5223.3 ps against 7 ns)
 release-1.2-top-eco,2026-12-21,top,signoff,0.042,0.000,0.015,,0,7278.7,44013,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6, listed); gate level 24 of 24; hand-off of both revisions passes its wrapper comparison; 8050 s end to end
+slice-29,2026-12-21,slice,eco,,,,,,,,the slice of run 28 rebuilt from 481713c byte for byte; its late change traced to four nets taken on equal random signatures that differ where a wide condition holds; with the mended stage 15 cells added none removed and sign-off design equiv gatesim pass
+slice-30,2026-12-21,slice,signoff,0.032,0.000,0.009,265,0,5556.3,31357,port budgets derived from the strip's flat timing (descriptors 590 controls 680 evictions 660 scan_in 850 scan_out 760 ps and minimums below zero) and close_record held through layout; SIGNOFF PASS with --record (28 checks)
+slice-30-eco,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5557.5,31372,the late change as one proven term per endpoint (15 cells added 0 removed 0 moved 29 nets rerouted) after a copy of proven cones (43 added) read -32.7 ps; SIGNOFF PASS with --record (29 checks frozen among them)
+top-28,2026-12-21,top,signoff,0.108,0.000,0.014,95,0,7138.1,44674,strip on slice-30; SIGNOFF PASS with --record (29 checks); flat +26.8 / +10.1 ps; every slice maximum budget held with 33.9 ps or more; flush_busy of slice 2 at -25.6 ps against its -20 ps minimum (listed)
+top-28-eco,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,revised top on slice-30-eco; SIGNOFF OPEN with --record (28 passed) on the listed write-latency goal alone (8 against 6 with 3 late writes)
