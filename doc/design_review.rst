@@ -246,6 +246,34 @@ Findings of later reviews
      - Accepted. The strip keeps its order, the channels stay at 11.7 um, and the outline
        is frozen from the netlists at RTL freeze.
      - CI check of the placed design against the floorplan targets
+   * - L8
+     - The hardened slice was signed off against port budgets that the strip did not keep.
+       Flat timing of release 1.2's strip read up to 554.7 ps outside the slice on the
+       descriptors against 480, 627.5 ps on the end slices' evictions against 560, 649.0 ps
+       on the controls against 448, and 815.7 and 727.8 ps on the scan ports against 560, so
+       the slice alone was timed kinder than it is placed four times.
+     - serious
+     - Every budget is derived from flat timing of the strip: the largest share outside the
+       slice over the four positions plus the 30 ps setup uncertainty, and minimums below
+       zero from the smallest share ("Slice implementation", "Port budgets"). The own checks
+       fail when a strip's share passes a budget. On the released strip every maximum holds
+       by 33.9 ps or more; the minimum of ``flush_busy`` in slice 2 misses by 5.6 ps and is
+       listed.
+     - own checks (``budgets``) on the strip of each run; runs slice-30, top-28 and
+       release-1.3
+   * - L9
+     - The ECO stage's own check, random signatures with the registers as free inputs,
+       passed a late change that sign-off's equivalence check failed on 1,255 registers
+       (slice of run 28). The stage had taken database nets for patched nets on equal
+       signatures, and four of them differ where a wide condition holds.
+     - serious
+     - Every net taken on its signature is proven equal by a SAT solver, a changed endpoint
+       is first taken as its old logic with one proven term, and the check after the edits
+       proves every endpoint behind them, registers paired by name; the final netlist is
+       proven against the patched synthesis ("Late change as an ECO", "Own check of the
+       stage").
+     - ``make slice-eco-check-cases`` in CI (run 28's cone must fail); runs slice-29 and
+       release-1.3
 
 Findings of a second plan review
 --------------------------------

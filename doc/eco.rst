@@ -26,6 +26,8 @@ Sources
      - the revised top and the own checks of the revised views
    * - ``flow/scripts/eco.tcl``, ``eco_netlist.tcl``, ``eco_edit.tcl``
      - the ECO stage on the routed database
+   * - ``flow/scripts/eco_check.tcl``, ``eco/check/``, ``scripts/eco_extract.py``
+     - the stage's check run alone, its known bad input and the script that cut it out
    * - ``signoff/flow_slice_eco.toml``, ``signoff/flow_cache_eco.toml``
      - sign-off of the revised slice and top
 
@@ -45,33 +47,81 @@ session:
 #. The patched RTL is synthesized with the base's script and constraints.
 #. Registers and kept nets are paired by name between the patched netlist and the
    database. Every register input, macro input, output port and kept net's driver is an
-   endpoint, and an endpoint differs when its logic signature does. For this change five
-   endpoints differ: the driver of ``close_record``, two cause bits of the eviction record,
-   and the D inputs of ``event_aging`` and ``event_saturation``.
-#. The patched cones of those endpoints are copied into the database, and the old gates
-   that nothing reads any more are removed. The edited database is then compared with the
-   patched netlist again, and the stage stops unless every endpoint (9,572) agrees.
-#. Only the new cells are placed and legalized, with every other cell locked.
-#. Only nets whose pins changed lose their wires (43), and the router fits them among the
+   endpoint, and an endpoint differs when its logic signature does (1,024 random patterns,
+   with registers, ports and kept nets as free inputs). For this change five endpoints
+   differ: the driver of ``close_record``, two cause bits of the eviction record, and the D
+   inputs of ``event_aging`` and ``event_saturation``.
+#. Each changed endpoint is first tried as its old value with one patched signal ANDed or
+   ORed in, inverted or not. Candidates come from the signatures, shallowest first, and one
+   is taken only once the equivalence tool's SAT solver has proven the endpoint equal to
+   that form. The edit is then one gate behind the old logic (and an inverter where the term
+   is inverted), so the old paths keep their cells. For this change all five endpoints take
+   that form: ``close_record`` is its old driver ORed with ``closing``, and the input of
+   ``event_saturation`` its old input ANDed with the complement of ``closing``.
+#. An endpoint with no such form gets a copy of its patched cone. Where a patched net has a
+   database net of the same signature, the copy reads that net, but only once the solver has
+   proven the two cones equal. A pair that the solver separates is refused, and the copy goes
+   on into the patched cone. The old gates that nothing reads any more are removed.
+#. The edited database is checked against the patched netlist: every endpoint on the
+   signatures, and every endpoint behind a touched net by proof, in batches of 64 endpoints
+   a solver run. The stage stops on any difference.
+#. Only the new cells are placed and legalized, with every other cell locked. Where a path
+   through them misses setup or hold on placement estimates, repair runs with every other
+   cell and net held, so that it can only resize the new cells and buffer their nets.
+#. Only nets whose pins changed lose their wires (29), and the router fits them among the
    others in an incremental global and detailed route.
 #. After extraction, a driver whose net has gone over its slew limit through the new wires'
-   coupling is swapped to a faster threshold of the same footprint. One was (an ``INVx1``
-   from RVT to LVT). The stage fails if any pin stays over its limit.
+   coupling is swapped to a faster threshold of the same footprint. The stage fails if any
+   pin stays over its limit.
+#. The check is run again on every endpoint behind a new or resized cell, since repair,
+   faster drivers and antenna diodes change cells after the first check.
 #. Fill, then the stock finishing steps and the views, one timing view per corner in a
    session of its own.
+#. The equivalence tool proves the final netlist equal to the patched synthesis, register by
+   register, with ``scan_en`` held low (``make equivalence-slice-eco``). Synthesis proves its
+   own steps from the patched RTL.
+
+Own check of the stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The signatures alone cannot tell two nets apart that differ only where a wide condition holds,
+such as a 12-bit count at its limit or a 64-bit fingerprint compare. On the slice of run 28
+four nets were taken that way, and the edit lost the term of ``saturated`` that a forwarded
+record brings, which sign-off's equivalence check found on 1,255 registers and 8 macro inputs
+(run slice-29). The check after the edits is now a proof. It covers:
+
+- every endpoint in the fan-out of a net that the edits touched, and after routing every
+  endpoint behind a new or resized cell, compared as a function of the paired registers,
+  ports and kept nets;
+- every endpoint on the signatures, which catches a gross error anywhere at once.
+
+It does not cover:
+
+- an endpoint that no edit reaches but whose patched function differs from the base only on
+  such a wide condition: the stage then sees no change there and makes no edit. The proof of
+  the whole netlist after the stage finds it, and sign-off's equivalence check judges it;
+- sequential behaviour: the pairing by name takes the registers as corresponding, which the
+  late change, adding no register, allows;
+- glitches on clocks and resets, which the proof of the whole netlist also leaves out.
+
+``make slice-eco-check-cases`` runs the check on a known bad input: the cone of
+``close_record`` cut out of run 28's revised netlist and of its patched netlist by
+``scripts/eco_extract.py`` (``eco/check/``). The signatures pass it, and the proof fails it on
+``close_record`` alone. The cone as the mended stage edits the same slice, the old driver and
+one OR gate, passes. CI runs both cases.
 
 The 34 spare gates beside the S3 registers were not used. They stand 30 to 50 um from the
 loads of ``close_record``, and a trial that took two of them left the path through it at
--72.4 ps after routing. The copied gates therefore sit beside their loads, and the spares
-stay as placed.
+-72.4 ps after routing. The new cells therefore sit beside their loads, and the spares stay
+as placed.
 
 Disturbance and timing
 ----------------------
 
 The targets script counts the change against the base slice's final DEF (logic cells,
 without taps and fill). Sign-off's frozen check holds the clock tree, the placement of every
-kept cell, the pins and the outline to the base, and lists the 9 removed cells as its only
-exceptions.
+kept cell, the pins and the outline to the base. The change removes no cell, so the check
+lists no exception.
 
 .. list-table::
    :header-rows: 1
@@ -79,32 +129,32 @@ exceptions.
    * - Figure
      - Revised slice
    * - Cells added
-     - 13
+     - 15
    * - Cells moved
      - 0
    * - Cells removed
-     - 9
+     - 0
    * - Cells resized
      - 0
-   * - Added or moved, of 31,677 logic cells
-     - 0.04% (limit 1%)
+   * - Added or moved, of 31,361 logic cells
+     - 0.05% (limit 1%)
    * - New flip-flops
      - none
    * - Nets rerouted by the stage
-     - 51
+     - 29
    * - Clock tree, macros, pins
      - unchanged
 
-The change adds a term to the S3 eviction condition, which was the slice's worst path
-before the narrowed reads. In release 1.1 the worst path through ``close_record`` at the slow
-corner went from +65.1 ps to +35.0 ps, from ``s3_length[0]`` to a way macro's write data,
-since its driver grew from one ``OAI21x1`` to an ``OA331x1`` and an inverter. On the slice of
-the derived outline (run slice-27) the change adds 13 cells and removes 9 of 30,946, and the
-revised slice's worst path now runs through the new cone of ``close_record``: sign-off reads
-+29.0 ps of setup slack for it, from ``u_update.result_way[1]`` to
-``u_buffer.write_latency[2]``, against +67.1 ps for the base. Flat timing of the revised
-strip reads +5.7 ps on the same cone in slice 1, into a way macro's inputs, against +28.4 ps
-for the base strip.
+Each new term sits behind the old logic of its endpoint, so the base's paths keep their
+cells. On the slice of run 30 the revised slice reads +32.2 ps of setup at SS in sign-off, as
+the base does, and flat timing of the revised strip +25.5 ps against +26.8 ps for the base
+strip. The new cells are placed at the median of the cells they drive or are driven by; the
+longest net that holds one spans 26.1 um.
+
+In release 1.2 the ECO replaced the driver of ``close_record`` with a copy of the patched
+cone (13 cells added, 9 removed), and the revised slice's worst path ran through that cone at
++29.0 ps against +67.1 ps for the base. A copy of proven cones on the slice of run 30 (43
+cells added) missed setup by 32.7 ps (run slice-30).
 
 Revised top
 -----------

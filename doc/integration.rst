@@ -2,7 +2,7 @@ Integration of Cambrian-FC
 ==========================
 
 Cambrian-FC (module ``flow_cache``) sits between the four port parsers (north) and the
-memory subsystem (south) as a strip of about 760 by 123 um. It takes one descriptor per
+memory subsystem (south) as a strip of about 805 by 134 um. It takes one descriptor per
 packet from each parser, keeps per-flow records on chip, and adds them into a table of
 32-byte lines in external memory over an AXI4 master port. Records it cannot place there
 leave on a 256-bit export stream. Registers are reached over the chip's register ring.
@@ -61,7 +61,7 @@ Setup is closed at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold also a
 8 ps.
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. Sign-off measured that arrival on the final layout (run top-27, equal for both
+clock pin. Sign-off measured that arrival on the final layout (run top-28, equal for both
 revisions, whose tops share one layout):
 
 .. list-table:: Mean clock arrival at the top's registers
@@ -73,12 +73,12 @@ revisions, whose tops share one layout):
      - FF (ps)
    * - ``clk``
      - 542
-     - 390
-     - 303
+     - 386
+     - 297
    * - ``ring_clk``
-     - 377
-     - 286
-     - 231
+     - 357
+     - 275
+     - 225
 
 A chip that times the block by its Liberty views needs none of this, since their arcs hold
 the block's own clock insertion delay. Only a chip that works from the budgets table alone
@@ -259,20 +259,20 @@ figure (see "Top-level implementation", section "Power grid").
      - Drop on VSS
      - Limit
    * - slice, fed over its M5 pin shapes
-     - 33.3
-     - 0.19%
-     - 0.31%
+     - 33.2
+     - 0.21%
+     - 0.22%
      - 1.0%
    * - whole block, fed at the bumps
-     - 162.9
-     - 1.14%
-     - 1.05%
+     - 163.0
+     - 1.15%
+     - 1.04%
      - 1.5%
 
-Figures are from runs slice-27 and top-27, the layouts of release 1.2. The slice's power is
+Figures are from runs slice-30 and top-28, the layouts of release 1.3. The slice's power is
 that of the slice testbench's buffer case, and the block's that of the top's workload test,
 at the signed-off period and TT, with each slice counted at its own run's figure (the top's
-own logic and macros take 29.7 mW of the 162.9). Its activity comes from a simulation without
+own logic and macros take 30.1 mW of the 163.0). Its activity comes from a simulation without
 cell delays, so glitch power is left out. The memory macros have no power model beyond their
 Liberty and the figures that the limits give them, so their share of both power and drop is
 an estimate. The limits count them at these figures:
@@ -330,32 +330,32 @@ handoff`` writes the slack of each pin class at each level and corner to
 ``timing/scan_enable_<level>_<corner>.rpt``, with the arrival at the four slice pins, and
 fails where an SE pin is not reached or a slack is negative.
 
-.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision, ``make handoff`` of run release-1.2
+.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision, ``make handoff`` of run release-1.3
    :header-rows: 1
 
    * - Level, pins
      - Setup slack, ns (SS / TT / FF)
      - Hold slack, ps (SS / TT / FF)
    * - slice, 8,281 scan flops
-     - 2.55 / 2.66 / 2.72
-     - 35 / 29 / 23
+     - 2.54 / 2.65 / 2.71
+     - 59 / 43 / 33
    * - slice, 274 clock gates
-     - 2.51 / 2.64 / 2.71
-     - 175 / 125 / 96
+     - 2.49 / 2.64 / 2.71
+     - 194 / 133 / 100
    * - top, 10,439 scan flops
-     - 4.16 / 4.71 / 5.00
-     - 101 / 82 / 67
+     - 4.09 / 4.67 / 4.99
+     - 66 / 59 / 50
    * - top, 214 clock gates
-     - 4.14 / 4.70 / 5.00
-     - 578 / 404 / 302
+     - 4.06 / 4.66 / 4.98
+     - 613 / 443 / 327
 
 The slice's setup slack on ``scan_en`` is about 3 ns less than in release 1.1, because its
 budget grew from 4 to 7 ns.
 
-Flat, ``scan_en`` reaches all 34,220 SE pins of the four slices, with at least +4,071.9 ps
-of setup slack at SS and +369.8 ps of hold at FF, and arrives at the slices' pins up to
-5,223.3 ps after their registers' mean clock at SS (slice 3), 1,776.7 ps inside the slices'
-budget (run top-27). On the way the top's repair buffers take it through 10 to 17 cells to
+Flat, ``scan_en`` reaches all 34,220 SE pins of the four slices, with at least +3,741.1 ps
+of setup slack at SS and +394.2 ps of hold at FF, and arrives at the slices' pins up to
+5,547.2 ps after their registers' mean clock at SS (slice 3), 1,452.8 ps inside the slices'
+budget (run top-28). On the way the top's repair buffers take it through 8 to 19 cells to
 each slice pin. In release 1.1 they were 28 to slice 3, and it arrived there at 6,345.9 ps.
 
 The test controller may therefore change ``scan_en`` with the shift clock running, from a
@@ -492,9 +492,10 @@ a view takes the slow corner's clock-to-output, which hides hold misses at the l
   SS from the shift constraints (``scan_en`` high) differed from the functional one only in
   the clock pin's transition table, by 0.3 ps, and gave every port the same slack in the
   wrapper, so no separate shift view is written.
-- The slice's views were written on the flow's routed SPEF, which leaves the slice 16 ps
-  less functional setup slack at SS than sign-off's extraction does (28.1 against 44.5 ps).
-  The table below gives every corner.
+- The slice's views are written on the flow's routed SPEF, and flat timing reads the same
+  file. For the same wires it holds about 9% more capacitance than sign-off's extraction, on
+  every net of the slice, so the views and flat timing are the pessimistic side of the
+  slack that the slice is signed off on. The table below gives every corner.
 - At the top, a path that starts or ends inside a slice is timed through the slice's arc
   rather than its gates, and the slice times its own part against its port budgets. Only
   the flat timing of both netlists ("Verification checks of Cambrian-FC", section "Flat
@@ -508,11 +509,12 @@ reference register's clock arrival. Sign-off takes the late arrival for setup an
 one for hold. The hand-off's timer does the opposite, as on-chip variation gives for a
 capturing clock, so an output path reads worse there by the register's spread between
 early and late arrival. At the slice's worst output (``drop_packets[2]``) that was 46 ps at
-SS, 32.5 ps at TT and 26 ps at FF in release 1.1. Inputs count from the launching side, where both agree,
-and every worst path that ends at a register is within 3 ps of sign-off's, hold within
-0.1 ps.
+SS, 32.5 ps at TT and 26 ps at FF in release 1.1. Inputs count from the launching side,
+where both agree. In run release-1.3 every worst path of both levels ends at a register, in
+the hand-off and in sign-off, and is within 1.2 ps of sign-off's for setup and 1.1 ps for
+hold.
 
-.. list-table:: Worst slack of the hand-off's timing in run release-1.2, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
+.. list-table:: Worst slack of the hand-off's timing in run release-1.3, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
    :header-rows: 1
 
    * - Level
@@ -525,45 +527,46 @@ and every worst path that ends at a register is within 3 ps of sign-off's, hold 
      - Hold FF
    * - slice
      - ``func``
-     - 67.1 (28.2)
-     - 224.1
-     - 290.1
-     - 23.4
-     - 16.7
-     - 10.4
+     - 31.9
+     - 94.3 (93.5)
+     - 127.2
+     - 10.1 (10.7)
+     - 11.2 (10.3)
+     - 9.3
    * - slice
      - ``shift``
-     - 5,448.9
-     - 5,606.0
-     - 5,694.6 (5,695.2)
-     - 23.4
-     - 16.7
-     - 10.4
+     - 4,933.6
+     - 5,022.8
+     - 5,066.7
+     - 10.1 (10.7)
+     - 11.2 (10.3)
+     - 9.3
    * - top
      - ``func``
-     - 41.7
-     - 233.6
-     - 312.7
-     - 27.3
-     - 22.6
-     - 14.7
+     - 107.8
+     - 250.3
+     - 328.6
+     - 35.9
+     - 23.0
+     - 14.2
    * - top
      - ``shift``
-     - 4,524.5
-     - 4,988.7
-     - 5,249.9
-     - 27.3
-     - 22.6
-     - 14.7
+     - 4,411.3
+     - 4,922.8
+     - 5,204.9
+     - 35.9
+     - 23.0
+     - 14.2
 
 ``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures. The
 top is timed on the margined slice views (see below), and its worst slack is the same as on
 the views it was finished on, in every mode and corner of both revisions, because none of
 its worst paths passes a margined arc. Paths through the slices' ports lose slack, most
 where they leave a slice. We measured the worst slack at the slices' pins in the top's
-timing sessions on both sets of views:
+timing sessions on both sets of views in release 1.1. It was not measured again on the
+layouts of release 1.3.
 
-.. list-table:: Top's worst slack through the slices' pins in function mode, base revision, on the views the top was finished on and on the margined views (ps)
+.. list-table:: Top's worst slack through the slices' pins in function mode, base revision of release 1.1, on the views the top was finished on and on the margined views (ps)
    :header-rows: 1
 
    * - Paths
@@ -587,9 +590,10 @@ timing sessions on both sets of views:
      - 41.4, 32.4
      - 26.3, 18.9
 
-Shift mode loses the same hold slack. In the revised revision the outputs lose slack at TT
+Shift mode lost the same hold slack. In the revised revision the outputs lost slack at TT
 alone (setup 305.5 to 294.2, hold 41.5 to 32.4 ps), since its worst output paths at SS and FF
-carry no margin. No slack at the top becomes negative.
+carried no margin. No slack at the top became negative, and in run release-1.3 the top's worst
+slack on the margined views is +107.8 ps for setup and +14.2 ps for hold.
 
 Views against each level's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,8 +606,8 @@ constraints as timed (``timing/LEVEL_MODE_CORNER.sdc``) with clocks propagated a
 derates, which the arcs already hold. Each port's slack is compared with that of the level's
 own timing session. The target stops where a view is kinder by more than 0.5 ps, and
 ``timing/views.txt`` gives the worst difference of each port group. Both revisions pass with
-no port kinder than its level. Two copies with one arc shortened, each checked in place of
-the handed-off view, stopped the target on that one port:
+no port kinder than its level. In release 1.1, two copies with one arc shortened, each
+checked in place of the handed-off view, stopped the target on that one port:
 
 - the block's slow functional view with the setup constraint of ``desc0_valid`` cut by 5 ps,
   through ``HANDOFF_VIEW_flow_cache_func_slow`` (view 53.8 ps, block 48.8 ps);
@@ -615,7 +619,7 @@ mean. The timer takes that arrival late where an input launches for setup and ea
 launches for hold, and the other way round where an output is captured. The wrapper moves
 each budget by the same arrival, which it reads from the block's own session:
 
-.. list-table:: Clock arrival at the reference register, early and late (ps), both revisions
+.. list-table:: Clock arrival at the reference register, early and late, both revisions and modes of run release-1.3 (ps)
    :header-rows: 1
 
    * - Clock
@@ -623,32 +627,32 @@ each budget by the same arrival, which it reads from the block's own session:
      - TT
      - FF
    * - ``clk``
-     - 481.9, 556.7
-     - 346.0, 403.6
-     - 270.8, 313.2
+     - 500.8, 582.1
+     - 358.5, 413.5
+     - 276.8, 317.4
    * - ``ring_clk``
-     - 432.2, 498.4
-     - 322.5, 372.4
-     - 257.3, 297.3
+     - 331.4, 382.1
+     - 256.0, 294.2
+     - 209.5, 240.4
 
-A wrapper that moves every budget by the mean arrival instead leaves the block's ports 37 to
-50 ps more slack than its own timing at SS, because the block counts from these two ends of
-the reference register's arrival and not from the mean. A chip that works from the budgets
-table alone and counts from the mean is held to a tighter window than the block was closed
-against.
+In release 1.1, a wrapper that moved every budget by the mean arrival instead left the
+block's ports 37 to 50 ps more slack than its own timing at SS, because the block counts from
+these two ends of the reference register's arrival and not from the mean. A chip that works
+from the budgets table alone and counts from the mean is held to a tighter window than the
+block was closed against.
 
 With the budgets moved alike, the raw views of ``write_timing_model`` were still kinder at
 some ports. An output's delay tables are indexed by the whole net's capacitance, the
 block's own wire to the pin included, while a timer that loads the view counts the external
-load alone (``scan_out[10]``: 5.05 fF of wire, 31.9 ps kinder at SS). Where the view is
-kinder, ``make handoff`` adds the difference, rounded up to 0.1 ps, to every arc of that
-port and check: to the setup and hold constraints of an input, to the late clock-to-output
-delays of an output for setup, and off the early ones for hold. The cause of the remaining
-input hold differences is not traced. The margins are listed by view and port group in
-``timing/view_margins.txt``. Their largest values, equal for both modes except at the reset
-pins, are:
+load alone (``scan_out[10]`` in release 1.1: 5.05 fF of wire, 31.9 ps kinder at SS). Where
+the view is kinder, ``make handoff`` adds the difference, rounded up to 0.1 ps, to every arc
+of that port and check: to the setup and hold constraints of an input, to the late
+clock-to-output delays of an output for setup, and off the early ones for hold. The cause of
+the remaining input hold differences is not traced. The margins are listed by view and port group in
+``timing/view_margins.txt``. Their largest values are equal for both modes except at the
+reset pins and for the outputs' setup at FF, which is 19.0 ps in shift mode:
 
-.. list-table:: Largest margin in the block's views, setup and hold, base revision of run release-1.2, with the revised revision's in parentheses where it differs (ps)
+.. list-table:: Largest margin in the block's views, setup and hold, base revision of run release-1.3, with the revised revision's in parentheses where it differs (ps)
    :header-rows: 1
 
    * - Ports
@@ -656,24 +660,24 @@ pins, are:
      - TT
      - FF
    * - inputs
-     - 1.0, 16.1
-     - 0.8, 12.2
-     - 0.6, 9.2
+     - 0.6, 8.6
+     - 0.4, 7.4
+     - 0.4, 6.1
    * - outputs
-     - 35.8, 34.1
-     - 22.5, 21.7
-     - 18.1, 16.6
+     - 36.5, 33.8
+     - 24.9, 23.7
+     - 18.9, 18.1
    * - ``rst_n``, ``ring_rst_n``, function mode
-     - 344.4, none
-     - 261.7, none
-     - 211.4, none
+     - 329.8, none
+     - 250.7, none
+     - 201.8, none
 
 The reset pins' margin is large because the block bounds them with ``set_max_delay
 -ignore_clock_latency``, while the view's arcs hold the clock's insertion delay. These margins
 are pessimism for a chip that times the block by its views. With them in place the views are
-also less kind than the block at some ports, at most 8.0 ps in the base revision
-(``export_valid`` hold at TT), mainly where the block credits the clock path that an output's
-register shares with the reference register.
+also less kind than the block at some ports, at most 12.6 ps in the base revision
+(``axi_arid[0]`` hold at TT, where that view has no margin on the port). Only outputs are
+less kind by more than 2 ps.
 
 The slice's views are margined in the same way. The views that the top was finished on are
 an input of the hand-off and stay with the top's build, since the top's layout and sign-off
@@ -683,7 +687,7 @@ the slice's own timing on sign-off's extraction at every output of the base revi
 to 20.5 ps for setup and 10.5 to 39.8 ps for hold at SS in release 1.1, and at the scan
 inputs by up to 16.8 ps for hold. The cause is not traced. The largest margins are:
 
-.. list-table:: Largest margin in the slice's views, setup and hold, base revision of run release-1.2, with the revised revision's in parentheses where it differs (ps)
+.. list-table:: Largest margin in the slice's views, setup and hold, base revision of run release-1.3, with the revised revision's in parentheses where it differs (ps)
    :header-rows: 1
 
    * - Ports
@@ -691,23 +695,23 @@ inputs by up to 16.8 ps for hold. The cause is not traced. The largest margins a
      - TT
      - FF
    * - inputs
-     - 2.2, 14.6
-     - 1.1, 11.6
-     - 0.5, 8.9
+     - 1.4, 8.0
+     - 0.6 (0.7), 7.0
+     - 0.3, 5.6
    * - outputs
-     - 12.7, 26.3 (16.7, 30.2)
-     - 14.0, 20.3 (14.1, 20.3)
-     - 17.3, 19.4 (17.4, 19.4)
+     - 16.2, 30.7 (22.7, 37.3)
+     - 12.8, 20.0 (17.9, 25.2)
+     - 17.2, 17.8
 
 These margins are pessimism at the top, where they cost the slack given in "Timing views and
 corners". With them in place the slice's views are also less kind than the slice at some
-ports, where they were already so before the margins: at most 17.2 ps in the base revision
-(``rst_n`` setup at SS). Paths through the slice's ports are followed gate by gate
+ports, where they were already so before the margins: at most 18.9 ps in the base revision
+(``evict_data[28]`` setup at SS). Paths through the slice's ports are followed gate by gate
 only by the flat timing of both netlists.
 ``timing/slice_views.txt`` sets the slice's worst slack on the SPEF of its views beside its
 slack on sign-off's extraction:
 
-.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision in run release-1.2, revised in parentheses where it differs by more than 0.5 ps (ps)
+.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision in run release-1.3, revised in parentheses (ps)
    :header-rows: 1
 
    * - Mode
@@ -718,46 +722,55 @@ slack on sign-off's extraction:
      - Hold, sign-off
    * - ``func``
      - SS
-     - 65.2 (5.7)
-     - 67.1 (28.2)
-     - 23.0
-     - 23.4
+     - 26.8 (25.5)
+     - 31.9 (32.4)
+     - 10.5 (9.8)
+     - 10.1 (10.7)
    * - ``func``
      - TT
-     - 242.0 (218.1)
-     - 224.1
-     - 16.6
-     - 16.7
+     - 94.1 (93.8)
+     - 94.3 (93.5)
+     - 11.1 (10.9)
+     - 11.2 (10.3)
    * - ``func``
      - FF
-     - 292.0 (310.9)
-     - 290.1
-     - 10.7
-     - 10.4
+     - 127.2 (128.4)
+     - 127.2 (126.9)
+     - 9.1 (10.1)
+     - 9.3 (9.2)
    * - ``shift``
      - SS
-     - 5,440.5 (5,442.5)
-     - 5,448.9
-     - 23.0
-     - 23.4
+     - 4,931.7 (4,930.9)
+     - 4,933.6 (4,934.1)
+     - 10.5 (9.8)
+     - 10.1 (10.7)
    * - ``shift``
      - TT
-     - 5,602.1
-     - 5,606.0
-     - 16.6
-     - 16.7
+     - 5,021.3 (5,021.7)
+     - 5,022.8 (5,022.5)
+     - 11.1 (10.9)
+     - 11.2 (10.3)
    * - ``shift``
      - FF
-     - 5,693.6
-     - 5,694.6 (5,695.2)
-     - 10.7
-     - 10.4
+     - 5,065.3 (5,066.9)
+     - 5,066.7 (5,066.8)
+     - 9.1 (10.1)
+     - 9.3 (9.2)
 
-In the base revision the views' SPEF and sign-off's extraction agree within 20 ps at every
-corner; in release 1.1 the views read 16.4 ps less setup at SS. In the revised revision the
-views' SPEF reads 22.5 ps less setup at SS than sign-off, on the cone of ``close_record``
-that the ECO routed again, and the flat timing of the revised strip, which reads the same
-SPEF, meets that cone by +5.7 ps.
+The views' SPEF and sign-off's extraction agree within 7 ps at every corner in both
+revisions. For the same wires the flow's extraction holds about 9% more capacitance on every
+net of the slice than sign-off's (run record "Release 1.2: why the revised strip's flat setup
+read +5.7 ps"), so the views and flat timing, which read that SPEF, are the pessimistic side.
+In release 1.2 the revised revision's views read 22.5 ps less setup at SS than sign-off, on
+the copied cone of ``close_record`` with nets up to 40 um long; the late change is now one
+term behind the old logic, and the gap is 6.9 ps.
+
+The slice's port budgets come from flat timing of the strip, and every maximum holds on the
+released strip by 33.9 ps or more. One minimum does not: flat timing reads the share of
+``flush_busy`` of slice 2 outside the slice at -25.6 ps at the fast corner, against the -20 ps
+minimum output delay that the slice is timed with, so for that output the slice's own hold
+timing and its views are 5.6 ps kinder than the strip. Flat timing meets the path. The miss is listed as
+``flush_busy_hold_budget``.
 
 What the chip must supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~

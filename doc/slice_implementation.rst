@@ -204,61 +204,158 @@ pins) and the chain wire from 14.35 to 12.38 mm.
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the slice's registers. The top's own
-budgets are the specification's, and the slice's are derived from them and read against flat
-timing of the strip. For every slice and group of ports, the project's flat timing reports
-the worst path and the part of it outside the slice (``build/checks/flat/func_slow.boundary``).
-The table gives the largest outside share over the four slices on the released strip (run
-top-27).
+Every budget counts from the mean clock arrival at the slice's registers, and is derived from
+flat timing of the strip. For every slice and group of ports, flat timing takes each pin's
+worst path on both edges and reads the part of it outside the slice: for an input the arrival
+at the first cell inside less the mean, and for an output the period and mean less the
+arrival at the last cell inside and the slack (``build/checks/flat/MODE_CORNER.boundary``).
+The pin wire counts outside. The slow corner gives the largest share over the group's pins,
+and the fast corner the smallest. A budget is the largest share over the four slice positions
+plus the 30 ps setup uncertainty, rounded up to 10 ps, and a minimum below zero is the
+smallest share less the 8 ps hold uncertainty, rounded down. A budget that already covers its
+share with that margin is kept.
+
+The shares below are those of release 1.2's strip (run top-27), from which the budgets were
+derived. The own checks (``budgets``) read the same report of every new strip against the
+slice's constraints and fail on any group whose share passes its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, ports
+     - Old budget
+     - Largest share, slice
+     - New budget
+     - Margin
+   * - func, ``desc_valid``, ``desc_data`` (in)
+     - 480
+     - 554.7, slice 3
+     - 590
+     - 35.3
+   * - func, ``rst_n``, ``now``, ``aging_*``, ``flush_start`` (in)
+     - 448
+     - 649.0, slice 0
+     - 680
+     - 31.0
+   * - func, ``evict_ready`` (in)
+     - 448
+     - 419.5, slice 0
+     - 450
+     - 30.5
+   * - func, ``evict_valid``, ``evict_data`` (out)
+     - 560
+     - 627.5, slice 3
+     - 660
+     - 32.5
+   * - func, ``flush_busy`` (out)
+     - 560
+     - 258.4, slice 0
+     - 560
+     - 301.6
+   * - func, ``event_*``, ``write_latency`` (out)
+     - 560
+     - 332.3, slice 0
+     - 560
+     - 227.7
+   * - func, ``drop_packets``, ``drop_bytes`` (out)
+     - 560
+     - 329.3, slice 3
+     - 560
+     - 230.7
+   * - func, ``scan_in`` (in)
+     - 560
+     - 815.7, slice 2
+     - 850
+     - 34.3
+   * - func, ``scan_out`` (out)
+     - 560
+     - 727.8, slice 1
+     - 760
+     - 32.2
+   * - shift, descriptors (in)
+     - 4,000
+     - 4,104.7, slice 3
+     - 4,140
+     - 35.3
+   * - shift, ``rst_n``, ``now``, ``aging_*``, ``flush_start`` (in)
+     - 4,000
+     - 4,689.8, slice 0 (``rst_n``)
+     - 4,720
+     - 30.2
+   * - shift, ``scan_in`` (in)
+     - 4,000
+     - 4,255.7, slice 2
+     - 4,290
+     - 34.3
+   * - shift, ``scan_out`` (out)
+     - 4,000
+     - 4,167.8, slice 1
+     - 4,200
+     - 32.2
+   * - shift, other ports
+     - 4,000
+     - 627.5 (evictions)
+     - 4,000
+     - 3,372.5
+   * - scan_enable, ``scan_en`` (in)
+     - 7,000
+     - 5,223.3, slice 3
+     - 7,000
+     - 1,776.7
+
+All values are in ps. The ``scan_enable`` mode reads the shift constraints first, so its
+other ports have the shift budgets. ``scan_en`` is held low in func and shift and has no
+timed path there.
+
+Minimums at the fast corner, in ps, in func and shift alike:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Delay outside (max)
-     - Flat, run top-27
-     - Derivation
-   * - ``desc_valid``, ``desc_data``
-     - 480 ps in
-     - 509.1 to 519.1 ps
-     - the parser's 450 ps at the die pin, the top's port buffer (about 20 ps at the slow
-       corner) and 4.3 um of wire from the die edge, rounded up
-   * - ``rst_n``, ``now``, ``aging_*``, ``flush_start``, ``evict_ready``
-     - 448 ps in (40%)
-     - 405.7 ps
-     - a top register's clock to output (about 60 ps) and up to 175 um of wire with
-       repeaters over the next slice and the channel for the end slices
-   * - ``evict_*``, ``flush_busy``, ``event_*``, ``drop_*``, ``write_latency``
-     - 560 ps out (50%)
-     - 627.5 ps (evictions), 328.8 ps (events)
-     - the same wire, the eviction buffer's or counter's logic ahead of the top's register,
-       setup and uncertainty
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 560 ps (func), 4 ns (shift)
-     - not reported
-     - as at the top, and functional mode holds ``scan_en`` low
-   * - ``scan_en`` in the ``scan_enable`` mode
-     - 7 ns in
-     - 5,223.3 ps
-     - the top's 4 ns at its port and the top's buffers across the strip
+     - Old minimum
+     - Smallest share, slice
+     - New minimum
+   * - descriptors (in)
+     - 0
+     - -14.6, slice 2
+     - -30
+   * - evictions (out)
+     - 0
+     - -31.7, slice 1
+     - -40
+   * - ``flush_busy`` (out)
+     - 0
+     - -4.5, slice 2
+     - -20
+   * - events, ``write_latency`` (out)
+     - 0
+     - -39.1, slice 1
+     - -50
+   * - drop counts (out)
+     - 0
+     - -40.7, slice 1
+     - -50
+   * - controls, ``evict_ready``, scan ports
+     - 0
+     - 13.0 or more
+     - 0
 
-Flat timing meets every one of these paths, but the slice alone is timed against less than
-the strip takes on two groups. The end slices' eviction buses cross the next slice and a
-channel, about 175 um, and then pass the eviction buffer's ready and clock-gate logic before
-its registers. The top's constraints count the descriptors' 450 ps from the clock at one
-reference register, which in the released strip takes it 37 ps after the top's mean and 47
-ps after the mean of slice 0, and the top's port buffer and wire add about 20 ps. A slice
-laid out with 540 and 640 ps (run slice-28) met timing, but the late change did not take on
-it (see "Open points"), so the released slice keeps 480 and 560 ps and
-the miss is listed. The ``scan_en`` budget of the ``scan_enable`` mode was the shift budget of
-4 ns until flat timing of release 1.1 read the top's delivery at 6,345.9 ps (slice 3): the
-top's budget of 4 ns at its port and the slice's at its pin had been stacked. The own checks
-fail when a delivery exceeds the budget.
+The old budgets were derived from the top's budgets at the die pins and from the share of the
+period, not from the strip, and five groups had grown past them. The descriptors count the
+parser's 450 ps from one reference register of the top, which takes the clock up to 47 ps
+after a slice's mean, and cross the top's port buffers. The end slices' eviction buses cross
+the next slice and a channel, about 175 um, before the eviction buffer's ready and clock-gate
+logic. The top's configuration registers (``aging_timeout``) and time stage (``now``) reach
+the slices across the top's region and the channels. The scan chains enter and leave each
+slice through the top's scan ports and buffers. In shift the reset comes from its die pin
+across the strip.
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. The minimum
-delays are 0, the least the top can promise. The eviction and event outputs leave the
-slice from registers, so the 50% outside leaves the slice's own output paths several
-hundred ps to spare. The same budgets stand in ``signoff/flow_slice.toml``.
+The negative minimums come from the same spread of clock arrival: a top register clocked
+before a slice's mean reaches it earlier than the mean.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. The same budgets
+stand in ``signoff/flow_slice.toml`` and ``signoff/flow_slice_eco.toml``.
 
 Constraints
 -----------
@@ -681,11 +778,12 @@ Open points
   were the worst paths before setup repair.
 - The late change adds a term at ``close_record``, which synthesis keeps as a net of its
   own; the placed slice of the narrowed reads has +143 ps on the worst path through it.
-- Hold at the fast corner is +10.4 ps in run slice-27, against the 10 ps that repair keeps in
+- Hold at the fast corner is +9.2 ps in run slice-30, against the 10 ps that repair keeps in
   hand. The top's flat timing reads the slice's registers 4 to 6 ps worse than the slice
   alone.
-- The descriptor and eviction budgets (480 and 560 ps) are short of the strip's paths by up
-  to 39 and 68 ps as flat timing reads them (run top-27), so the slice alone is timed
-  kinder than the strip there. Flat timing meets those paths. A slice laid out with 540 and
-  640 ps met timing, but the ECO on it, passed by the ECO's own check, failed sign-off's
-  equivalence check on 1,255 registers (run slice-28); the cause was not found.
+- The minimum output delay on ``flush_busy`` (-20 ps) lies 5.6 ps above the share that flat
+  timing of the strip on the slice of run 30 reads in slice 2 (-25.6 ps, run top-28), so the
+  slice alone is timed that much kinder for hold on that output. It is listed as
+  ``flush_busy_hold_budget``. Flat hold meets the path.
+- The wider budgets took 34.9 ps of the slice's setup slack at SS (+32.2 ps in run slice-30,
+  against +67.1 ps), and the minimums below zero 481 hold buffers.

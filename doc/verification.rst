@@ -232,12 +232,14 @@ the mean clock arrival at that slice's registers, which is where the slice's bud
 from. A pin that no path reaches is written out by name.
 
 Every session also writes ``MODE_CORNER.boundary``: for each slice and each group of ports
-that the slice's budgets name, the worst path through those pins, and at the slow corner
-the part of it outside the slice, read against the slice's mean clock arrival. For an input
-that part runs to the first cell inside the slice, and for an output it is the period less
-the arrival at the last cell inside and less the slack, so the slice's pin wire is counted
-outside. The report is read against the budgets in "Slice implementation", section "Port
-budgets", and is not judged by a check.
+that the slice's budgets name, the worst slack, and the largest part outside the slice at the
+slow corner (the smallest at the fast corner) over the group's pins, each pin timed through on
+both edges from ``clk`` to ``clk``. The part outside is read against the slice's mean clock
+arrival. For an input it runs to the first cell inside the slice, and for an output it is the
+period and mean less the arrival at the last cell inside and less the slack (at the fast
+corner the hold slack and mean less that arrival), so the slice's pin wire is counted
+outside. A pin in no group, a group without pins and a path that crosses the boundary twice
+stop the session.
 
 
 Targets
@@ -255,6 +257,12 @@ measure:
   the strip with four slices.
 - Flat timing: setup at slow and hold at fast, in all three modes, zero or better, from a
   run with SPEF and propagated clocks only.
+- Slice port budgets: in every mode and slice, each group's largest share outside the slice
+  no more than the smallest maximum delay of its ports in the slice's constraints, and its
+  smallest share no less than their largest minimum delay. The constraints are read command
+  by command, and a line or option the reader does not know fails the check. It was seen
+  failing on a share raised past its budget, on a report cut short, on a constraint with an
+  unknown option and on constraints with the scan output budgets removed.
 - ``scan_en`` across the hierarchy: every SE pin of the slices' netlist reached from the top's
   port, with zero or more setup and hold slack, and each slice's delivery no later than the
   maximum input delay on ``scan_en`` that the slice's ``shift.sdc`` and ``scan_enable.sdc``
