@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Cambrian-FC is commit ``6b0120c``. It holds the same two revisions with
+the same RTL, testbenches, models and late-change patch as release 1.2, and fixes two faults
+of the hierarchy that release 1.2 listed.
+
+One ``make signoff`` from a clean checkout of the release commit rebuilt both revisions, ran the
+sign-off of each configuration with ``--release``, the project's own checks on both and ``make
+handoff`` (run release-1.3, 7,430 s at 8 threads). Its figures are in the README and in
+``runs/release-1.3-make-signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Sign-off, ``--release``
+     - Own checks
+   * - base
+     - slice
+     - SIGNOFF PASS (29 checks)
+     - pass: scan shift (4 chains), four-state reset, flat timing, ``scan_en`` across the
+       hierarchy, slice port budgets (one listed minimum), targets
+   * - base
+     - top
+     - SIGNOFF PASS (30 checks)
+     - pass: scan shift (24 chains), flat timing, targets
+   * - revised
+     - slice
+     - SIGNOFF PASS (30 checks, the frozen check among them)
+     - pass: the ECO targets (15 cells added, none moved or removed, no new flip-flop)
+   * - revised
+     - top
+     - SIGNOFF FAIL (29 passed): ``goals`` alone, write latency 8 cycles against 6, listed
+     - pass: scan shift, four-state reset, flat timing, slice port budgets (one listed
+       minimum), targets
+
+What changed since 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every slice port budget is derived from flat timing of the strip, pin by pin on both
+  edges: the largest share outside the slice over the four positions plus 30 ps, and
+  minimums below zero from the smallest share. Descriptors went from 480 to 590 ps, controls
+  from 448 to 680 ps, evictions from 560 to 660 ps, and the scan ports from 560 to 850 and
+  760 ps; in shift the descriptors, reset and scan chains were given more than 4 ns. The own
+  checks fail where a strip's share passes a budget (runs slice-30 and top-28).
+- The kept net ``close_record`` is held through layout, since placement's buffer removal
+  merged it away on the first layout with the new budgets.
+- The ECO stage proves every net it takes on its signature, tries each changed endpoint as
+  its old logic with one proven term before it copies a cone, and proves its edit and the
+  final netlist. The cause of release 1.2's failed attempt (run slice-28) is traced in run
+  slice-29, and the check is run in CI on a cone cut out of that failed edit, which it must
+  fail. The late change is now 15 cells added, none removed or moved.
+- The ECO places a new cell at the median of the cells it drives or is driven by.
+- The gap between flat timing of the revised strip and sign-off in release 1.2 (+5.7 against
+  +29.0 ps) is traced to the flow's extraction, which gives every net of the slice about 9%
+  more capacitance than sign-off's for the same wires (run record "Release 1.2: why the revised
+  strip's flat setup read +5.7 ps").
+
+What is open in 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The revised top's workload run writes 3 records late, worst 8 cycles against 6, the
+  single-port bound that the base lists (run slice-26).
+- The base revision's write bound holds on the sign-off workload but not for every legal
+  stream (listed as ``write_latency``).
+- The slice's minimum output delay on ``flush_busy`` (-20 ps) lies 5.6 ps above the strip's
+  share in slice 2 (-25.6 ps, run top-28), listed as ``flush_busy_hold_budget``; flat hold
+  meets the path. The minimum came from release 1.2's strip, and the top laid out again moved
+  the share by 21.1 ps.
+- The ECO's check proves every endpoint behind its edits, not those that no edit reaches; the
+  proof of the final netlist and sign-off's equivalence check cover those.
+- The views' margins are pessimism for the chip, and the flow's extraction gives about 9% more
+  capacitance than sign-off's (``doc/integration.rst``). Memories have typical views only.
+  ``scan_en`` is timed at the shift period only. The ECO uses no spare gate.
+
 Release 1.2
 -----------
 

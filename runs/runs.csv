@@ -78,3 +78,7 @@ slice-30,2026-12-21,slice,signoff,0.032,0.000,0.009,265,0,5556.3,31357,port budg
 slice-30-eco,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5557.5,31372,the late change as one proven term per endpoint (15 cells added 0 removed 0 moved 29 nets rerouted) after a copy of proven cones (43 added) read -32.7 ps; SIGNOFF PASS with --record (29 checks frozen among them)
 top-28,2026-12-21,top,signoff,0.108,0.000,0.014,95,0,7138.1,44674,strip on slice-30; SIGNOFF PASS with --record (29 checks); flat +26.8 / +10.1 ps; every slice maximum budget held with 33.9 ps or more; flush_busy of slice 2 at -25.6 ps against its -20 ps minimum (listed)
 top-28-eco,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,revised top on slice-30-eco; SIGNOFF OPEN with --record (28 passed) on the listed write-latency goal alone (8 against 6 with 3 late writes)
+release-1.3-slice,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5556.3,31357,make signoff of 6b0120c from a clean clone at 8 threads with --release; SIGNOFF PASS (29 checks); layouts byte for byte those of slice-30 and top-28
+release-1.3-slice-eco,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5557.5,31372,same run; revised slice; SIGNOFF PASS (30 checks frozen among them); ECO targets pass (15 added 0 moved 0 removed)
+release-1.3-top,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,same run; SIGNOFF PASS (30 checks); own checks PASS with flush_busy_hold_budget listed (flat +26.8 / +10.1 ps; every slice maximum budget held by 33.9 ps or more)
+release-1.3-top-eco,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6; listed); hand-off of both revisions passes its wrapper comparison; 7430 s end to end
