@@ -84,7 +84,7 @@ Findings of the plan review
      - serious
      - Read and write IDs are separate spaces. The line-buffer entry is freed when the
        merged line is loaded for W, and lines waiting for B are held in flops. 64 entries
-       then cover a read latency of 124 cycles.
+       then cover a read latency of 122 cycles.
      - workload: ``drains_per_kcycle`` 500.0 with the 100-cycle memory (goal 500)
    * - R7
      - Merges (read, add, write) and drains need 1.17 to 1.5 reads per cycle from one read

@@ -99,8 +99,10 @@ Descriptor format
      - reserved, never read
 
 A descriptor is taken whenever ``descN_valid`` is high at a clock edge and the core is out
-of reset. The line offers at most one per cycle and two in every three cycles sustained.
-There is no ready signal, and every descriptor taken is counted exactly once.
+of reset. There is no ready signal. Descriptors may come in consecutive cycles, in any
+pattern, and every descriptor taken is counted exactly once. The rates, latencies and
+bursts given for the design assume at most two descriptors in any three consecutive cycles
+of a port, which is the line rate.
 
 On-chip record
 --------------
@@ -392,7 +394,8 @@ flight (below). For each drain it reads the flow's line (AR), then:
 
 - if the line is not owned (bit 232 clear), it writes a new line holding the record;
 - if the line is owned by the same fingerprint, it writes the sum (packets and bytes added,
-  earlier first seen, later last seen, flags ORed);
+  earlier first seen, later last seen, flags ORed), where earlier and later are judged, as
+  in the queue, by the sign of the 32-bit difference;
 - if another flow owns it, it sends the record out the export stream with cause 0 and
   writes nothing;
 - if RRESP is SLVERR or DECERR, it sends the record out with cause 1 and writes nothing.
@@ -405,15 +408,16 @@ queue, where it still takes merges, while younger entries on other lines are dra
 is in flight from its AR until its B, or until its R when no write follows. Drains of one
 line, and so of one flow, keep the order in which their entries were allocated, the read of
 a line always returns the previous drain's write, and a second drain of one flow adds to
-the first. Across lines the order of drains, and so of AXI transactions and exports, is
-free.
+the first. Across lines the order of drains, and so of AXI transactions and exports,
+follows "Top level of Cambrian-FC" (the oldest entry whose line is not in flight). The far
+controller and the collector must not rely on it.
 
-AXI IDs: read IDs (``axi_arid``) and write IDs (``axi_awid``) are separate spaces of 64 each.
-Which free ID a transaction takes is left to the design.
-A read ID is not reused until its R has arrived, and a write ID not until its B. Responses
-may return in any order, matched by ID. ``axi_rlast`` is not read. A response with an ID
-that has no transaction outstanding is an error of the far controller, and its outcome is
-undefined.
+AXI IDs: read IDs (``axi_arid``) and write IDs (``axi_awid``) are separate spaces of 64
+each. Which free ID a transaction takes follows "Top level of Cambrian-FC" (the lowest free
+one), and the far controller must not rely on it. A read ID is not reused until its R has
+arrived, and a write ID not until its B. Responses may return in any order, matched by ID.
+``axi_rlast`` is not read. A response with an ID that has no transaction outstanding is an
+error of the far controller, and its outcome is undefined.
 
 A write error (BRESP SLVERR or DECERR) is counted in ``AXI_WRITE_ERRORS``; the line's record
 is lost with it and the testbench accounts for it by that count. The engine holds
@@ -455,8 +459,9 @@ cycles: a header, then a data word.
 
 A request addressed to this node is taken off the ring. The node performs the access in the
 core domain and then sends a response pair: the same header with bit 26 set and the status,
-then the read data for a read or zero for a write. Every other pair passes from ``ring_in``
-to ``ring_out`` one ring cycle later, unchanged. ``ring_out_data`` is zero while
+then the read data for a read or zero for a write. A response with status 1 or 3 carries
+data 0, and the data word of a read request is ignored. Every other pair passes from
+``ring_in`` to ``ring_out`` one ring cycle later, unchanged. ``ring_out_data`` is zero while
 ``ring_out_valid`` is low. The ring master keeps one request
 outstanding at a time, and the response leaves within 16 ring cycles of the request's data
 word. If a word arrives on ``ring_in`` while the node is sending its response, the response
@@ -512,7 +517,7 @@ changes none of them.
      - ``TABLE_INDEX_BITS``
      - RW
      - 20
-     - bits 4:0, at most 24 (larger values act as 24)
+     - bits 4:0, at most 24 (larger values act as 24 and read back as written)
    * - 0x100 + 0x40 s + 0x00
      - ``DESCRIPTORS``
      - RO
@@ -616,7 +621,9 @@ changes none of them.
      - 0
      - writes answered with an error
 
-Any other address answers status 3, as does a write to a read-only register.
+Any other address answers status 3, as does a write to a read-only register. Bits outside
+a register's fields read 0 and ignore writes (``CONTROL`` 31:2, ``AGING_TIMEOUT`` 31:16,
+``TABLE_BASE_HI`` 31:8, ``TABLE_INDEX_BITS`` 31:5).
 ``TABLE_BASE_LO``, ``TABLE_BASE_HI`` and ``TABLE_INDEX_BITS`` may be changed only while
 ``STATUS`` shows the queue empty and the engine idle; a change at another time may send a
 drain to either address.
@@ -696,14 +703,14 @@ after the reset and answered with status 0. In silicon a synchronizer that resol
 move G or F one ring edge later.
 
 Ring reset (``ring_rst_n``). Only the ring node is cleared. Let edge A be the first rising
-edge of ``ring_clk`` at which ``ring_rst_n`` is sampled low; the node works on until it is
-cleared at edge A+2. While it is in reset ``ring_out_valid`` is low and words on ``ring_in``
-are ignored. Let edge R be the first rising edge of ``ring_clk`` at which ``ring_rst_n`` is
-sampled high; the first word taken is one presented in the cycle that ends at edge R+4. The
-core keeps its configuration, counts and records, and goes on counting. A request whose data
-word is sampled at edge A or earlier is performed in the core, so a write takes effect, and
-whatever part of its response the node has not sent by edge A+1 is lost. A request whose
-data word comes later is ignored.
+edge of ``ring_clk`` after ``ring_rst_n`` falls; the node works on until it is cleared at
+edge A+2. A pulse of any length clears the node. While it is in reset ``ring_out_valid`` is
+low and words on ``ring_in`` are ignored. Let edge R be the first rising edge of
+``ring_clk`` at which ``ring_rst_n`` is sampled high; the first word taken is one presented
+in the cycle that ends at edge R+4. The core keeps its configuration, counts and records,
+and goes on counting. A request whose data word is sampled at edge A or earlier is
+performed in the core, so a write takes effect, and whatever part of its response the node
+has not sent by edge A+1 is lost. A request whose data word comes later is ignored.
 
 Test mode. With ``test_mode`` high and ``scan_en`` low the pins reach the logic directly,
 past the synchronizers and the distribution registers. With A the first rising edge of
@@ -711,8 +718,10 @@ past the synchronizers and the distribution registers. With A the first rising e
 ``export_valid`` are low from edge A, and the core stays cleared while ``rst_n`` is low.
 With E the first edge at which ``rst_n`` is sampled high, the first descriptor taken is one
 presented in the cycle that ends at edge E+1, because the slices register their reset once
-more. The ring node is cleared at every edge at which ``ring_rst_n`` is sampled low, and the
-first word taken is one presented in the cycle that ends at edge R. ``test_mode`` may change
+more. The slot phase is 0 in cycle E, and ``axi_rready`` and ``axi_bready`` rise in cycle
+E+2, because the engine's port registers keep the registered copy of ``rst_n``. The ring
+node is cleared at every edge at which ``ring_rst_n`` is sampled low, and the first word
+taken is one presented in the cycle that ends at edge R. ``test_mode`` may change
 only while both reset pins have been high for at least four cycles of their clock.
 
 Slice ports

@@ -287,8 +287,10 @@ timing, so the loop keeps about 220 ps of the period for it (see the loop budget
 
 The ECO follows these rules, which keep every other rule of the slice as it is:
 
-- The eviction has cause saturation and counts in ``EVICT_SATURATION``. The 2-bit cause
-  and the top are unchanged.
+- The eviction has cause aging (1) and counts in ``EVICT_AGING`` only, also when the same
+  descriptor saturates the record. The term therefore also reaches the cause bits and the
+  inputs of ``event_aging`` and ``event_saturation``. The 2-bit cause and the top are
+  unchanged.
 - A hit with FIN or RST evicts the updated record and leaves its way invalid, as a
   saturation does.
 - A miss with FIN or RST evicts its one-packet record and leaves the set unchanged, with
@@ -573,17 +575,21 @@ the old estimate, because each unit serves a stated function.
 The tolerated burst at 16 entries:
 
 - All four slices evicting new flows at the arbiter's rate of one per cycle: the queue gains
-  1/2 entry per cycle and is full after 32 cycles and 32 partials. The top's eviction
-  buffers (4 x 2), the partial FIFO (2) and the slices' FIFOs (4 x 4) hold 26 more, which
-  fill at 1/2 per cycle in 52 cycles. About 84 partials in a row are taken before a slice
-  has to drop.
+  1/2 entry per cycle and is full after about 32 cycles and 32 partials. About four
+  partials are then on their way from the slices to the queue, one in each of the four
+  stages after S3 (eviction register, slice FIFO, eviction buffer, partial FIFO). Of the 26
+  places in the top's eviction buffers (4 x 2), the partial FIFO (2) and the slices' FIFOs
+  (4 x 4), about 22 are left, and they fill at 1/2 per cycle in about 44 cycles. About 76
+  partials in a row are taken before a slice has to drop.
 - One slice alone at its peak of two evictions per three cycles: the queue gains 1/6 entry
-  per cycle, so it fills after 96 cycles and 64 partials, and that slice's own 8 places of
-  buffering (FIFO, eviction buffer and partial FIFO) last 48 cycles more. About 96 partials
-  in a row are taken.
+  per cycle and is full after about 91 cycles and 60 partials. About three partials are
+  then on their way in the same four stages, so that slice's 8 places of buffering (FIFO,
+  eviction buffer and partial FIFO) have about 5 left, which last about 30 cycles (20
+  partials). About 80 partials in a row are taken.
 
-At 32 entries both bursts grow by 32 and 64 partials. Merges need no entry and do not count
-against these figures.
+These figures hold while the engine drains one record every two cycles (see "Outstanding
+transactions" below). At 32 entries both bursts grow by 32 and 64 partials. Merges need no
+entry and do not count against these figures.
 
 Outstanding transactions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,8 +613,10 @@ With a memory that answers R and B 100 cycles after AR and AW:
      - 51
      - 64
 
-The 64 read IDs and line-buffer entries sustain full rate up to a read latency of
-2 x 64 - 4 = 124 cycles, 24 cycles above the testbench's memory. Had an entry been held
+A drain needs a read ID that was free in the cycle before it, and an ID freed at edge m is
+free from cycle m+1, so each read ID serves one drain every L + 6 cycles. The 64 read IDs
+and line-buffer entries therefore sustain full rate up to a read latency of
+2 x 64 - 6 = 122 cycles, 22 cycles above the testbench's memory. Had an entry been held
 from AR to B, as first planned, it would be busy about 2L + 4 = 204 cycles and 64 entries
 would sustain only 64 / 204 = 0.31 drains per cycle. The in-flight set holds about 103
 lines at L = 100.

@@ -48,7 +48,8 @@ at edge E+1, the first distribution register at E+2 (this is the ``rst_n`` of th
 slices, which register it once more) and the second at E+3 (the reset of the top's own
 logic). Every top register holds its reset value during cycle E+4, and the first normal
 update is at edge E+4. ``test_mode`` high hands ``rst_n`` straight to the slices and to
-the top's logic.
+the top's logic. The engine's port registers still take the first distribution register
+as well, so in test mode they leave reset one cycle after the rest.
 
 On assertion, the synchronizer output falls with ``rst_n``, and the first distribution
 register takes it at the first ``clk`` edge after ``rst_n`` falls (edge A). At edge A+1 that
@@ -235,14 +236,13 @@ the entry's fingerprint from them.
 Entries whose line is in flight stay in the queue, where they still take merges, and
 younger entries on other lines drain past them. Two entries on one line are both held while
 the line is in flight and are chosen oldest first once it is released, so drains of one
-line, and so of one flow, keep their allocation order. Across lines the order of drains is
-free.
+line, and so of one flow, keep their allocation order.
 
 The read ID of a drain is the lowest ID that was free in cycle d-1. At edge d the AR register is
 loaded (``axi_arvalid`` high from cycle d+1, ``axi_araddr`` from the registered address
 and ``axi_arid`` the chosen ID) and the read ID becomes busy with its index.
-``axi_arvalid`` drops at the edge after the one at which ``axi_arready`` is seen high, so
-with the port always ready, drains happen in every phase-0 cycle while an entry is chosen.
+``axi_arvalid`` drops at the edge at which ``axi_arready`` is seen high, so with the port
+always ready, drains happen in every phase-0 cycle while an entry is chosen.
 
 Line buffer
 ~~~~~~~~~~~
@@ -283,12 +283,12 @@ write ID is free (the lowest free ID is used), or to the export register when
 ``export_valid`` is low. At edge m the read ID is freed and, for a write, the write ID
 becomes busy with the line's index. ``axi_awaddr`` equals the drain's ``axi_araddr``.
 
-AW and W rise together. Each drops at the edge after its own handshake, and the next
-write waits until both are low. ``export_valid`` drops at the edge after the one at which
-``export_ready`` is seen high. Every data output (IDs, addresses, ``axi_wdata``,
-``export_data``) changes only when its valid rises and holds afterwards, except that IDs
-and addresses are cleared at edge A+1 of a core reset and are 0 after it. ``axi_wdata`` and
-``export_data`` carry no reset and are undefined until their first transfer.
+AW and W rise together. Each drops at the edge of its own handshake, and the next write
+waits until both are low. ``export_valid`` drops at the edge at which ``export_ready`` is
+seen high. Every data output (IDs, addresses, ``axi_wdata``, ``export_data``) changes only
+when its valid rises and holds afterwards, except that IDs and addresses are cleared at
+edge A+1 of a core reset and are 0 after it. ``axi_wdata`` and ``export_data`` carry no
+reset and are undefined until their first transfer.
 
 Write responses
 ~~~~~~~~~~~~~~~
@@ -325,10 +325,15 @@ the next edge.
      - L + 2 cycles
      - 102 cycles, 51 IDs busy
 
-At one drain every two cycles a resource held for H cycles needs H/2 entries. The 64 read
-IDs, and with them the 64 line-buffer entries, therefore sustain full rate up to
-L = 2 x 64 - 4 = 124 cycles, which leaves 24 cycles of spread over the 100-cycle memory.
-The in-flight set holds about 103 lines at L = 100.
+At one drain every two cycles a resource held for H cycles needs H/2 entries. A drain
+needs a read ID that was free in cycle d-1, and an ID freed at edge m is free from cycle
+m+1, so each read ID serves one drain every L + 6 cycles (L + 7 for an odd L, whose
+response waits a cycle for phase 0). The 64 read IDs, and with them the 64 line-buffer
+entries, therefore sustain full rate up to L = 2 x 64 - 6 = 122 cycles, which leaves 22
+cycles of spread over the 100-cycle memory. Beyond it the read IDs set the rate at 64
+drains in that time, so a backlogged queue drains about 985 records in 2,000 cycles at
+L = 124. The write IDs, busy for L + 2 cycles, do not limit the rate first. The in-flight
+set holds about 103 lines at L = 100.
 
 While the queue is backlogged and no line repeats within the in-flight window, this gives
 500 drains per 1,000 cycles. A stall of ``axi_arready`` costs a whole drain slot. An entry
@@ -339,18 +344,20 @@ entry waits for its line.
 Registers and counters
 ----------------------
 
-The slices' event pulses, ``write_latency``, ``drop_packets``, ``drop_bytes`` and
-``flush_busy`` are registered once in the top. A pulse in cycle c therefore changes its
-counter at edge c+1. The queue and engine events (allocation and merge in the compare
-cycle, drain in the drain cycle, ``LINES_WRITTEN`` and ``EXPORTS`` in the cycle the merged
-stage leaves, ``AXI_READ_ERRORS`` with the export of a read error, ``AXI_WRITE_ERRORS`` in
-the cycle after the B) are registered in the same way. ``MAX_WRITE_LATENCY`` takes the
-larger of its value and ``write_latency`` with ``event_write``, and ``LATE_WRITES`` counts
-``event_write`` with ``write_latency`` above 6.
+The slices' event pulses, ``write_latency``, ``drop_packets`` and ``drop_bytes`` pass one
+register in the top, so a pulse in cycle c changes its counter at edge c+1. The queue and
+engine events (allocation and merge in the compare cycle, drain in the drain cycle,
+``LINES_WRITTEN`` and ``EXPORTS`` in the cycle the merged stage leaves, ``AXI_READ_ERRORS``
+with the export of a read error, ``AXI_WRITE_ERRORS`` in the cycle after the B) are
+registered in the same way. ``MAX_WRITE_LATENCY`` takes the larger of its value and
+``write_latency`` with ``event_write``, and ``LATE_WRITES`` counts ``event_write`` with
+``write_latency`` above 6.
 
-``STATUS`` bit 4 (queue empty) is high when the queue holds no entry and no partial waits
-in any eviction buffer or the partial FIFO. Bit 5 is high when no read or write ID is
-busy and ``export_valid`` is low. Both, and the flush bits, are registered once.
+``STATUS`` bits 3:0 are one register in the top loaded from the slices' ``flush_busy``, so
+they follow ``flush_busy`` one cycle late. Bit 4 (queue empty) is high when the queue holds
+no entry and no partial waits in any eviction buffer or the partial FIFO. Bit 5 is high
+when no read or write ID is busy and ``export_valid`` is low. Bits 4 and 5 are registered
+in the same way, one cycle behind these conditions.
 
 A ring access in the core takes these ``clk`` edges, with q0 the first edge at which the
 request's synchronizer samples it high:
