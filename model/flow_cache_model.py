@@ -56,7 +56,6 @@ class FlowCache:
         self.queue.reset()
         self.engine.reset()
         self.registers.reset()
-        self.core_access.reset()
         self.phase = 0
         self.flush_start = 0
         self.slice_events = [None] * 4          # slice outputs registered in the top
@@ -65,19 +64,22 @@ class FlowCache:
 
     # OUTPUTS
     def core_outputs(self, inputs):
+        """The ports just before the next edge. The valids are masked by the synchronizer
+        output, which is low as soon as rst_n is."""
         engine = self.engine
+        enable = int(bool(inputs["rst_n"] and self.reset_sync))
         return {
             "axi_awid": engine.awid,
             "axi_awaddr": engine.awaddr,
-            "axi_awvalid": engine.awvalid,
+            "axi_awvalid": engine.awvalid & enable,
             "axi_wdata": engine.wdata,
-            "axi_wvalid": engine.wvalid,
+            "axi_wvalid": engine.wvalid & enable,
             "axi_bready": engine.bready,
             "axi_arid": engine.arid,
             "axi_araddr": engine.araddr,
-            "axi_arvalid": engine.arvalid,
+            "axi_arvalid": engine.arvalid & enable,
             "axi_rready": engine.rready,
-            "export_valid": engine.export_valid,
+            "export_valid": engine.export_valid & enable,
             "export_data": engine.export_data,
         }
 
@@ -148,11 +150,7 @@ class FlowCache:
         engine_idle = self.engine.idle
 
         # Ring access in the core: reads see the counters and status of this cycle
-        if top_reset:
-            self.core_access.reset()
-            started_flush = False
-        else:
-            started_flush = self.core_access.step(self.ring_node, registers, self.status_word)
+        started_flush = self.core_access.step(self.ring_node, registers, self.status_word, top_reset)
 
         # Counters take the events registered at the edge before
         if not top_reset:

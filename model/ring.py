@@ -1,3 +1,4 @@
+from fields import ModelError
 from registers import IN_RESET
 
 # Ring side
@@ -17,6 +18,12 @@ class CoreAccess:
     """Core side of the ring handshake, stepped on clk."""
 
     def __init__(self):
+        # The answer registers have no reset and are unknown until the first answer
+        self.response_status = None
+        self.response_data = None
+        self.node_ready_meta = 0
+        self.node_ready_sync = 0
+        self.ring_ready = 0
         self.reset()
 
     def reset(self):
@@ -29,16 +36,29 @@ class CoreAccess:
         self.sampled_status = 0
         self.sampled_data = 0
         self.acknowledge = 0
-        self.response_status = 1                # an answer wiped by a core reset reads "core in reset"
-        self.response_data = 0
         self.core_active = 0
 
-    def step(self, node, registers, status_word):
+    def step(self, node, registers, status_word, in_reset):
         """Advance over one clk edge. Returns True when a flush starts at this edge."""
         flush = False
         request_sync = self.request_sync
+        ring_ready = self.ring_ready
+        if self.node_ready_sync:
+            self.ring_ready = 1
+        elif in_reset:
+            self.ring_ready = 0
+        self.node_ready_sync = self.node_ready_meta
+        self.node_ready_meta = node.node_ready
+        if in_reset:
+            # An answer due at this edge is still loaded, though no acknowledge follows it
+            if self.stage == PERFORMED:
+                self.response_status = self.sampled_status
+                self.response_data = self.sampled_data
+            self.reset()
+            return flush
+
         if self.stage == WAITING:
-            if request_sync:
+            if request_sync and ring_ready:
                 self.write = node.header >> 27 & 1
                 self.address = node.header & 0xFFC
                 self.data = node.request_data
@@ -73,6 +93,8 @@ class RingNode:
         self.reset_sync = 0
         self.reset_stage1 = 0                   # distribution registers after the synchronizer
         self.reset_stage2 = 0
+        self.ready_meta = 0                     # node_ready's own synchronizer, cleared by the first one
+        self.node_ready = 0
         self.reset()
 
     def reset(self):
@@ -97,8 +119,15 @@ class RingNode:
 
     def step(self, inputs, core):
         """Advance over one ring_clk edge, sampling the core's handshake registers now."""
+        # Both synchronizers clear as ring_rst_n falls. The trace gives the pin only at ring
+        # edges, so the core's edges before this one still saw node_ready high.
         if not inputs["ring_rst_n"]:
             self.reset_meta = self.reset_sync = 0
+        if not self.reset_sync:
+            self.ready_meta = self.node_ready = 0
+        else:
+            self.node_ready = self.ready_meta
+            self.ready_meta = 1
         in_reset = not self.reset_stage2
         self.reset_stage2 = self.reset_stage1
         self.reset_stage1 = self.reset_sync
@@ -140,6 +169,8 @@ class RingNode:
                     self.state = RESPOND_HEADER
         elif self.state == ACCESS:
             if self.acknowledge_sync:
+                if core.response_status is None:
+                    raise ModelError("the ring node stored an answer that the core had never loaded")
                 self.request = 0
                 self.answer_status = core.response_status
                 self.answer_data = 0 if self.header >> 27 & 1 else core.response_data

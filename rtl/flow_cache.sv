@@ -100,6 +100,19 @@ module flow_cache #(
 
   assign ring_reset_n = test_mode ? ring_rst_n : ring_reset_stage2_n;
 
+  // The core takes ring requests only once node_ready has been high. The node is cleared only
+  // by ring_clk edges, so node_ready clears with the pin, also without the clock, and rises
+  // with the node's last reset edge. Its bypass is tied off, so that the core synchronizes a
+  // register, and in test mode it rises at edge R+1, before any request can reach the core.
+  logic node_ready;
+
+  reset_sync u_node_ready_reset_sync (
+    .clk      (ring_clk),
+    .rst_in_n (ring_reset_sync_n),
+    .test_mode(1'b0),
+    .rst_out_n(node_ready)
+  );
+
   // TIME BASE
   logic [31:0] time_stage1;
   logic [31:0] time_stage2;
@@ -373,6 +386,7 @@ module flow_cache #(
     .clk                (clk),
     .rst_n              (core_rst_n),
     .port_rst_n         (core_reset_stage1_n),
+    .async_rst_n        (core_reset_sync_n),
     .scan_en            (scan_en),
     .phase              (phase),
     .drain_ready        (drain_ready),
@@ -447,6 +461,7 @@ module flow_cache #(
     .response_data     (response_data),
     .response_status   (response_status),
     .core_active       (core_active),
+    .node_ready        (node_ready),
     .event_descriptor  (event_descriptor),
     .event_hit         (event_hit),
     .event_miss        (event_miss),

@@ -3,6 +3,7 @@ module top_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,      // first distribution stage, asserts the port flops early
+  input  logic         async_rst_n,     // synchronizer output, falls with rst_n itself
   input  logic         scan_en,
   input  logic         phase,           // 0 drain and line-buffer read, 1 line-buffer write
 
@@ -62,8 +63,21 @@ module top_engine (
 );
 
   logic port_reset;
+  logic ar_valid;
+  logic aw_valid;
+  logic w_valid;
+  logic export_pending;
 
   assign port_reset = !rst_n || !port_rst_n;
+
+  // PORT VALIDS
+  // The valids are masked by the synchronizer output, so that they fall as rst_n falls and
+  // not at the next edge. Only the ports see the mask: the logic reads the registers, which
+  // port_reset clears one edge later, so the asynchronous assertion reaches no register.
+  assign axi_arvalid = ar_valid && async_rst_n;
+  assign axi_awvalid = aw_valid && async_rst_n;
+  assign axi_wvalid = w_valid && async_rst_n;
+  assign export_valid = export_pending && async_rst_n;
 
   // IN-FLIGHT TABLES
   logic [63:0] read_busy;               // one per read ID, until its line leaves the engine
@@ -103,7 +117,7 @@ module top_engine (
   // DRAIN
   // Every step of the engine stops with the port flops, so that nothing moves at the
   // ports in the two cycles before the rest of the core is reset
-  assign drain = !phase && drain_ready && !axi_arvalid && read_free_any && !port_reset;
+  assign drain = !phase && drain_ready && !ar_valid && read_free_any && !port_reset;
 
   logic         drain_stage;
   logic [5:0]   drain_id;
@@ -125,13 +139,13 @@ module top_engine (
   // AR CHANNEL
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      axi_arvalid <= 1'b0;
+      ar_valid <= 1'b0;
       axi_arid <= 6'd0;
       axi_araddr <= 40'd0;
-    end else if (axi_arvalid) begin
-      axi_arvalid <= !axi_arready;
+    end else if (ar_valid) begin
+      ar_valid <= !axi_arready;
     end else if (drain) begin
-      axi_arvalid <= 1'b1;
+      ar_valid <= 1'b1;
       axi_arid <= read_free_id;
       axi_araddr <= {drain_address, 5'd0};
     end
@@ -303,9 +317,9 @@ module top_engine (
     end
   end
 
-  assign merged_to_write = merged_valid && !merged_export && !axi_awvalid && !axi_wvalid
+  assign merged_to_write = merged_valid && !merged_export && !aw_valid && !w_valid
                         && write_free_any && !port_reset;
-  assign merged_to_export = merged_valid && merged_export && !export_valid && !port_reset;
+  assign merged_to_export = merged_valid && merged_export && !export_pending && !port_reset;
   assign merged_leave = merged_to_write || merged_to_export;
 
   always_ff @(posedge clk) begin
@@ -342,17 +356,17 @@ module top_engine (
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      axi_awvalid <= 1'b0;
-      axi_wvalid <= 1'b0;
+      aw_valid <= 1'b0;
+      w_valid <= 1'b0;
     end else begin
-      if (axi_awvalid)
-        axi_awvalid <= !axi_awready;
+      if (aw_valid)
+        aw_valid <= !axi_awready;
       else
-        axi_awvalid <= merged_to_write;
-      if (axi_wvalid)
-        axi_wvalid <= !axi_wready;
+        aw_valid <= merged_to_write;
+      if (w_valid)
+        w_valid <= !axi_wready;
       else
-        axi_wvalid <= merged_to_write;
+        w_valid <= merged_to_write;
     end
   end
 
@@ -390,11 +404,11 @@ module top_engine (
 
   always_ff @(posedge clk) begin
     if (port_reset)
-      export_valid <= 1'b0;
-    else if (export_valid)
-      export_valid <= !export_ready;
+      export_pending <= 1'b0;
+    else if (export_pending)
+      export_pending <= !export_ready;
     else
-      export_valid <= merged_to_export;
+      export_pending <= merged_to_export;
   end
 
   always_ff @(posedge export_clk) begin
@@ -519,6 +533,6 @@ module top_engine (
   assign event_export = merged_to_export;
   assign event_read_error = merged_to_export && merged_error;
   assign event_write_error = b_valid && b_error;
-  assign idle = !(|read_busy) && !(|write_busy) && !export_valid;
+  assign idle = !(|read_busy) && !(|write_busy) && !export_pending;
 
 endmodule

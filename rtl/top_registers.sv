@@ -13,6 +13,7 @@ module top_registers (
   output logic [31:0]  response_data,
   output logic [1:0]   response_status,
   output logic         core_active,
+  input  logic         node_ready,        // ring domain, high once the node has been reset
 
   // slice events, bit s from slice s
   input  logic [3:0]   event_descriptor,
@@ -230,6 +231,8 @@ module top_registers (
 
   access_state_t state;
   logic          request_sync;
+  logic          node_ready_sync;
+  logic          ring_ready;
   logic [9:0]    address;
   logic          write;
   logic [31:0]   write_data;
@@ -240,6 +243,23 @@ module top_registers (
     .async_in(request),
     .sync_out(request_sync)
   );
+
+  // No reset, so that a core reset alone leaves ring_ready set
+  sync_bit u_node_ready_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .async_in(node_ready),
+    .sync_out(node_ready_sync)
+  );
+
+  // Requests count only once the node has been reset since power-up. A core reset clears the
+  // flag only while the node is not ready, which leaves a core or ring reset alone unchanged.
+  always_ff @(posedge clk) begin
+    if (node_ready_sync)
+      ring_ready <= 1'b1;
+    else if (!rst_n)
+      ring_ready <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -255,7 +275,7 @@ module top_registers (
     end else begin
       case (state)
         IDLE: begin
-          if (request_sync)
+          if (request_sync && ring_ready)
             state <= DECODE;
         end
         DECODE: begin
@@ -277,7 +297,7 @@ module top_registers (
 
   // The ring side holds these stable while the request is up, and they are sampled only under it
   always_ff @(posedge clk) begin
-    if (state == IDLE && request_sync) begin
+    if (state == IDLE && request_sync && ring_ready) begin
       address <= request_address;
       write <= request_write;
       write_data <= request_write_data;
@@ -370,12 +390,10 @@ module top_registers (
 
   assign slice_chosen = slice_select[slice_index];
 
+  // No reset: the node may store the answer for up to two ring edges after a core reset has
+  // dropped the acknowledge, so it changes only when the next answer is loaded
   always_ff @(posedge clk) begin
-    // An answer that a core reset wipes before the ring node stores it reads "core in reset"
-    if (!rst_n) begin
-      response_data <= 32'd0;
-      response_status <= 2'd1;
-    end else if (state == SELECT) begin
+    if (state == SELECT) begin
       response_status <= status_error ? 2'd3 : 2'd0;
       if (write || status_error)
         response_data <= 32'd0;
