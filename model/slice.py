@@ -9,7 +9,7 @@ RECORDS = SETS * WAYS
 BUFFER_ENTRIES = 8
 FIFO_DEPTH = 4
 FIFO_ROOM_LIMIT = 3
-SCAN_HOLD_LIMIT = 16                # cycles that waiting writes may hold the scanner back
+SCAN_HOLD_LIMIT = 16                # idle cycles that may hold the scanner back
 LATENCY_DIRECT = 3
 LATENCY_MAX = 15
 
@@ -111,7 +111,7 @@ class FlowSlice:
         self.buffer = []
         self.fifo = deque()
         self.aging_pointer = 0
-        self.scan_held = 0                           # cycles the scanner was held back by waiting writes
+        self.scan_held = 0                           # idle cycles the scanner was held back, up to the limit
         self.flush_pointer = 0
         self.flush_active = False
         self.aging_enable = 0
@@ -176,8 +176,9 @@ class FlowSlice:
         self.reset_registered = rst_n
 
         popped = evict_ready and bool(self.fifo)
-        room_used = len(self.fifo) + len(self.pending_push) + \
-            (self.s1 is not None) + (self.s2 is not None) + (self.s3 is not None)
+        records_held = len(self.fifo) + len(self.pending_push)
+        room_used = records_held + (self.s1 is not None) + (self.s2 is not None) + (self.s3 is not None)
+        scans_used = records_held + sum(self.is_scan(op) for op in (self.s1, self.s2, self.s3))
         way_waiting = [False] * WAYS
         for entry in self.buffer:
             way_waiting[entry.way] = True
@@ -200,13 +201,19 @@ class FlowSlice:
         if desc_valid:
             entering = Operation(DESCRIPTOR, desc_data & 0xFF, 0, (desc_data >> 8) & ((1 << 56) - 1),
                                  (desc_data >> 64) & 0xFFFF, (desc_data >> 80) & 0xFF, now, cycle)
-        elif room_used <= FIFO_ROOM_LIMIT:
-            # Waiting writes of the way hold the scanner back, but not for ever, because a stream
-            # that keeps one way busy would otherwise stop aging and flush.
+        else:
+            # Waiting writes of the way and a FIFO without room hold the scanner back, but not
+            # for ever, because a stream that keeps one way busy or the FIFO full would
+            # otherwise stop aging and flush. After the limit only the places of the scanner's
+            # own operations count, since descriptors then leave a place for it.
             pointer = self.flush_pointer if self.flush_active else self.aging_pointer
-            if way_waiting[pointer & 3] and self.scan_held < SCAN_HOLD_LIMIT:
-                self.scan_held += 1
+            if self.scan_claim:
+                issue = scans_used <= FIFO_ROOM_LIMIT
             else:
+                issue = room_used <= FIFO_ROOM_LIMIT and not way_waiting[pointer & 3]
+                if not issue:
+                    self.scan_held += 1
+            if issue:
                 self.scan_held = 0
                 if self.flush_active:
                     entering = Operation(FLUSH_SCAN, pointer >> 2, pointer & 3, 0, 0, 0, now, cycle)
@@ -223,6 +230,16 @@ class FlowSlice:
         self.s3, self.s2, self.s1 = self.s2, self.s1, entering
         self.aging_enable = aging_enable
         self.aging_timeout = aging_timeout
+
+    @property
+    def scan_claim(self):
+        """The scanner's operation has been held back for the limit, and descriptors leave
+        a place in the FIFO for it."""
+        return self.scan_held >= SCAN_HOLD_LIMIT
+
+    @staticmethod
+    def is_scan(op):
+        return op is not None and op.kind != DESCRIPTOR
 
     # S1
     def ways_read(self, op):
@@ -302,8 +319,12 @@ class FlowSlice:
         self.way_writes = latencies
         latency = max((value for value in latencies if value is not None), default=None)
 
-        # Evictions that would find the FIFO full after this edge are dropped
+        # Evictions that would find the FIFO full after this edge are dropped. A descriptor's
+        # eviction also leaves a place for each scanner operation in S1 and S2 and for one
+        # held back for the limit.
         held = len(self.fifo) + len(self.pending_push) - popped
+        if op is not None and op.kind == DESCRIPTOR:
+            held += self.is_scan(self.s1) + self.is_scan(self.s2) + self.scan_claim
         self.next_push = []
         for partial in evictions:
             if held < FIFO_DEPTH:

@@ -55,6 +55,8 @@ module flow_slice (
   logic [1:0]  scan_way;
   logic        flush_active_next;
   logic        scan_room;
+  logic        scan_forced_room;
+  logic        scan_claim;
   logic [3:0]  pending_write;
 
   logic        op_valid;
@@ -71,6 +73,8 @@ module flow_slice (
     .flush_start     (flush_start),
     .pending_write   (pending_write),
     .room            (scan_room),
+    .forced_room     (scan_forced_room),
+    .claim           (scan_claim),
     .issue           (scan_issue),
     .issue_flush     (scan_flush),
     .issue_set       (scan_set),
@@ -207,6 +211,7 @@ module flow_slice (
   logic [3:0]   move_way;
   logic [127:0] new_record;
   logic         fifo_full_next;
+  logic         evict_full;
   logic         evict_pending;
   logic         evict_drop;
   logic [137:0] evict_record;
@@ -253,7 +258,7 @@ module flow_slice (
     .moved            (moved),
     .move_way         (move_way),
     .new_record       (new_record),
-    .fifo_full_next   (fifo_full_next),
+    .fifo_full_next   (evict_full),
     .result_valid     (result_valid),
     .result_set       (result_set),
     .result_way       (result_way),
@@ -343,10 +348,41 @@ module flow_slice (
     .flush_next (fifo_flush_next)
   );
 
+  // FIFO PLACES
   // Scanner and flush operations issue only while the FIFO can take an eviction from every
-  // operation already in flight and one more, so they are never dropped.
-  assign scan_room = ({1'b0, fifo_count} + {3'd0, evict_pending} + {3'd0, s1_occupied}
-                      + {3'd0, s2_valid} + {3'd0, s3_valid}) <= 4'd3;
+  // operation already in flight and one more, so they are never dropped. An operation held
+  // back for the limit counts only the scanner's own operations, because every descriptor
+  // eviction then keeps a place for each scanner operation in S1 and S2 and for the held
+  // one, and is dropped instead.
+  logic       s1_scan;
+  logic       s2_scan;
+  logic       s3_scan;
+  logic [2:0] records_held;
+  logic [3:0] records_kept;
+  logic       pop;
+  logic       keep_full;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      s1_scan <= 1'b0;
+    else
+      s1_scan <= scan_issue;
+  end
+
+  assign s2_scan = s2_valid & !s2_desc;
+  assign s3_scan = s3_valid & !s3_desc;
+  assign records_held = fifo_count + {2'd0, evict_pending};
+  assign scan_room = ({1'b0, records_held} + {3'd0, s1_occupied} + {3'd0, s2_valid}
+                      + {3'd0, s3_valid}) <= 4'd3;
+  assign scan_forced_room = ({1'b0, records_held} + {3'd0, s1_scan} + {3'd0, s2_scan}
+                             + {3'd0, s3_scan}) <= 4'd3;
+
+  // The pop comes late from the top, so it only selects between the two limits.
+  assign records_kept = {1'b0, records_held} + {3'd0, s1_scan} + {3'd0, s2_scan}
+                      + {3'd0, scan_claim};
+  assign pop = evict_valid & evict_ready;
+  assign keep_full = pop ? (records_kept >= 4'd5) : (records_kept >= 4'd4);
+  assign evict_full = fifo_full_next | (s3_desc & keep_full);
 
   // EVENTS
   assign event_drop = evict_drop;

@@ -6,6 +6,8 @@ module slice_scanner (
   input  logic       flush_start,
   input  logic [3:0] pending_write,   // the write buffer holds an entry for this way
   input  logic       room,            // the eviction FIFO can take one more record
+  input  logic       forced_room,     // as room, counting only scanner operations in flight
+  output logic       claim,           // held for the limit, so descriptors keep a FIFO place
   output logic       issue,
   output logic       issue_flush,
   output logic [7:0] issue_set,
@@ -17,26 +19,27 @@ module slice_scanner (
   logic [9:0] flush_index;
   logic [9:0] index;
   logic       flush_active;
-  logic       slot;                   // the operation may issue but for waiting writes
-  logic       held;
-  logic [4:0] held_count;             // slots lost to waiting writes, up to 16
+  logic       idle;
+  logic [4:0] held_count;             // idle slots lost, up to 16
 
   // NEXT OPERATION
-  // Waiting writes of the way hold the operation back for 16 slots at most. A stream that
-  // keeps one way busy would otherwise stop aging and flush for good.
+  // Waiting writes of the way or a FIFO without room hold the operation back for 16 idle
+  // slots at most. A stream that keeps one way busy or the FIFO full would otherwise stop
+  // aging and flush for good. After the limit the operation waits only for a FIFO place that
+  // no descriptor can take from it.
   assign index = flush_active ? flush_index : aging_index;
   assign issue_set = index[9:2];
   assign issue_way = index[1:0];
   assign issue_flush = flush_active;
-  assign slot = !reset & !descriptor_taken & room;
-  assign held = pending_write[index[1:0]] & !held_count[4];
-  assign issue = slot & !held;
+  assign idle = !reset & !descriptor_taken;
+  assign claim = held_count[4];
+  assign issue = idle & (claim ? forced_room : room & !pending_write[index[1:0]]);
 
   always_ff @(posedge clk) begin
     if (reset)
       held_count <= 5'd0;
-    else if (slot)
-      held_count <= held ? held_count + 5'd1 : 5'd0;
+    else if (idle)
+      held_count <= issue ? 5'd0 : held_count + {4'd0, !claim};
   end
 
   // POINTERS
