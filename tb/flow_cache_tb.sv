@@ -1605,6 +1605,125 @@ module flow_cache_tb;
     for (int slice = 0; slice < 4; slice++)
       if (slice_delta(slice, EVICT_AGING) < 100)
         complain($sformatf("slice %0d aged %0d records during the overflow stress", slice, slice_delta(slice, EVICT_AGING)));
+
+    new_epoch(1'b0);
+    aging_under_overload();
+  endtask
+
+  // AGING AND FLUSH UNDER OVERLOAD
+  // The scanner and a flush get only the idle slots, one in every three cycles at line rate. The
+  // bound allows each of the 1,024 operations of a sweep 17 of them.
+  localparam longint OVERLOAD_SWEEP = 1024 * 17 * 3;
+  localparam longint OVERLOAD_MARGIN = 2000;
+  localparam int     QUIET_RECORDS = 40;
+
+  function automatic longint packets_out(logic [63:0] fingerprint);
+    logic [255:0] line;
+    longint       found;
+    line = memory.line_at(memory.line_of(fingerprint));
+    found = 0;
+    if (export_packets.exists(fingerprint))
+      found = export_packets[fingerprint];
+    if (line[232] && line[63:0] == fingerprint)
+      found += longint'(line[103:64]);
+    return found;
+  endfunction
+
+  // New flows in sets 0 to 127 of slice 0, two in every three cycles, for the given cycles
+  task automatic overload(longint cycles);
+    longint stop_at;
+    stop_at = cycle + cycles;
+    while (cycle < stop_at) begin
+      while (source0.pending() < 600)
+        push(0, set_flow($urandom_range(127)), packet_length(), 8'h10);
+      repeat (50) @(posedge clk);
+    end
+  endtask
+
+  // Quiet records in sets 128 to 255 of slice 0, then new flows in sets 0 to 127 of that slice in
+  // two of every three cycles. Once those sets are full every descriptor evicts a record, faster
+  // than the top drains, so the slice's eviction FIFO stays full and forced evictions are dropped.
+  // The scanner must still age the quiet records out, and a flush must still end.
+  task automatic aging_under_overload();
+    logic [63:0] quiet[QUIET_RECORDS];
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] status;
+    longint      eligible;
+    longint      deadline;
+    longint      flush_start;
+    int          aged;
+    set_table(40'h00_4000_0000, 20);
+    set_aging(1'b1, 16'd0);
+    memory.read_latency = 100;
+    memory.write_latency = 100;
+    memory.ar_hold = 1'b0;
+    sink.ready_pct = 100;
+    sink.hold = 1'b0;
+
+    // the quiet records may age from the next tick, by when sets 0 to 127 are full
+    tick_cycles = 4096;
+    next_tick = cycle + 3000;
+    eligible = next_tick + 2;
+    foreach (quiet[index]) begin
+      quiet[index] = set_flow(128 + 3 * index);
+      push(0, quiet[index], packet_length(), 8'h10);
+    end
+    wait_sources();
+    overload(eligible - cycle);
+    reg_read(slice_register(0, DROPS), drops_before);
+
+    deadline = eligible + OVERLOAD_SWEEP + OVERLOAD_MARGIN;
+    aged = 0;
+    while (aged < QUIET_RECORDS && cycle < deadline) begin
+      overload(250);
+      aged = 0;
+      foreach (quiet[index])
+        if (packets_out(quiet[index]) == sent_packets[quiet[index]])
+          aged++;
+    end
+    reg_read(slice_register(0, DROPS), drops_after);
+    $display("overload: %0d of %0d quiet records aged out %0d cycles after they could, %0d drops meanwhile", aged,
+             QUIET_RECORDS, cycle - eligible, drops_after - drops_before);
+    if (drops_after == drops_before)
+      complain("the overload dropped no record, so slice 0's eviction FIFO was never full");
+    if (aged < QUIET_RECORDS)
+      foreach (quiet[index])
+        if (packets_out(quiet[index]) != sent_packets[quiet[index]])
+          complain($sformatf("quiet flow %h still on chip or lost %0d cycles after it could age, under overload",
+                             quiet[index], cycle - eligible));
+
+    // a flush started under the same load ends while the load lasts
+    drops_before = drops_after;
+    reg_write(CONTROL, 32'h3);
+    flush_start = cycle;
+    deadline = flush_start + OVERLOAD_SWEEP + OVERLOAD_MARGIN;
+    status = 32'hF;
+    while (status[3:0] != 4'h0 && cycle < deadline) begin
+      overload(100);
+      reg_read(STATUS, status);
+    end
+    reg_read(slice_register(0, DROPS), drops_after);
+    if (status[3:0] == 4'h0)
+      $display("overload: flush done %0d cycles after its start, %0d drops meanwhile", cycle - flush_start,
+               drops_after - drops_before);
+    else
+      complain($sformatf("STATUS %h: flush not done %0d cycles after its start, under overload", status,
+                         cycle - flush_start));
+    if (drops_after == drops_before)
+      complain("the overload dropped no record during the flush");
+
+    clear_sources();
+    close_accounts();
+    print_slice_counts();
+    // every record of the load holds one packet
+    if (slice_delta(0, DROPS) == 0 || slice_delta(0, DROPPED_PACKETS) != slice_delta(0, DROPS)
+        || slice_delta(0, DROPS) > slice_delta(0, EVICT_CAPACITY))
+      complain($sformatf("slice 0 under overload: DROPS %0d, DROPPED_PACKETS %0d, EVICT_CAPACITY %0d",
+                         slice_delta(0, DROPS), slice_delta(0, DROPPED_PACKETS), slice_delta(0, EVICT_CAPACITY)));
+    if (slice_delta(0, EVICT_AGING) < QUIET_RECORDS)
+      complain($sformatf("slice 0 aged %0d records under overload, fewer than the %0d quiet ones",
+                         slice_delta(0, EVICT_AGING), QUIET_RECORDS));
   endtask
 
   // Lines shared by flows, second drains of one flow, and evictions of one flow from two slices at once.
@@ -1783,31 +1902,42 @@ module flow_cache_tb;
   task automatic check_across_reset(int kind, logic [31:0] written, logic [31:0] result, logic [1:0] status);
     longint      to_clear;
     longint      to_active;
+    logic [1:0]  normal_status;
+    logic [31:0] normal_data;
     logic [1:0]  want_status;
     logic [31:0] want_data;
+    bit          either;
     string       case_name;
     to_clear = ring_edges_to(clear_time);
     to_active = ring_edges_to(active_time);
     around_clear[to_clear < -2 ? 0 : to_clear > 5 ? 7 : to_clear + 2]++;
     around_active[to_active < -2 ? 0 : to_active > 1 ? 3 : to_active + 2]++;
 
+    normal_status = kind >= 2 ? 2'd3 : 2'd0;
+    normal_data = kind == 0 ? BLOCK_ID : 32'h0;
+    either = 1'b0;
     if (to_clear >= 5 || to_active <= -1) begin
       case_name = "normal";
-      want_status = kind >= 2 ? 2'd3 : 2'd0;
-      want_data = kind == 0 ? BLOCK_ID : 32'h0;
+      want_status = normal_status;
+      want_data = normal_data;
     end else if (to_clear >= 3) begin
-      case_name = "answer cleared";
+      // The core answered just before the reset. The node stores that answer or the cleared
+      // one, never a mix of the two.
+      case_name = "answered before the reset";
       want_status = 2'd1;
       want_data = 32'h0;
+      either = 1'b1;
     end else begin
       case_name = "core in reset";
       want_status = 2'd1;
       want_data = 32'h0;
     end
-    if (answer_lost || status !== want_status || result !== want_data)
-      complain($sformatf("%s %h with G-w %0d, F-w %0d (%s): status %b data %h, expected status %0d data %h",
+    if (answer_lost || !({status, result} === {want_status, want_data}
+                         || either && {status, result} === {normal_status, normal_data}))
+      complain($sformatf("%s %h with G-w %0d, F-w %0d (%s): status %b data %h, expected status %0d data %h%s",
                          kind_write(kind) ? "write" : "read", kind_address(kind), to_clear, to_active, case_name,
-                         status, result, want_status, want_data));
+                         status, result, want_status, want_data,
+                         either ? $sformatf(" or status %0d data %h", normal_status, normal_data) : ""));
 
     // a write survives only when the core takes it after the reset
     if (kind == 1)
@@ -1948,6 +2078,104 @@ module flow_cache_tb;
     reg_expect(ID, BLOCK_ID);
   endtask
 
+  // rst_n is also ARESETn, so no AXI or export valid may be high while it is low, from the
+  // fall itself and not only from the edges the synchronizer sees.
+  function automatic void check_valids_low(string moment);
+    if ({axi_arvalid, axi_awvalid, axi_wvalid, export_valid} !== 4'b0)
+      complain($sformatf("rst_n low, %s: arvalid %b awvalid %b wvalid %b export_valid %b", moment, axi_arvalid,
+                         axi_awvalid, axi_wvalid, export_valid));
+  endfunction
+
+  // 0 AR, 1 AW and W, 2 export
+  function automatic bit channel_waiting(int channel);
+    case (channel)
+      0:       return axi_arvalid === 1'b1;
+      1:       return axi_awvalid === 1'b1 && axi_wvalid === 1'b1;
+      default: return export_valid === 1'b1;
+    endcase
+  endfunction
+
+  task automatic wait_channel(int channel, string name);
+    for (int wait_cycles = 0; wait_cycles < 200 && !channel_waiting(channel); wait_cycles++)
+      @(posedge clk);
+    if (!channel_waiting(channel))
+      complain($sformatf("no %s waiting 200 cycles after its record was evicted", name));
+  endtask
+
+  // An AR, an AW with its W and an export wait at the ports when rst_n falls between two edges.
+  task automatic valids_at_reset_fall();
+    logic [63:0]  owner;
+    logic [63:0]  sharer;
+    logic [63:0]  written;
+    logic [63:0]  blocked;
+    logic [255:0] line;
+    set_table(40'h00_0020_0000, 20);
+    memory.read_latency = 20;
+    memory.write_latency = 20;
+    memory.jitter = 0;
+    memory.ar_stall_pct = 0;
+    memory.aw_stall_pct = 0;
+    memory.w_stall_pct = 0;
+    memory.ar_hold = 1'b0;
+    sink.ready_pct = 100;
+    sink.hold = 1'b0;
+
+    // the owner takes the line that the sharer's drain later finds foreign
+    owner = set_flow(8'h31);
+    sharer = {~owner[63:32], owner[31:0]};
+    written = set_flow(8'h32);
+    blocked = set_flow(8'h33);
+    saturate(0, owner, cycle + 10);
+    wait_sources();
+    repeat (100) @(posedge clk);
+    line = memory.line_at(memory.line_of(owner));
+    if (!line[232] || line[63:0] != owner)
+      complain($sformatf("flow %h was not written to its line before the reset", owner));
+
+    // each record stops at its own port
+    memory.aw_stall_pct = 100;
+    memory.w_stall_pct = 100;
+    sink.hold = 1'b1;
+    saturate(1, written, cycle + 10);
+    wait_channel(1, "AW and W");
+    saturate(2, sharer, cycle + 10);
+    wait_channel(2, "export");
+    memory.ar_hold = 1'b1;
+    saturate(3, blocked, cycle + 10);
+    wait_channel(0, "AR");
+    if ({axi_arvalid, axi_awvalid, axi_wvalid, export_valid} !== 4'b1111)
+      complain($sformatf("before the reset: arvalid %b awvalid %b wvalid %b export_valid %b, expected all waiting",
+                         axi_arvalid, axi_awvalid, axi_wvalid, export_valid));
+
+    // the fall lands a quarter period ahead of edge A
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    check_valids_low("just after the fall");
+    @(posedge clk);
+    #(period_ns / 8.0);
+    check_valids_low("after edge A");
+    @(negedge clk);
+    check_valids_low("between edges A and A+1");
+    @(posedge clk);
+    #(period_ns / 8.0);
+    check_valids_low("after edge A+1");
+    new_epoch(1'b1);
+
+    memory.aw_stall_pct = 0;
+    memory.w_stall_pct = 0;
+    memory.ar_hold = 1'b0;
+    sink.hold = 1'b0;
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+    while (!core_live())
+      @(posedge clk);
+    reg_expect(ID, BLOCK_ID);
+  endtask
+
   // Core reset alone in mid-traffic, with the memory port, then descriptors at E+3 and E+4.
   task automatic test_core_reset();
     logic [63:0] hot[4][$];
@@ -2025,6 +2253,7 @@ module flow_cache_tb;
 
     ring_across_core_reset();
     resets_in_test_mode();
+    valids_at_reset_fall();
   endtask
 
   // A count read in mid-traffic lies between the last one read and the descriptors taken so far.

@@ -93,18 +93,31 @@ scan-check-top: $(CHECKS)/cells.v
 
 # FOUR-STATE RESET
 # The RTL of the whole block from an unknown start. CHECK_RTL may name other files, for
-# example a copy with one reset taken out, which must then fail.
+# example a copy with one reset taken out, which must then fail. Each case is a run of its
+# own: both clocks running, ring_clk started after the core's release, and the ring answer
+# across a core reset. Every case runs, and the target fails if any of them failed.
 CHECK_RTL ?= $(wildcard rtl/*.sv)
+FOUR_STATE_CASES ?= both_clocks ring_late ring_answer
+
+define FOUR_STATE_RUN
+	{ cat $(CHECKS)/four_state/files.f; echo +case=$(1); } > $(CHECKS)/four_state/$(1).f
+	if $(call CHECK_SIMULATE,$(CHECKS)/four_state/$(1).f,reset_x_tb,$(CHECKS)/four_state/$(1).log) \
+	  && grep -q "^FOUR STATE PASS$$" $(CHECKS)/four_state/$(1).log; then \
+	  grep -E "^(core samples|ring answers|FOUR STATE)" $(CHECKS)/four_state/$(1).log; \
+	else \
+	  grep -m 20 -E "ERROR|error|FAIL" $(CHECKS)/four_state/$(1).log; \
+	  echo $(1) >> $(CHECKS)/four_state/failed; \
+	fi
+
+endef
 
 four-state-check:
 	rm -rf $(CHECKS)/four_state
 	mkdir -p $(CHECKS)/four_state
 	printf '%s\n' $(abspath $(CHECK_RTL) $(CHECK_MACRO_MODELS) tests/trace/ICGx1_ASAP7_75t_R.sv \
 	  tests/four_state/reset_x_tb.sv) > $(CHECKS)/four_state/files.f
-	$(call CHECK_SIMULATE,$(CHECKS)/four_state/files.f,reset_x_tb,$(CHECKS)/four_state/sim.log) \
-	  || { grep -m 20 -E "ERROR|error|FAIL" $(CHECKS)/four_state/sim.log; exit 1; }
-	grep -E "^core samples" $(CHECKS)/four_state/sim.log
-	grep -q "^FOUR STATE PASS$$" $(CHECKS)/four_state/sim.log
+	$(foreach case,$(FOUR_STATE_CASES),$(call FOUR_STATE_RUN,$(case)))
+	@if [ -e $(CHECKS)/four_state/failed ]; then echo "four-state cases failed:" $$(cat $(CHECKS)/four_state/failed); exit 1; fi
 
 # FLAT TIMING
 # One session for each mode and corner: setup at the slow corner and hold at the fast one.
