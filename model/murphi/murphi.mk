@@ -8,6 +8,10 @@ MURPHI_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=300 sh $(MURPHI_DIR)/run.sh
 # makes too large a search, so this size holds the time base
 PIPELINE_TWO_SETS := SETS=2 BUFFER=2 SATURATION=3 TICKS=0
 
+# The held-back scanner and the FIFO places kept for it make the base search about twice as
+# large, so it has a longer limit too.
+MURPHI_LONG_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=1200 sh $(MURPHI_DIR)/run.sh
+
 # The revised revision lets a descriptor close its record. Its one-set search is about four
 # times the base one's, so it has a longer limit.
 MURPHI_REVISED_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=3600 sh $(MURPHI_DIR)/run.sh
@@ -23,7 +27,7 @@ murphi-install:
 # Each seeded fault must be caught by the check named after it.
 murphi: murphi-install
 	$(MURPHI_RUN) messages 0 $(MURPHI_BUILD)
-	$(MURPHI_RUN) pipeline 0 $(MURPHI_BUILD)
+	$(MURPHI_LONG_RUN) pipeline 0 $(MURPHI_BUILD)
 	$(MURPHI_RUN) pipeline 0 $(MURPHI_BUILD) '' pipeline_two_sets $(PIPELINE_TWO_SETS)
 	$(MURPHI_RUN) messages 1 $(MURPHI_BUILD) 'one transaction per line'
 	$(MURPHI_RUN) messages 2 $(MURPHI_BUILD) 'every packet in exactly one place'
@@ -47,6 +51,8 @@ murphi: murphi-install
 	$(MURPHI_RUN) pipeline 13 $(MURPHI_BUILD) 'two writes to one way in a cycle' pipeline_fault13 $(PIPELINE_TWO_SETS)
 	$(MURPHI_RUN) pipeline 14 $(MURPHI_BUILD) 'no tag in two ways' pipeline_fault14 $(PIPELINE_TWO_SETS)
 	$(MURPHI_RUN) pipeline 15 $(MURPHI_BUILD) 'partial tags hold the tags of valid ways' pipeline_fault15 $(PIPELINE_TWO_SETS)
+	$(MURPHI_RUN) pipeline 16 $(MURPHI_BUILD) 'scan eviction finds the FIFO full' pipeline_fault16 FIFO_DEPTH=2
+	$(MURPHI_RUN) pipeline 17 $(MURPHI_BUILD) 'scan eviction finds the FIFO full' pipeline_fault17 FIFO_DEPTH=2
 
 murphi-revised: murphi-install
 	$(MURPHI_REVISED_RUN) pipeline 0 $(MURPHI_BUILD) '' pipeline_revised END_OF_FLOW=1

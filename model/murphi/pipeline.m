@@ -96,6 +96,7 @@ var
   push_waiting: boolean;    -- eviction register, pushed at the next edge
   scan_set: set_t;
   scan_way: way_t;
+  scan_claim: boolean;      -- held back for the limit, so descriptors keep a FIFO place for it
   reference_valid: array [set_t] of array [way_t] of boolean;
   reference: array [set_t] of array [way_t] of word_t;
   reference_oldest: array [set_t] of way_t;
@@ -153,6 +154,17 @@ begin
   if s1.valid then n := n + 1; endif;
   if s2.valid then n := n + 1; endif;
   if s3.valid then n := n + 1; endif;
+  return n;
+end;
+
+-- scanner operations in S1 and S2, and in S3 too when s3_too
+function scans(s3_too: boolean): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if s1.valid & s1.kind = SCAN then n := n + 1; endif;
+  if s2.valid & s2.kind = SCAN then n := n + 1; endif;
+  if s3_too & s3.valid & s3.kind = SCAN then n := n + 1; endif;
   return n;
 end;
 
@@ -339,14 +351,22 @@ end;
 
 -- CYCLE
 
-ruleset input: input_t; closing: boolean; scan: boolean; pop: boolean; tick: boolean do
+-- The scanner issues while the FIFO has room for an eviction from every operation in
+-- flight and one more, and no waiting write holds its way. Once it has been held back for
+-- the limit (hold, any number of idle cycles here), only its own operations count.
+ruleset input: input_t; closing: boolean; scan: boolean; hold: boolean; pop: boolean; tick: boolean do
 rule "cycle"
   (input = FLOWS | !(last_input & input_before))
   & (!closing | (END_OF_FLOW = 1 & input != FLOWS))
   & (TICKS = 1 | !tick)
-  & (!scan | (input = FLOWS & !way_in_buffer(scan_way)
-              & (fifo_count + (push_waiting ? 1 : 0) + in_flight() <= FIFO_DEPTH - 1
-                 | (FAULT = 3 & fifo_count + (push_waiting ? 1 : 0) <= FIFO_DEPTH - 1))))
+  & (!scan | (input = FLOWS
+              & ((scan_claim & fifo_count + (push_waiting ? 1 : 0) + scans(true) <= FIFO_DEPTH - 1)
+                 | (!scan_claim & !way_in_buffer(scan_way)
+                    & (fifo_count + (push_waiting ? 1 : 0) + in_flight() <= FIFO_DEPTH - 1
+                       | (FAULT = 3 & fifo_count + (push_waiting ? 1 : 0) <= FIFO_DEPTH - 1))))))
+  & (!hold | (input = FLOWS & !scan & !scan_claim
+               & (way_in_buffer(scan_way)
+                  | fifo_count + (push_waiting ? 1 : 0) + in_flight() > FIFO_DEPTH - 1)))
   & (!pop | fifo_count > 0)
 ==>
 var
@@ -365,6 +385,7 @@ var
   next_view: view_t;
   next_words: view_t;
   held: fifo_t;
+  kept: 0..3;                                     -- places a descriptor's eviction leaves free
   s1_oldest: way_t;
   next_oldest: way_t;
   holder: 0..BUFFER+1;                            -- candidate with the S3 result
@@ -602,10 +623,19 @@ begin
 
   -- EVICTION REGISTER AND FIFO
   -- An eviction decided now is pushed at the next edge, or dropped when the
-  -- FIFO holds every entry after this edge.
+  -- FIFO holds every entry after this edge. A descriptor's eviction is also
+  -- dropped when it would take the place of a scanner operation in S1 or S2,
+  -- or of one held back for the limit.
   held := fifo_count - (pop ? 1 : 0) + (push_waiting ? 1 : 0);
   if evicts & held = FIFO_DEPTH & s3.kind = SCAN then
     error "scan eviction finds the FIFO full";
+  endif;
+  kept := 0;
+  if s3.valid & s3.kind = DESCRIPTOR & FAULT != 16 then
+    kept := scans(false);
+    if scan_claim & FAULT != 17 then
+      kept := kept + 1;
+    endif;
   endif;
 
   -- S2 FORWARDING
@@ -735,7 +765,12 @@ begin
   endif;
 
   fifo_count := held;
-  push_waiting := evicts & held < FIFO_DEPTH;
+  push_waiting := evicts & held + kept < FIFO_DEPTH;
+  if scan then
+    scan_claim := false;
+  elsif hold then
+    scan_claim := true;
+  endif;
 
   s3 := s2;
   s3_view := next_view;
@@ -805,6 +840,7 @@ begin
   push_waiting := false;
   scan_set := 0;
   scan_way := 0;
+  scan_claim := false;
   for s: set_t do
     oldest_flop[s] := first;
     reference_oldest[s] := first;
