@@ -1,6 +1,6 @@
-# After detailed routing at the top. The router can stop with a few markers left where its
-# last rounds did not converge; these are mended on the routed design, with one further
-# detailed route from the standing wires where that is not enough.
+# After detailed routing, at the slice and at the top. The router can stop with a few markers
+# left where its last rounds did not converge; these are mended on the routed design, with
+# one further detailed route from the standing wires where that is not enough.
 set left [finish_route]
 if {$left > 0} {
   detailed_route {*}$::all_args
