@@ -72,3 +72,8 @@ export HOLD_SLACK_MARGIN = 10
 # Signals on M2 to M5 as set for the floorplan, and the stock capacity adjustment.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Setup and hold are repaired once more on the extracted wires after detailed routing, from
+# constraints read afresh. Repair on estimates left the scan input's hold at the first flop
+# of chain 0 1.2 ps over zero at the fast corner, and the routed wires took it 6.9 ps below.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT)/flow/scripts/route_constraints.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/finish_route.tcl

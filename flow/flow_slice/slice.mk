@@ -81,7 +81,7 @@ $(SLICE_STAMPS)/cts-inputs: FORCE
 	$(call stamp,$@,$(SLICE_CONFIG) $(SLICE_SDC) tools/flow.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_budgets.tcl flow/scripts/scan_order.tcl)
 
 $(SLICE_STAMPS)/route-inputs: FORCE
-	$(call stamp,$@,$(SLICE_CONFIG) tools/flow.mk)
+	$(call stamp,$@,$(SLICE_CONFIG) tools/flow.mk tools/finish_route.tcl flow/scripts/route_constraints.tcl)
 
 $(SLICE_STAMPS)/final-inputs: FORCE
 	$(call stamp,$@,$(SLICE_CONFIG) tools/flow.mk flow/scripts/picture.tcl)
