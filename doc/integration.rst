@@ -100,14 +100,20 @@ domains. Either can be used alone.
 - While ``rst_n`` is low no descriptor is counted, so the parsers may keep sending.
 - A core reset clears every record, counter and control register. Software must write the
   configuration again after it. The ring keeps working, and an access to a core register
-  answers status 1 until the core is out of reset. A request that the core answered just
-  before the reset, but whose answer the reset cleared, also reads status 1, and a write in
-  flight across a core reset never takes effect.
+  answers status 1 until the core is out of reset. A request that the core answered before
+  the reset reached the ring node gets its own answer, one that the reset overtook reads
+  status 1, and no response mixes the two. No write in flight across a core reset outlasts
+  it.
 - ``rst_n`` must stay low for at least three ``ring_clk`` cycles (30 ns). A shorter pulse can
   pass unseen by the ring node, and a request in flight may then be answered with status 0
   after the core has been cleared.
 - A ring reset changes nothing in the core. A response in flight is lost, so the ring
   master must not count on an answer to a request outstanding across a ring reset.
+- Both pins must be asserted at power-up, and ``ring_clk`` may be stopped then. The core
+  leaves reset on ``clk`` alone and works from its reset configuration, but it takes no ring
+  request until ``ring_clk`` has run the ring node through its reset, which ends at the
+  fourth ``ring_clk`` edge after ``ring_rst_n`` is released, and that has crossed into the
+  core. A core reset alone or a ring reset alone leaves the core ready for requests.
 
 ``test_mode`` high bypasses both synchronizers, so in scan the reset pins act directly and
 must be held high during shift and capture. ``test_mode`` may change only while both reset
@@ -228,10 +234,10 @@ What the block never does
   taken while the core is out of reset is counted.
 - It never issues a burst, a partial write or a second transaction to a line that is
   already in flight.
-- It never drops a record silently. A forced eviction that finds a full FIFO, and a line
+- It never drops a record silently. A forced eviction dropped at a slice's FIFO, and a line
   whose write is answered with an error, are counted.
-- It never drives an AXI or export valid, or takes a descriptor, while the core is in
-  reset.
+- It never drives an AXI or export valid while ``rst_n`` is low, and never takes a
+  descriptor while the core is in reset.
 
 
 Power

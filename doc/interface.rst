@@ -177,10 +177,14 @@ Rules of the slice
   cause saturation and counted in ``BUFFER_OVERFLOWS``. On a miss, only the new one-packet
   record is evicted and the set is left as it was, so one operation never makes two
   evictions.
-- Drops: only evictions that a descriptor forces (capacity, saturation, buffer overflow) can
-  find the slice's eviction FIFO full. Such a record is dropped and counted in ``DROPS``,
-  and its packets and bytes in ``DROPPED_PACKETS`` and ``DROPPED_BYTES``.
-  Aging and flush evictions are never dropped, so flush always closes the accounting.
+- Drops: only evictions that a descriptor forces (capacity, saturation, buffer overflow)
+  are dropped. Such a record is dropped when it finds the slice's eviction FIFO full, and
+  under sustained overload also when it would take a FIFO place that the slice keeps for a
+  scanner or flush operation. It is counted in ``DROPS``, and its packets and bytes in
+  ``DROPPED_PACKETS`` and ``DROPPED_BYTES``. Aging and flush evictions are never dropped,
+  so flush always closes the accounting. Overload slows the scanner and a flush. At line
+  rate, while the top keeps taking the slice's records, a sweep or a flush issues its 1,024
+  operations within 52,224 cycles.
 
 Every packet taken is therefore in exactly one of: a valid on-chip record, a queue entry, an
 off-chip line, an export record, ``DROPPED_PACKETS``, or a line whose write was answered with
@@ -564,7 +568,7 @@ changes none of them.
      - ``DROPS``
      - RO
      - 0
-     - evicted records dropped at a full eviction FIFO
+     - evicted records dropped at the eviction FIFO (see Drops)
    * - + 0x24
      - ``LATE_WRITES``
      - RO
@@ -646,10 +650,12 @@ Both reset pins assert asynchronously and release through two-flop synchronizers
 domain. ``test_mode`` high bypasses the synchronizers, so the pins drive the logic directly in
 scan.
 
-Core reset (``rst_n``). Let edge A be the first rising edge of ``clk`` after ``rst_n`` falls.
-From edge A+1 every AXI valid and ready output and ``export_valid`` are low, and from edge
-A+2 no descriptor is taken and every core register and counter, the valid bits of every
-slice, the queue and the engine are cleared. All of this holds until the logic leaves reset.
+Core reset (``rst_n``). ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and
+``export_valid`` fall with ``rst_n`` itself, whatever the length of the pulse. Let edge A be
+the first rising edge of ``clk`` after ``rst_n`` falls. From edge A+1 ``axi_rready`` and
+``axi_bready`` are low as well, and from edge A+2 no descriptor is taken and every core
+register and counter, the valid bits of every slice, the queue and the engine are cleared.
+All of this holds until the logic leaves reset.
 Let edge E be the first rising edge of ``clk`` at which ``rst_n`` is sampled high. The logic
 leaves reset at edge E+3, so the first descriptor taken is one presented in the cycle that
 ends at edge E+4. Because ``rst_n`` is also the AXI4 port's ARESETn, the far controller's port
@@ -659,8 +665,8 @@ is reset with it and no response arrives for a transaction issued before the res
 A ring request reaches the core through a two-flop synchronizer, and the node sees the core's
 reset state and its acknowledge through two more, so the answer to a request depends on where
 its data word falls against the core reset. Let w be the edge of ``ring_clk`` at which the
-data word is sampled, G the first rising edge of ``ring_clk`` after ``clk`` edge A+2, and F the
-first after ``clk`` edge E+4.
+data word is sampled, G the first rising edge of ``ring_clk`` after ``clk`` edge A+2 (at which
+the reset clears the acknowledge), and F the first after ``clk`` edge E+4.
 
 .. list-table:: Ring requests across a core reset
    :header-rows: 1
@@ -669,13 +675,9 @@ first after ``clk`` edge E+4.
      - Status
      - Data
      - Access in the core
-   * - G-5 or earlier
+   * - G-3 or earlier
      - as without the reset
      - as without the reset
-     - performed, then cleared by the reset
-   * - G-4 or G-3
-     - 1
-     - 0
      - performed, then cleared by the reset
    * - G-2 to F
      - 1
@@ -686,21 +688,23 @@ first after ``clk`` edge E+4.
      - as without the reset
      - performed after the reset
 
-In the second row the core has answered, but the reset clears its answer registers before
-the node stores them, two ring edges after its synchronizer has taken the acknowledge. The
-cleared registers hold status 1 and data 0, so the response reads "core in reset", whatever
-the register and whatever status the access would have had. From G-2 to G the node has
-passed the request to the core, and it answers status 1 at edge G+2, once it sees the core
-in reset. Later requests answer status 1
-at once, up to F. The first request performed after the reset is therefore one whose data
-word is sampled at edge F+1, one to two ring cycles after ``clk`` edge E+4. A write takes
-effect only in the last row, so a write in flight when the reset comes leaves every register
+Up to G-3 the node's synchronizer takes the acknowledge at edge w+2, before the reset
+clears it, and the node stores the answer at edge w+4, which can be after edge G. The core's
+answer registers have no reset and change only when the next access loads them, so the
+response is the one the access gave. From G-2 to G the node never sees the acknowledge. It
+has passed the request to the core, and it answers status 1 at edge G+2, once it sees the
+core in reset. Later requests answer status 1 at once, up to F. The node stores status and
+data together, so a response is either the access's own answer or status 1 with data 0,
+never a mix of the two. The first request performed after the reset is one whose data word
+is sampled at edge F+1, one to two ring cycles after ``clk`` edge E+4. Only a write in the
+last row outlasts the reset, so a write in flight when the reset comes leaves every register
 at its reset value.
 
 These rules hold when ``rst_n`` stays low for at least three ``ring_clk`` cycles (30 ns). A
 shorter pulse may pass unseen by the node, and a request in flight can then be performed
-after the reset and answered with status 0. In silicon a synchronizer that resolves late can
-move G or F one ring edge later.
+after the reset and answered with status 0. Where a ``clk`` edge and a ``ring_clk`` edge
+nearly coincide, a synchronizer can take the change at either of them, so in silicon G or F
+can lie one ring edge away from the edge given here.
 
 Ring reset (``ring_rst_n``). Only the ring node is cleared. Let edge A be the first rising
 edge of ``ring_clk`` after ``ring_rst_n`` falls; the node works on until it is cleared at
@@ -712,14 +716,26 @@ and goes on counting. A request whose data word is sampled at edge A or earlier 
 performed in the core, so a write takes effect, and whatever part of its response the node
 has not sent by edge A+1 is lost. A request whose data word comes later is ignored.
 
+The core takes ring requests only once the node has been reset. A ready signal from the
+node falls with ``ring_rst_n``, also while ``ring_clk`` is stopped, and rises at edge R+3,
+the node's last edge in reset. It crosses to the core through a two-flop synchronizer and
+sets a flag there, and the core takes a request only while that flag is set. A core reset
+alone or a ring reset alone leaves the flag set. Only a core reset while the ready signal is
+low clears it, and the signal sets it again when it rises. Both pins can therefore be low at
+power-up with ``ring_clk`` stopped. The core leaves reset on ``clk`` alone and works from its
+reset values, and it takes no ring request until ``ring_clk`` has run the node through edge
+R+3.
+
 Test mode. With ``test_mode`` high and ``scan_en`` low the pins reach the logic directly,
-past the synchronizers and the distribution registers. With A the first rising edge of
-``clk`` at which ``rst_n`` is sampled low, every AXI valid and ready output and
-``export_valid`` are low from edge A, and the core stays cleared while ``rst_n`` is low.
-With E the first edge at which ``rst_n`` is sampled high, the first descriptor taken is one
-presented in the cycle that ends at edge E+1, because the slices register their reset once
-more. The slot phase is 0 in cycle E, and ``axi_rready`` and ``axi_bready`` rise in cycle
-E+2, because the engine's port registers keep the registered copy of ``rst_n``. The ring
+past the synchronizers and the distribution registers. The AXI valids and
+``export_valid`` are low while ``rst_n`` is low, as in function mode. With A the first rising
+edge of ``clk`` at which ``rst_n`` is sampled low, ``axi_rready`` and ``axi_bready`` are low
+from edge A, and the core stays cleared while ``rst_n`` is low. With E the first edge at
+which ``rst_n`` is sampled high, the core's logic makes its first normal update at edge E,
+and the first descriptor taken is one presented in the cycle that ends at edge E+1, because
+the slices register their reset once more. The slot phase is 0 in cycle E. ``axi_rready``
+and ``axi_bready`` rise in cycle E+2, one cycle after the rest of the logic, because the
+engine's port registers also take the registered copy of ``rst_n``. The ring
 node is cleared at every edge at which ``ring_rst_n`` is sampled low, and the first word
 taken is one presented in the cycle that ends at edge R. ``test_mode`` may change
 only while both reset pins have been high for at least four cycles of their clock.

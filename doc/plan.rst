@@ -59,7 +59,9 @@ finds no entry free is evicted with cause saturation and counted. An aging scann
 flush walk the 1,024 records one way at a time in cycles without a descriptor, through the
 same pipeline, so they are ordered against descriptors like descriptors. Evictions leave
 through a 4-entry FIFO. The scanner issues only when the FIFO has room for every eviction
-that the operations in flight could make, so aging and flush never drop.
+that the operations in flight could make. An operation held back for long claims FIFO
+places for itself instead, and a descriptor's eviction that would take one is dropped, so
+aging and flush never drop.
 
 The exact rules (allocation order, victim, saturation, aging, the read rule in S1, the
 write rules and the events) are in "Flow-cache slice".
@@ -231,9 +233,9 @@ Clocking
 
 There are two modes. In ``func`` both clocks run at their own rate and ``scan_en`` is low.
 In ``shift`` both run at 10 ns and ``scan_en`` is high. The clocks meet only in the ring
-handshake. The request, the acknowledge and the core's out-of-reset flag each cross
-through a ``sync_bit`` (two flops), and the address, data and response words are held
-stable while the handshake that carries them is raised.
+handshake. The request, the node's ready flag, the acknowledge and the core's
+out-of-reset flag each cross through a ``sync_bit`` (two flops), and the address, data and
+response words are held stable while the handshake that carries them is raised.
 
 Clock gating uses only ``rtl/clock_gate.sv`` (``ICGx1_ASAP7_75t_R``), whose test enable is
 ``scan_en``, so every gated register shifts. Gates cover the pipeline payload, each buffer
@@ -459,25 +461,30 @@ Aging sweep
 ~~~~~~~~~~~
 
 The scanner visits 1,024 records, one per cycle without a descriptor. At line rate that is
-one cycle in three, so a sweep takes 3 x 1,024 = 3,072 cycles while no write waits for the
-scanner, and with the port idle 1,024 cycles. A tick of the time base is at least 4,096
+one cycle in three, so a sweep takes 3 x 1,024 = 3,072 cycles while nothing holds the
+scanner back, and with the port idle 1,024 cycles. A tick of the time base is at least 4,096
 cycles, so every way is then examined at least once per tick at line rate.
 
-Waiting writes of its way hold a scanner or flush operation back for at most 16 of the
-cycles in which it could issue. Without that limit, hits on records of one way in full
-sets would keep writes of that way waiting at every idle cycle and stop aging and flush
-for as long as the stream lasts. At line rate a sweep therefore takes at most
-17 x 3,072 = 52,224 cycles, under 13 ticks. That stream holds back only the 256 indices of
-its way, and its sweep takes at most 3 x (768 + 17 x 256) = 15,360 cycles, under 4 ticks.
+A scanner or flush operation is held back in a cycle without a descriptor when a write of
+its way waits or the FIFO lacks room for every operation in flight. Either can last as long
+as the traffic does. Hits on records of one way in full sets keep writes of that way
+waiting at every idle cycle, and new flows into full sets evict faster than the top drains
+and keep the FIFO full. The operation is therefore held back for at most 16 such cycles.
+It then claims its FIFO place, which descriptors' evictions may no longer take, and issues
+in the next cycle without a descriptor, or, if the FIFO was full of records when it claimed,
+in the first such cycle after the top takes one. At line rate, while the top keeps taking
+records, a sweep or a flush therefore takes at most 17 x 3,072 = 52,224 cycles, under 13
+ticks. A stream of hits holds back only the 256 indices of its way, and its sweep takes at
+most 3 x (768 + 17 x 256) = 15,360 cycles, under 4 ticks.
 
 A record that moves to another way during a sweep can miss that sweep, but it moves only
 after a hit, which renews its last-seen stamp, and it would have to miss 2^15 sweeps in a
 row to escape the first-seen rule, while it saturates after 4,095 packets. A record is
 therefore evicted within one sweep after its last-seen age passes ``AGING_TIMEOUT``, which
-is one tick while no write waits for the scanner and at most 13 ticks at line rate. The
-first-seen rule (age 2^15 or more) acts long before a 16-bit stamp wraps at 2^16 ticks. Heavy eviction slows the sweep, because
-the scanner waits for FIFO room. The 2^15 ticks of margin (at least 1.3 x 10^8 cycles)
-absorb any such delay.
+is one tick while nothing holds the scanner back and at most 13 ticks at line rate. The
+first-seen rule (age 2^15 or more) acts long before a 16-bit stamp wraps at 2^16 ticks. A
+top that stops taking records, behind a full queue, stops the sweep until it takes one
+again. The 2^15 ticks of margin (at least 1.3 x 10^8 cycles) absorb any such delay.
 
 Queue rates and depth
 ~~~~~~~~~~~~~~~~~~~~~
@@ -693,7 +700,8 @@ Protocol models
 
 The ordering of the eviction path and the forwarding of the slice pipeline are checked
 with two Murphi models (``model/murphi``, run by ``make model`` outside CI). Each model is
-at the smallest size at which requests collide, and each run must finish in five minutes.
+at the smallest size at which requests collide, and each run must finish in five minutes,
+except the one-set pipeline search, which has 20.
 ``make model`` also runs one seeded fault per check and requires each to be caught by that
 check, so every check has been seen to fail.
 
@@ -716,8 +724,8 @@ the result register, the valid, partial-tag and order flops, the way macros, the
 buffer in age order, the eviction register and FIFO, and the aging scanner. It follows the
 schedule of "Flow-cache slice": the read rule in S1 with its narrowed and full reads, the
 buffer copy and result register in S2, the order taken in S1 and brought up to date in S2
-and S3, write steps 1 to 6 with renewal and relocation, the overflow rule and the scanner's
-room rule. Descriptors come at most two in three cycles. A reference state of the set, with
+and S3, write steps 1 to 6 with renewal and relocation, the overflow rule, and the scanner's
+room rule with its claim after any number of idle cycles held back. Descriptors come at most two in three cycles. A reference state of the set, with
 its order, is updated beside the pipeline in S3 order. A partial tag is one bit, so flows 0
 and 2 share one and a lookup can read a way that does not hold its flow. With two ways the
 order is the way updated longest ago. The order flops have no reset, so every start value
@@ -799,8 +807,10 @@ Checks
      - a result that joins the buffer instead of replacing its entry
    * - pipeline
      - a scan eviction never finds the FIFO full
-     - the room rule without the operations in S1 to S3 (run with a two-entry FIFO, where
-       the search reaches it sooner)
+     - the room rule without the operations in S1 to S3; a descriptor's eviction that
+       keeps no place for the scanner's operations in S1 and S2; one that keeps none for a
+       claimed operation (each run with a two-entry FIFO, where the search reaches it
+       sooner)
 
 Order is covered by the first two checks of the message model, since a drain that read a
 line before the previous write to it landed would lose that write's packets.
@@ -817,22 +827,23 @@ Results
      - Result
    * - messages
      - 929,363
-     - 54 s
+     - 44 s
      - no error
    * - pipeline, one set
-     - 2,686,536
-     - 177 s
+     - 4,977,584
+     - 567 s
      - no error
    * - pipeline, two sets
-     - 978,208
-     - 46 s
+     - 2,024,012
+     - 151 s
      - no error
 
-The whole of ``make model``, with the compiles and the seeded faults, took 10 min 2 s.
+The whole of ``make model``, with the compiles and the seeded faults, took about 25 min on
+a machine loaded with layout runs.
 Seeded faults run on one thread, so that the search order, and with it the check that
 fails first, is the same in every run. Each is caught within seconds, except the room rule
-(about 50 s), the S1 read without the buffer copy (about 100 s) and the lost line release
-(about 100 s, because the liveness check follows the full search). Times vary with the load
+and the kept places (50 to 125 s), the S1 read without the buffer copy (about 200 s) and
+the lost line release (about 80 s, because the liveness check follows the full search). Times vary with the load
 of the machine.
 
 Findings

@@ -269,21 +269,33 @@ The scanner visits the records in the order of index i = 4 x set + way, from 0 t
 round again. Its aging pointer is 0 after reset and advances by one for each aging operation
 issued. A flush has a pointer of its own.
 
-An operation is issued in cycle c, and enters S0 in that cycle, when all of these hold:
+An operation can issue only in an idle slot, a cycle in which the slice is out of reset and
+no descriptor is presented. It is issued in idle slot c, and enters S0 in that cycle, when
+both of these hold:
 
-- the slice is out of reset in cycle c and no descriptor is presented in cycle c;
-- the write buffer holds no entry of the operation's way at the start of cycle c, or this
-  condition alone has already held the operation back 16 times since the last issue;
-- the FIFO has room for one eviction more than every operation already in flight can make:
-  the records it holds in cycle c, plus one if an eviction is pushed at edge c, plus the
+- the write buffer holds no entry of the operation's way at the start of cycle c;
+- the FIFO has room for one eviction more than every operation already in flight can make.
+  The records it holds in cycle c, plus one if an eviction is pushed at edge c, plus the
   operations of any kind (descriptors included) in S1, S2 and S3 in cycle c, must be 3 or
   fewer.
 
-A cycle counts as holding the operation back when the first and third conditions hold and
-the buffer holds an entry of its way. The count returns to 0 at every issue and at reset.
-Without the limit, hits on records of one way in full sets at line rate keep seven or more
-entries of that way waiting at every idle cycle, and aging and flush would stop for as long
-as the stream lasts.
+Every idle slot in which the operation does not issue holds it back. After 16 such slots
+the operation is claimed, and it then issues in the first idle slot c in which the records
+held in cycle c, plus one if an eviction is pushed at edge c, plus the scanner and flush
+operations in S1, S2 and S3, are 3 or fewer. Waiting writes and descriptors in flight no
+longer count, and descriptors' evictions leave the claimed operation its FIFO place (see
+Eviction FIFO). The count returns to 0 at every issue and at reset. Without the limit, hits
+on records of one way in full sets at line rate keep seven or more entries of that way
+waiting at every idle slot, and new flows into full sets that evict faster than the top
+drains keep the FIFO without room. Either would stop aging and flush for as long as the
+stream lasts.
+
+A claimed operation finds no scanner operation ahead of it in the pipeline, so it issues in
+the 17th idle slot after the previous issue, unless the FIFO holds four records, counting a
+push, in the cycle in which it is claimed. It then issues in the first idle slot after the
+top takes a record. An idle slot comes every three cycles at line rate, so an operation
+issues within 51 cycles of the previous one, provided that the top takes a record from a
+full FIFO before the next idle slot.
 
 Every index is issued, whether its way is valid or not, and the aging scanner runs whether
 or not ``aging_enable`` is high. The scanner visits ways, not records. A record relocated
@@ -319,13 +331,16 @@ record in most cycles.
 
 An eviction decided in S3 in cycle k is pushed at edge k+1. It is dropped instead when the
 FIFO holds four records after edge k, that is when the records held in cycle k, plus the
-push and less the pop at edge k, make four. A pop at edge k+1 does not count. A record is
-popped at edge k when ``evict_valid`` and ``evict_ready`` are both high in cycle k.
+push and less the pop at edge k, make four. A pop at edge k+1 does not count. A
+descriptor's eviction keeps a place for each scanner or flush operation in S1 or S2 in cycle
+k and for a claimed operation, and it is also dropped when those places and the records
+after edge k make four or more. A record is popped at edge k when ``evict_valid`` and
+``evict_ready`` are both high in cycle k.
 ``evict_valid`` and ``evict_data`` show the oldest record, so a record pushed at edge k+1
 into an empty FIFO is shown from cycle k+2. For a descriptor presented in cycle c, an
 eviction can therefore first show in cycle c+5. ``evict_data`` is undefined while
 ``evict_valid`` is low. Scanner and flush evictions are never dropped, because of the room
-rule.
+rule and the places kept for them.
 
 Events
 ------
@@ -352,7 +367,7 @@ All event outputs are registered. For an operation that enters in cycle c:
      - a scanner or flush eviction
    * - ``event_drop``, ``drop_packets``, ``drop_bytes``
      - c+4
-     - an eviction dropped at a full FIFO, with its counts
+     - an eviction dropped at the FIFO, with its counts
    * - ``event_write``, ``write_latency``
      - k+1
      - way writes in cycle k
@@ -400,13 +415,13 @@ They are estimates, because the way macros have a typical-only timing view.
    * - Item
      - Figure
    * - cells
-     - 24,639
+     - 24,720
    * - registers
-     - 8,281: valid bits 1,024, partial tags 2,048, update order 1,536, write buffer with
+     - 8,282: valid bits 1,024, partial tags 2,048, update order 1,536, write buffer with
        its copies for S2 1,693, S3 with the result and eviction registers 1,136, FIFO 556,
-       S1 and S2 243, scanner 26, reset, controls and ``flush_busy`` 19
+       S1 and S2 244, scanner 26, reset, controls and ``flush_busy`` 19
    * - area
-     - 9,848 um2, of which 5,504 um2 are the four macros
+     - 9,854 um2, of which 5,504 um2 are the four macros
    * - setup at 1,119.9 ps
      - met by the estimate of the layout
    * - setup with the period cut to 950 ps
@@ -414,8 +429,7 @@ They are estimates, because the way macros have a typical-only timing view.
 
 The second run shows that the loop, like every path inside the slice, keeps at least 170 ps
 (15%) of the period. That is the margin held for the later term of ``close_record``, which
-synthesis keeps as a net of its own. In that run the synthesis timing report still gives
-the paths through ``close_record`` 95 ps of slack.
+synthesis keeps as a net of its own.
 
 In the fixed outline of 149.04 by 114.48 um the floorplan gives a utilization of 58.7%, and
 placement 64%, above the 53% that the floorplan targets allow.

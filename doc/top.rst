@@ -52,13 +52,17 @@ the top's logic. The engine's port registers still take the first distribution r
 as well, so in test mode they leave reset one cycle after the rest.
 
 On assertion, the synchronizer output falls with ``rst_n``, and the first distribution
-register takes it at the first ``clk`` edge after ``rst_n`` falls (edge A). At edge A+1 that
-register clears the AXI valid and ready outputs, ``export_valid``, and the AR and AW IDs and
-addresses, which stay so until the first normal update. From edge A+1 on, the engine also
-starts no drain, response, write or export, so ``axi_wdata`` and ``export_data`` keep their
-values. The rest of the top and the slices are cleared from edge A+2. The port flops take
-the registered copy rather than the synchronizer output, because the synchronizer's
-asynchronous assertion must reach no logic but the next register of its chain.
+register takes it at the first ``clk`` edge after ``rst_n`` falls (edge A). ``axi_arvalid``,
+``axi_awvalid``, ``axi_wvalid`` and ``export_valid`` are their registers ANDed with the
+synchronizer output, so they fall with ``rst_n`` itself, in test mode too. At edge A+1 the
+first distribution register clears those valid registers, ``axi_rready``, ``axi_bready``
+and the AR and AW IDs and addresses, which stay so until the first normal update. From edge
+A+1 on, the engine also starts no drain, response, write or export, so ``axi_wdata`` and
+``export_data`` keep their values. The rest of the top and the slices are cleared from edge
+A+2. Every port register takes the registered copy rather than the synchronizer output,
+because the synchronizer's asynchronous assertion must reach no register but the next one
+of its chain. The engine's own logic reads the valid registers, and elsewhere in this note
+a valid output stands for its register.
 
 The queue's read port and the line buffer alternate between two slots. The slot phase is
 0 in cycle E+4 and changes every cycle, so phase 0 falls in cycles E+4+2n.
@@ -359,8 +363,12 @@ no entry and no partial waits in any eviction buffer or the partial FIFO. Bit 5 
 when no read or write ID is busy and ``export_valid`` is low. Bits 4 and 5 are registered
 in the same way, one cycle behind these conditions.
 
-A ring access in the core takes these ``clk`` edges, with q0 the first edge at which the
-request's synchronizer samples it high:
+The core takes a ring request only while its flag ``ring_ready`` is set. ``node_ready``
+from the ring domain (see Ring node) reaches the flag through a ``sync_bit`` without reset.
+The flag is set at every edge at which the synchronized copy is high and cleared at an edge
+of the core reset at which it is low, so a core reset alone or a ring reset alone leaves it
+set. With the flag set, a ring access in the core takes these ``clk`` edges, with q0 the
+first edge at which the request's synchronizer samples it high:
 
 .. list-table:: Core side of a ring access
    :header-rows: 1
@@ -374,7 +382,8 @@ request's synchronizer samples it high:
    * - q0+3
      - writes take effect, counters and status sampled for a read
    * - q0+4
-     - response data and status loaded, acknowledge high
+     - response data and status loaded, acknowledge high (the response registers have no
+       reset and hold until the next access loads them)
    * - after the request falls
      - acknowledge low, two edges after the request is sampled low
 
@@ -399,6 +408,11 @@ taken is the one presented in the ring cycle that ends at edge R+4. With A the f
 edge after ``ring_rst_n`` falls, the node is cleared from edge A+2 and works on until then.
 While it is in reset ``ring_out_valid`` is low. ``test_mode`` high hands
 ``ring_rst_n`` straight to the node.
+
+A third ``reset_sync`` on ``ring_clk``, cleared by the node's synchronizer output, gives
+``node_ready`` for the core. It falls with ``ring_rst_n``, also while ``ring_clk`` is
+stopped, and rises at edge R+3, the node's last edge in reset. Its test-mode bypass is tied
+off, so that the core always synchronizes a register, and in test mode it rises at edge R+1.
 
 The node tracks word pairs: a valid word is a header unless the previous ring cycle held
 a header, in which case it is the data word. A header with node number ``RING_NODE`` and

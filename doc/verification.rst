@@ -125,6 +125,28 @@ We saw it fail on a copy of ``top_engine.sv`` without the reset of ``axi_arvalid
 exit 1. A copy of ``top_ring_node.sv`` without the reset of ``ring_out_valid`` failed the
 same way on every ring sample during the ring reset.
 
+The check runs three cases, each a simulation of its own, and fails if any of them fails:
+
+- ``both_clocks`` is the run above.
+- ``ring_late`` releases the core while ``ring_clk`` is stopped and starts ``ring_clk`` 40
+  ``clk`` cycles later, with the node still from its unknown start. It then reads back the
+  reset values of the configuration registers, stops ``ring_clk`` at the edge at which the
+  node raises a write of ``AGING_TIMEOUT``, pulls both pins low, releases the core again with
+  ``ring_clk`` stopped and starts it 40 cycles later. The configuration must still hold its
+  reset values before the traffic of the first case runs.
+- ``ring_answer`` moves a core reset across a ring read of a counter in 28 steps of 2.9 ns.
+  The node stores the answer at the ring edge at which its synchronizer shows the
+  acknowledge. Since simulation orders that edge against the ``clk`` edge at which the reset
+  clears the core, the case watches the core's answer registers instead, and fails when they
+  change after the acknowledge has risen and before a store, or within one ``clk`` period
+  after it.
+
+Result on the RTL of commit ``3f0941f``: ``both_clocks`` as above, ``ring_late`` 1,840 ``clk`` and
+193 ``ring_clk`` samples with nothing unknown, ``ring_answer`` 16 answers stored and no
+change near a store. On the RTL of release 1.3 ``ring_late`` failed (the stray write set
+``AGING_TIMEOUT`` to 0x1234 after the second release) and ``ring_answer`` failed (the
+answer changed 1.7 to 18.5 ns before the node stored it, and once 1.0 ns after).
+
 Note that with a reset pin held low from time zero, without a falling edge, the first
 sample showed ``axi_arvalid``, ``axi_rready`` and ``export_valid`` unknown. The reset
 synchronizers assert on the pin's falling edge, which a simulator does not see at time
