@@ -75,7 +75,7 @@
        if ((slice_count[slice][LATE_WRITES] != 0) != (slice_count[slice][MAX_WRITE_LATENCY] > 6)
            || (slice_count[slice][DESCRIPTORS] != 0 && slice_count[slice][MAX_WRITE_LATENCY] == 0)
            || slice_count[slice][MAX_WRITE_LATENCY] > 15)
-@@ -1191,7 +1216,7 @@
+@@ -1313,7 +1338,7 @@
      // ahead is written. That result moves to an invalid way, so every write has latency 3.
      expect_slice(0, MAX_WRITE_LATENCY, 3, "MAX_WRITE_LATENCY");
      expect_slice(0, LATE_WRITES, 0, "LATE_WRITES");
@@ -84,7 +84,7 @@
      expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
      if (slice_delta(2, EVICT_CAPACITY) == 0)
        complain("six flows in one set made no capacity eviction");
-@@ -1257,7 +1282,9 @@
+@@ -1379,7 +1404,9 @@
      expect_slice(2, MISSES, 20, "MISSES");
      expect_slice(2, HITS, 14, "HITS");
      expect_slice(2, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
@@ -95,7 +95,7 @@
  
      // Hits at line rate that return to three full sets at a time take their records from waiting buffer
      // entries of every way. A record missed there would be allocated a second time, at a capacity eviction.
-@@ -1275,8 +1302,8 @@
+@@ -1397,8 +1424,8 @@
      print_slice_counts();
      expect_slice(3, EVICT_CAPACITY, 0, "EVICT_CAPACITY");
      if (slice_delta(3, BUFFER_OVERFLOWS) == 0) begin
@@ -106,7 +106,7 @@
      end
    endtask
  
-@@ -1389,6 +1416,7 @@
+@@ -1511,6 +1538,7 @@
      longint      eligible;
      longint      checked;
      logic [31:0] value;
@@ -114,7 +114,7 @@
      start_time_base(32'h0001_FFFE, 4096);
      start_up();
      set_table(40'h00_0000_0000, 20);
-@@ -1410,13 +1438,13 @@
+@@ -1532,13 +1560,13 @@
          equal[port][way] = flow(8'hC2, $urandom);
        end
        for (int way = 0; way < 4; way++) begin
@@ -132,7 +132,7 @@
          end
        // active flows until the check, with the revived flows during the sweep
        for (longint packet = 0; packet < (checked - start) * 2 / 3; packet++) begin
-@@ -1425,13 +1453,13 @@
+@@ -1547,13 +1575,13 @@
          if (at_cycle == start + 2400) begin
            // one tick later: the oldest way goes, and among equal ages the first from way fingerprint 1:0
            for (int way = 1; way < 5; way++)
@@ -150,7 +150,7 @@
        end
      end
  
-@@ -1497,6 +1525,8 @@
+@@ -1619,6 +1647,8 @@
      logic [63:0] resident[4][$];
      logic [63:0] last_flow;
      logic [31:0] value;
@@ -159,7 +159,7 @@
      start_time_base(32'hFFFF_FFFE, 2000);
      start_up();
      set_table(40'h10_0000_0000, 22);
-@@ -1504,10 +1534,10 @@
+@@ -1626,10 +1656,10 @@
        for (int set = 0; set < 256; set++)
          for (int way = 0; way < 4; way++) begin
            resident[port].push_back(flow(set, $urandom));
@@ -172,7 +172,7 @@
      end
      wait_sources();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -1525,7 +1555,7 @@
+@@ -1647,7 +1677,7 @@
        complain($sformatf("STATUS %h just after a flush of a full cache", value));
      for (int port = 0; port < 2; port++)
        for (int packet = 0; packet < 600; packet++)
@@ -181,7 +181,7 @@
      wait_sources();
      wait_idle(40000);
  
-@@ -1898,6 +1928,9 @@
+@@ -2150,6 +2180,9 @@
      rst_n = 1'b0;
      repeat (6) @(posedge clk);
      new_epoch(1'b1);
@@ -191,7 +191,7 @@
      @(negedge clk);
      rst_n = 1'b1;
      edge_e = cycle + 1;
-@@ -2647,7 +2680,8 @@
+@@ -2998,7 +3031,8 @@
          push(port, fingerprint, 16'd64, 8'h02, 0, start + index + index / 2);
        end
  
@@ -201,7 +201,7 @@
      load_start = start + 80;
      for (int round = 0; round < LOAD_ROUNDS; round++)
        for (int port = 1; port < 4; port++) begin
-@@ -2662,7 +2696,7 @@
+@@ -3013,7 +3047,7 @@
          victim.push_back(resident[port][set].pop_front());
          due.push_back(at + WRITE_BOUND);
          resident[port][set].push_back(fingerprint);

@@ -1077,14 +1077,88 @@ module flow_cache_tb;
     $display("FIGURE late_writes %0d", late);
   endtask
 
-  // Sustained workload: all ports at two in three, then the flush of the cache that it leaves.
+  // A pool of recent flows on one port, whose first descriptors are all new flows. A new flow replaces a
+  // random member once the pool is full, and a pick goes to one of its 16 newest members with the given
+  // share, otherwise to any member.
+  localparam int NEWEST_FLOWS = 16;
+
+  task automatic offer_pool(int port, int fill, int count, int pool_limit, int new_pct, int newest_pct);
+    logic [63:0] pool[$];
+    logic [63:0] newest[$];
+    for (int packet = 0; packet < count; packet++) begin
+      logic [63:0] fingerprint;
+      logic [7:0]  flags;
+      if (packet < fill || $urandom_range(99) < new_pct) begin
+        fingerprint = own_line_flow();
+        if (pool.size() < pool_limit)
+          pool.push_back(fingerprint);
+        else begin
+          int victim;
+          int found[$];
+          victim = $urandom_range(pool_limit - 1);
+          found = newest.find_first_index(member) with (member == pool[victim]);
+          if (found.size() != 0)
+            newest.delete(found[0]);
+          pool[victim] = fingerprint;
+        end
+        newest.push_back(fingerprint);
+        if (newest.size() > NEWEST_FLOWS)
+          void'(newest.pop_front());
+      end else if ($urandom_range(99) < newest_pct)
+        fingerprint = newest[$urandom_range(newest.size() - 1)];
+      else
+        fingerprint = pool[$urandom_range(pool.size() - 1)];
+
+      if ($urandom_range(99) == 0)
+        flags = $urandom_range(1) ? 8'h11 : 8'h14;
+      else
+        flags = $urandom_range(9) == 0 ? 8'h18 : 8'h10;
+      push(port, fingerprint, packet_length(), flags);
+    end
+  endtask
+
+  // Records each slice holds now, from its counters. A ring read takes a few hundred cycles, and MISSES
+  // is read ahead of the eviction counts, so the result is a lower bound while records are evicted.
+  task automatic read_residents(output longint residents[4]);
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice_register(slice, MISSES), slice_count[slice][MISSES]);
+      reg_read(slice_register(slice, EVICT_CAPACITY), slice_count[slice][EVICT_CAPACITY]);
+      reg_read(slice_register(slice, EVICT_AGING), slice_count[slice][EVICT_AGING]);
+      reg_read(slice_register(slice, EVICT_SATURATION), slice_count[slice][EVICT_SATURATION]);
+      reg_read(slice_register(slice, EVICT_FLUSH), slice_count[slice][EVICT_FLUSH]);
+      residents[slice] = longint'(slice_delta(slice, MISSES)) - longint'(slice_delta(slice, EVICT_CAPACITY))
+                         - longint'(slice_delta(slice, EVICT_AGING)) - longint'(slice_delta(slice, EVICT_SATURATION))
+                         - longint'(slice_delta(slice, EVICT_FLUSH));
+    end
+  endtask
+
+  // SUSTAINED WORKLOAD
+  // A slice counts as full once it holds 95% of its 256 x 4 ways, because under random set choice a
+  // few sets stay short of four records for long. The first 2,000 descriptors of a port are new
+  // flows, which fill its slice within about 7,000 cycles.
+  localparam int     SLICE_RECORDS = 256 * 4;
+  localparam int     FULL_RECORDS = SLICE_RECORDS * 95 / 100;
+  localparam int     WORKLOAD_FILL = 2000;
+  localparam int     WORKLOAD_DESCRIPTORS = 40000;
+  localparam int     WORKLOAD_POOL = 900;
+  localparam longint WORKLOAD_CAPACITY_EVICTIONS = 2000;
+
+  // All ports at two in three into a full cache, then the flush of the cache that it leaves.
   task automatic test_workload();
     real    lowest;
+    real    share;
     longint window_start;
     longint window_end;
     longint drains;
     longint first_read;
     longint last_read;
+    longint residents[4];
+    longint peak[4];
+    longint full_at[4];
+    longint all_full_at;
+    longint offer_start;
+    longint late;
+    longint descriptors;
     int     run_start;
     int     run_length;
     int     best_start;
@@ -1092,11 +1166,59 @@ module flow_cache_tb;
     start_time_base(32'h0003_FFFE, 4096);
     start_up();
     set_table(40'h00_8000_0000, 20);
+    set_aging(1'b1, 16'hFFFF);
+    offer_start = cycle;
     for (int port = 0; port < 4; port++)
-      offer_mix(port, 4200, 384, 5, 0);
+      offer_pool(port, WORKLOAD_FILL, WORKLOAD_DESCRIPTORS, WORKLOAD_POOL, 5, 50);
+
+    // residency while the ports are busy
+    foreach (peak[slice]) begin
+      peak[slice] = 0;
+      full_at[slice] = -1;
+    end
+    while (sources_busy()) begin
+      read_residents(residents);
+      foreach (residents[slice]) begin
+        if (residents[slice] > peak[slice])
+          peak[slice] = residents[slice];
+        if (residents[slice] >= FULL_RECORDS && full_at[slice] < 0)
+          full_at[slice] = cycle;
+      end
+      repeat (500) @(posedge clk);
+    end
+    all_full_at = offer_start;
+    foreach (full_at[slice]) begin
+      $display("slice %0d: peak of %0d records in %0d ways, %0d or more from edge %0d", slice, peak[slice],
+               SLICE_RECORDS, FULL_RECORDS, full_at[slice]);
+      if (peak[slice] > SLICE_RECORDS)
+        complain($sformatf("slice %0d held %0d records, more than its %0d ways", slice, peak[slice], SLICE_RECORDS));
+      if (full_at[slice] < 0)
+        all_full_at = cycle;
+      else if (full_at[slice] > all_full_at)
+        all_full_at = full_at[slice];
+    end
+    $display("workload: offered from edge %0d to %0d, every slice full from edge %0d", offer_start, cycle, all_full_at);
+    if (all_full_at - offer_start > (cycle - offer_start) / 5)
+      complain($sformatf("the cache filled at edge %0d, after the first fifth of the workload", all_full_at));
+
     wait_sources();
     close_accounts();
     print_slice_counts();
+    for (int slice = 0; slice < 4; slice++)
+      if (slice_delta(slice, EVICT_CAPACITY) < WORKLOAD_CAPACITY_EVICTIONS)
+        complain($sformatf("slice %0d made only %0d capacity evictions, so it was hardly full", slice,
+                           slice_delta(slice, EVICT_CAPACITY)));
+
+    late = 0;
+    descriptors = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      share = 100.0 * real'(slice_count[slice][LATE_WRITES]) / real'(slice_delta(slice, DESCRIPTORS));
+      $display("slice %0d: late writes %0d of %0d descriptors, %.3f%%", slice, slice_count[slice][LATE_WRITES],
+               slice_delta(slice, DESCRIPTORS), share);
+      late += slice_count[slice][LATE_WRITES];
+      descriptors += slice_delta(slice, DESCRIPTORS);
+    end
+    $display("late writes: %0d of %0d descriptors, %.3f%%", late, descriptors, 100.0 * real'(late) / real'(descriptors));
 
     lowest = 1.0e9;
     for (int port = 0; port < 4; port++) begin
