@@ -45,12 +45,13 @@ Findings of the plan review
        row from the first slot. Since the change to narrowed reads, reviewed in N1 to N9,
        a lookup reads only the ways that can hold its record or its victim, and a result
        whose way is busy moves to a free invalid way, for 3,584 flops per slice. The item
-       stays open for hits on one way of full sets and, rarely, for misses into a full
-       cache ("Cambrian-FC specification", "Descriptor to SRAM write"). See L2.
-     - workload: ``max_write_latency`` and ``late_writes`` (cycles with a write later than
-       6), with no late write and a worst of 6 in the reference model on its inputs (run
-       slice-24), against 229 and 13 with full reads; line_rate checks the exact latencies
-       of a run of hits to one way
+       stays open for traffic in full sets, where a result whose way is busy has no
+       invalid way to move to ("Cambrian-FC specification", "Descriptor to SRAM write").
+       The miss is listed as ``write_latency``. See L2.
+     - workload, which fills the cache: ``max_write_latency`` and ``late_writes`` (cycles
+       with a write later than 6) give 14 and 3,106 of 160,000 descriptors (1.94%) at the
+       bench's seed, and 13 to 15 and 1.94% to 2.05% over seeds 1 to 8, where 15 is the
+       counter's ceiling; line_rate checks the exact latencies of a run of hits to one way
    * - R3
      - At line rate every free cycle carries the writes of the two descriptors before it,
        so a scan of a whole set never runs, or pushes those writes to 9 cycles. Quiet
@@ -194,10 +195,11 @@ Findings of later reviews
        its way. Counting the write rules with evenly drawn ways and no merging gives 7.3%
        of descriptors late (one in 14).
      - serious, open
-     - Part of R2. Narrowed reads and relocation leave 0.40% to 0.52% of way
-       writes late when every descriptor is a new flow in a full cache, over four seeds,
-       against 7.06% with full reads. The workload has no late write on the sign-off seed
-       and 2 late cycles on each of two other seeds (run slice-24).
+     - Part of R2. In the reference model, narrowed reads and relocation leave 0.40% to
+       0.52% of way writes late when every descriptor is a new flow in a full cache, over
+       four seeds, against 7.06% with full reads (run slice-24). On the RTL the same kind
+       of stream gives late-write cycles of 0.51% to 0.65% of the descriptors over four
+       seeds (worst 11 to 12). The sign-off workload's figures are under R2.
      - workload (``late_writes``)
    * - L3
      - Full cache, miss-heavy traffic: with stamps that change once a tick, most ways have
@@ -421,10 +423,10 @@ FIN on a hit, on a miss and back to back).
        g+2 with a scanner read of that way at g+3 are written at latencies 6 and 8).
      - minor
      - The budget counts scanner reads, up to 1/12 of the cycles of a way, so a macro is
-       used in up to 0.48 of the cycles in the workload and 0.53 in a full cache. The issue
-       rule is kept, because the case costs latency only and the workload run shows no late
-       write.
-     - workload (``max_write_latency``)
+       used in up to 0.48 of the cycles while the sets keep free ways and 0.53 in a full
+       cache. The issue rule is kept, because the case costs latency only. Its share of the
+       late writes in a full cache was not measured.
+     - workload (``max_write_latency``, all causes together)
    * - N6
      - The plan derived the 25% overflow share of the one-macro stream from 4/3 accesses a
        cycle, which would give 50%. An overflowing hit leaves its way invalid, so the
@@ -471,8 +473,9 @@ Runs
      - What it checks
      - State
    * - workload
-     - all ports at two in three, flush, exact accounting; rates and write latency
-     - passes
+     - all ports at two in three into a full cache, flush, exact accounting; rates and write
+       latency
+     - passes, and its write latency misses the goal of 6 (R2)
    * - line_rate
      - one flow at line rate, two flows in one way, six flows in one set, latencies of a
        run on one way, a second descriptor 1 to 8 cycles after the first

@@ -177,53 +177,28 @@ both benches are in the verification notes, section "Revised revision".
 Write latency of the revised revision
 -------------------------------------
 
-The revised top's workload run at sign-off's seed writes three records late, with a worst of
-8 cycles against the goal of 6, where the base's run has none. We recorded the slice inputs
-of both benches at seeds 1 to 24 and traced each late write in the reference model with the
-late change (slice run 26, ``model/write_latency.py --end-of-flow --check --trace``). The
-model replays every write event of both revisions at every seed.
+The revision keeps the base's write rules, so it misses the requirement of 6 cycles in a
+full cache as the base does ("Cambrian-FC specification", "Descriptor to SRAM write"). The
+miss is listed as the revised top's goal ``bench_max_write_latency``, under the base's
+``write_latency``.
 
-Each of the three writes is a hit whose way S1 was reading when it reached S3. It could not
-be relocated, because its set was full or its invalid ways were being read, and it waited
-behind writes of the same macro from earlier descriptors while that macro was busy in every
-cycle. No descriptor in those cycles closes a flow, no closed record is written and no
-victim is chosen. The late change therefore causes none of them. They are the single-port
-bound that the base lists under ``write_latency``, and the seed of the sign-off run is one of
-the four in 24 at which the base has no late write.
-
-.. list-table:: Workload, scheme A3 with P = 2, four slices (slice run 26)
+.. list-table:: Sign-off workload into a full cache, four slices, revised RTL
    :header-rows: 1
 
-   * - Seed
-     - Base worst
-     - Base late writes
-     - Revised worst
-     - Revised late writes
-   * - 1
-     - 6
-     - 0
-     - 8
-     - 3
-   * - 2
-     - 8
-     - 2
-     - 8
-     - 2
-   * - 3
-     - 7
-     - 2
-     - 8
-     - 3
+   * - Seeds
+     - Late share
+     - Worst
+   * - 1 (the bench's)
+     - 1.70% (2,714 of 160,000)
+     - 12
+   * - 1 to 8
+     - 1.70% to 1.96%
+     - 11 to 15
 
-Over seeds 1 to 24 the base writes 64 records late and the revised revision 40, each with a
-worst of 8 and no overflow. No corrected rule is proposed for the revised revision. A rule
-outside the present scheme, which would move a waiting entry to an invalid way of its set
-once that way is free, would have served all three writes. It changes the base scheme and
-was not modelled.
+The late share is ``LATE_WRITES`` over the descriptors, and a worst of 15 means 15 or more,
+as in the specification. The late writes of this workload were not traced one by one, so
+none of them is attributed to the late change or cleared of it.
 
-In release 1.1 (run release-1.1) the revised slice is signed off with the release bars and
-the revised top fails on this goal alone, with 29 checks passed and its gate-level runs 24
-of 24. In release 1.2 (run release-1.2), on the slice of the derived outline, the revised slice is
-again signed off with the release bars (30 checks) and the revised top again fails on this
-goal alone, with 29 checks passed, its gate-level runs 24 of 24, and the same worst of 8
-cycles with 3 late writes: the layout changes no cycle.
+Run slice-26 traced every late write of an earlier workload, which never filled the cache,
+in the reference model with the late change, and found none that the late change caused
+(run record ``runs/slice-26-revised-write-latency.rst``).

@@ -310,21 +310,23 @@ Write schedule and buffer size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At line rate the port pattern is two descriptors and one idle cycle. With P = 2 partial tag
-bits a descriptor reads 1.4 ways on average in the workload run and 1.7 when every
-descriptor misses in a full cache, against 2.3 and 3.9 when every valid way is read. A way
-is then busy in S1 for descriptors in about 1.4 x 2/3 / 4 = 0.23 of the cycles
-(1.7 x 2/3 / 4 = 0.28 in the full cache) and takes 2/3 x 1/4 = 1/6 write per cycle. The
-scanner issues in the idle third of the cycles and reads its way when that way is valid,
-which adds up to 1/3 x 1/4 = 1/12 (0.08) of the cycles of each way, the whole 1/12 in a full
-cache. A way's macro is therefore used in up to 0.48 of the cycles in the workload and 0.53
-in the full cache. A result whose way is busy moves to a free invalid way of its set, so
-results wait only in sets with no free invalid way.
+bits a descriptor reads 1.4 ways on average while its sets keep free ways (384 flows a
+port, run slice-24) and 1.7 when every descriptor misses in a full cache, against 2.3 and
+3.9 when every valid way is read. A way is then busy in S1 for descriptors in about
+1.4 x 2/3 / 4 = 0.23 of the cycles (1.7 x 2/3 / 4 = 0.28 in the full cache) and takes
+2/3 x 1/4 = 1/6 write per cycle. The scanner issues in the idle third of the cycles and
+reads its way when that way is valid, which adds up to 1/3 x 1/4 = 1/12 (0.08) of the
+cycles of each way, the whole 1/12 in a full cache. A way's macro is therefore used in up
+to 0.48 of the cycles while the sets keep free ways and 0.53 in the full cache. A result
+whose way is busy moves to a free invalid way of its set, so results wait only in sets with
+no free invalid way.
 
 The scanner's issue rule looks only at waiting buffer entries, not at results still in S1
 to S3, so a scanner read can take a free cycle that such a result needs. When every lookup
 reads one way, hits of that way presented at g+1 and g+2 followed by a scanner read of it
 issued at g+3 are written with latencies 6 and 8 instead of 3 and 5. We keep the rule,
-because the case costs latency only and the workload of run slice-24 has no late write.
+because the case costs latency only. Its share of the late writes in a full cache was not
+measured.
 
 The buffer is sized for the case that narrowed reads do not help, a way that every lookup
 reads, as when every lookup read every way. S1 then holds the idle slot one cycle in three,
@@ -386,11 +388,11 @@ descriptor before it went to the same way and was itself held back, so about 1/4
 gives 7.3% of descriptors later than 6 cycles (about one in 14), with the latency
 distributed as 3 (33%), 5 (45%), 6 (15%), 8 (5%), 9 and more (2%).
 
-With full reads the sign-off workload run showed a worst latency of 13 cycles and 229
-cycles with a late write over 16,800 descriptors. We therefore narrowed the reads and added
-relocation, as described under "Slice" above and in "Flow-cache slice". Run slice-24
-compared the candidates in the reference model on the recorded inputs of that run and on
-two streams of our own, all at line rate:
+Full reads leave far more writes late, so we narrowed the reads and added relocation, as
+described under "Slice" above and in "Flow-cache slice". Run slice-24 compared the
+candidates in the reference model, all at line rate, on the recorded inputs of a workload
+of 4,200 descriptors a port over 384 flows, which never fills the cache, and on two streams
+of our own:
 
 .. list-table:: Late writes (above 6 cycles), run slice-24
    :header-rows: 1
@@ -399,7 +401,7 @@ two streams of our own, all at line rate:
      - Full reads
      - Partial tags and order, P = 2
      - With relocation, P = 2
-   * - workload, late cycles and worst
+   * - 384 flows a port (cache not full), late cycles and worst
      - 229, 13
      - 75, 11
      - 0, 6
@@ -424,13 +426,67 @@ miss writes, so the two columns differ by chance and not by a gain from relocati
 seeds 1 to 4 the share lies between 0.38% and 0.46% without relocation and between 0.40%
 and 0.52% with it.
 
-Three partial tag bits give the same workload figure and 0.27% in the full cache, and cost
-1,024 flops more, so we take P = 2. The partial tags and order add 3,584 flops. Synthesis
-gives 24,463 cells and 8,281 registers, against the 23,000 cells that the plan first
-assumed, and placement about 28,400 cells at 54.6% of the outline derived from it (see
-"Floorplan").
+Three partial tag bits give the same figure for the 384 flows and 0.27% in the full cache,
+and cost 1,024 flops more, so we take P = 2. The partial tags and order add 3,584 flops.
+Synthesis gives 24,463 cells and 8,281 registers, against the 23,000 cells that the plan
+first assumed, and placement about 28,400 cells at 54.6% of the outline derived from it
+(see "Floorplan").
 
-The requirement still cannot hold for every legal stream with single-port ways:
+The sign-off workload of the top testbench runs into a full cache. Each port offers 40,000
+descriptors at two in three. The first 2,000 of a port are new flows, which fill every
+slice within about 7,000 cycles. After them 5% of the descriptors are new flows, kept in a
+pool of at most 900 a port, where a new flow replaces a random member once the pool is
+full. The others pick a pool member, half of them among its 16 newest and half uniformly.
+One descriptor in 100 carries FIN or RST, aging runs with the default timeout, and the
+memory answers after 100 cycles and is always ready. The run fails unless every slice
+holds 95% of its ways within the first fifth of the run and makes 2,000 capacity
+evictions. The other streams below come from a scratch copy of the test that takes its
+traffic from plusargs.
+
+.. list-table:: Late writes of the base RTL in a full cache, four slices at two in three
+   :header-rows: 1
+
+   * - Traffic
+     - Seeds
+     - Late share
+     - Worst
+   * - sign-off workload
+     - 1 (the bench's)
+     - 1.94% (3,106 of 160,000)
+     - 14
+   * - sign-off workload
+     - 1 to 8
+     - 1.94% to 2.05%
+     - 13 to 15
+   * - the same without the first 2,000 new flows (95% full only after edge 54,000 of
+       62,000)
+     - 1 to 4
+     - 0.77% to 0.81%
+     - 11 to 14
+   * - every pick uniform
+     - 1 to 4
+     - 1.32% to 1.46%
+     - 12 to 15
+   * - pools of 4,000 flows, 15% new
+     - 1 to 4
+     - 1.24% to 1.30%
+     - 13 to 14
+   * - every descriptor a new flow, 20,000 a port
+     - 1 to 4
+     - 0.51% to 0.65%
+     - 11 to 12
+
+The late share is ``LATE_WRITES`` of the four slices over the descriptors. ``LATE_WRITES``
+counts cycles with a late write rather than records, so the share of records written late
+can be higher. The worst is the highest ``MAX_WRITE_LATENCY`` of the four slices. That
+count stops at 15, so a worst of 15 means 15 or more. The figures of the revised revision
+are in "Late change as an ECO", section "Write latency of the revised revision".
+
+The design misses the requirement of 6 cycles. The miss is listed as ``write_latency``, and
+as the goal ``bench_max_write_latency`` of both top configurations. The worst latency seen
+is 15, the ceiling of the count, so no bound on the latency is known from measurement.
+
+Late writes come from contention that the single-port ways cannot avoid:
 
 - Hits on records that all sit in one way of full sets. Every hit reads its way and writes
   it back, two accesses of one macro per descriptor, or 4/3 per cycle at line rate against
@@ -441,21 +497,24 @@ The requirement still cannot hold for every legal stream with single-port ways:
   the way is read for 1 - x and written for 1 - x of them, and 2 (1 - x) = 3/2 gives
   x = 25% (1,504 of 5,998 in run slice-24, or 1,520 with the scanner's hold limit, whose
   reads take some of the way's cycles). A full cache holds 256 records in every way, so
-  the stream always exists. No read rule, write order, relocation or fixed mapping of ways to macros changes
-  the count. Only a second port, more banks per way or a hit that needs no read would.
+  the stream always exists. No read rule, write order, relocation or fixed mapping of ways
+  to macros changes the count. Only a second port, more banks per way or a hit that needs
+  no read would.
 - Misses into a full cache. Each miss reads its victim and writes the same way, about 0.45
   accesses per macro per cycle, and 0.53 with the scanner's reads. Sets drawn at random
   still bring bursts in which a way is busy, and reads always win because the pipeline
-  cannot stall. From 0.40% to 0.52% of way writes are late over four seeds, worst 9 to
-  11. There is no invalid way to relocate to,
-  and the victim is fixed.
-- The workload itself, with other bench seeds, keeps 2 late cycles (worst 8 and 7) from
-  the same contention in full sets, so its 0 on the sign-off seed is not a bound.
+  cannot stall. There is no invalid way to relocate to, and the victim is fixed.
+- Hits and misses of any traffic in full sets. Every narrowed lookup of a full set also
+  reads the way updated longest ago, and a result whose way is busy has no invalid way to
+  move to. It waits for a free cycle of its way behind the older entries of that way.
 
-``LATE_WRITES`` and ``MAX_WRITE_LATENCY`` measure the figure in the sustained workload run.
-The item stays open for the streams above (see "Design review of Cambrian-FC"). The
-requirement should be stated for traffic whose sets have free ways, or as a share of
-writes, unless the macros change.
+The late writes of the sign-off workload were not traced one by one, so the share of each
+cause is not known. Of the streams in the table, new flows alone give the lowest share and
+the sign-off workload, whose picks go half to the 16 newest flows of a pool, the highest.
+
+With single-port ways the requirement cannot hold for every legal stream. Unless the macros
+change, it would have to be stated as a share of writes in named traffic. The item stays
+open (see "Design review of Cambrian-FC").
 
 Aging sweep
 ~~~~~~~~~~~

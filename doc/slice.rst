@@ -244,7 +244,7 @@ when it starts one cycle later. Each further write in the run adds 3 cycles agai
 descriptor spacing. A scanner read that takes a free cycle of the way adds 3 cycles to every
 write waiting there.
 
-These legal streams still give writes later than 6 cycles:
+Writes later than 6 cycles still come from these cases:
 
 - Hits on records that all sit in one way of full sets. Each hit reads its way in S1 and
   writes it back, which is two accesses of one single-port macro per descriptor, or 4/3 per
@@ -258,9 +258,16 @@ These legal streams still give writes later than 6 cycles:
   drawn at random still bring bursts in which a way is busy for longer than a result can
   wait. A full cache has no invalid way to relocate to, and the victim is fixed by the
   rule of the slice.
-- The same contention in full sets of ordinary traffic, which is rare.
+- Any traffic in full sets. Every narrowed lookup of a full set also reads the way updated
+  longest ago, and a result whose way is busy has no invalid way to move to, so it waits
+  behind the older entries of its way.
 
-The figures are in "Cambrian-FC specification", section "Descriptor to SRAM write".
+The requirement of 6 cycles is therefore missed, and the miss is listed as
+``write_latency``. In the sign-off workload, which fills the cache, ``LATE_WRITES`` of the
+four slices comes to 1.94% to 2.05% of the descriptors over eight seeds, and to 0.51% to
+0.65% when every descriptor is a new flow into a full cache. The worst seen is 15, the
+ceiling of the count, so no bound is known from measurement. The traffic and the figures
+are in "Cambrian-FC specification", section "Descriptor to SRAM write".
 
 Scanner and flush
 -----------------

@@ -484,7 +484,9 @@ On the patched RTL 10 of the 11 runs first failed, each on an expectation of the
 revision:
 
 - Every run with FIN or RST in its traffic counted the closed records in ``EVICT_AGING``
-  with aging disabled (workload: "slice 0 aged 246 records with aging disabled").
+  with aging disabled (in lines, every slice reports aged records with aging disabled).
+  The workload runs with aging enabled, where the base revision's bench does not check
+  ``EVICT_AGING``, so it passes on the patched RTL with the base expectations.
 - The saturation run dropped closed records, which the drop bound did not count as forced
   by a descriptor.
 - In line_rate the four flows of one set of slice 3 missed 178 times, because the next

@@ -82,3 +82,4 @@ release-1.3-slice,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5556.3,31357,mak
 release-1.3-slice-eco,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5557.5,31372,same run; revised slice; SIGNOFF PASS (30 checks frozen among them); ECO targets pass (15 added 0 moved 0 removed)
 release-1.3-top,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,same run; SIGNOFF PASS (30 checks); own checks PASS with flush_busy_hold_budget listed (flat +26.8 / +10.1 ps; every slice maximum budget held by 33.9 ps or more)
 release-1.3-top-eco,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6; listed); hand-off of both revisions passes its wrapper comparison; 7430 s end to end
+slice-31,2026-12-22,slice,signoff,0.034,0.000,-0.007,,0,5560.6,31327,RTL with the scanner's claim on FIFO places (3f0941f) laid out from synthesis at 7 threads; SIGNOFF FAIL on slack alone: hold of scan_in[0] to the first flop of chain 0 at -6.9 ps FF and -1.1 ps TT in every mode; the flow had no repair after detailed routing
