@@ -39,7 +39,8 @@
       "+case=overflow_miss",
       "+case=scan_room",
       "+case=scan_hold",
-      "+case=relocate"
+      "+case=relocate",
+      "+case=order_sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -451,12 +451,14 @@ def taken_descriptors(rows):
                    row["now"])
 
 
-def flow_record(rows, flow, first_cycle, last_cycle, cause):
+def flow_record(rows, flow, first_cycle, last_cycle, cause, descriptors=None):
     """The partial record that the descriptors of `flow` presented from first_cycle to
-    last_cycle make."""
+    last_cycle make. A long case can pass the flow's own taken descriptors."""
     packets = byte_count = flags = 0
     first = last = None
-    for cycle, flow_fingerprint, length, flag_bits, stamp in taken_descriptors(rows):
+    if descriptors is None:
+        descriptors = taken_descriptors(rows)
+    for cycle, flow_fingerprint, length, flag_bits, stamp in descriptors:
         if flow_fingerprint == fingerprint(flow) and first_cycle <= cycle <= last_cycle:
             if first is None:
                 first = stamp
@@ -1522,6 +1524,90 @@ def case_relocate(stimulus):
     return checks + [check]
 
 
+# Case: the update order of every set
+def touch_sets(stimulus, residents, orders):
+    """Hits on the flows of every set in the set's order of ways, one set after another in
+    each round; returns the cycle of each hit."""
+    cycles = []
+    for position in range(WAYS):
+        for set_index, ways in orders.items():
+            cycles.append(present(stimulus, residents[set_index][ways[position]]))
+    return cycles
+
+
+def evict_sets(stimulus, residents, allocated, orders):
+    """Four new flows of every set, one set after another in each round, so that the ways
+    leave in the set's order. Returns the new flows by way and each eviction as the cycle,
+    the victim and the cycle that allocated it."""
+    taken = {set_index: [None] * WAYS for set_index in orders}
+    evictions = []
+    for position in range(WAYS):
+        for set_index, ways in orders.items():
+            way = ways[position]
+            victim = residents[set_index][way]
+            flow = Flow(stimulus.rng, set_index)
+            cycle = present(stimulus, flow)
+            allocated[flow] = cycle
+            taken[set_index][way] = flow
+            evictions.append((cycle, victim, allocated[victim]))
+    stimulus.idle(8)
+    for set_index in orders:
+        tags = [flow.tag for flow in taken[set_index]]
+        require(resident(stimulus, set_index) == tags,
+                f"set {set_index:02x} did not take its new flows in the ways of its victims")
+    return taken, evictions
+
+
+def case_order_sweep(stimulus):
+    """Every set full, its ways hit in one order and evicted oldest first, then hit in the
+    reverse order and evicted again. Each eviction reads the three pairs of its victim's
+    way, so every bit of every set's update order is used both ways."""
+    sets = list(range(256))
+    stimulus.idle(2)
+
+    # Back to back, one flow of each set in turn. A result whose way is busy can move to
+    # another invalid way, so the ways are read back from the model.
+    members = {set_index: [] for set_index in sets}
+    allocated = {}
+    for _ in range(WAYS):
+        for set_index in sets:
+            flow = Flow(stimulus.rng, set_index)
+            members[set_index].append(flow)
+            allocated[flow] = present(stimulus, flow)
+    stimulus.idle(8)
+    residents = {}
+    for set_index in sets:
+        require(holds(stimulus, set_index, members[set_index]), f"set {set_index:02x} is not full")
+        flows = {flow.tag: flow for flow in members[set_index]}
+        residents[set_index] = [flows[tag] for tag in resident(stimulus, set_index)]
+
+    # Each set starts at its own way, so that neighbouring descriptors use different ways.
+    # Hits on one way in every set back to back keep that way read, and the buffer overflows.
+    ascending = {set_index: [(set_index + step) & 3 for step in range(WAYS)] for set_index in sets}
+    descending = {set_index: ways[::-1] for set_index, ways in ascending.items()}
+    hits = []
+    evictions = []
+    for orders in (ascending, descending):
+        hits += touch_sets(stimulus, residents, orders)
+        stimulus.idle(8)
+        residents, evicted = evict_sets(stimulus, residents, allocated, orders)
+        evictions += evicted
+    close(stimulus)
+
+    def check(outcome):
+        rows = outcome.rows
+        by_flow = {}
+        for descriptor in taken_descriptors(rows):
+            by_flow.setdefault(descriptor[1], []).append(descriptor)
+        for cycle in hits:
+            outcome.expect(cycle, "hit")
+        for cycle, victim, first in evictions:
+            record = flow_record(rows, victim, first, cycle - 1, CAPACITY,
+                                 by_flow.get(fingerprint(victim), []))
+            outcome.expect(cycle, "miss", "capacity", record=record)
+    return [check]
+
+
 CASES = {
     "buffer": (1101, case_buffer),
     "capacity": (1202, case_capacity),
@@ -1534,6 +1620,7 @@ CASES = {
     "scan_room": (1909, case_scan_room),
     "scan_hold": (2010, case_scan_hold),
     "relocate": (2111, case_relocate),
+    "order_sweep": (2313, case_order_sweep),
 }
 
 # Case: the late change, FIN or RST against every other request
@@ -1859,7 +1946,7 @@ REVISED_CASES = {
     "end_of_flow": (2212, case_end_of_flow),
 }
 KEEP_OPEN = {"end_of_flow", "buffer", "capacity", "flush", "skip_victim", "direct_write",
-             "overflow_miss", "scan_room", "scan_hold", "relocate"}
+             "overflow_miss", "scan_room", "scan_hold", "relocate", "order_sweep"}
 
 
 # EXPECTED OUTPUTS
