@@ -39,7 +39,7 @@
       "+case=overflow_miss",
       "+case=scan_room",
       "+case=scan_hold",
-      "+case=relocate",
+      "+case=relocate,order_sweep",
       "+case=end_of_flow"
     ]
   },

@@ -212,12 +212,12 @@
      // F saturates its record every 16 packets of 65,535 bytes, three times at line rate
 --- a/tb/flow_slice_tb.sv
 +++ b/tb/flow_slice_tb.sv
-@@ -180,7 +180,7 @@
-   initial begin
-     case_name = "buffer";
-     void'($value$plusargs("case=%s", case_name));
--    case_path = {"tests/cases/slice_", case_name, ".hex"};
-+    case_path = {"build/eco/tests/cases/slice_", case_name, ".hex"};
-     for (int index = 0; index < WORDS * MAX_CYCLES; index++)
-       vectors[index] = '0;
-     $readmemh(case_path, vectors);
+@@ -85,7 +85,7 @@
+   // CASE FILE
+   // A run takes one case or several joined by commas, back to back, each from its own reset.
+   logic [137:0] vectors [WORDS * MAX_CYCLES];
+-  string        case_dir = "tests/cases";
++  string        case_dir = "build/eco/tests/cases";
+   string        case_list;
+   string        case_names [$];
+   string        case_name;

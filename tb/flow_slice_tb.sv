@@ -83,10 +83,15 @@ module flow_slice_tb;
   );
 
   // CASE FILE
+  // A run takes one case or several joined by commas, back to back, each from its own reset.
   logic [137:0] vectors [WORDS * MAX_CYCLES];
+  string        case_dir = "tests/cases";
+  string        case_list;
+  string        case_names [$];
   string        case_name;
   string        case_path;
   int           cycles = 0;
+  longint       first_cycle = 1;            // cycle in which the case's first line is presented
 
   // COMPARE
   // Outputs are checked a quarter period after the falling edge, once the inputs of the
@@ -128,8 +133,8 @@ module flow_slice_tb;
   endfunction
 
   task automatic fail(string message);
-    $error("case %s, cycle %0d (line %0d of %s): %s", case_name, cycle, cycle + 2, case_path,
-           message);
+    $error("case %s, cycle %0d (line %0d of %s): %s", case_name, cycle - first_cycle + 1,
+           cycle - first_cycle + 3, case_path, message);
     $display("BENCH FAIL");
     $finish;
   endtask
@@ -178,28 +183,43 @@ module flow_slice_tb;
   // Inputs change at the falling edge with blocking assignments, away from the rising edge
   // at which the clock-gated registers sample them.
   initial begin
-    case_name = "buffer";
-    void'($value$plusargs("case=%s", case_name));
-    case_path = {"tests/cases/slice_", case_name, ".hex"};
-    for (int index = 0; index < WORDS * MAX_CYCLES; index++)
-      vectors[index] = '0;
-    $readmemh(case_path, vectors);
-    cycles = 0;
-    while (cycles < MAX_CYCLES && vectors[WORDS * cycles][0])
-      cycles++;
-    if (cycles == 0 || !vectors[WORDS * (cycles - 1)][39]) begin
-      $error("%s is missing or cut short: %0d cycles read, the last without its end mark",
-             case_path, cycles);
-      $display("BENCH FAIL");
-      $finish;
+    case_list = "buffer";
+    void'($value$plusargs("case=%s", case_list));
+    case_name = "";
+    foreach (case_list[index]) begin
+      if (case_list[index] == ",") begin
+        case_names.push_back(case_name);
+        case_name = "";
+      end else
+        case_name = {case_name, case_list[index]};
     end
-    $display("case %s, %0d cycles from %s, clk period %.4f ns", case_name, cycles, case_path,
-             period_ns);
-    for (int index = 0; index < cycles; index++) begin
-      @(negedge clk);
-      drive(index);
-      #(period_ns / 4.0);
-      check_outputs(index);
+    case_names.push_back(case_name);
+
+    foreach (case_names[number]) begin
+      if (number > 0)
+        first_cycle = cycle + 1;
+      case_name = case_names[number];
+      case_path = {case_dir, "/slice_", case_name, ".hex"};
+      for (int index = 0; index < WORDS * MAX_CYCLES; index++)
+        vectors[index] = '0;
+      $readmemh(case_path, vectors);
+      cycles = 0;
+      while (cycles < MAX_CYCLES && vectors[WORDS * cycles][0])
+        cycles++;
+      if (cycles == 0 || !vectors[WORDS * (cycles - 1)][39]) begin
+        $error("%s is missing or cut short: %0d cycles read, the last without its end mark",
+               case_path, cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $display("case %s, %0d cycles from %s, clk period %.4f ns", case_name, cycles, case_path,
+               period_ns);
+      for (int index = 0; index < cycles; index++) begin
+        @(negedge clk);
+        drive(index);
+        #(period_ns / 4.0);
+        check_outputs(index);
+      end
     end
     @(negedge clk);
     $display("BENCH PASS");
@@ -209,8 +229,8 @@ module flow_slice_tb;
   // WATCHDOG
   initial begin
     #1;
-    wait (cycle > longint'(cycles) + 100);
-    $error("watchdog: the run passed %0d cycles", cycles + 100);
+    wait (cycle > first_cycle + longint'(cycles) + 100);
+    $error("watchdog: case %s passed %0d cycles", case_name, cycles + 100);
     $display("BENCH FAIL");
     $finish;
   end
