@@ -30,7 +30,7 @@ results = []
 # Targets that a row of signoff/pending may hold open, by the row's key, for a whole name or
 # for every name that starts so
 PENDING_KEYS = {"slice utilization at RTL freeze": "slice_utilization"}
-PENDING_PREFIXES = {"min budget of flush_busy, u_slice2 ": "flush_busy_hold_budget"}
+PENDING_PREFIXES = {"max budget of scan_out, u_slice2 ": "scan_out_setup_budget"}
 
 
 def pending_key(name):

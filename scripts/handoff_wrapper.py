@@ -135,14 +135,19 @@ def shifted(lines, pin, margin):
     kind = re.search(r"timing_type\s*:\s*(\w+)", group)
     kind = kind.group(1) if kind else "combinational"
     early = "sdf_cond" in group
+
+    # A combinational arc also carries the margin of the input that it starts from, since an
+    # input whose only paths leave through such arcs has no check of its own to take it.
+    related = re.search(r'related_pin\s*:\s*"?([^";\s]+)"?', group)
+    source = related.group(1) if related and kind.startswith("combinational") else None
     if kind.startswith("setup") or kind.startswith("recovery"):
         amount = margin.get((pin, "setup"), 0)
     elif kind.startswith("hold") or kind.startswith("removal"):
         amount = margin.get((pin, "hold"), 0)
     elif early:
-        amount = -margin.get((pin, "hold"), 0)
+        amount = -max(margin.get((pin, "hold"), 0), margin.get((source, "hold"), 0))
     else:
-        amount = margin.get((pin, "setup"), 0)
+        amount = max(margin.get((pin, "setup"), 0), margin.get((source, "setup"), 0))
     if not amount:
         return lines
     tables = ("rise_constraint", "fall_constraint") if "constraint" in group else ("cell_rise", "cell_fall")
