@@ -83,3 +83,7 @@ release-1.3-slice-eco,2026-12-21,slice,signoff,0.032,0.000,0.009,,0,5557.5,31372
 release-1.3-top,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,same run; SIGNOFF PASS (30 checks); own checks PASS with flush_busy_hold_budget listed (flat +26.8 / +10.1 ps; every slice maximum budget held by 33.9 ps or more)
 release-1.3-top-eco,2026-12-21,top,signoff,0.108,0.000,0.014,,0,7138.1,44674,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 8 against 6; listed); hand-off of both revisions passes its wrapper comparison; 7430 s end to end
 slice-31,2026-12-22,slice,signoff,0.034,0.000,-0.007,,0,5560.6,31327,RTL with the scanner's claim on FIFO places (3f0941f) laid out from synthesis at 7 threads; SIGNOFF FAIL on slack alone: hold of scan_in[0] to the first flop of chain 0 at -6.9 ps FF and -1.1 ps TT in every mode; the flow had no repair after detailed routing
+clean-4-slice,2026-12-22,slice,signoff,0.003,0.000,0.014,,0,5577.1,31657,make signoff of 08bc1a5 (the four RTL mends and the repair after detailed routing) from a clean clone at 8 threads with --record; SIGNOFF PASS (28 checks); worst setup is scan_in[0] into the first flop of chain 0
+clean-4-slice-eco,2026-12-22,slice,signoff,0.003,0.000,0.014,,0,5578.3,31672,same run; revised slice (5 endpoints changed 15 cells copied 0 removed 0 moved); SIGNOFF PASS (29 checks frozen among them); mutant 23 (set 208 order bit) survived in both slice configurations and is caught by order_sweep since 65fca91 and 0a640ba
+clean-4-top,2026-12-22,top,signoff,0.055,0.000,0.014,,0,7097.0,44107,same run; SIGNOFF OPEN (28 passed) on goals alone: write latency 14 against 6 in the full-cache workload (listed); own checks failed on the scan_out maximum budget of slice 2 (-0.7 ps) and the stale flush_busy row, and pass with the list of 879b86d (flat +44.7 / +14.3 ps)
+clean-4-top-eco,2026-12-22,top,signoff,0.055,0.000,0.014,,0,7097.0,44107,same run; revised top SIGNOFF OPEN (28 passed) on goals alone (write latency 12 against 6; listed); hand-off failed on rst_n 416.4 ps kinder in the top's view and passes with the margin of 879b86d; 7435 s end to end

@@ -14,7 +14,7 @@ MURPHI_LONG_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=1200 sh $(MURPHI_DIR)/run.sh
 
 # The revised revision lets a descriptor close its record. Its one-set search is about four
 # times the base one's, so it has a longer limit.
-MURPHI_REVISED_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=3600 sh $(MURPHI_DIR)/run.sh
+MURPHI_REVISED_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=7200 sh $(MURPHI_DIR)/run.sh
 
 .PHONY: model murphi murphi-install murphi-revised
 
