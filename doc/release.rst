@@ -1,6 +1,76 @@
 Releases
 ========
 
+After release 1.3
+-----------------
+
+Main mends four faults of the RTL of release 1.3, in both revisions. Release 1.3 has them.
+
+- The AXI valids and ``export_valid`` stayed high for two ``clk`` edges into a core reset.
+  They are now the engine's registers gated by the core reset synchronizer's output, so they
+  fall with ``rst_n`` itself, as AXI4 asks of ARESETn.
+- Under sustained overload of one slice, whose eviction FIFO then stays full, the aging
+  scanner and a flush issued nothing for as long as the overload lasted. After 16 idle slots
+  held back, a scanner or flush operation claims a FIFO place, and a descriptor's eviction
+  that would take it is dropped and counted. A sweep or a flush issues its 1,024 operations
+  within 52,224 cycles at line rate while the top takes records.
+- A core reset cleared the ring answer registers while the ring node could still store them,
+  so each answer bit could resolve on its own. The registers have no reset and change only
+  when an answer is loaded.
+- A core released while ``ring_clk`` had not run took whatever request the ring node had
+  powered up with. The core takes ring requests only once the node has been reset.
+
+The sustained workload of the top testbench runs into a full cache, and its write-latency
+figures are now those of a full cache: a worst of 14 cycles in the base revision and 12 in
+the revised one, against 6. Both tops are open on that goal, listed in ``signoff/pending``.
+The slice's flow repairs setup and hold once more after detailed routing (run slice-31), and
+a slice case sweeps the update order of every set.
+
+Run clean-4, ``make signoff`` of commit ``08bc1a5`` from a clean clone with every sign-off
+run given ``--record`` (7,435 s at 8 threads), rebuilt both revisions from the mended RTL.
+Its own checks and hand-off failed on two listings and on the hand-off script's margins,
+and pass on the same layouts with commit ``879b86d`` (``runs/clean-4-make-signoff.rst``).
+No run with ``--release`` has been made of the mended design, so it is not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Level
+     - Sign-off, ``--record``
+     - Own checks (with ``879b86d``)
+   * - base
+     - slice
+     - SIGNOFF PASS (28 checks)
+     - pass: scan shift (4 chains), four-state reset (three cases), flat timing, ``scan_en``
+       across the hierarchy, slice port budgets (one listed maximum), targets
+   * - base
+     - top
+     - SIGNOFF OPEN (28 passed): ``goals``, write latency 14 cycles against 6, listed
+     - pass: scan shift (24 chains), flat timing, targets
+   * - revised
+     - slice
+     - SIGNOFF PASS (29 checks, the frozen check among them)
+     - pass: the ECO targets (15 cells added, none moved or removed, no new flip-flop)
+   * - revised
+     - top
+     - SIGNOFF OPEN (28 passed): ``goals``, write latency 12 cycles against 6, listed
+     - pass: scan shift, four-state reset, flat timing, slice port budgets (one listed
+       maximum), targets
+
+What is open after 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Descriptor to SRAM write: in the full-cache workload the cycles with a late write number
+  1.94% to 2.05% of the descriptors over seeds 1 to 8, with a worst of 13 to 15 cycles, where
+  15 is the counter's ceiling (listed as ``write_latency`` and as both tops' goal).
+- The slice's maximum output delay on ``scan_out`` (760 ps) lies 0.7 ps (revised 4.7 ps)
+  below the strip's share in slice 2; flat timing meets the path (listed as
+  ``scan_out_setup_budget``).
+- The top's views carry 539.3 ps of setup margin on ``rst_n`` and 122.8 ps on the port
+  valids at the slow corner, which is pessimism for the chip (``doc/integration.rst``).
+- A release run (``--release``) of the mended design.
+
 Release 1.3
 -----------
 
