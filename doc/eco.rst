@@ -68,8 +68,8 @@ session:
 #. Only the new cells are placed and legalized, with every other cell locked. Where a path
    through them misses setup or hold on placement estimates, repair runs with every other
    cell and net held, so that it can only resize the new cells and buffer their nets.
-#. Only nets whose pins changed lose their wires (29), and the router fits them among the
-   others in an incremental global and detailed route.
+#. Only nets whose pins changed lose their wires (30 in run clean-4), and the router fits
+   them among the others in an incremental global and detailed route.
 #. After extraction, a driver whose net has gone over its slew limit through the new wires'
    coupling is swapped to a faster threshold of the same footprint. The stage fails if any
    pin stays over its limit.
@@ -127,7 +127,7 @@ lists no exception.
    :header-rows: 1
 
    * - Figure
-     - Revised slice
+     - Revised slice, run clean-4
    * - Cells added
      - 15
    * - Cells moved
@@ -136,20 +136,22 @@ lists no exception.
      - 0
    * - Cells resized
      - 0
-   * - Added or moved, of 31,361 logic cells
+   * - Added or moved, of 31,661 base cells
      - 0.05% (limit 1%)
    * - New flip-flops
      - none
    * - Nets rerouted by the stage
-     - 29
+     - 30
    * - Clock tree, macros, pins
      - unchanged
 
 Each new term sits behind the old logic of its endpoint, so the base's paths keep their
-cells. On the slice of run 30 the revised slice reads +32.2 ps of setup at SS in sign-off, as
-the base does, and flat timing of the revised strip +25.5 ps against +26.8 ps for the base
-strip. The new cells are placed at the median of the cells they drive or are driven by; the
-longest net that holds one spans 26.1 um.
+cells. In run clean-4 the stage reads +48.0 ps of setup and +51.6 ps of hold through the new
+cells once they are placed, and the revised slice reads +3.2 ps of setup at SS in sign-off,
+as the base does. Flat timing of the revised strip reads +21.1 ps against +44.7 ps for the
+base strip, on a path inside slice 1 that ends at a way macro. The new cells are placed at
+the median of the cells they drive or are driven by. On the slice of run 30 the longest net
+that held one spanned 26.1 um.
 
 In release 1.2 the ECO replaced the driver of ``close_record`` with a copy of the patched
 cone (13 cells added, 9 removed), and the revised slice's worst path ran through that cone at

@@ -61,7 +61,7 @@ Setup is closed at SS (0.63 V, 100 C) with 30 ps of uncertainty, and hold also a
 8 ps.
 
 The budgets count from the mean arrival of the clock at the block's registers, not from the
-clock pin. Sign-off measured that arrival on the final layout (run top-28, equal for both
+clock pin. Sign-off measured that arrival on the final layout (run clean-4, equal for both
 revisions, whose tops share one layout):
 
 .. list-table:: Mean clock arrival at the top's registers
@@ -72,13 +72,13 @@ revisions, whose tops share one layout):
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 542
-     - 386
-     - 297
+     - 556
+     - 398
+     - 308
    * - ``ring_clk``
-     - 357
-     - 275
-     - 225
+     - 383
+     - 290
+     - 233
 
 A chip that times the block by its Liberty views needs none of this, since their arcs hold
 the block's own clock insertion delay. Only a chip that works from the budgets table alone
@@ -265,21 +265,20 @@ figure (see "Top-level implementation", section "Power grid").
      - Drop on VSS
      - Limit
    * - slice, fed over its M5 pin shapes
-     - 33.2
-     - 0.21%
-     - 0.22%
+     - 33.0
+     - 0.20%
+     - 0.25%
      - 1.0%
    * - whole block, fed at the bumps
-     - 163.0
-     - 1.15%
+     - 164.3
+     - 1.16%
      - 1.04%
      - 1.5%
 
-Figures are from runs slice-30 and top-28, the layouts of release 1.3. The slice's power is
-that of the slice testbench's buffer case, and the block's that of the top's workload test,
-at the signed-off period and TT, with each slice counted at its own run's figure (the top's
-own logic and macros take 30.1 mW of the 163.0). Its activity comes from a simulation without
-cell delays, so glitch power is left out. The memory macros have no power model beyond their
+Figures are from run clean-4. The slice's power is that of the slice testbench's buffer
+case, and the block's that of the top's workload test, at the signed-off period and TT, with
+each slice counted at its own run's figure (the top's own logic and macros take 32.1 mW of
+the 164.3). Its activity comes from a simulation without cell delays, so glitch power is left out. The memory macros have no power model beyond their
 Liberty and the figures that the limits give them, so their share of both power and drop is
 an estimate. The limits count them at these figures:
 
@@ -336,33 +335,33 @@ handoff`` writes the slack of each pin class at each level and corner to
 ``timing/scan_enable_<level>_<corner>.rpt``, with the arrival at the four slice pins, and
 fails where an SE pin is not reached or a slack is negative.
 
-.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision, ``make handoff`` of run release-1.3
+.. list-table:: Worst slack from ``scan_en`` to SE pins, base revision, ``make handoff`` of run clean-4
    :header-rows: 1
 
    * - Level, pins
      - Setup slack, ns (SS / TT / FF)
      - Hold slack, ps (SS / TT / FF)
-   * - slice, 8,281 scan flops
-     - 2.54 / 2.65 / 2.71
-     - 59 / 43 / 33
+   * - slice, 8,282 scan flops
+     - 2.52 / 2.65 / 2.71
+     - 61 / 52 / 40
    * - slice, 274 clock gates
-     - 2.49 / 2.64 / 2.71
-     - 194 / 133 / 100
-   * - top, 10,439 scan flops
-     - 4.09 / 4.67 / 4.99
-     - 66 / 59 / 50
+     - 2.49 / 2.64 / 2.70
+     - 172 / 119 / 91
+   * - top, 10,441 scan flops
+     - 4.02 / 4.61 / 4.94
+     - 76 / 66 / 58
    * - top, 214 clock gates
-     - 4.06 / 4.66 / 4.98
-     - 613 / 443 / 327
+     - 4.14 / 4.69 / 4.99
+     - 515 / 369 / 287
 
 The slice's setup slack on ``scan_en`` is about 3 ns less than in release 1.1, because its
 budget grew from 4 to 7 ns.
 
-Flat, ``scan_en`` reaches all 34,220 SE pins of the four slices, with at least +3,741.1 ps
-of setup slack at SS and +394.2 ps of hold at FF, and arrives at the slices' pins up to
-5,547.2 ps after their registers' mean clock at SS (slice 3), 1,452.8 ps inside the slices'
-budget (run top-28). On the way the top's repair buffers take it through 8 to 19 cells to
-each slice pin. In release 1.1 they were 28 to slice 3, and it arrived there at 6,345.9 ps.
+Flat, ``scan_en`` reaches all 34,224 SE pins of the four slices, with at least +3,822.6 ps
+of setup slack at SS and +419.8 ps of hold at FF, and arrives at the slices' pins up to
+5,425.1 ps after their registers' mean clock at SS (slice 3), 1,574.9 ps inside the slices'
+budget (run clean-4). In run top-28 the top's repair buffers took it through 8 to 19 cells
+to each slice pin. In release 1.1 they were 28 to slice 3, and it arrived there at 6,345.9 ps.
 
 The test controller may therefore change ``scan_en`` with the shift clock running, from a
 register on ``clk`` (or ``ring_clk``) within the budget above. ``test_mode`` must stay
@@ -516,11 +515,17 @@ one for hold. The hand-off's timer does the opposite, as on-chip variation gives
 capturing clock, so an output path reads worse there by the register's spread between
 early and late arrival. At the slice's worst output (``drop_packets[2]``) that was 46 ps at
 SS, 32.5 ps at TT and 26 ps at FF in release 1.1. Inputs count from the launching side,
-where both agree. In run release-1.3 every worst path of both levels ends at a register, in
-the hand-off and in sign-off, and is within 1.2 ps of sign-off's for setup and 1.1 ps for
-hold.
+where both agree. In run clean-4 the slice's worst paths end at registers, and the hand-off
+reads them within 1.3 ps of sign-off for setup and equal for hold. The top's worst hold paths
+and its worst setup path at SS in function mode stay inside the top. Its other worst setup
+paths run from ``rst_n`` to ``axi_awvalid``, since the port valids are gated by the core reset
+synchronizer's output. In function mode that path is bounded by ``set_max_delay
+-ignore_clock_latency``, and the top's figures are within 2.5 ps of sign-off's. In shift mode
+it is timed as an output against the clock, so the hand-off reads it 45.4 to 81.1 ps below
+sign-off, about the reference register's spread between early and late arrival (43.1 to
+77.7 ps).
 
-.. list-table:: Worst slack of the hand-off's timing in run release-1.3, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
+.. list-table:: Worst slack of the hand-off's timing in run clean-4, base revision, with the revised revision's in parentheses where it differs by more than 0.5 ps (ps)
    :header-rows: 1
 
    * - Level
@@ -533,44 +538,44 @@ hold.
      - Hold FF
    * - slice
      - ``func``
-     - 31.9
-     - 94.3 (93.5)
-     - 127.2
-     - 10.1 (10.7)
-     - 11.2 (10.3)
-     - 9.3
+     - 4.5 (3.2)
+     - 82.0 (80.5)
+     - 117.4 (118.0)
+     - 28.9
+     - 19.7
+     - 14.4
    * - slice
      - ``shift``
-     - 4,933.6
-     - 5,022.8
-     - 5,066.7
-     - 10.1 (10.7)
-     - 11.2 (10.3)
-     - 9.3
+     - 4,933.7 (4,932.3)
+     - 5,032.6 (5,031.1)
+     - 5,080.8
+     - 28.9
+     - 19.7
+     - 14.4
    * - top
      - ``func``
-     - 107.8
-     - 250.3
-     - 328.6
-     - 35.9
-     - 23.0
-     - 14.2
+     - 52.2
+     - 229.7
+     - 313.5
+     - 33.6
+     - 21.1
+     - 14.1
    * - top
      - ``shift``
-     - 4,411.3
-     - 4,922.8
-     - 5,204.9
-     - 35.9
-     - 23.0
-     - 14.2
+     - 1,411.0
+     - 1,581.1
+     - 1,679.5
+     - 33.6
+     - 21.1
+     - 14.1
 
 ``timing/summary.txt`` of each revision sets these beside the sign-off runs' figures. The
 top is timed on the margined slice views (see below), and its worst slack is the same as on
 the views it was finished on, in every mode and corner of both revisions, because none of
 its worst paths passes a margined arc. Paths through the slices' ports lose slack, most
 where they leave a slice. We measured the worst slack at the slices' pins in the top's
-timing sessions on both sets of views in release 1.1. It was not measured again on the
-layouts of release 1.3.
+timing sessions on both sets of views in release 1.1. It has not been measured on a later
+layout.
 
 .. list-table:: Top's worst slack through the slices' pins in function mode, base revision of release 1.1, on the views the top was finished on and on the margined views (ps)
    :header-rows: 1
@@ -598,8 +603,8 @@ layouts of release 1.3.
 
 Shift mode lost the same hold slack. In the revised revision the outputs lost slack at TT
 alone (setup 305.5 to 294.2, hold 41.5 to 32.4 ps), since its worst output paths at SS and FF
-carried no margin. No slack at the top became negative, and in run release-1.3 the top's worst
-slack on the margined views is +107.8 ps for setup and +14.2 ps for hold.
+carried no margin. No slack at the top became negative, and in run clean-4 the top's worst
+slack on the margined views is +52.2 ps for setup and +14.1 ps for hold.
 
 Views against each level's own timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,7 +630,7 @@ mean. The timer takes that arrival late where an input launches for setup and ea
 launches for hold, and the other way round where an output is captured. The wrapper moves
 each budget by the same arrival, which it reads from the block's own session:
 
-.. list-table:: Clock arrival at the reference register, early and late, both revisions and modes of run release-1.3 (ps)
+.. list-table:: Clock arrival at the reference register, early and late, both revisions and modes of run clean-4 (ps)
    :header-rows: 1
 
    * - Clock
@@ -633,13 +638,13 @@ each budget by the same arrival, which it reads from the block's own session:
      - TT
      - FF
    * - ``clk``
-     - 500.8, 582.1
-     - 358.5, 413.5
-     - 276.8, 317.4
+     - 516.7, 594.3
+     - 369.4, 427.3
+     - 286.5, 329.7
    * - ``ring_clk``
-     - 331.4, 382.1
-     - 256.0, 294.2
-     - 209.5, 240.4
+     - 353.2, 412.1
+     - 267.8, 311.8
+     - 215.7, 251.1
 
 In release 1.1, a wrapper that moved every budget by the mean arrival instead left the
 block's ports 37 to 50 ps more slack than its own timing at SS, because the block counts from
@@ -654,11 +659,13 @@ load alone (``scan_out[10]`` in release 1.1: 5.05 fF of wire, 31.9 ps kinder at 
 the view is kinder, ``make handoff`` adds the difference, rounded up to 0.1 ps, to every arc
 of that port and check: to the setup and hold constraints of an input, to the late
 clock-to-output delays of an output for setup, and off the early ones for hold. The cause of
-the remaining input hold differences is not traced. The margins are listed by view and port group in
-``timing/view_margins.txt``. Their largest values are equal for both modes except at the
-reset pins and for the outputs' setup at FF, which is 19.0 ps in shift mode:
+the remaining input hold differences is not traced. A combinational arc takes the larger of
+its output's and its input's margin, so an input whose paths all leave through such arcs is
+margined too. The margins are listed by view and port group in ``timing/view_margins.txt``.
+Their largest values are equal for both modes except at the reset pins and at the port
+valids (``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid`` and ``export_valid``):
 
-.. list-table:: Largest margin in the block's views, setup and hold, base revision of run release-1.3, with the revised revision's in parentheses where it differs (ps)
+.. list-table:: Largest margin in the block's views, setup and hold, base revision of run clean-4, with the revised revision's in parentheses where it differs (ps)
    :header-rows: 1
 
    * - Ports
@@ -666,24 +673,48 @@ reset pins and for the outputs' setup at FF, which is 19.0 ps in shift mode:
      - TT
      - FF
    * - inputs
-     - 0.6, 8.6
-     - 0.4, 7.4
-     - 0.4, 6.1
-   * - outputs
-     - 36.5, 33.8
-     - 24.9, 23.7
-     - 18.9, 18.1
-   * - ``rst_n``, ``ring_rst_n``, function mode
-     - 329.8, none
-     - 250.7, none
-     - 201.8, none
+     - 0.6, 14.9
+     - 0.4, 12.1
+     - 0.3, 9.2
+   * - outputs other than the port valids
+     - 35.0 (35.5), 33.4 (33.2)
+     - 25.0 (25.2), 23.7 (23.6)
+     - 19.3 (19.2), 18.3 (18.4)
+   * - port valids, function mode
+     - 122.8, 25.2
+     - 68.8, none
+     - 41.7, 13.3
+   * - port valids, shift mode
+     - 22.7, 25.4
+     - 15.4, none
+     - 11.5, 13.7
+   * - ``rst_n``, function mode
+     - 539.3, none
+     - 384.7, none
+     - 298.0, none
+   * - ``ring_rst_n``, function mode
+     - 347.7, none
+     - 263.6, none
+     - 212.0, none
+   * - ``rst_n``, shift mode
+     - 22.7, 0.3
+     - 15.4, 0.2
+     - 11.5, 0.2
+   * - ``ring_rst_n``, shift mode
+     - none, 1.4
+     - none, 1.1
+     - none, 0.9
 
 The reset pins' margin is large because the block bounds them with ``set_max_delay
--ignore_clock_latency``, while the view's arcs hold the clock's insertion delay. These margins
-are pessimism for a chip that times the block by its views. With them in place the views are
-also less kind than the block at some ports, at most 12.6 ps in the base revision
-(``axi_arid[0]`` hold at TT, where that view has no margin on the port). Only outputs are
-less kind by more than 2 ps.
+-ignore_clock_latency``, while the view's arcs hold the clock's insertion delay. The port
+valids are gated by the core reset synchronizer's output, so the block's worst paths through
+``rst_n`` end at them, and the view carries those paths as combinational arcs from ``rst_n``
+to the valid pins. At the slow corner the function-mode view therefore carries 539.3 ps of
+setup margin on ``rst_n`` and up to 122.8 ps on the port valids. These margins are
+pessimism for a chip that times the block by its views. With them in place the views are
+also less kind than the block at some ports, at most 21.9 ps in the base revision
+(``scan_out[23]`` hold at SS), and at the inputs at most 11.4 ps (``scan_in[21]`` setup at
+SS).
 
 The slice's views are margined in the same way. The views that the top was finished on are
 an input of the hand-off and stay with the top's build, since the top's layout and sign-off
@@ -693,7 +724,7 @@ the slice's own timing on sign-off's extraction at every output of the base revi
 to 20.5 ps for setup and 10.5 to 39.8 ps for hold at SS in release 1.1, and at the scan
 inputs by up to 16.8 ps for hold. The cause is not traced. The largest margins are:
 
-.. list-table:: Largest margin in the slice's views, setup and hold, base revision of run release-1.3, with the revised revision's in parentheses where it differs (ps)
+.. list-table:: Largest margin in the slice's views, setup and hold, base revision of run clean-4, with the revised revision's in parentheses where it differs (ps)
    :header-rows: 1
 
    * - Ports
@@ -701,23 +732,23 @@ inputs by up to 16.8 ps for hold. The cause is not traced. The largest margins a
      - TT
      - FF
    * - inputs
-     - 1.4, 8.0
-     - 0.6 (0.7), 7.0
-     - 0.3, 5.6
+     - 5.9, 7.4 (7.3)
+     - 5.6, 5.9 (5.8)
+     - 5.0, 4.8
    * - outputs
-     - 16.2, 30.7 (22.7, 37.3)
-     - 12.8, 20.0 (17.9, 25.2)
-     - 17.2, 17.8
+     - 16.7 (15.6), 33.3 (28.6)
+     - 14.0 (11.7), 22.5 (19.2)
+     - 10.9 (12.6), 12.5 (15.0)
 
 These margins are pessimism at the top, where they cost the slack given in "Timing views and
 corners". With them in place the slice's views are also less kind than the slice at some
-ports, where they were already so before the margins: at most 18.9 ps in the base revision
-(``evict_data[28]`` setup at SS). Paths through the slice's ports are followed gate by gate
+ports, where they were already so before the margins: at most 8.3 ps in the base revision
+(``desc_data[51]`` setup at SS). Paths through the slice's ports are followed gate by gate
 only by the flat timing of both netlists.
 ``timing/slice_views.txt`` sets the slice's worst slack on the SPEF of its views beside its
 slack on sign-off's extraction:
 
-.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision in run release-1.3, revised in parentheses (ps)
+.. list-table:: Slice on the SPEF of its views against sign-off's extraction, worst slack of the base revision in run clean-4, revised in parentheses (ps)
    :header-rows: 1
 
    * - Mode
@@ -728,55 +759,58 @@ slack on sign-off's extraction:
      - Hold, sign-off
    * - ``func``
      - SS
-     - 26.8 (25.5)
-     - 31.9 (32.4)
-     - 10.5 (9.8)
-     - 10.1 (10.7)
+     - 0.6 (-0.3)
+     - 4.5 (3.2)
+     - 29.4 (29.4)
+     - 28.9 (28.9)
    * - ``func``
      - TT
-     - 94.1 (93.8)
-     - 94.3 (93.5)
-     - 11.1 (10.9)
-     - 11.2 (10.3)
+     - 80.6 (80.2)
+     - 82.0 (80.5)
+     - 20.2 (20.2)
+     - 19.7 (19.7)
    * - ``func``
      - FF
-     - 127.2 (128.4)
-     - 127.2 (126.9)
-     - 9.1 (10.1)
-     - 9.3 (9.2)
+     - 125.1 (124.7)
+     - 117.4 (118.0)
+     - 14.7 (14.1)
+     - 14.4 (14.4)
    * - ``shift``
      - SS
-     - 4,931.7 (4,930.9)
-     - 4,933.6 (4,934.1)
-     - 10.5 (9.8)
-     - 10.1 (10.7)
+     - 4,928.8 (4,927.9)
+     - 4,933.7 (4,932.3)
+     - 29.4 (29.4)
+     - 28.9 (28.9)
    * - ``shift``
      - TT
-     - 5,021.3 (5,021.7)
-     - 5,022.8 (5,022.5)
-     - 11.1 (10.9)
-     - 11.2 (10.3)
+     - 5,030.4 (5,029.9)
+     - 5,032.6 (5,031.1)
+     - 20.2 (20.2)
+     - 19.7 (19.7)
    * - ``shift``
      - FF
-     - 5,065.3 (5,066.9)
-     - 5,066.7 (5,066.8)
-     - 9.1 (10.1)
-     - 9.3 (9.2)
+     - 5,080.0 (5,079.4)
+     - 5,080.8 (5,081.2)
+     - 14.7 (14.1)
+     - 14.4 (14.4)
 
-The views' SPEF and sign-off's extraction agree within 7 ps at every corner in both
-revisions. For the same wires the flow's extraction holds about 9% more capacitance on every
-net of the slice than sign-off's (run record "Release 1.2: why the revised strip's flat setup
+The views' SPEF and sign-off's extraction agree within 7.7 ps at every corner in both
+revisions. On the SPEF of its views the revised slice misses setup at SS by 0.3 ps, on the
+path from ``scan_in[0]`` that meets by 3.2 ps on sign-off's extraction. For the same wires
+the flow's extraction holds about 9% more capacitance on every net of the slice than
+sign-off's (run record "Release 1.2: why the revised strip's flat setup
 read +5.7 ps"), so the views and flat timing, which read that SPEF, are the pessimistic side.
 In release 1.2 the revised revision's views read 22.5 ps less setup at SS than sign-off, on
-the copied cone of ``close_record`` with nets up to 40 um long; the late change is now one
-term behind the old logic, and the gap is 6.9 ps.
+the copied cone of ``close_record`` with nets up to 40 um long. In run clean-4 the gap is
+3.5 ps.
 
-The slice's port budgets come from flat timing of the strip, and every maximum holds on the
-released strip by 33.9 ps or more. One minimum does not: flat timing reads the share of
-``flush_busy`` of slice 2 outside the slice at -25.6 ps at the fast corner, against the -20 ps
-minimum output delay that the slice is timed with, so for that output the slice's own hold
-timing and its views are 5.6 ps kinder than the strip. Flat timing meets the path. The miss is listed as
-``flush_busy_hold_budget``.
+The slice's port budgets come from flat timing of the strip. On the strip of run clean-4
+every minimum holds by 3.1 ps or more, and every maximum but one by 20.4 ps or more. Flat
+timing reads the share of ``scan_out[3]`` of slice 2 outside the slice at 760.7 ps at the slow
+corner (764.7 ps in the revised strip), against the 760 ps maximum output delay that the
+slice is timed with (4,200 ps in shift mode), so for that output the slice's own setup timing
+and its views are 0.7 ps (revised 4.7 ps) kinder than the strip. Flat timing meets the path.
+The miss is listed as ``scan_out_setup_budget``.
 
 What the chip must supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~

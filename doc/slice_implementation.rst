@@ -516,15 +516,19 @@ Routing and finish
 
 Signals route on M2 to M5 and the clock on M4 and M5, with the stock capacity adjustment
 of 0.25. After global routing, slew, setup and hold are repaired on its parasitics, and
-antennas are repaired (the kit has no antenna rules, so none were found). Filler cells
-close every row after detailed routing. The finish step writes the database, the DEF and
+antennas are repaired (the kit has no antenna rules, so none were found). Before detailed
+routing the constraints are read again, with the port delays tied to the routed tree's mean
+clock arrival as sign-off ties them, and after it setup and hold are repaired once more on
+extracted wires at both corners, hold with 12 ps in hand, since repair on estimates left
+the scan input of chain 0 short of hold once routed (run slice-31). Filler cells close
+every row after detailed routing. The finish step writes the database, the DEF and
 the netlist from the router's own database, extracts parasitics for a report, and merges
 the GDS with the kit's cells. The way macros have no layout and stay empty in the GDS.
 
 .. figure:: figures/slice_routed.png
    :width: 60%
 
-   The routed slice (run slice-27), signal wires on M2 to M5.
+   The routed slice (run clean-4), signal wires on M2 to M5.
 
 Views for the top
 -----------------
@@ -627,7 +631,10 @@ ends beside them, and was the final slice of the first RTL freeze. Run clean-3 i
 with narrowed reads in the first outline, built and signed off (SIGNOFF PASS) by one ``make
 signoff`` from a clean checkout of commit ``8535114``, and was the slice of releases 1.0 and
 1.1. Run slice-27 lays the same netlist out in the derived outline and is the slice of
-release 1.2; run slice-28 tried wider port budgets and was not released. The figures are from
+release 1.2; run slice-28 tried wider port budgets and was not released. Run clean-4 is the
+current slice: the RTL of commit ``08bc1a5`` in the derived outline, with the repair after
+detailed routing, built and signed off (SIGNOFF PASS, 28 checks) by one ``make signoff`` of
+that commit from a clean checkout. The figures are from
 ``signoff run signoff/flow_slice.toml`` on the final DEF, with extracted parasitics, the
 slow corner for setup and the fast corner for hold. Cells exclude macros, taps and
 fillers.
@@ -683,6 +690,14 @@ fillers.
      - 30,196
      - 5,449
      - 0.22%
+   * - clean-4 (current)
+     - +3.2
+     - +14.4
+     - +4,932
+     - 26.5, 17.0
+     - 31,657
+     - 5,577
+     - 0.20%
 
 In the slow view of run 23, at the 10 fF load of the port budgets, the arc from ``clk``
 to each ``scan_out`` takes 500 to 503 ps with 27 ps of slew (run 16: up to 686 ps and
@@ -692,11 +707,12 @@ rose from 53.0% at the floorplan to 55.5% with the tree, the repair and output b
 the spares. With the narrowed reads (run clean-3) the first outline held 62.4% at RTL freeze
 and 66.6% once routed. The outline derived from the frozen netlist (run slice-27) holds
 53.1% at RTL freeze by the targets check, 54.6% placed by the floorplan check and 56.2%
-routed by sign-off's count.
+routed by sign-off's count. Run clean-4 holds 53.1% at RTL freeze and 56.4% routed.
 
 Placed cells by the step that made them, in the final DEF (``scripts/cell_overhead.py``,
 which sorts instances by the names that the flow's steps give them), in the first outline
-(run clean-3, release 1.1) and the derived one (run slice-27, released):
+(run clean-3, release 1.1), the derived one (run slice-27, release 1.2) and the current
+slice (run clean-4):
 
 .. list-table::
    :header-rows: 1
@@ -704,33 +720,43 @@ which sorts instances by the names that the flow's steps give them), in the firs
    * - Kind
      - Release 1.1
      - Run slice-27
+     - Run clean-4
    * - logic from synthesis
      - 23,841 (of 24,635)
      - 23,811 (of 24,635)
+     - 23,850 (of 24,716)
    * - setup repair
      - 4,741 (13.9%)
      - 4,206 (12.4%)
+     - 4,135 (11.9%)
    * - taps and end caps
      - 2,540 (7.4%)
      - 2,953 (8.7%)
+     - 2,953 (8.5%)
    * - hold repair
      - 1,719 (5.0%)
      - 1,624 (4.8%)
+     - 2,502 (7.2%)
    * - clock tree
      - 738 (2.2%)
      - 739 (2.2%)
+     - 548 (1.6%)
    * - port buffers
      - 320 (0.9%)
      - 319 (0.9%)
+     - 318 (0.9%)
    * - slew, capacitance and length repair
      - 246 (0.7%)
      - 175 (0.5%)
+     - 236 (0.7%)
    * - spares and their ties
+     - 68 (0.2%)
      - 68 (0.2%)
      - 68 (0.2%)
    * - placed without fill
      - 34,213
      - 33,895
+     - 34,610
 
 Setup repair is the largest class. Synthesis leaves the buffer trees of 18 nets that each
 load up to 256 register pins to layout (its note FLOW-045), among them the set selects of
@@ -740,7 +766,8 @@ release 1.1, but not at placement, where both outlines came out with about 28,44
 the trees follow from their loads, and the room only spares the repairs after global routing
 the detours around crowded edges. We did not split the class into those trees and the rest.
 The hold buffers were 2,001 on the first RTL before the chains were put in order of their
-clock leaves, and 986 after.
+clock leaves, and 986 after. In run clean-4 the repair after detailed routing adds 330 of
+its 2,502.
 
 Sign-off
 --------
@@ -768,7 +795,8 @@ The static drop of run 23 is 2.04 mV (0.29%) on VDD and 1.61 mV (0.23%) on VSS a
 slice's share of 1.0%, at 27.9 mW of workload power, fed over the 27 VDD and 28 VSS strap
 pins on M5. Run clean-3 reads 0.34% at 29.7 mW. Run release-1 reads 0.36% at 33.9 mW,
 since the slice's power now comes from the slice testbench's buffer case (descriptors at
-line rate with the write buffer full) rather than from slice 0 in the top's workload.
+line rate with the write buffer full) rather than from slice 0 in the top's workload. Run
+clean-4 reads 0.20% on VDD and 0.25% on VSS at 33.0 mW.
 
 Open points
 -----------
@@ -778,12 +806,13 @@ Open points
   were the worst paths before setup repair.
 - The late change adds a term at ``close_record``, which synthesis keeps as a net of its
   own; the placed slice of the narrowed reads has +143 ps on the worst path through it.
-- Hold at the fast corner is +9.2 ps in run slice-30, against the 10 ps that repair keeps in
-  hand. The top's flat timing reads the slice's registers 4 to 6 ps worse than the slice
-  alone.
-- The minimum output delay on ``flush_busy`` (-20 ps) lies 5.6 ps above the share that flat
-  timing of the strip on the slice of run 30 reads in slice 2 (-25.6 ps, run top-28), so the
-  slice alone is timed that much kinder for hold on that output. It is listed as
-  ``flush_busy_hold_budget``. Flat hold meets the path.
+- Setup at the slow corner is +3.2 ps in run clean-4. The repair after detailed routing
+  spends the scan inputs' setup for their hold, and the slice's four worst setup paths at
+  that corner start at the four scan inputs (run record "Slice run 31: the mended RTL, and a
+  repair after detailed routing").
+- The maximum output delay on ``scan_out`` (760 ps, 4,200 ps in shift mode) lies 0.7 ps below
+  the share that flat timing of the strip of run clean-4 reads for ``scan_out[3]`` of slice 2
+  (4.7 ps in the revised strip), so the slice alone is timed that much kinder for setup on
+  that output. It is listed as ``scan_out_setup_budget``. Flat setup meets the path.
 - The wider budgets took 34.9 ps of the slice's setup slack at SS (+32.2 ps in run slice-30,
   against +67.1 ps), and the minimums below zero 481 hold buffers.

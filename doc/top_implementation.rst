@@ -289,7 +289,10 @@ In flat timing of the final netlists and parasitics of run top-24 (``make flat-t
 top's registers take the clock at 502.9 to 543.8 ps at the slow corner, and the slices'
 registers 17.9 ps before the top's mean at the slow corner and 5.0 ps before it at the fast
 corner, against the 30 ps that the project's targets allow. Sign-off reads 39.8 ps of clock
-skew on run top-24, and 26.1 ps of clock slew at the typical corner.
+skew on run top-24, and 26.1 ps of clock slew at the typical corner. In run clean-4 the top's
+registers take the clock at 540.8 to 577.9 ps at the slow corner, each slice's mean lies
+within 20.7 ps of the top's at the slow corner and 16.4 ps at the fast one, and sign-off
+reads 29.8 ps of clock skew.
 
 Power grid
 ----------
@@ -426,10 +429,10 @@ net with two drivers.
 .. figure:: figures/top_routed.png
    :width: 100%
 
-   The routed strip (run top-27): slices 0 to 3 with the top's wires on M3, M6 and M7 over
+   The routed strip (run clean-4): slices 0 to 3 with the top's wires on M3, M6 and M7 over
    and between them, M1, M2, M4, M5 and the supply hidden. The buses of the end slices
    cross slices 1 and 2 on M6, and the AXI and export wires gather under the top region.
-   ``figures/top_routed_detail.png`` shows every signal layer above M1 of run top-27 at
+   ``figures/top_routed_detail.png`` shows every signal layer above M1 of run clean-4 at
    four times the detail.
 
 Sign-off
@@ -746,6 +749,14 @@ reset registers, and run top-22 on the engine's port reset from a register.
      - 44,013
      - 7,279
      - released: on the slice of run slice-27, 12 ps of hold in hand
+   * - clean-4
+     - +54.7 / +14.1
+     - +44.7 / +14.3
+     - +20.7 / +16.4
+     - 44,107
+     - 7,097
+     - current: RTL of ``08bc1a5``, on the slice of the same run, static drop 1.16% on VDD
+       and 1.04% on VSS
 
 The final stage report of run top-24 reads +49 ps of setup and +10 ps of hold, with no pin
 over its limits.
@@ -810,4 +821,16 @@ with ``--record`` ends SIGNOFF PASS with 29 checks: setup +42.3 ps at the slow c
 40.8 ps, port skew 21.7 ps, static drop 1.14% on VDD and 1.05% on VSS, 162.9 mW, 44,013
 placed cells without taps and fill. Flat timing of the final netlists reads +28.4 ps of
 setup and +10.7 ps of hold (run record ``runs/top-27-release-strip.rst``).
+
+Run clean-4 is the current top, on the RTL of commit ``08bc1a5`` and the slice of the same
+run, built by one ``make signoff`` of that commit from a clean checkout. Its sign-off with
+``--record`` passes 28 checks and ends SIGNOFF OPEN on the goals alone, where the write
+latency stays listed in ``signoff/pending``: setup +54.7 ps at the slow corner, hold +14.1 ps
+at the fast corner and +33.6 ps at the slow one, shift setup +1,492 ps, clock skew 29.8 ps,
+port skew 19.3 ps, static drop 1.16% on VDD and 1.04% on VSS, 164.3 mW, 44,107 placed cells
+without taps and fill, no DRC violation beyond the stock markers and no router marker. In
+shift mode ``test_mode`` bypasses the core reset synchronizer, whose output gates the
+port valids, so ``rst_n`` reaches ``axi_awvalid`` through logic alone, and that path is the
+worst of shift mode in the hand-off's timing. Flat timing of the final netlists reads
++44.7 ps of setup and +14.3 ps of hold.
 

@@ -11,7 +11,7 @@ the first failure, naming it. The tools behind each step are listed in ``tools/`
 The checks read the final views of both levels by default (the slice's ``final.v``,
 ``final.def`` and ``6_final.spef``, the top's ``6_final`` netlist, DEF and SPEF, and each
 level's sign-off report). ``CHECK_STAGE=placed`` points them at the placed views instead.
-The results below come from four sets of views. The routed trials were copied to
+The results below come from these sets of views. The routed trials were copied to
 ``build/checks/inputs`` before the runs, so that the flows could go on meanwhile:
 
 - placed: the slice's ``placed.v`` of 23:33 and the top's ``3_place`` netlist of 00:09;
@@ -24,10 +24,13 @@ The results below come from four sets of views. The routed trials were copied to
   top of run top-24 (commit ``99c42c5``), both on the RTL of commit ``b3d1a47``, read in
   place;
 - final views of the second freeze: run clean-3, the complete ``make signoff`` of commit
-  ``8535114`` (RTL of ``239fd23``), whose last step runs these checks on its own views.
+  ``8535114`` (RTL of ``239fd23``), whose last step runs these checks on its own views;
+- current final views: run clean-4, the complete ``make signoff`` of commit ``08bc1a5``,
+  checked again on the same layouts with commit ``879b86d``
+  (``make own-checks`` and ``make own-checks-eco``).
 
-None of them comes from a complete ``make signoff`` run; the final views were built stage
-by stage with the same targets.
+Up to the first freeze none of them comes from a complete ``make signoff`` run. Those final
+views were built stage by stage with the same targets.
 
 
 Scan shift
@@ -81,10 +84,11 @@ model again under the LVT and SLVT names at run time. The kit's own clock gate m
        slice on a chain
      - 20 s
 
-On the final views (``make scan-check``) the four slice chains of 1,167 flops and the top's
-24 chains (16 through the slices, 1,471 or 1,472 flops in chains 16 to 22, 138 in chain 23)
-are intact, and every one of the top's 10,439 scan flops and the slice's 4,668 is on a
-chain. Chains 16 to 22 grew with the drain rule's registers.
+On the final views of run clean-4 (``make scan-check``, both revisions) the four slice chains
+of 2,070 or 2,071 flops and the top's 24 chains (16 through the slices, 1,471 or 1,472 flops
+in chains 16 to 22, 138 in chain 23) are intact, and every one of the top's 10,441 scan
+flops and the slice's 8,282 is on a chain. The bench shifts for 2,167 cycles. Chains 16 to
+22 grew with the drain rule's registers.
 
 The trace also counts the scan flops of each level that are on no chain, which must be
 none.
@@ -143,7 +147,8 @@ The check runs three cases, each a simulation of its own, and fails if any of th
 
 Result on the RTL of commit ``3f0941f``: ``both_clocks`` as above, ``ring_late`` 1,840 ``clk`` and
 193 ``ring_clk`` samples with nothing unknown, ``ring_answer`` 16 answers stored and no
-change near a store. On the RTL of release 1.3 ``ring_late`` failed (the stray write set
+change near a store. Run clean-4 gives the same counts in all three cases, on the base and
+the revised RTL. On the RTL of release 1.3 ``ring_late`` failed (the stray write set
 ``AGING_TIMEOUT`` to 0x1234 after the second release) and ``ring_answer`` failed (the
 answer changed 1.7 to 18.5 ns before the node stored it, and once 1.0 ns after).
 
@@ -236,10 +241,13 @@ input of a write buffer register in every slice (+9.3 ps). In the third trial th
 outputs bind again: ``scan_out[5]`` misses by 12.8 ps, and ``[4]``, ``[0]`` and ``[8]``
 meet by 1.3 ps or less.
 
-On the final views (``make flat-timing``, 4 sessions) every check passes: ``func`` setup
-+43.8 ps at slow and hold +9.5 ps at fast, ``shift`` setup +4,581.4 ps and hold +9.5 ps.
-The scan outputs no longer bind, since each leaves its slice through a buffer at its pin
-and each of the top's scan outputs has one too.
+On the final views of run clean-4 (``make flat-timing``, 6 sessions) every check passes:
+``func`` setup +44.7 ps at slow and hold +14.3 ps at fast, ``shift`` and ``scan_enable``
+setup +1,399.7 ps and hold +14.3 ps. The revised strip reads +21.1 ps of ``func`` setup,
++1,405.6 ps of ``shift`` setup and +14.3 ps of hold. The worst ``shift`` path runs from
+``rst_n`` to ``axi_awvalid``, since the core reset synchronizer's output gates the port valids
+and ``test_mode`` bypasses the synchronizer. The scan outputs no longer bind, since each
+leaves its slice through a buffer at its pin and each of the top's scan outputs has one too.
 
 We saw the script fail with the slice netlist left out (``u_slice0 has no cells``), with a
 SPEF that does not exist, and with the routed slice SPEF read onto the placed slice netlist
@@ -341,6 +349,25 @@ fast, ``shift`` setup +4,069.2 ps and hold +5.5 ps; the slices' mean insertion a
 top's -19.5 ps at slow (slice 1) and +19.3 ps at fast (slice 2); static drop 0.34% in the
 slice, 1.30% at the top and 1.64% added. The scan shift runs pass on all 4 + 24 chains and
 the four-state run passes.
+
+On the final views of run clean-4 the targets script passes 243 of its 246 checks and fails
+none (``make own-checks``). The three open ones are the ``scan_out`` budget of slice 2 in
+``func``, ``shift`` and ``scan_enable`` mode, where flat timing reads 0.7 ps more outside
+the slice than the budget allows, listed in ``signoff/pending`` as ``scan_out_setup_budget``.
+The revised views pass 246 of 249 with the same three open, by 4.7 ps (``make
+own-checks-eco``, which adds the ECO's disturbance and flip-flop checks). The base figures:
+
+- slice utilization 53.1% at RTL freeze (10,572 um2 of cells and macros, 86 um2 of taps,
+  core 20,079 um2), and 56.2% of the core in the final DEF;
+- channels 11.664 um and 11.664 um;
+- SLVT 9.5% in the slice, 2.6% at the top and 7.7% over the strip (13,154 of 170,735 cells);
+- flat timing as above;
+- the slices' mean insertion within +20.7 ps of the top's at slow and +16.4 ps at fast
+  (slice 0), and a skew of 54.9 ps (slow) and 35.4 ps (fast) over every ``clk`` register of
+  both levels;
+- ``scan_en`` reaches all 34,224 SE pins, with +3,822.6 ps of setup at slow and +419.8 ps of
+  hold at fast, and arrives at slice 3 5,425.1 ps after its mean clock, against 7,000 ps;
+- static drop 0.25% in the slice, 1.16% at the top and 1.41% added.
 
 On the final views of the first freeze all 15 targets pass. Once placement and routing have added their
 buffers, the slice fills 53.7% of its core when placed and 55.5% when routed. The clock
