@@ -654,8 +654,11 @@ The tolerated burst at 16 entries:
   partials). About 80 partials in a row are taken.
 
 These figures hold while the engine drains one record every two cycles (see "Outstanding
-transactions" below). At 32 entries both bursts grow by 32 and 64 partials. Merges need no
-entry and do not count against these figures.
+transactions" below). At 32 entries the four slices' burst grows by about 32 partials and
+one slice's by about 60, not 64: the burst holds that slice's scanner for 16 idle slots
+within about 50 cycles, after which each scanner operation keeps a FIFO place from the
+descriptors (see "Aging sweep"), and over the longer burst this costs a few partials.
+Merges need no entry and do not count against these figures.
 
 Outstanding transactions
 ~~~~~~~~~~~~~~~~~~~~~~~~
