@@ -1,10 +1,11 @@
 Releases
 ========
 
-After release 1.3
------------------
+Release 1.4
+-----------
 
-Main mends four faults of the RTL of release 1.3, in both revisions. Release 1.3 has them.
+Release 1.4 of Cambrian-FC is commit ``2c8f9ab``. It mends four faults of the RTL of release
+1.3, in both revisions. Release 1.3 has them.
 
 - The AXI valids and ``export_valid`` stayed high for two ``clk`` edges into a core reset.
   They are now the engine's registers gated by the core reset synchronizer's output, so they
@@ -21,45 +22,48 @@ Main mends four faults of the RTL of release 1.3, in both revisions. Release 1.3
   powered up with. The core takes ring requests only once the node has been reset.
 
 The sustained workload of the top testbench runs into a full cache, and its write-latency
-figures are now those of a full cache: a worst of 14 cycles in the base revision and 12 in
-the revised one, against 6. Both tops are open on that goal, listed in ``signoff/pending``.
-The slice's flow repairs setup and hold once more after detailed routing (run slice-31), and
-a slice case sweeps the update order of every set.
+figures are those of a full cache: a worst of 14 cycles in the base revision and 12 in the
+revised one, against 6. Both tops fail that goal alone, listed in ``signoff/pending``. The
+slice's flow repairs setup and hold once more after detailed routing (run slice-31), and a
+slice case sweeps the update order of every set.
 
-Run clean-4, ``make signoff`` of commit ``08bc1a5`` from a clean clone with every sign-off
-run given ``--record`` (7,435 s at 8 threads), rebuilt both revisions from the mended RTL.
-Its own checks and hand-off failed on two listings and on the hand-off script's margins,
-and pass on the same layouts with commit ``879b86d`` (``runs/clean-4-make-signoff.rst``).
-No run with ``--release`` has been made of the mended design, so it is not released.
+One ``make signoff`` from a clean clone of the release commit rebuilt both revisions, ran the
+sign-off of each configuration with ``--release``, the project's own checks on both and
+``make handoff`` (run release-1.4, 6,657 s at 8 threads,
+``runs/release-1.4-make-signoff.rst``). Its figures equal those of run clean-4, ``make
+signoff`` of commit ``08bc1a5`` with ``--record``.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Level
-     - Sign-off, ``--record``
-     - Own checks (with ``879b86d``)
+     - Sign-off, ``--release``
+     - Own checks
    * - base
      - slice
-     - SIGNOFF PASS (28 checks)
+     - SIGNOFF PASS (29 checks)
      - pass: scan shift (4 chains), four-state reset (three cases), flat timing, ``scan_en``
        across the hierarchy, slice port budgets (one listed maximum), targets
    * - base
      - top
-     - SIGNOFF OPEN (28 passed): ``goals``, write latency 14 cycles against 6, listed
+     - SIGNOFF FAIL (29 passed): ``goals`` alone, write latency 14 cycles against 6, listed
      - pass: scan shift (24 chains), flat timing, targets
    * - revised
      - slice
-     - SIGNOFF PASS (29 checks, the frozen check among them)
+     - SIGNOFF PASS (30 checks, the frozen check among them)
      - pass: the ECO targets (15 cells added, none moved or removed, no new flip-flop)
    * - revised
      - top
-     - SIGNOFF OPEN (28 passed): ``goals``, write latency 12 cycles against 6, listed
+     - SIGNOFF FAIL (29 passed): ``goals`` alone, write latency 12 cycles against 6, listed
      - pass: scan shift, four-state reset, flat timing, slice port budgets (one listed
        maximum), targets
 
-What is open after 1.3
-~~~~~~~~~~~~~~~~~~~~~~
+The hand-off of both revisions finds no port of either level's views kinder than that
+level's own timing.
+
+What is open in 1.4
+~~~~~~~~~~~~~~~~~~~
 
 - Descriptor to SRAM write: in the full-cache workload the cycles with a late write number
   1.94% to 2.05% of the descriptors over seeds 1 to 8, with a worst of 13 to 15 cycles, where
@@ -67,9 +71,8 @@ What is open after 1.3
 - The slice's maximum output delay on ``scan_out`` (760 ps) lies 0.7 ps (revised 4.7 ps)
   below the strip's share in slice 2; flat timing meets the path (listed as
   ``scan_out_setup_budget``).
-- The top's views carry 539.3 ps of setup margin on ``rst_n`` and 122.8 ps on the port
-  valids at the slow corner, which is pessimism for the chip (``doc/integration.rst``).
-- A release run (``--release``) of the mended design.
+- The top's views carry 539.3 ps of setup margin on ``rst_n`` and 122.6 ps on the port
+  valids at the slow corner, which is pessimism for the chip (the integration notes).
 
 Release 1.3
 -----------

@@ -87,3 +87,7 @@ clean-4-slice,2026-12-22,slice,signoff,0.003,0.000,0.014,,0,5577.1,31657,make si
 clean-4-slice-eco,2026-12-22,slice,signoff,0.003,0.000,0.014,,0,5578.3,31672,same run; revised slice (5 endpoints changed 15 cells copied 0 removed 0 moved); SIGNOFF PASS (29 checks frozen among them); mutant 23 (set 208 order bit) survived in both slice configurations and is caught by order_sweep since 65fca91 and 0a640ba
 clean-4-top,2026-12-22,top,signoff,0.055,0.000,0.014,,0,7097.0,44107,same run; SIGNOFF OPEN (28 passed) on goals alone: write latency 14 against 6 in the full-cache workload (listed); own checks failed on the scan_out maximum budget of slice 2 (-0.7 ps) and the stale flush_busy row, and pass with the list of 879b86d (flat +44.7 / +14.3 ps)
 clean-4-top-eco,2026-12-22,top,signoff,0.055,0.000,0.014,,0,7097.0,44107,same run; revised top SIGNOFF OPEN (28 passed) on goals alone (write latency 12 against 6; listed); hand-off failed on rst_n 416.4 ps kinder in the top's view and passes with the margin of 879b86d; 7435 s end to end
+release-1.4-slice,2026-12-22,slice,signoff,0.003,0.000,0.014,,0,5577.1,31657,make signoff of 2c8f9ab from a clean clone at 8 threads with --release; SIGNOFF PASS (29 checks); own checks PASS with scan_out_setup_budget listed
+release-1.4-slice-eco,2026-12-22,slice,signoff,0.003,0.000,0.014,,0,5578.3,31672,same run; revised slice; SIGNOFF PASS (30 checks frozen among them); ECO targets pass (15 added 0 moved 0 removed)
+release-1.4-top,2026-12-22,top,signoff,0.055,0.000,0.014,,0,7097.0,44107,same run; SIGNOFF FAIL (29 passed) on goals alone: write latency 14 against 6 in the full-cache workload (listed); own checks PASS (flat +44.7 / +14.3 ps)
+release-1.4-top-eco,2026-12-22,top,signoff,0.055,0.000,0.014,,0,7097.0,44107,same run; revised top SIGNOFF FAIL (29 passed) on goals alone (write latency 12 against 6; listed); hand-off of both revisions passes its comparison; 6657 s end to end
