@@ -163,8 +163,9 @@ Time base
 
 ``time_base`` is a 32-bit count of ticks, synchronous to ``clk``. The block requires:
 
-- a tick of at least 4,096 cycles of ``clk``, because the aging scanner must pass every
-  record at least once per tick (a sweep takes about 3,100 cycles at line rate);
+- a tick of at least 4,096 cycles of ``clk``, so that a sweep of the aging scanner at line
+  rate (3,072 cycles) fits in one tick while nothing holds the scanner back. Held back, a
+  sweep takes longer ("Cambrian-FC specification", section "Aging sweep");
 - a count that only rises, by one per tick, and wraps at 2^32;
 - one source for all four ports. The block registers it twice and hands the same copy to
   every slice, so the four slices always agree on the stamp.

@@ -183,8 +183,9 @@ Rules of the slice
   scanner or flush operation. It is counted in ``DROPS``, and its packets and bytes in
   ``DROPPED_PACKETS`` and ``DROPPED_BYTES``. Aging and flush evictions are never dropped,
   so flush always closes the accounting. Overload slows the scanner and a flush. At line
-  rate, while the top keeps taking the slice's records, a sweep or a flush issues its 1,024
-  operations within 52,224 cycles.
+  rate a sweep or a flush issues its 1,024 operations within 52,224 cycles while the top
+  takes one of the slice's records at least every two cycles, and within 58,368 cycles while
+  it takes one at least every eight cycles, as it does with all four slices overloaded.
 
 Every packet taken is therefore in exactly one of: a valid on-chip record, a queue entry, an
 off-chip line, an export record, ``DROPPED_PACKETS``, or a line whose write was answered with

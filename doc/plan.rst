@@ -531,19 +531,32 @@ waiting at every idle cycle, and new flows into full sets evict faster than the 
 and keep the FIFO full. The operation is therefore held back for at most 16 such cycles.
 It then claims its FIFO place, which descriptors' evictions may no longer take, and issues
 in the next cycle without a descriptor, or, if the FIFO was full of records when it claimed,
-in the first such cycle after the top takes one. At line rate, while the top keeps taking
-records, a sweep or a flush therefore takes at most 17 x 3,072 = 52,224 cycles, under 13
-ticks. A stream of hits holds back only the 256 indices of its way, and its sweep takes at
-most 3 x (768 + 17 x 256) = 15,360 cycles, under 4 ticks.
+in the first such cycle after the top takes one. At line rate a cycle without a descriptor
+comes every three cycles, so the claim falls 48 cycles after the previous issue. When the
+top takes one of the slice's records at least every G cycles, the first take after the
+claim follows within G cycles, and the operation issues by the first cycle without a
+descriptor that is at least 49 + G cycles after the previous issue:
+
+- With one slice overloaded the top takes one of its records every two cycles. An operation
+  issues within 51 cycles, and a sweep or a flush takes at most 17 x 3,072 = 52,224 cycles,
+  under 13 ticks.
+- With all four slices overloaded the top still takes one record every two cycles, but
+  grants the slices in turn, so it takes one of each slice's records every eight cycles.
+  An operation issues within 57 cycles, and a sweep or a flush takes at most
+  19 x 3,072 = 58,368 cycles, under 15 ticks.
+
+A stream of hits holds back only the 256 indices of its way, and its sweep takes at most
+3 x (768 + 17 x 256) = 15,360 cycles, under 4 ticks.
 
 A record that moves to another way during a sweep can miss that sweep, but it moves only
 after a hit, which renews its last-seen stamp, and it would have to miss 2^15 sweeps in a
 row to escape the first-seen rule, while it saturates after 4,095 packets. A record is
 therefore evicted within one sweep after its last-seen age passes ``AGING_TIMEOUT``, which
-is one tick while nothing holds the scanner back and at most 13 ticks at line rate. The
-first-seen rule (age 2^15 or more) acts long before a 16-bit stamp wraps at 2^16 ticks. A
-top that stops taking records, behind a full queue, stops the sweep until it takes one
-again. The 2^15 ticks of margin (at least 1.3 x 10^8 cycles) absorb any such delay.
+is one tick while nothing holds the scanner back, and at line rate at most 13 ticks with one
+slice overloaded and at most 15 with all four. The first-seen rule (age 2^15 or more) acts
+long before a 16-bit stamp wraps at 2^16 ticks. A top that stops taking records, behind a
+full queue, stops the sweep until it takes one again. The 2^15 ticks of margin (at least
+1.3 x 10^8 cycles) absorb any such delay.
 
 Queue rates and depth
 ~~~~~~~~~~~~~~~~~~~~~

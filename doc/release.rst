@@ -13,8 +13,10 @@ Release 1.4 of Cambrian-FC is commit ``2c8f9ab``. It mends four faults of the RT
 - Under sustained overload of one slice, whose eviction FIFO then stays full, the aging
   scanner and a flush issued nothing for as long as the overload lasted. After 16 idle slots
   held back, a scanner or flush operation claims a FIFO place, and a descriptor's eviction
-  that would take it is dropped and counted. A sweep or a flush issues its 1,024 operations
-  within 52,224 cycles at line rate while the top takes records.
+  that would take it is dropped and counted. At line rate a sweep or a flush issues its
+  1,024 operations within 52,224 cycles while the top takes one of the slice's records at
+  least every two cycles, and within 58,368 cycles with all four slices overloaded, when the top
+  takes one of each every eight cycles.
 - A core reset cleared the ring answer registers while the ring node could still store them,
   so each answer bit could resolve on its own. The registers have no reset and change only
   when an answer is loaded.
