@@ -775,8 +775,8 @@ Protocol models
 
 The ordering of the eviction path and the forwarding of the slice pipeline are checked
 with two Murphi models (``model/murphi``, run by ``make model`` outside CI). Each model is
-at the smallest size at which requests collide, and each run must finish in five minutes,
-except the one-set pipeline search, which has 20.
+at the smallest size at which requests collide, and each run must finish in five minutes.
+A run that takes longer is a miss.
 ``make model`` also runs one seeded fault per check and requires each to be caught by that
 check, so every check has been seen to fail.
 
@@ -799,21 +799,23 @@ the result register, the valid, partial-tag and order flops, the way macros, the
 buffer in age order, the eviction register and FIFO, and the aging scanner. It follows the
 schedule of "Flow-cache slice": the read rule in S1 with its narrowed and full reads, the
 buffer copy and result register in S2, the order taken in S1 and brought up to date in S2
-and S3, write steps 1 to 6 with renewal and relocation, the overflow rule, and the scanner's
-room rule with its claim after any number of idle cycles held back. Descriptors come at most two in three cycles. A reference state of the set, with
-its order, is updated beside the pipeline in S3 order. A partial tag is one bit, so flows 0
-and 2 share one and a lookup can read a way that does not hold its flow. With two ways the
-order is the way updated longest ago. The order flops have no reset, so every start value
-is tried, and a partial tag is undefined while its way is invalid, so that any use of it
-stops the search.
+and S3, write steps 1 to 6 with renewal and relocation, the overflow rule, and the
+scanner's room rule with its claim after any number of idle cycles held back. Descriptors
+come at most two in three cycles. A reference state of the set, with its order, is updated
+beside the pipeline in S3 order. A partial tag is one bit, so flows 0 and 2 share one and a
+lookup can read a way that does not hold its flow. With two ways the order is the way
+updated longest ago. The order flops have no reset, so every start value is tried, and a
+partial tag is undefined while its way is invalid, so that any use of it stops the search.
 
 Two sizes are run, both with the four-entry FIFO of the design. One set, two ways, three
 flows and a one-entry buffer, with packet counts that saturate at 2 and a one-bit time
-base that may tick in any cycle, reach narrowed reads with false matches, full reads,
-capacity evictions by the order, aging and overflows. Two sets with a two-entry buffer,
-packet counts that saturate at 3 and a held time base reach relocated hits and misses and
-two entries waiting on one way. At 2 every hit saturates and frees its way, so no hit
-could relocate, and a ticking time base at 3 made the search about 12 million states.
+base, reach narrowed reads with false matches, full reads, capacity evictions by the order,
+aging and overflows. The time base may tick in any cycle, but at most once while an
+operation passes S1 to S3, since the design's ticks are thousands of cycles apart. Two sets
+with a two-entry buffer, packet counts that saturate at 3 and a held time base reach
+relocated hits and misses and two entries waiting on one way. At 2 every hit saturates and
+frees its way, so no hit could relocate, and a ticking time base at 3 made the search about
+12 million states.
 
 Checks
 ~~~~~~
@@ -905,21 +907,24 @@ Results
      - 44 s
      - no error
    * - pipeline, one set
-     - 4,977,584
-     - 567 s
+     - 2,458,016
+     - 201 s
      - no error
    * - pipeline, two sets
      - 2,024,012
-     - 151 s
+     - 150 s
      - no error
 
-The whole of ``make model``, with the compiles and the seeded faults, took about 25 min on
-a machine loaded with layout runs.
-Seeded faults run on one thread, so that the search order, and with it the check that
-fails first, is the same in every run. Each is caught within seconds, except the room rule
-and the kept places (50 to 125 s), the S1 read without the buffer copy (about 200 s) and
-the lost line release (about 80 s, because the liveness check follows the full search). Times vary with the load
-of the machine.
+The whole of ``make model``, with the compiles and the seeded faults, took 800 s with one
+other search running beside it. Seeded faults run on one thread, so that the search order,
+and with it the check that fails first, is the same in every run. Each is caught within
+seconds, except the room rule (56 s), the kept places (13 and 34 s), the S1 read without
+the buffer copy (42 s) and the lost line release (81 s, because the liveness check follows
+the full search).
+
+The revised revision's pipeline searches run apart, by ``make murphi-revised`` ("Verification
+checks of Cambrian-FC", section "Revised revision"). Both of its searches run past five
+minutes, so they miss the rule above and are listed as open in the README.
 
 Findings
 ~~~~~~~~
@@ -968,6 +973,8 @@ What the models leave out
   the merge that meets a drain in its read cycle, and the two-cycle drain spacing are left
   to the testbench.
 - Resets of either domain, left to the testbench.
+- Two ticks of the time base while one operation passes S1 to S3. The design cannot make
+  them, and with a one-bit stamp the second would hide the first.
 - Flush operations. The pipeline model issues aging operations only. A flush operation
   differs only in its eviction condition, which the aging condition covers when the time
   base ticks. So the rule that no result is relocated while ``flush_busy`` is high is not

@@ -641,22 +641,25 @@ A descriptor then carries a closing flag. A closing hit leaves as a saturation d
 closing miss evicts its one-packet record without a victim read, leaving the set, its
 order and the buffer unchanged. Three checks are added: a closed record leaves the slice,
 no way keeps a closed flow, and a closed miss leaves its set as it was. With
-``END_OF_FLOW: 0`` the base runs reach the same state counts as before.
+``END_OF_FLOW: 0`` the model is the base one, whose runs are given in "Cambrian-FC
+specification", section "Protocol models".
 
-.. list-table::
+.. list-table:: ``make murphi-revised``, two threads
    :header-rows: 1
 
    * - Size
-     - Base revision
-     - Revised revision
+     - States
+     - Time
    * - one set
-     - 2,686,536 states, 207 s
-     - 10,984,992 states, 1,271 s
+     - 9,976,566
+     - 1,090 s
    * - two sets
-     - 978,208 states, 54 s
-     - 3,616,019 states, 286 s
+     - 7,283,341
+     - 687 s
 
-The one-set run is well over five minutes, so the revised runs have a limit of one hour.
+Both runs are past the five minutes that a model run must keep to, so they miss that rule
+and stay out of ``make model``.
+
 Faults seeded in a scratch copy were caught at the two-set size:
 
 - the pipeline keeps the way of a closed hit, by "valid flops, macros and buffer hold the
@@ -678,7 +681,4 @@ Not run yet
   Every mutant that it drew in the closing logic was caught. The four survivors (in the
   write buffer, a clock gate, a way macro's enable and the saturation logic) were not
   followed up.
-- The revised pipeline model's one-set run takes about 21 minutes, against the five
-  minutes that the other models keep to, so ``make murphi-revised`` is not part of
-  ``make model``.
 - Verilator. The simulator ran every netlist and RTL run above, so no run fell back to it.

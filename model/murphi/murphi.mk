@@ -8,12 +8,8 @@ MURPHI_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=300 sh $(MURPHI_DIR)/run.sh
 # makes too large a search, so this size holds the time base
 PIPELINE_TWO_SETS := SETS=2 BUFFER=2 SATURATION=3 TICKS=0
 
-# The held-back scanner and the FIFO places kept for it make the base search about twice as
-# large, so it has a longer limit too.
-MURPHI_LONG_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=1200 sh $(MURPHI_DIR)/run.sh
-
-# The revised revision lets a descriptor close its record. Its one-set search is about four
-# times the base one's, so it has a longer limit.
+# The revised revision lets a descriptor close its record. Its one-set search runs well past
+# five minutes, so it stays out of make model and has a limit long enough to finish.
 MURPHI_REVISED_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=7200 sh $(MURPHI_DIR)/run.sh
 
 .PHONY: model murphi murphi-install murphi-revised
@@ -27,7 +23,7 @@ murphi-install:
 # Each seeded fault must be caught by the check named after it.
 murphi: murphi-install
 	$(MURPHI_RUN) messages 0 $(MURPHI_BUILD)
-	$(MURPHI_LONG_RUN) pipeline 0 $(MURPHI_BUILD)
+	$(MURPHI_RUN) pipeline 0 $(MURPHI_BUILD)
 	$(MURPHI_RUN) pipeline 0 $(MURPHI_BUILD) '' pipeline_two_sets $(PIPELINE_TWO_SETS)
 	$(MURPHI_RUN) messages 1 $(MURPHI_BUILD) 'one transaction per line'
 	$(MURPHI_RUN) messages 2 $(MURPHI_BUILD) 'every packet in exactly one place'

@@ -354,11 +354,15 @@ end;
 -- The scanner issues while the FIFO has room for an eviction from every operation in
 -- flight and one more, and no waiting write holds its way. Once it has been held back for
 -- the limit (hold, any number of idle cycles here), only its own operations count.
+-- Ticks are thousands of cycles apart, so the time base ticks at most once while an
+-- operation passes S1 to S3; two ticks would bring its one-bit stamp back round.
 ruleset input: input_t; closing: boolean; scan: boolean; hold: boolean; pop: boolean; tick: boolean do
 rule "cycle"
   (input = FLOWS | !(last_input & input_before))
   & (!closing | (END_OF_FLOW = 1 & input != FLOWS))
   & (TICKS = 1 | !tick)
+  & (!tick | ((!s1.valid | s1.stamp = now) & (!s2.valid | s2.stamp = now)
+              & (!s3.valid | s3.stamp = now)))
   & (!scan | (input = FLOWS
               & ((scan_claim & fifo_count + (push_waiting ? 1 : 0) + scans(true) <= FIFO_DEPTH - 1)
                  | (!scan_claim & !way_in_buffer(scan_way)
