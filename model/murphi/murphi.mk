@@ -8,8 +8,8 @@ MURPHI_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=300 sh $(MURPHI_DIR)/run.sh
 # makes too large a search, so this size holds the time base
 PIPELINE_TWO_SETS := SETS=2 BUFFER=2 SATURATION=3 TICKS=0
 
-# The revised revision lets a descriptor close its record. Its one-set search runs well past
-# five minutes, so it stays out of make model and has a limit long enough to finish.
+# The revised revision lets a descriptor close its record. Its searches run past five
+# minutes, so they stay out of make model and have a limit long enough to finish.
 MURPHI_REVISED_RUN := MURPHI_THREADS=2 MURPHI_TIMEOUT=7200 sh $(MURPHI_DIR)/run.sh
 
 .PHONY: model murphi murphi-install murphi-revised
